@@ -1,0 +1,249 @@
+emsplit implementation plan
+===========================
+
+emsplit is the electromagnetic shower-axis and two-photon splitter of the endcap calorimeter
+trigger. The chip carries six copies, one per 60-degree sector, each in a long strip between the
+clusterizer and the candidate sorter. This document is the block's specification at the level of
+its structure. It gives the hierarchy, the units, the floorplan, the clock, the power grid, scan
+and the derivation of the main sizes and margins. The Interface document specifies the ports and
+buses, the Arithmetic document the binary32 units, and the Fit document the tile's algorithm and
+program.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Clock
+     - 962 MHz (1,040 ps) at SS, 0.63 V, 100 C, with 5% OCV; hold also at FF
+   * - Scan shift clock
+     - 100 MHz
+   * - Uncertainty
+     - 31 ps setup, 8 ps hold
+   * - Skew across tiles and top
+     - 100 ps
+   * - Input delay
+     - 416 ps on cs_* and res_ready, 572 ps on frame_marker
+   * - Output delay
+     - 416 ps on res_* and cs_ready
+   * - Size
+     - about 431,000 placed cells, eight 256 x 64 SRAMs
+   * - Outline
+     - 5:1 rectangle, long side east-west
+   * - Tile utilization
+     - 57%
+   * - Channels between tiles
+     - at most 10 um
+   * - Routing layers
+     - tiles M1 to M5, top up to M7, supply on M8 and M9
+   * - SLVT share
+     - at most 32% of cells at each level and for the block
+   * - Static IR drop
+     - 2% per rail, 0.5% inside a tile and 1.5% at the top, 4 mW per SRAM
+   * - Scan
+     - full scan, chains of at most 400 flops (360 planned)
+   * - Fit time
+     - at most 1,536 cycles a layer fit, 1,480 planned
+   * - Latency
+     - a frame's results leave within 3,072 cycles of its last input word
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Contents
+   * - top
+     - emsplit
+     - 1
+     - the centre units, eight layer memories, the bus pipelines and the tiles
+   * - partition
+     - fit_tile
+     - NUM_TILES
+     - one layer fit at a time
+
+fit_tile is hardened once and placed NUM_TILES times. It has no parameters that the top sets.
+NUM_TILES is set from the first synthesis so that NUM_TILES tiles and the top's own cells come
+nearest 431,000 cells. The planned sizes are 26,000 cells a tile and 15,000 in the top.
+
+Units of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - reset_pipe
+     - registers rst_n at its pin, carries it to the centre and the tiles in pipeline stages,
+       stretches it to RESET_HOLD cycles and releases the tiles before the centre units
+   * - frame_timer
+     - frame count, frame number and the sticky frame_error
+   * - ingress
+     - packet parsing, format faults, admission tokens, slot allocation, memory writes,
+       configuration writes, degenerate-layer flags
+   * - config_regs
+     - Gaussian width and position of each layer, split threshold
+   * - layer_mem
+     - wrapper of one fakeram_256x64, eight copies
+   * - dispatch
+     - job queue in admission order, tile choice, the 33-beat job, the order queue for collect
+   * - collect
+     - return-bus grants in dispatch order, per-slot binary32 sums, axis fit, split decision,
+       result word
+   * - db_pipe, rb_pipe
+     - register stages of the dispatch and return buses in the centre channel
+
+Units of the tile
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Latency
+   * - tile_rx
+     - dispatch-bus pin registers, job header decode, cell writes
+     -
+   * - moments
+     - exact integer energy moments while the cells load
+     -
+   * - cell_buffer
+     - 64 x 32 flip-flops, the cells, then the scratch store
+     - 1 cycle
+   * - regfile
+     - 32 x 32 flip-flops, three read and two write ports, bypass from both write ports
+     - read in the issue cycle
+   * - fma
+     - binary32 a x b + c with one rounding
+     - 6 cycles
+   * - rcp
+     - reciprocal and reciprocal square root from a table seed and a refinement
+     - 6 cycles
+   * - gauss
+     - exp(-z^2/2) from a table with linear interpolation
+     - 4 cycles
+   * - bins
+     - eight integer energy accumulators
+     - 1 cycle
+   * - seq
+     - microprogram engine, loop counters, issue of one FMA and one second-slot operation a
+       cycle
+     -
+   * - tile_tx
+     - output buffer and return-bus sender
+     -
+
+Throughput and latency
+----------------------
+
+A tile fits one layer in fit_cycles, which the Fit document's schedule fixes for every job.
+NUM_TILES tiles therefore fit NUM_TILES layers, NUM_TILES / 8 clusters, a frame, provided that
+fit_cycles is at most F = 1,536.
+
+The admission rule of the Interface document bounds the work that can stand in front of a
+cluster. The count T never exceeds NUM_TILES - P, and it gains NUM_TILES once a frame. The jobs
+admitted in any one frame, together with the jobs of earlier frames whose data was still arriving
+when that frame's refill came, are therefore at most NUM_TILES. A job then waits at most for one
+earlier round of NUM_TILES jobs on the tiles, and the worst latency from a cluster's last word to
+its result is one dispatch round, two fits and the collection. The worst case for each NUM_TILES,
+found by the model's search over arrival patterns, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_TILES
+     - Worst latency (cycles)
+     - Limit
+   * - 12
+     - to be filled from the model's search
+     - 3,072
+   * - 14
+     - to be filled from the model's search
+     - 3,072
+   * - 16
+     - to be filled from the model's search
+     - 3,072
+
+Floorplan
+---------
+
+The die is a strip with its long side east-west and an aspect ratio of 5:1. A centre column holds
+the top's logic and the eight memories, and the tiles sit in two rows on either side of it,
+half of them west and half east. The south row is mirrored about the x axis, so that every tile
+has its bus, clock and scan pins on the edge that faces the horizontal centre channel. Every
+channel between tiles, the centre channel included, is at most 10 um wide. The centre channel
+carries the dispatch and return buses, the reset and scan wires, the clock trunk, and their
+repeaters and pipeline registers. Top-level wires also cross the tiles on M6 and M7.
+
+In the centre column, ingress sits under the cs_ pins at the north edge, collect above the res_
+pins at the south edge, and dispatch in the middle where the centre channel meets the column. The
+eight memories stand in two rows of four. Each pair faces its pins (all on one edge of the
+fakeram) towards a shared channel of routing and logic. frame_marker, frame_error, rst_n and the
+scan ports are on the west edge. Their registers sit within a few microns of the pins, and they
+are carried to and from the centre in pipeline stages. Every port's register sits at its pin,
+because port budgets count from the mean clock arrival and the port registers must stay within
+30 ps of it.
+
+Sizes
+~~~~~
+
+The tile's size is estimated from its flip-flops and logic. A tile has about 4,500 flip-flops
+(register file 1,024, cell buffer 2,048, pipelines, bins, output buffer). At 0.3645 um2 for a
+scan flip-flop and about 0.09 um2 for the other cells, its cells take about 3,600 um2, so at 57%
+utilization the tile is about 6,300 um2. With 16 tiles, a centre column of about 90 um and 10 um
+channels, a 5:1 strip needs tiles of about 80 x 78 um. These figures are redone from the first
+synthesis in the section below.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+To be filled from the first synthesis run (cells and flip-flops of fit_tile and of emsplit's own
+logic, the choice of NUM_TILES, TILE_CHAINS and TOP_CHAINS, and the outlines that follow).
+
+Clock
+-----
+
+clk enters at the north edge of the centre column. The top's tree runs a trunk down the column
+and east and west along the centre channel, with a tap at each tile's clock pin in the middle of
+the tile's channel edge. Every tile has the same internal latency, so the top balances the tile
+pins against its own registers and the memory clocks with the latency that the tile's timing view
+gives. Skew across tiles and top is at most 100 ps, measured flat over both levels. The insertion
+budget at the slow corner is about 550 ps to the farthest tile's flip-flops.
+
+Clock gates (the clock_gate wrapper of an ICG cell, with its test enable on scan_en) gate the
+register file entries, the cell buffer, the arithmetic pipelines, idle tiles and collect's
+per-slot sums. Their enables are forced on during reset.
+
+Power and layers
+----------------
+
+Tiles route signals on M1 to M5 and have their supply pins as M5 straps. The top routes signals
+up to M7 and builds its grid on M8 and M9, with via stacks down to the tiles' M5 straps and its
+own cells' rails. The static drop limit of 2% per rail is shared as 0.5% inside a tile and 1.5%
+at the top, because the drops of the two levels add. Each memory is counted at 4 mW. The top is
+fed at points on its M9 straps under the chip's bumps, each rail's bumps on a 40 um grid.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. SDFH cells replace the plain flip-flops after the
+floorplan, and the chains are stitched by location after global placement. A chain holds at most
+400 flip-flops, and 360 are planned, leaving room for repairs. Chains do not cross a tile's
+boundary except through its scan ports. scan_en is held low in the functional mode and timed as
+an input in the shift mode, where its fall before the capture edge is checked at 10 ns. It is
+buffered as a tree.
+
+Threshold voltages
+------------------
+
+Flip-flops and clock buffers are LVT. SLVT is used on critical paths only, at most 32% of cells
+at each level and for the whole block. RVT may replace LVT where there is slack.
