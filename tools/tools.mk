@@ -1,0 +1,57 @@
+# gatesyn synthesizes, laypnr places and routes through the ORFS makefile, eqcheck proves, poppy simulates
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= laypnr
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
+TOOL_THREADS ?= 4
+KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# $(call synthesize,LEVEL,MACRO_LIBS,BLACKBOXES)
+define synthesize
+	rm -rf $(FLOW_BUILD)/$(1)/synth && mkdir -p $(FLOW_BUILD)/$(1)/synth/stages $(FLOW_BUILD)/$(1)/synth/reports
+	SYNTH_TOP=$(1) SYNTH_LIB_DIR=$(KIT_LIB_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MACRO_LIBS="$(2)" \
+	SYNTH_BLACKBOXES="$(3)" SYNTH_FILES=$(FLOW_BUILD)/$(1)/files.f SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_STAGES=$(FLOW_BUILD)/$(1)/synth/stages \
+	SYNTH_REPORT_DIR=$(FLOW_BUILD)/$(1)/synth/reports SYNTH_OUT=$(FLOW_BUILD)/$(1)/synth/synth.v \
+	$(SYNTH_EXE) tools/synth.tcl > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(FLOW_BUILD)/$(1)/synth/synth.log
+	cp $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/synth.v
+endef
+
+# $(call orfs,LEVEL,TARGETS,EXTRA_VARIABLES): steps of the ORFS makefile with laypnr in place of openroad
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
+	  OPENROAD_EXE=$$(command -v $(PNR_EXE)) NUM_CORES=$(TOOL_THREADS) \
+	  FLOW_DIR=$(CURDIR)/flow FLOW_NETLIST=$(CURDIR)/$(FLOW_BUILD)/$(1)/synth.v \
+	  FLOW_SDC=$(CURDIR)/constraints/$(1)_func.sdc TILE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/fit_tile/views \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(3) $(2) > $(FLOW_BUILD)/$(1)/orfs.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/$(1)/orfs.log; exit 1; }
+endef
+
+# $(call pnr_script,SCRIPT,VARIABLES,LOG): one OpenROAD-command script in laypnr
+define pnr_script
+	env $(2) $(PNR_EXE) -exit -no_splash $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
+
+# $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, scan held off
+define equivalence
+	rm -rf $(FLOW_BUILD)/$(1)/equiv && mkdir -p $(FLOW_BUILD)/$(1)/equiv/in
+	$(SYNTH_EXE) ref --top $(1) $(foreach box,$(EQUIV_BOXES_$(1)),--blackbox $(box)) \
+	  $(foreach lib,$(EQUIV_LIBS_$(1)),--lib $(lib)) --remove-port scan_out \
+	  -o $(FLOW_BUILD)/$(1)/equiv/in/ref.v $$(cat $(FLOW_BUILD)/$(1)/files.f) > $(FLOW_BUILD)/$(1)/equiv/ref.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/equiv/ref.log; exit 1; }
+	python3 scripts/drop_port.py scan_out $(2) > $(FLOW_BUILD)/$(1)/equiv/in/net.v
+	cp -r $(FLOW_BUILD)/$(1)/synth/stages $(FLOW_BUILD)/$(1)/equiv/in/stages
+	printf '%s\n' \
+	  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]" \
+	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQUIV_CELL_LIBS) $(EQUIV_LIBS_$(1)))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" \
+	  "constants: {scan_en: 0}" "hints: [in/stages]" "budget_wall_s: 1200" \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(FLOW_BUILD)/$(1)/equiv/job.yaml
+	cd $$(realpath $(FLOW_BUILD)/$(1)/equiv) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
+	  || { tail -30 run.log; exit 1; }
+	tail -3 $(FLOW_BUILD)/$(1)/equiv/run.log
+endef
