@@ -9,19 +9,21 @@ KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # $(call synthesize,LEVEL,MACRO_LIBS,BLACKBOXES)
 define synthesize
 	rm -rf $(FLOW_BUILD)/$(1)/synth && mkdir -p $(FLOW_BUILD)/$(1)/synth/stages $(FLOW_BUILD)/$(1)/synth/reports
-	SYNTH_TOP=$(1) SYNTH_LIB_DIR=$(KIT_LIB_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MACRO_LIBS="$(2)" \
+	@echo "gatesyn tools/synth.tcl for $(1)"
+	@SYNTH_TOP=$(1) SYNTH_LIB_DIR=$(KIT_LIB_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MACRO_LIBS="$(2)" \
 	SYNTH_BLACKBOXES="$(3)" SYNTH_FILES=$(FLOW_BUILD)/$(1)/files.f SYNTH_SDC=constraints/$(1)_func.sdc \
 	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_STAGES=$(FLOW_BUILD)/$(1)/synth/stages \
 	SYNTH_REPORT_DIR=$(FLOW_BUILD)/$(1)/synth/reports SYNTH_OUT=$(FLOW_BUILD)/$(1)/synth/synth.v \
 	$(SYNTH_EXE) tools/synth.tcl > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(FLOW_BUILD)/$(1)/synth/synth.log
+	@grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(FLOW_BUILD)/$(1)/synth/synth.log
 	cp $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/synth.v
 endef
 
 # $(call orfs,LEVEL,TARGETS,EXTRA_VARIABLES): steps of the ORFS makefile with laypnr in place of openroad
 define orfs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	@echo "laypnr via ORFS: $(2)"
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
 	  OPENROAD_EXE=$$(command -v $(PNR_EXE)) NUM_CORES=$(TOOL_THREADS) \
 	  FLOW_DIR=$(CURDIR)/flow FLOW_NETLIST=$(CURDIR)/$(FLOW_BUILD)/$(1)/synth.v \
@@ -32,7 +34,8 @@ endef
 
 # $(call pnr_script,SCRIPT,VARIABLES,LOG): one OpenROAD-command script in laypnr
 define pnr_script
-	env $(2) $(PNR_EXE) -exit -no_splash $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+	@echo "laypnr $(1) -> $(3)"
+	@env $(2) $(PNR_EXE) -exit -no_splash $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
 # $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, scan held off
