@@ -1,0 +1,32 @@
+create_clock -name clk -period 1040 [get_ports clk]
+set_clock_uncertainty -setup 31 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so they get twice the margin
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# scan_en is low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# cell stream, results, reset and scan
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports frame_marker]]
+set outputs [all_outputs]
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -max 416 $inputs
+set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -max 416 $outputs
+
+# frame marker
+set_input_delay {*}$outside -min 0 [get_ports frame_marker]
+set_input_delay {*}$outside -max 572 [get_ports frame_marker]
