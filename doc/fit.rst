@@ -163,7 +163,9 @@ The operand fields f_a, f_b, f_c and s_src share one 6-bit code.
      - Y: the y field (bits 31:23, signed) of that word, as an exact binary32
    * - 56
      - S: that word as a binary32 pattern
-   * - 57 to 63
+   * - 57
+     - G: the job's Gaussian width sigma, binary32, from the job header
+   * - 58 to 63
      - reserved, never used by the program
 
 Every operand of one word that names X, Y or S sees the same buffer word. Negation by f_negp and
