@@ -1,0 +1,124 @@
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_DIR ?= /opt/signoff
+FLOW_BUILD := build/flow
+LEVELS := fit_tile emsplit
+comma := ,
+
+# cells without a scan twin, latches, and the platform's own bars
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+include tools/tools.mk
+
+design_json_fit_tile ?= designs/fit_tile.json
+design_json_emsplit ?= design.json
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
+
+TILE_VIEWS := $(FLOW_BUILD)/fit_tile/views
+TILE_VIEW_STAGE ?= cts
+SYNTH_LIBS_fit_tile :=
+SYNTH_LIBS_emsplit := $(KIT_LIB_DIR)/fakeram_256x64.lib $(wildcard $(TILE_VIEWS)/fit_tile_slow.lib)
+SYNTH_BOXES_fit_tile :=
+SYNTH_BOXES_emsplit := fit_tile
+EQUIV_CELL_LIBS = $(foreach vt,L R SL,$(foreach group,SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
+EQUIV_BOXES_emsplit := fit_tile fakeram_256x64
+EQUIV_LIBS_emsplit := $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: all ci synth floorplan global place cts route final views equiv early lock-design FORCE
+all: place
+
+# content stamps: a stage runs again only when the hash of its inputs changes; its inputs are
+# its own files and the hash of the previous stage's result
+# $(call stamped,LEVEL,STAGE,PREVIOUS,FILES,RESULT)
+define stamped
+$(FLOW_BUILD)/$(1)/stamps/$(2).in: FORCE $(if $(3),$(FLOW_BUILD)/$(1)/stamps/$(3).done)
+	@mkdir -p $$(@D)
+	@{ $(if $(3),cat $(FLOW_BUILD)/$(1)/stamps/$(3).out;) sha256sum $(4) /dev/null; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+
+$(FLOW_BUILD)/$(1)/stamps/$(2).done: $(FLOW_BUILD)/$(1)/stamps/$(2).in
+	@echo "== $(1) $(2)"
+	@start=$$$$(date +%s); $$(MAKE) --no-print-directory $(1)-$(2)-run && echo "$(1) $(2): $$$$(( $$$$(date +%s) - start )) s" >> $(FLOW_BUILD)/$(1)/runtimes.txt
+	@sha256sum $(5) | cut -d' ' -f1 > $$(@D)/$(2).out.new
+	@if cmp -s $$(@D)/$(2).out.new $$(@D)/$(2).out; then rm $$(@D)/$(2).out.new; else mv $$(@D)/$(2).out.new $$(@D)/$(2).out; fi
+	@touch $$@
+
+.PHONY: $(1)-$(2) $(1)-$(2)-run
+$(1)-$(2): $(FLOW_BUILD)/$(1)/stamps/$(2).done
+endef
+
+ORFS_RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+# $(call save,LEVEL,ODB,NAME): the stage's database, with a DEF and a netlist of it
+define save
+	cp $(call ORFS_RESULTS,$(1))/$(2).odb $(FLOW_BUILD)/$(1)/$(3).odb
+	$(call pnr_script,flow/write_def.tcl,FLOW_DB=$(FLOW_BUILD)/$(1)/$(3).odb FLOW_DEF=$(FLOW_BUILD)/$(1)/$(3).def FLOW_VERILOG=$(FLOW_BUILD)/$(1)/$(3).v,$(FLOW_BUILD)/$(1)/$(3).save.log)
+endef
+
+# $(call checks,LEVEL,NAME): constraints, supplies and macros of a saved stage, with its timing at SS
+define checks
+	$(call pnr_script,flow/checks.tcl,FLOW_DB=$(FLOW_BUILD)/$(1)/$(2).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_LIBS="$(call corner_libs,$(1))" FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_REPORT=$(FLOW_BUILD)/$(1)/$(2).timing.txt,$(FLOW_BUILD)/$(1)/$(2).checks.log)
+	@grep -E '^(checks|timing):' $(FLOW_BUILD)/$(1)/$(2).checks.log
+endef
+
+kit_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
+corner_libs = $(call kit_libs,SS) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_slow.lib)
+
+define level
+$(FLOW_BUILD)/$(1)/files.f: $(design_json_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(call rtl_files,$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call stamped,$(1),synth,,$(FLOW_BUILD)/$(1)/files.f $(call rtl_files,$(1)) tools/synth.tcl constraints/$(1)_func.sdc $(SYNTH_LIBS_$(1)),$(FLOW_BUILD)/$(1)/synth.v)
+$(FLOW_BUILD)/$(1)/stamps/synth.in: $(FLOW_BUILD)/$(1)/files.f
+$(1)-synth-run:
+	$$(call synthesize,$(1),$(SYNTH_LIBS_$(1)),$(SYNTH_BOXES_$(1)))
+
+$(call stamped,$(1),floorplan,synth,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/floorplan.def)
+$(1)-floorplan-run:
+	rm -rf $(FLOW_BUILD)/$(1)/orfs && mkdir -p $(call ORFS_RESULTS,$(1))
+	cp $(FLOW_BUILD)/$(1)/synth.v $(call ORFS_RESULTS,$(1))/1_2_yosys.v
+	cp constraints/$(1)_func.sdc $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1),do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	$$(call save,$(1),2_floorplan,floorplan)
+
+$(call stamped,$(1),global,floorplan,flow/scan_stitch.tcl flow/checks.tcl,$(FLOW_BUILD)/$(1)/global.def)
+$(1)-global-run:
+	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$$(call save,$(1),3_3_place_gp,global)
+	$$(call checks,$(1),global)
+
+$(call stamped,$(1),place,global,,$(FLOW_BUILD)/$(1)/place.def)
+$(1)-place-run:
+	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$$(call save,$(1),3_place,place)
+	$$(call checks,$(1),place)
+
+$(call stamped,$(1),cts,place,flow/post_cts.tcl,$(FLOW_BUILD)/$(1)/cts.def)
+$(1)-cts-run:
+	$$(call orfs,$(1),do-4_1_cts do-4_cts)
+	$$(call save,$(1),4_cts,cts)
+
+$(call stamped,$(1),route,cts,,$(FLOW_BUILD)/$(1)/route.def)
+$(1)-route-run:
+	$$(call orfs,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call save,$(1),5_route,route)
+
+$(call stamped,$(1),final,route,,$(FLOW_BUILD)/$(1)/final.def)
+$(1)-final-run:
+	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+	$$(call save,$(1),6_final,final)
+
+$(call stamped,$(1),views,$(TILE_VIEW_STAGE),flow/write_views.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib)
+$(1)-views-run:
+	mkdir -p $(FLOW_BUILD)/$(1)/views
+	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,SS)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_slow FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_slow.lib FLOW_LEF=$(FLOW_BUILD)/$(1)/views/$(1).lef,$(FLOW_BUILD)/$(1)/views/slow.log)
+	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,FF)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_fast FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_fast.lib,$(FLOW_BUILD)/$(1)/views/fast.log)
+	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,TT)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_typical FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_typical.lib,$(FLOW_BUILD)/$(1)/views/typical.log)
+
+.PHONY: $(1)-equiv
+$(1)-equiv: $(FLOW_BUILD)/$(1)/stamps/global.done
+	$$(call equivalence,$(1),$(FLOW_BUILD)/$(1)/global.v)
+endef
+$(foreach name,$(LEVELS),$(eval $(call level,$(name))))

@@ -1,0 +1,46 @@
+export PLATFORM = asap7
+export DESIGN_NAME = emsplit
+export DESIGN_NICKNAME = emsplit
+
+# synthesis
+export VERILOG_FILES = $(FLOW_NETLIST)
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/fit_tile.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_fast.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/fit_tile.gds
+
+# floorplan
+export TOP_CHANNEL = 9.72
+export TOP_MARGIN = 4
+export TOP_COLUMN_MIN = 100
+export TOP_RAM_CHANNEL = 12
+export TOP_RAM_OFFSET = 12
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/emsplit/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/emsplit/macros.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/emsplit/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(FLOW_DIR)/emsplit/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACE_HALO = 2 2
+export REMOVE_ABC_BUFFERS = 0
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_ARGS = -max_skew 100
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1

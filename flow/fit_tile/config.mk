@@ -1,0 +1,40 @@
+export PLATFORM = asap7
+export DESIGN_NAME = fit_tile
+export DESIGN_NICKNAME = fit_tile
+
+# synthesis
+export VERILOG_FILES = $(FLOW_NETLIST)
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+export TILE_UTILIZATION = 57
+export TILE_ASPECT = 1.0
+export TILE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/fit_tile/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/fit_tile/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(FLOW_DIR)/fit_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export REMOVE_ABC_BUFFERS = 0
+
+# placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CTS_ARGS = -max_skew 40
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS = 1
