@@ -1,0 +1,80 @@
+{
+  "top": "emsplit",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/fma.v",
+    "rtl/rcp_table.v",
+    "rtl/rcp.v",
+    "rtl/gauss_table.v",
+    "rtl/gauss.v",
+    "rtl/float_to_bin.v",
+    "rtl/operand_mux.v",
+    "rtl/regfile.v",
+    "rtl/fit_rom.v",
+    "rtl/seq.v",
+    "rtl/bin_sums.v",
+    "rtl/moments.v",
+    "rtl/cell_buffer.v",
+    "rtl/tile_rx.v",
+    "rtl/tile_tx.v",
+    "rtl/fit_tile.v",
+    "rtl/reset_pipe.v",
+    "rtl/frame_timer.v",
+    "rtl/config_regs.v",
+    "rtl/ingress.v",
+    "rtl/layer_mem.v",
+    "rtl/dispatch.v",
+    "rtl/db_pipe.v",
+    "rtl/rb_pipe.v",
+    "rtl/int_to_float.v",
+    "rtl/float_to_fixed.v",
+    "rtl/collect.v",
+    "rtl/emsplit.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.04,
+      "target_ns": 1.04
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "emsplit_tb",
+    "files": [
+      "tests/emsplit_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/top.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/emsplit/config.mk",
+    "sdc": [
+      "constraints/emsplit_func.sdc",
+      "constraints/emsplit_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,66 @@
+{
+  "top": "fit_tile",
+  "files": [
+    "rtl/clock_gate.v",
+    "rtl/fma.v",
+    "rtl/rcp_table.v",
+    "rtl/rcp.v",
+    "rtl/gauss_table.v",
+    "rtl/gauss.v",
+    "rtl/float_to_bin.v",
+    "rtl/operand_mux.v",
+    "rtl/regfile.v",
+    "rtl/fit_rom.v",
+    "rtl/seq.v",
+    "rtl/bin_sums.v",
+    "rtl/moments.v",
+    "rtl/cell_buffer.v",
+    "rtl/tile_rx.v",
+    "rtl/tile_tx.v",
+    "rtl/fit_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.04,
+      "target_ns": 1.04
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fit_tile_tb",
+    "files": [
+      "tests/fit_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tile.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fit_tile/config.mk",
+    "sdc": [
+      "constraints/fit_tile_func.sdc",
+      "constraints/fit_tile_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
