@@ -59,3 +59,10 @@ define equivalence
 	  || { tail -30 run.log; exit 1; }
 	@grep -i verdict $(FLOW_BUILD)/$(1)/equiv/run.log | tail -1
 endef
+
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) $(SIM_EXE); do \
+	  command -v $$tool >/dev/null || { echo "missing: $$tool"; exit 1; }; \
+	  echo "$$tool: $$($$tool --version 2>&1 | grep -v generated-by | head -1)"; \
+	done
