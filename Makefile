@@ -82,17 +82,15 @@ $(1)-floorplan-run:
 	$$(call orfs,$(1),do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 	$$(call save,$(1),2_floorplan,floorplan)
 
-$(call stamped,$(1),global,floorplan,flow/scan_stitch.tcl flow/checks.tcl,$(FLOW_BUILD)/$(1)/global.def)
+$(call stamped,$(1),global,floorplan,flow/scan_stitch.tcl,$(FLOW_BUILD)/$(1)/global.def)
 $(1)-global-run:
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$$(call save,$(1),3_3_place_gp,global)
-	$$(call checks,$(1),global)
 
 $(call stamped,$(1),place,global,,$(FLOW_BUILD)/$(1)/place.def)
 $(1)-place-run:
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$$(call save,$(1),3_place,place)
-	$$(call checks,$(1),place)
 
 $(call stamped,$(1),cts,place,flow/post_cts.tcl,$(FLOW_BUILD)/$(1)/cts.def)
 $(1)-cts-run:
@@ -117,8 +115,45 @@ $(1)-views-run:
 	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,FF)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_fast FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_fast.lib,$(FLOW_BUILD)/$(1)/views/fast.log)
 	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,TT)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_typical FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_typical.lib,$(FLOW_BUILD)/$(1)/views/typical.log)
 
+.PHONY: $(1)-checks-global $(1)-checks-place
+$(1)-checks-global: $(FLOW_BUILD)/$(1)/stamps/global.done
+	$$(call checks,$(1),global)
+$(1)-checks-place: $(FLOW_BUILD)/$(1)/stamps/place.done
+	$$(call checks,$(1),place)
+
 .PHONY: $(1)-equiv
 $(1)-equiv: $(FLOW_BUILD)/$(1)/stamps/global.done
 	$$(call equivalence,$(1),$(FLOW_BUILD)/$(1)/global.v)
 endef
 $(foreach name,$(LEVELS),$(eval $(call level,$(name))))
+
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+FLOORPLAN_LEFS := $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF_DIR)/fakeram_256x64.lef
+
+.PHONY: check-floorplan-%
+check-floorplan-%: $(FLOW_BUILD)/%/stamps/global.done
+	python3 scripts/check_floorplan.py --level $* --def $(FLOW_BUILD)/$*/global.def --config flow/$*/config.mk \
+	  --lef $(FLOORPLAN_LEFS) $(wildcard $(TILE_VIEWS)/fit_tile.lef)
+
+# the test command: sign-off's quick groups on both levels, the tile through global placement with
+# its checks and equivalence, early sign-off of both levels, and the floorplan check
+CI_STEPS := \
+  "$(MAKE) --no-print-directory tools-present" \
+  "signoff run signoff/fit_tile.toml --only lock,design,bench" \
+  "signoff run signoff/emsplit.toml --only lock,design,bench" \
+  "$(MAKE) --no-print-directory fit_tile-checks-global" \
+  "$(MAKE) --no-print-directory fit_tile-equiv" \
+  "$(MAKE) --no-print-directory check-floorplan-fit_tile" \
+  "signoff run signoff/fit_tile.toml --early $(FLOW_BUILD)/fit_tile/global.def" \
+  "$(MAKE) --no-print-directory emsplit-synth" \
+  "signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v"
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if sh -c "$$step"; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "== $$result in $$(( $$(date +%s) - start )) s: $$step"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
