@@ -457,6 +457,15 @@ def _self_test():
     if refined.min() < 1 << (RCP_RESULT_BITS - 1) or refined.max() >= 1 << RCP_RESULT_BITS:
         failures += 1
         print('rcp refined value out of [0.5, 1)')
+    index = fraction >> (23 - RCP_INDEX_BITS)
+    offset = (fraction >> (23 - RCP_INDEX_BITS - RCP_OFFSET_BITS)) & ((1 << RCP_OFFSET_BITS) - 1)
+    drop = RCP_INDEX_BITS + RCP_OFFSET_BITS + RCP_SLOPE_BITS - RCP_SEED_BITS
+    seed = numpy.array(RCP_BASE)[index] - ((numpy.array(RCP_SLOPE)[index] * offset) >> drop)
+    residual = (1 << (23 + RCP_SEED_BITS)) - (fraction + (1 << 23)) * seed
+    if numpy.abs(residual).max() >= 1 << 26:
+        # the unit forms only 27 bits of the residual
+        failures += 1
+        print('rcp residual beyond 26 bits')
     shift = RCP_RESULT_BITS - 24
     kept = refined >> shift
     rest = refined & ((1 << shift) - 1)
