@@ -1,0 +1,1257 @@
+`timescale 1ns/1ps
+
+module emsplit_tb;
+
+    localparam NUM_TILES = 16;
+    localparam SCAN_CHAINS = NUM_TILES * 13 + 16;
+    localparam F = 1536;
+    localparam RESET_MIN = 8;
+    localparam RESET_HOLD = 64;
+    localparam SLOTS = 8;
+    localparam LATENCY_LIMIT = 2 * F;
+    localparam ERRORS_SHOWN = 20;
+
+    // the marker reaches the frame timer four cycles after its pin, and frame_error leaves the
+    // timer four cycles before its own pin
+    localparam MARKER_DELAY = 4;
+    localparam ERROR_DELAY = 4;
+
+    // A header that the token rule and the slots allow may still wait this many cycles, for the
+    // pin registers and the update of the count. A cell beat may wait for one 32-cycle dispatch
+    // read and the same margin.
+    localparam HOLD_SLACK = 4;
+    localparam BEAT_WAIT_LIMIT = 32 + 8;
+
+    // A layer counts as received inside the block at most this many cycles after its last beat
+    // crossed the pin. The token bounds below allow for it.
+    localparam RECEIVE_DELAY = 16;
+
+    localparam MAX_BEATS = 65536;
+    localparam MAX_PACKETS = 2048;
+    localparam QUEUE_SIZE = 64;
+
+    // vector sections, in the generator's order
+    localparam SECTION_WORKLOAD = 0;
+    localparam SECTION_CONFIG = 1;
+    localparam SECTION_BACKPRESSURE = 2;
+    localparam SECTION_FRAME = 3;
+    localparam SECTION_RESET = 4;
+    localparam SECTION_DEGENERATE = 5;
+    localparam SECTION_ADMISSION = 6;
+    localparam SECTION_RANDOM = 7;
+    localparam RANDOM_SECTIONS = 3;
+
+    // packet kinds of the packet table
+    localparam KIND_OTHER = 0;
+    localparam KIND_CLUSTER = 1;
+    localparam KIND_CONFIG = 2;
+
+    reg          clk = 1'b0;
+    reg          rst_n = 1'b0;
+    reg          cs_valid = 1'b0;
+    reg          cs_first = 1'b0;
+    reg          cs_last = 1'b0;
+    reg  [63:0]  cs_data = 64'd0;
+    wire         cs_ready;
+    wire         res_valid;
+    wire [127:0] res_data;
+    reg          res_ready = 1'b0;
+    reg          frame_marker = 1'b0;
+    wire         frame_error;
+    wire [SCAN_CHAINS-1:0] scan_out;
+
+    emsplit dut (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .cs_valid     (cs_valid),
+        .cs_first     (cs_first),
+        .cs_last      (cs_last),
+        .cs_data      (cs_data),
+        .cs_ready     (cs_ready),
+        .res_valid    (res_valid),
+        .res_data     (res_data),
+        .res_ready    (res_ready),
+        .frame_marker (frame_marker),
+        .frame_error  (frame_error),
+        .scan_en      (1'b0),
+        .scan_in      ({SCAN_CHAINS{1'b0}}),
+        .scan_out     (scan_out)
+    );
+
+    // vectors
+    reg  [71:0]  beat_table [0:MAX_BEATS-1];
+    reg  [63:0]  packet_table [0:MAX_PACKETS-1];
+    reg  [127:0] expected_table [0:MAX_PACKETS-1];
+    reg  [63:0]  section_table [0:15];
+
+    // run settings
+    string       test = "workload";
+    integer      seed = 1;
+    real         period_ns = 1.04;
+    integer      max_cycles = 20000;
+    reg          verbose = 1'b0;
+
+    integer      cycle = 0;
+    integer      errors = 0;
+    reg          finished = 1'b0;
+
+    // driver state, sampled by the monitor with the beat it belongs to
+    integer      offer_packet = -1;
+    integer      offer_beat = -1;
+
+    // stimulus settings
+    integer      ready_percent = 100;
+    integer      marker_next = -1;
+    integer      marker_period = 0;
+    reg          latency_enabled = 1'b0;
+    reg  [31:0]  ready_random = 32'h1234_5678;
+    reg  [31:0]  gap_random = 32'h8765_4321;
+
+    // monitor state
+    reg          reset_low = 1'b0;
+    integer      fall_edge = 0;
+    integer      rise_edge = 0;
+    reg          awaiting_ready = 1'b1;
+    integer      ready_edge = 0;
+    integer      resets_seen = 0;
+    reg          flushed = 1'b1;
+
+    integer      queue_packet [0:QUEUE_SIZE-1];
+    integer      queue_last_edge [0:QUEUE_SIZE-1];
+    integer      queue_accept_edge [0:QUEUE_SIZE-1];
+    reg  [15:0]  queue_frames [0:QUEUE_SIZE-1];
+    integer      queue_head = 0;
+    integer      queue_tail = 0;
+    integer      outstanding = 0;
+
+    integer      tail_packet = -1;
+    integer      tail_layers = 0;
+    integer      tokens_high = NUM_TILES;
+    integer      tokens_low = NUM_TILES;
+    integer      pending_early = 0;
+    integer      pending_late = 0;
+    integer      wrap_high = 0;
+    integer      wrap_low = 0;
+    integer      received_at [0:255];
+    integer      received_count [0:255];
+    integer      received_head = 0;
+    integer      received_tail = 0;
+
+    reg  [3:0]   marker_pipe = 4'd0;
+    integer      timer_count [0:1];
+    integer      timer_number [0:1];
+    reg          timer_loaded [0:1];
+    reg          timer_error = 1'b0;
+    integer      number_before [0:1];
+    integer      number_now [0:1];
+    integer      number_after [0:1];
+    reg  [15:0]  error_history = 16'd0;
+
+    reg          header_waiting = 1'b0;
+    integer      header_offer_edge = 0;
+    integer      header_free_cycles = 0;
+    integer      beat_wait = 0;
+    reg          hold_pending = 1'b0;
+    reg  [127:0] hold_data = 128'd0;
+    reg          error_prev = 1'b0;
+
+    // tallies
+    integer      clusters_accepted = 0;
+    integer      configs_accepted = 0;
+    integer      headers_lost = 0;
+    integer      beats_lost = 0;
+    integer      results_checked = 0;
+    integer      results_flushed = 0;
+    integer      max_latency = 0;
+    integer      max_header_wait = 0;
+    integer      error_rises = 0;
+    integer      error_falls = 0;
+
+    // what the stimulus reads, one edge late so that it never races the monitor
+    integer      accepted_seen = 0;
+    integer      results_seen = 0;
+    integer      outstanding_seen = 0;
+    integer      queue_seen = 0;
+    integer      lost_seen = 0;
+    reg          ready_seen = 1'b0;
+    integer      ready_edge_seen = 0;
+    integer      accept_edge [0:MAX_PACKETS-1];
+    integer      last_edge [0:MAX_PACKETS-1];
+    integer      result_edge [0:MAX_PACKETS-1];
+    integer      moved_beats [0:MAX_PACKETS-1];
+
+    integer      k;
+    integer      section_base = 0;
+    integer      segment_resets = 0;
+
+    // clock
+    initial begin
+        if ($value$plusargs("period_ns=%f", period_ns))
+            $display("clock period %0.3f ns", period_ns);
+        forever begin
+            #(period_ns / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
+
+    // watchdog
+    always @(posedge clk) begin
+        if (!finished && cycle >= max_cycles) begin
+            errors = errors + 1;
+            $error("cycle %0d: watchdog, the run did not finish (%0d results owed)", cycle, queue_tail - queue_head);
+            finish_run;
+        end
+    end
+
+    function automatic [31:0] next_random;
+        input [31:0] state;
+        reg   [31:0] value;
+        begin
+            value = state;
+            value = value ^ (value << 13);
+            value = value ^ (value >> 17);
+            value = value ^ (value << 5);
+            next_random = value;
+        end
+    endfunction
+
+    function automatic integer packet_first;
+        input integer packet;
+        begin
+            packet_first = packet_table[packet][19:0];
+        end
+    endfunction
+
+    function automatic integer packet_length;
+        input integer packet;
+        begin
+            packet_length = packet_table[packet][35:20];
+        end
+    endfunction
+
+    function automatic integer packet_kind;
+        input integer packet;
+        begin
+            packet_kind = packet_table[packet][39:36];
+        end
+    endfunction
+
+    function automatic reg not_finite;
+        input [31:0] value;
+        begin
+            not_finite = value[30:23] == 8'hFF;
+        end
+    endfunction
+
+    task automatic fail_check;
+        input string message;
+        begin
+            errors = errors + 1;
+            if (errors <= ERRORS_SHOWN)
+                $error("cycle %0d: %s", cycle, message);
+        end
+    endtask
+
+    // result word fields, for messages
+    function automatic string describe;
+        input [127:0] word;
+        begin
+            describe = $sformatf("tx %h ty %h x0 %h y0 %h tag %h axis %b two %b split %b few %b format %b sat %b frame %0d",
+                                 word[127:96], word[95:64], word[63:48], word[47:32], word[31:24],
+                                 word[23:16], word[15:8], word[7], word[6], word[5], word[4], word[3:0]);
+        end
+    endfunction
+
+    // result ready
+    always @(posedge clk) begin
+        ready_random <= next_random(ready_random);
+        if (ready_percent >= 100)
+            res_ready <= 1'b1;
+        else if (ready_percent <= 0)
+            res_ready <= 1'b0;
+        else
+            res_ready <= (ready_random % 100) < ready_percent;
+    end
+
+    // frame markers, scheduled by the edge at which the pin samples them high
+    always @(posedge clk) begin
+        if (marker_next < 0 || cycle + 1 < marker_next)
+            frame_marker <= 1'b0;
+        else if (marker_period > 0)
+            frame_marker <= (cycle + 1 - marker_next) % marker_period == 0;
+        else
+            frame_marker <= cycle + 1 == marker_next;
+    end
+
+    // outputs as they stand before each rising edge, whatever the dut's coding
+    reg          ready_at_edge = 1'b0;
+    reg          valid_at_edge = 1'b0;
+    reg  [127:0] data_at_edge = 128'd0;
+    reg          error_at_edge = 1'b0;
+
+    always @(negedge clk) begin
+        ready_at_edge <= cs_ready;
+        valid_at_edge <= res_valid;
+        data_at_edge <= res_data;
+        error_at_edge <= frame_error;
+    end
+
+    // monitor
+    always @(posedge clk) begin : monitor
+        reg         move;
+        reg         take;
+        reg         lost;
+        reg         zone;
+        reg  [7:0]  control;
+        reg  [3:0]  packet_type;
+        reg  [15:0] frames;
+        reg  [127:0] expected;
+        integer     since_fall;
+        integer     packet;
+        integer     entry;
+        integer     latency;
+        integer     index;
+        integer     limit;
+        reg         may_take;
+        reg         marker_in;
+        reg         held_timer;
+
+        // reset at the pin
+        if (!rst_n && !reset_low) begin
+            reset_low = 1'b1;
+            fall_edge = cycle;
+            awaiting_ready = 1'b1;
+            flushed = 1'b0;
+            resets_seen = resets_seen + 1;
+            wrap_high = 2000000000;
+            wrap_low = 2000000000;
+        end else if (rst_n && reset_low) begin
+            reset_low = 1'b0;
+            rise_edge = cycle;
+            wrap_high = cycle + F - 2;
+        end
+        since_fall = cycle - fall_edge;
+
+        // outputs are judged from RESET_MIN cycles after rst_n fell, low until RESET_HOLD
+        // cycles after it rose
+        if (since_fall >= RESET_MIN && (reset_low || cycle < rise_edge + RESET_HOLD)) begin
+            if (ready_at_edge !== 1'b0 || valid_at_edge !== 1'b0)
+                fail_check($sformatf("cs_ready %b res_valid %b in reset (rst_n fell at %0d)", cs_ready, res_valid, fall_edge));
+        end
+        if (awaiting_ready && !reset_low && cycle >= rise_edge + RESET_HOLD && ready_at_edge === 1'b1) begin
+            awaiting_ready = 1'b0;
+            ready_edge = cycle;
+            wrap_low = cycle + F + 2;
+        end
+        zone = reset_low || since_fall < RESET_MIN || awaiting_ready;
+
+        // the reset empties the block
+        if (!flushed && since_fall >= RESET_MIN) begin
+            flushed = 1'b1;
+            results_flushed = results_flushed + (queue_tail - queue_head);
+            queue_head = queue_tail;
+            outstanding = 0;
+            tail_packet = -1;
+            tail_layers = 0;
+            tokens_high = NUM_TILES;
+            tokens_low = NUM_TILES;
+            pending_early = 0;
+            pending_late = 0;
+            received_head = received_tail;
+            hold_pending = 1'b0;
+            header_waiting = 1'b0;
+            header_free_cycles = 0;
+            beat_wait = 0;
+        end
+
+        // frame timer, bounded by a start at the rise of rst_n and one at the rise of cs_ready
+        marker_in = marker_pipe[MARKER_DELAY-1];
+        marker_pipe = {marker_pipe[MARKER_DELAY-2:0], frame_marker === 1'b1};
+        if (marker_in && zone && resets_seen > 0)
+            fail_check("bench: a marker reached the frame timer while the block was in reset");
+        for (index = 0; index < 2; index = index + 1) begin
+            held_timer = (index == 0) ? reset_low : zone;
+            number_before[index] = number_now[index];
+            number_now[index] = timer_number[index];
+            if (held_timer) begin
+                timer_count[index] = 0;
+                timer_number[index] = 0;
+                timer_loaded[index] = 1'b0;
+                if (index == 0)
+                    timer_error = 1'b0;
+            end else if (marker_in) begin
+                if (timer_loaded[index] && index == 0)
+                    timer_error = timer_count[index] != F - 1;
+                timer_loaded[index] = 1'b1;
+                timer_count[index] = 0;
+                timer_number[index] = timer_number[index] + 1;
+            end else if (timer_count[index] == F - 1) begin
+                timer_count[index] = 0;
+                timer_number[index] = timer_number[index] + 1;
+            end else begin
+                timer_count[index] = timer_count[index] + 1;
+            end
+            number_after[index] = timer_number[index];
+        end
+        error_history = {error_history[14:0], timer_error};
+
+        // frame_error changes MARKER_DELAY + ERROR_DELAY cycles after the marker's edge
+        if (!zone) begin
+            if (error_at_edge !== error_history[ERROR_DELAY + 1])
+                fail_check($sformatf("frame_error %b, expected %b", frame_error, error_history[ERROR_DELAY + 1]));
+        end
+        if (error_at_edge === 1'b1 && !error_prev)
+            error_rises = error_rises + 1;
+        if (error_at_edge !== 1'b1 && error_prev)
+            error_falls = error_falls + 1;
+        error_prev = error_at_edge === 1'b1;
+
+        // token bounds: the high bound refills at the earliest wrap and counts layers as
+        // received at the pin, the low bound at the latest wrap and RECEIVE_DELAY later
+        while (received_head != received_tail && received_at[received_head % 256] <= cycle) begin
+            pending_late = pending_late - received_count[received_head % 256];
+            received_head = received_head + 1;
+        end
+
+        // header holds
+        move = cs_valid === 1'b1 && ready_at_edge === 1'b1;
+        if (!zone && cs_valid === 1'b1 && cs_first === 1'b1 && !move) begin
+            packet_type = cs_data[63:60];
+            may_take = tokens_low >= 8 && outstanding < SLOTS && (packet_type != 2 || outstanding == 0);
+            header_free_cycles = may_take ? header_free_cycles + 1 : 0;
+            if (header_free_cycles == HOLD_SLACK + 1)
+                fail_check($sformatf("header of type %0d held with at least %0d tokens and %0d clusters in the block",
+                                     packet_type, tokens_low, outstanding));
+        end else begin
+            header_free_cycles = 0;
+        end
+        if (!zone && cs_valid === 1'b1 && cs_first !== 1'b1 && !move) begin
+            beat_wait = beat_wait + 1;
+            if (beat_wait == BEAT_WAIT_LIMIT + 1)
+                fail_check($sformatf("payload beat of packet %0d held for more than %0d cycles", offer_packet, BEAT_WAIT_LIMIT));
+        end else begin
+            beat_wait = 0;
+        end
+        if (!zone && cs_valid === 1'b1 && cs_first === 1'b1 && !header_waiting) begin
+            header_waiting = 1'b1;
+            header_offer_edge = cycle;
+        end
+
+        // beats
+        if (move) begin
+            lost = zone;
+            control = (offer_beat >= 0) ? beat_table[offer_beat][71:64] : 8'd0;
+            if (offer_beat >= 0 && {cs_last, cs_first, cs_data} !== beat_table[offer_beat][65:0])
+                fail_check("bench: driven beat differs from its table entry");
+            if (lost) begin
+                beats_lost = beats_lost + 1;
+                if (cs_first === 1'b1) begin
+                    headers_lost = headers_lost + 1;
+                    $display("cycle %0d: header of packet %0d lost to the reset at %0d", cycle, offer_packet, fall_edge);
+                end
+            end else begin
+                if (offer_packet >= 0)
+                    moved_beats[offer_packet] <= moved_beats[offer_packet] + 1;
+                if (cs_first === 1'b1) begin
+                    if (header_waiting && cycle - header_offer_edge > max_header_wait && cs_data[63:60] == 1)
+                        max_header_wait = cycle - header_offer_edge;
+                    header_waiting = 1'b0;
+                    if (offer_packet >= 0)
+                        accept_edge[offer_packet] <= cycle;
+
+                    // a new header ends the cluster in progress
+                    if (tail_layers > 0) begin
+                        pending_early = pending_early - tail_layers;
+                        received_at[received_tail % 256] = cycle + RECEIVE_DELAY;
+                        received_count[received_tail % 256] = tail_layers;
+                        received_tail = received_tail + 1;
+                        tail_layers = 0;
+                    end
+                    tail_packet = -1;
+
+                    packet_type = cs_data[63:60];
+                    if (packet_type == 1) begin
+                        if (offer_packet < 0 || packet_kind(offer_packet) != KIND_CLUSTER)
+                            fail_check("bench: cluster header without an expected result");
+                        if (outstanding >= SLOTS)
+                            fail_check($sformatf("cluster header accepted with all %0d slots taken", SLOTS));
+                        if (tokens_high < 8)
+                            fail_check($sformatf("cluster header accepted with at most %0d tokens", tokens_high));
+                        frames = 16'd0;
+                        for (index = 0; index < 2; index = index + 1) begin
+                            frames[number_before[index] % 16] = 1'b1;
+                            frames[number_now[index] % 16] = 1'b1;
+                            frames[number_after[index] % 16] = 1'b1;
+                        end
+                        if (verbose)
+                            $display("cycle %0d: cluster %0d accepted, tokens %0d..%0d, pending layers %0d..%0d, frames %b",
+                                     cycle, offer_packet, tokens_low, tokens_high, pending_early, pending_late, frames);
+                        entry = queue_tail % QUEUE_SIZE;
+                        queue_packet[entry] = offer_packet;
+                        queue_last_edge[entry] = cycle;
+                        queue_accept_edge[entry] = cycle;
+                        queue_frames[entry] = frames;
+                        queue_tail = queue_tail + 1;
+                        outstanding = outstanding + 1;
+                        clusters_accepted = clusters_accepted + 1;
+                        tokens_high = tokens_high - 8;
+                        tokens_low = (tokens_low >= 8) ? tokens_low - 8 : 0;
+                        pending_early = pending_early + 8;
+                        pending_late = pending_late + 8;
+                        tail_packet = offer_packet;
+                        tail_layers = 8;
+                    end else if (packet_type == 2) begin
+                        if (outstanding != 0)
+                            fail_check($sformatf("configuration header accepted with %0d clusters in the block", outstanding));
+                        configs_accepted = configs_accepted + 1;
+                    end
+                end
+                if (tail_packet >= 0 && offer_packet == tail_packet) begin
+                    queue_last_edge[(queue_tail - 1) % QUEUE_SIZE] = cycle;
+                    last_edge[offer_packet] <= cycle;
+                    if (control[7:4] != 0) begin
+                        if (control[7:4] > tail_layers)
+                            fail_check("bench: more layers received than the cluster has");
+                        tail_layers = tail_layers - control[7:4];
+                        pending_early = pending_early - control[7:4];
+                        received_at[received_tail % 256] = cycle + RECEIVE_DELAY;
+                        received_count[received_tail % 256] = control[7:4];
+                        received_tail = received_tail + 1;
+                    end
+                end
+            end
+        end
+
+        // refills, after the acceptance of the same cycle
+        if (cycle == wrap_high) begin
+            tokens_high = (tokens_high + NUM_TILES < NUM_TILES - pending_early) ? tokens_high + NUM_TILES : NUM_TILES - pending_early;
+            wrap_high = wrap_high + F;
+        end
+        if (cycle == wrap_low) begin
+            tokens_low = (tokens_low + NUM_TILES < NUM_TILES - pending_late) ? tokens_low + NUM_TILES : NUM_TILES - pending_late;
+            if (tokens_low < 0)
+                tokens_low = 0;
+            wrap_low = wrap_low + F;
+        end
+
+        // result port: the word holds until taken
+        take = valid_at_edge === 1'b1 && res_ready === 1'b1;
+        if (hold_pending && !zone) begin
+            if (valid_at_edge !== 1'b1)
+                fail_check("res_valid fell before the word was taken");
+            else if (data_at_edge !== hold_data)
+                fail_check($sformatf("res_data changed from %h to %h before it was taken", hold_data, res_data));
+        end
+        hold_pending = !zone && valid_at_edge === 1'b1 && res_ready !== 1'b1;
+        hold_data = data_at_edge;
+
+        if (take && resets_seen > 0 && !(awaiting_ready && fall_edge == 0)) begin
+            if (queue_head == queue_tail) begin
+                fail_check($sformatf("result word with no cluster in the block: %s", describe(res_data)));
+            end else begin
+                entry = queue_head % QUEUE_SIZE;
+                packet = queue_packet[entry];
+                expected = expected_table[packet];
+                if (data_at_edge[127:4] !== expected[127:4])
+                    fail_check($sformatf("packet %0d result\n      got      %s\n      expected %s",
+                                         packet, describe(data_at_edge), describe(expected)));
+                if (!queue_frames[entry][data_at_edge[3:0]])
+                    fail_check($sformatf("packet %0d frame number %0d, expected one of %b (header at %0d)",
+                                         packet, data_at_edge[3:0], queue_frames[entry], queue_accept_edge[entry]));
+                if (not_finite(data_at_edge[127:96]) || not_finite(data_at_edge[95:64]))
+                    fail_check($sformatf("packet %0d result has a field that is not finite: %s", packet, describe(res_data)));
+                latency = cycle - queue_last_edge[entry];
+                if (latency_enabled && latency > max_latency)
+                    max_latency = latency;
+                result_edge[packet] <= cycle;
+                if (verbose)
+                    $display("cycle %0d: result of packet %0d, latency %0d", cycle, packet, latency);
+                results_checked = results_checked + 1;
+                queue_head = queue_head + 1;
+                outstanding = outstanding - 1;
+            end
+        end
+
+        accepted_seen <= clusters_accepted;
+        results_seen <= results_checked;
+        outstanding_seen <= outstanding;
+        queue_seen <= queue_tail - queue_head;
+        lost_seen <= headers_lost;
+        ready_seen <= !awaiting_ready;
+        ready_edge_seen <= ready_edge;
+    end
+
+    // stimulus helpers
+
+    // Stimulus from tasks changes a quarter period after the rising edge, so that no
+    // simulator can let it reach the edge that precedes it.
+    task automatic tick;
+        begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+        end
+    endtask
+
+    task automatic wait_until;
+        input integer edge_number;
+        begin
+            while (cycle < edge_number)
+                tick;
+        end
+    endtask
+
+    task automatic wait_cycles;
+        input integer count;
+        integer       index;
+        begin
+            for (index = 0; index < count; index = index + 1)
+                tick;
+        end
+    endtask
+
+    task automatic idle_stream;
+        begin
+            cs_valid = 1'b0;
+            cs_first = 1'b0;
+            cs_last = 1'b0;
+            offer_packet = -1;
+            offer_beat = -1;
+        end
+    endtask
+
+    // offer one beat of the table and return after the edge at which it moved
+    task automatic offer;
+        input integer packet;
+        input integer beat;
+        begin
+            cs_valid = 1'b1;
+            cs_first = beat_table[beat][64];
+            cs_last = beat_table[beat][65];
+            cs_data = beat_table[beat][63:0];
+            offer_packet = packet;
+            offer_beat = beat;
+            tick;
+            while (ready_at_edge !== 1'b1)
+                tick;
+        end
+    endtask
+
+    // beats from..to-1 of a packet, with idle cycles between beats at gap_percent
+    task automatic send_beats;
+        input integer packet;
+        input integer from;
+        input integer to;
+        input integer gap_percent;
+        integer       beat;
+        begin
+            for (beat = from; beat < to; beat = beat + 1) begin
+                if (gap_percent > 0) begin
+                    gap_random = next_random(gap_random);
+                    while ((gap_random % 100) < gap_percent) begin
+                        idle_stream;
+                        tick;
+                        gap_random = next_random(gap_random);
+                    end
+                end
+                offer(packet, packet_first(packet) + beat);
+            end
+            idle_stream;
+        end
+    endtask
+
+    task automatic send_packet;
+        input integer packet;
+        input integer gap_percent;
+        begin
+            if (packet_table[packet][40]) begin
+                if (resets_seen == segment_resets)
+                    fail_check($sformatf("bench: packet %0d follows a reset in the vectors but none was applied", packet));
+                segment_resets = resets_seen;
+            end
+            send_beats(packet, 0, packet_length(packet), gap_percent);
+        end
+    endtask
+
+    task automatic apply_reset;
+        input integer length;
+        begin
+            rst_n = 1'b0;
+            wait_cycles(length);
+            rst_n = 1'b1;
+        end
+    endtask
+
+    task automatic wait_ready;
+        input integer limit;
+        integer       start;
+        begin
+            start = cycle;
+            tick;
+            while (!ready_seen) begin
+                if (cycle - start > limit) begin
+                    fail_check($sformatf("cs_ready did not rise within %0d cycles of the reset", limit));
+                    finish_run;
+                end
+                tick;
+            end
+        end
+    endtask
+
+    // wait until every cluster in the block has returned its result
+    task automatic drain;
+        input integer limit;
+        integer       start;
+        begin
+            start = cycle;
+            tick;
+            tick;
+            while (queue_seen != 0) begin
+                if (cycle - start > limit) begin
+                    fail_check($sformatf("%0d results still owed after %0d cycles", queue_seen, limit));
+                    finish_run;
+                end
+                tick;
+            end
+        end
+    endtask
+
+    task automatic wait_accepted;
+        input integer packet;
+        input integer limit;
+        integer       start;
+        begin
+            start = cycle;
+            while (accept_edge[packet] < 0) begin
+                if (cycle - start > limit) begin
+                    fail_check($sformatf("packet %0d not accepted within %0d cycles", packet, limit));
+                    finish_run;
+                end
+                tick;
+            end
+        end
+    endtask
+
+    task automatic wait_result;
+        input integer packet;
+        input integer limit;
+        integer       start;
+        begin
+            start = cycle;
+            while (result_edge[packet] < 0) begin
+                if (cycle - start > limit) begin
+                    fail_check($sformatf("no result for packet %0d within %0d cycles", packet, limit));
+                    finish_run;
+                end
+                tick;
+            end
+        end
+    endtask
+
+    task automatic start_markers;
+        input integer first_edge;
+        input integer period;
+        begin
+            if (first_edge < cycle + 2)
+                fail_check("bench: marker scheduled too late");
+            marker_next = first_edge;
+            marker_period = period;
+        end
+    endtask
+
+    task automatic stop_markers;
+        begin
+            marker_next = -1;
+            marker_period = 0;
+        end
+    endtask
+
+    function automatic integer section_first;
+        input integer section;
+        begin
+            section_first = section_table[section][31:0];
+        end
+    endfunction
+
+    function automatic integer section_count;
+        input integer section;
+        begin
+            section_count = section_table[section][63:32];
+        end
+    endfunction
+
+    task automatic finish_run;
+        begin
+            if (!finished) begin
+                finished = 1'b1;
+                $display("clusters accepted %0d, configurations %0d, results checked %0d, flushed by reset %0d",
+                         clusters_accepted, configs_accepted, results_checked, results_flushed);
+                $display("headers lost to resets %0d, beats lost %0d, frame_error rises %0d falls %0d",
+                         headers_lost, beats_lost, error_rises, error_falls);
+                $display("longest cluster header wait %0d cycles", max_header_wait);
+                $display("cycles %0d, errors %0d", cycle, errors);
+                if (errors == 0 && results_checked > 0)
+                    $display("BENCH PASS");
+                else
+                    $display("BENCH FAIL");
+                $finish;
+            end
+        end
+    endtask
+
+
+    // runs
+
+    function automatic integer pk;
+        input integer index;
+        begin
+            pk = section_base + index;
+        end
+    endfunction
+
+    task automatic power_up;
+        begin
+            rst_n = 1'b0;
+            wait_cycles(RESET_MIN + 4);
+            rst_n = 1'b1;
+            wait_ready(RESET_HOLD + 400);
+            segment_resets = resets_seen;
+        end
+    endtask
+
+    // stop the markers first, so that none reaches the frame timer while it is in reset
+    task automatic quiet_reset;
+        input integer length;
+        begin
+            stop_markers;
+            wait_cycles(MARKER_DELAY + 4);
+            apply_reset(length);
+        end
+    endtask
+
+    task automatic begin_section;
+        input integer section;
+        begin
+            section_base = section_first(section);
+            if (section_count(section) == 0)
+                fail_check($sformatf("bench: vector section %0d is empty", section));
+        end
+    endtask
+
+    task automatic send_all;
+        input integer from;
+        input integer to;
+        input integer gap_percent;
+        integer       index;
+        begin
+            for (index = from; index < to; index = index + 1)
+                send_packet(pk(index), gap_percent);
+        end
+    endtask
+
+    task automatic run_workload;
+        integer wrap;
+        integer round;
+        begin
+            max_cycles = 16000;
+            begin_section(SECTION_WORKLOAD);
+            latency_enabled = 1'b1;
+            power_up;
+            start_markers(cycle + 10, F);
+
+            // the third cluster waits for the first refill, which gives the phase of the count
+            send_all(0, 3, 0);
+            wait_accepted(pk(2), 2 * F);
+            tick;
+            wrap = accept_edge[pk(2)];
+            $display("cycle %0d: first refill seen at %0d", cycle, wrap);
+
+            // two clusters a frame
+            for (round = 1; round <= 2; round = round + 1) begin
+                wait_until(wrap + round * F + 100);
+                send_packet(pk(2 * round + 1), 10);
+                wait_until(wrap + round * F + 800);
+                send_packet(pk(2 * round + 2), 10);
+            end
+
+            // two clusters at the end of a frame and two at the start of the next
+            wait_until(wrap + 4 * F - 500);
+            send_all(7, 9, 0);
+            tick;
+            if (last_edge[pk(8)] > wrap + 4 * F - 24)
+                fail_check($sformatf("bench: the burst's first half ended at %0d, too close to the refill at %0d",
+                                     last_edge[pk(8)], wrap + 4 * F));
+            wait_until(wrap + 4 * F + 2);
+            send_all(9, 11, 0);
+            drain(3 * F);
+
+            $display("FIGURE latency_cycles %0d", max_latency);
+            if (max_latency > LATENCY_LIMIT)
+                fail_check($sformatf("latency %0d cycles, limit %0d", max_latency, LATENCY_LIMIT));
+        end
+    endtask
+
+    task automatic run_config;
+        begin
+            max_cycles = 14000;
+            begin_section(SECTION_CONFIG);
+            power_up;
+            start_markers(cycle + 10, F);
+
+            // each configuration header waits until the clusters before it have left
+            send_all(0, 6, 5);
+            drain(3 * F);
+            if (accept_edge[pk(1)] <= result_edge[pk(0)])
+                fail_check("the first configuration was taken before the cluster ahead of it left");
+            if (accept_edge[pk(4)] <= result_edge[pk(3)])
+                fail_check("the second configuration was taken before the clusters ahead of it left");
+
+            // the reset restores the configuration after reset
+            quiet_reset(RESET_MIN);
+            wait_ready(RESET_HOLD + 400);
+            start_markers(cycle + 10, F);
+            send_packet(pk(6), 0);
+            drain(3 * F);
+        end
+    endtask
+
+    task automatic run_backpressure;
+        integer eighth;
+        integer index;
+        begin
+            max_cycles = 20000;
+            begin_section(SECTION_BACKPRESSURE);
+            power_up;
+            start_markers(cycle + 10, F);
+
+            // twelve clusters offered while the results are held back
+            ready_percent = 0;
+            fork
+                send_all(0, 12, 0);
+                begin
+                    while (accepted_seen < SLOTS) begin
+                        if (cycle > 7 * F) begin
+                            fail_check($sformatf("only %0d clusters admitted with the results held", accepted_seen));
+                            finish_run;
+                        end
+                        tick;
+                    end
+                    eighth = cycle;
+                    wait_until(eighth + 2 * F + 100);
+                    if (accepted_seen != SLOTS)
+                        fail_check($sformatf("%0d clusters admitted with the results held", accepted_seen));
+                    if (!(cs_valid && cs_first && offer_packet == pk(SLOTS) && ready_at_edge === 1'b0))
+                        fail_check("the ninth header is not waiting with cs_ready low");
+                    ready_percent = 70;
+                end
+            join
+            drain(4 * F);
+
+            // two clusters back to back on idle tiles
+            ready_percent = 100;
+            wait_cycles(F + 100);
+            send_all(12, 14, 0);
+            drain(3 * F);
+            tick;
+            if (accept_edge[pk(13)] > last_edge[pk(12)] + HOLD_SLACK + 1)
+                fail_check($sformatf("second cluster on idle tiles waited %0d cycles", accept_edge[pk(13)] - last_edge[pk(12)]));
+        end
+    endtask
+
+    task automatic run_frame;
+        integer first;
+        integer early;
+        integer late;
+        integer ready;
+        begin
+            max_cycles = 20000;
+            begin_section(SECTION_FRAME);
+            power_up;
+            wait_cycles(20);
+            send_packet(pk(0), 0);
+
+            // the first marker only loads the count, the next is in time
+            first = cycle + 100;
+            start_markers(first, 0);
+            wait_until(first + 2);
+            start_markers(first + F, F);
+            wait_until(first + F + 300);
+            send_packet(pk(1), 0);
+
+            // a missing marker, then one in time with the count
+            wait_until(first + 2 * F - 20);
+            stop_markers;
+            start_markers(first + 3 * F, F);
+            wait_until(first + 3 * F + 300);
+            send_packet(pk(2), 0);
+
+            // early, then in time again
+            wait_until(first + 4 * F - 600);
+            stop_markers;
+            early = first + 4 * F - 500;
+            start_markers(early, 0);
+            wait_until(early + 200);
+            send_packet(pk(3), 0);
+            start_markers(early + F, F);
+
+            // late, then in time again
+            wait_until(early + 2 * F - 20);
+            stop_markers;
+            late = early + 2 * F + 200;
+            start_markers(late, F);
+            wait_until(late + 300);
+            send_packet(pk(4), 0);
+
+            // early, then a reset while frame_error is high
+            wait_until(late + F + 300);
+            stop_markers;
+            start_markers(late + F + 500, 0);
+            wait_until(late + F + 600);
+            if (error_at_edge !== 1'b1)
+                fail_check("frame_error low after an early marker");
+            quiet_reset(RESET_MIN);
+            wait_ready(RESET_HOLD + 400);
+            ready = cycle;
+            wait_cycles(20);
+            send_packet(pk(5), 0);
+
+            // the first marker after the reset only loads the count, the next is one cycle early
+            start_markers(ready + 333, 0);
+            wait_until(ready + 340);
+            start_markers(ready + 333 + F - 1, 0);
+            wait_until(ready + 333 + F + 200);
+            send_packet(pk(6), 0);
+            drain(3 * F);
+            if (error_rises != 4 || error_falls != 3)
+                fail_check($sformatf("frame_error rose %0d and fell %0d times, expected 4 and 3", error_rises, error_falls));
+        end
+    endtask
+
+    task automatic run_reset;
+        integer latency;
+        integer lost_before;
+        begin
+            max_cycles = 20000;
+            begin_section(SECTION_RESET);
+            power_up;
+            start_markers(cycle + 10, F);
+
+            // under a loaded configuration
+            send_all(0, 2, 0);
+            wait_result(pk(1), 2 * F);
+            tick;
+            latency = result_edge[pk(1)] - last_edge[pk(1)];
+
+            // RESET_MIN in the middle of a packet, whose remaining beats are offered on from the
+            // first cycle after the reset and must be discarded
+            stop_markers;
+            fork
+                send_packet(pk(2), 0);
+                begin
+                    while (moved_beats[pk(2)] < packet_length(pk(2)) / 2)
+                        tick;
+                    apply_reset(RESET_MIN);
+                end
+            join
+            wait_ready(RESET_HOLD + 400);
+            start_markers(cycle + 10, F);
+            send_packet(pk(3), 0);
+            wait_result(pk(3), 2 * F);
+
+            // a one-cycle pulse while a cluster's jobs go out, and a packet offered right after it
+            stop_markers;
+            send_all(4, 6, 0);
+            wait_cycles(3);
+            lost_before = headers_lost;
+            apply_reset(1);
+            send_packet(pk(6), 0);
+            wait_ready(RESET_HOLD + 400);
+            tick;
+            if (lost_seen > lost_before)
+                $display("cycle %0d: the header sent right after the one-cycle pulse was lost, as the reset allows", cycle);
+            else
+                $display("cycle %0d: the header sent right after the one-cycle pulse was taken after the reset", cycle);
+            start_markers(cycle + 10, F);
+            send_packet(pk(7), 0);
+            wait_result(pk(7), 2 * F);
+
+            // RESET_MIN while the tiles return a cluster's layers, and a header offered in the
+            // first cycle after the reset
+            send_packet(pk(8), 0);
+            stop_markers;
+            tick;
+            wait_until(last_edge[pk(8)] + latency - 24);
+            apply_reset(RESET_MIN);
+            send_packet(pk(9), 0);
+            wait_ready(RESET_HOLD + 400);
+            start_markers(cycle + 10, F);
+            wait_result(pk(9), 2 * F);
+
+            // a one-cycle pulse while a result word waits at the port
+            ready_percent = 0;
+            send_packet(pk(10), 0);
+            while (valid_at_edge !== 1'b1)
+                tick;
+            wait_cycles(20);
+            quiet_reset(1);
+            wait_ready(RESET_HOLD + 400);
+            ready_percent = 100;
+            start_markers(cycle + 10, F);
+            send_packet(pk(11), 0);
+            wait_result(pk(11), 2 * F);
+
+            // RESET_MIN in traffic, with the results taken at random
+            ready_percent = 60;
+            stop_markers;
+            fork
+                send_all(12, 14, 0);
+                begin
+                    while (moved_beats[pk(13)] < 5)
+                        tick;
+                    apply_reset(RESET_MIN);
+                end
+            join
+            wait_ready(RESET_HOLD + 400);
+            ready_percent = 100;
+            start_markers(cycle + 10, F);
+            send_packet(pk(14), 0);
+            drain(3 * F);
+        end
+    endtask
+
+    task automatic run_degenerate;
+        begin
+            max_cycles = 24000;
+            begin_section(SECTION_DEGENERATE);
+            power_up;
+            start_markers(cycle + 10, F);
+            send_all(0, section_count(SECTION_DEGENERATE), 5);
+            drain(3 * F);
+        end
+    endtask
+
+    task automatic run_admission;
+        integer wrap;
+        integer split;
+        begin
+            max_cycles = 12000;
+            begin_section(SECTION_ADMISSION);
+            latency_enabled = 1'b1;
+            power_up;
+            start_markers(cycle + 10, F);
+
+            send_all(0, 3, 0);
+            wait_accepted(pk(2), 2 * F);
+            tick;
+            wrap = accept_edge[pk(2)];
+
+            // a header takes its tokens and its payload pauses across the next refill
+            wait_until(wrap + F - 400);
+            split = packet_table[pk(3)][59:44];
+            send_beats(pk(3), 0, split, 0);
+            wait_cycles(800);
+            send_beats(pk(3), split, packet_length(pk(3)), 0);
+
+            // then two short clusters at once: the refill was limited by the paused jobs, so the
+            // second waits for the refill after
+            send_all(4, 6, 0);
+            drain(3 * F);
+            if (accept_edge[pk(5)] < wrap + 2 * F - HOLD_SLACK)
+                fail_check($sformatf("the second short cluster was admitted at %0d, before the refill at %0d",
+                                     accept_edge[pk(5)], wrap + 2 * F));
+            if (accept_edge[pk(5)] > wrap + 2 * F + HOLD_SLACK)
+                fail_check($sformatf("the second short cluster was admitted at %0d, after the refill at %0d",
+                                     accept_edge[pk(5)], wrap + 2 * F));
+
+            $display("FIGURE latency_cycles %0d", max_latency);
+            if (max_latency > LATENCY_LIMIT)
+                fail_check($sformatf("latency %0d cycles, limit %0d", max_latency, LATENCY_LIMIT));
+        end
+    endtask
+
+    task automatic run_random;
+        integer section;
+        reg     sending;
+        begin
+            max_cycles = 16000;
+            section = SECTION_RANDOM + (seed - 1) % RANDOM_SECTIONS;
+            begin_section(section);
+            power_up;
+            start_markers(cycle + 10 + seed * 97 % 700, F);
+            sending = 1'b1;
+            fork
+                begin
+                    send_all(0, section_count(section), 3 + seed * 7 % 20);
+                    sending = 1'b0;
+                end
+                while (sending) begin
+                    gap_random = next_random(gap_random);
+                    ready_percent = 30 + gap_random % 71;
+                    wait_cycles(200 + gap_random % 600);
+                end
+            join
+            ready_percent = 100;
+            drain(3 * F);
+        end
+    endtask
+
+    task automatic run_test;
+        begin
+            if (test == "workload")
+                run_workload;
+            else if (test == "config")
+                run_config;
+            else if (test == "backpressure")
+                run_backpressure;
+            else if (test == "frame")
+                run_frame;
+            else if (test == "reset")
+                run_reset;
+            else if (test == "degenerate")
+                run_degenerate;
+            else if (test == "admission")
+                run_admission;
+            else if (test == "random")
+                run_random;
+            else
+                fail_check($sformatf("unknown run %s", test));
+        end
+    endtask
+
+    initial begin
+        for (k = 0; k < MAX_PACKETS; k = k + 1) begin
+            accept_edge[k] = -1;
+            last_edge[k] = -1;
+            result_edge[k] = -1;
+            moved_beats[k] = 0;
+        end
+        for (k = 0; k < 2; k = k + 1) begin
+            timer_count[k] = 0;
+            timer_number[k] = 0;
+            timer_loaded[k] = 1'b0;
+            number_before[k] = 0;
+            number_now[k] = 0;
+            number_after[k] = 0;
+        end
+        $readmemh("tests/cases/emsplit/beats.hex", beat_table);
+        $readmemh("tests/cases/emsplit/packets.hex", packet_table);
+        $readmemh("tests/cases/emsplit/expected.hex", expected_table);
+        $readmemh("tests/cases/emsplit/sections.hex", section_table);
+        if ($value$plusargs("test=%s", test))
+            $display("run %s", test);
+        verbose = $test$plusargs("verbose");
+        if ($value$plusargs("seed=%d", seed))
+            $display("seed %0d", seed);
+        ready_random = 32'h9E37_79B9 ^ seed;
+        gap_random = 32'h7F4A_7C15 ^ (seed * 32'h0001_0001);
+        if (ready_random == 0)
+            ready_random = 1;
+        if (gap_random == 0)
+            gap_random = 1;
+        run_test;
+        finish_run;
+    end
+
+endmodule
