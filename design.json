@@ -7,6 +7,7 @@
     "rtl/rcp.v",
     "rtl/gauss_table.v",
     "rtl/gauss.v",
+    "rtl/int_to_float.v",
     "rtl/float_to_bin.v",
     "rtl/operand_mux.v",
     "rtl/regfile.v",
@@ -26,7 +27,6 @@
     "rtl/dispatch.v",
     "rtl/db_pipe.v",
     "rtl/rb_pipe.v",
-    "rtl/int_to_float.v",
     "rtl/float_to_fixed.v",
     "rtl/collect.v",
     "rtl/emsplit.v"

@@ -7,6 +7,7 @@
     "rtl/rcp.v",
     "rtl/gauss_table.v",
     "rtl/gauss.v",
+    "rtl/int_to_float.v",
     "rtl/float_to_bin.v",
     "rtl/operand_mux.v",
     "rtl/regfile.v",
