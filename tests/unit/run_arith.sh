@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# usage, from anywhere: bash tests/unit/run_arith.sh [verilator|icarus|both]
+set -u
+cd "$(dirname "$0")/../.."
+
+simulators=${1:-both}
+build=build/unit_arith
+mkdir -p "$build"
+
+declare -A sources=(
+    [fma]="rtl/fma.v"
+    [rcp]="rtl/rcp.v rtl/rcp_table.v"
+    [gauss]="rtl/gauss.v rtl/gauss_table.v"
+    [int_to_float]="rtl/int_to_float.v"
+    [float_to_bin]="rtl/float_to_bin.v"
+    [float_to_fixed]="rtl/float_to_fixed.v"
+)
+
+passed=0
+failed=0
+
+verdict() {
+    if [ "$(tail -n 1 "$2" 2>/dev/null)" = "BENCH PASS" ]; then
+        passed=$((passed + 1))
+        echo "pass $1"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $1 (log $2)"
+    fi
+}
+
+for unit in fma rcp gauss int_to_float float_to_bin float_to_fixed; do
+    bench=tests/unit/${unit}_tb.sv
+    if [ "$simulators" != icarus ]; then
+        log=$build/${unit}_verilator.log
+        if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "${unit}_tb" \
+            -Mdir "$build/obj_$unit" "$bench" ${sources[$unit]} > "$build/${unit}_build.log" 2>&1; then
+            "$build/obj_$unit/V${unit}_tb" +verilator+quiet 2>&1 | grep -v '^- ' > "$log"
+        else
+            cp "$build/${unit}_build.log" "$log"
+        fi
+        verdict "$unit verilator" "$log"
+    fi
+    if [ "$simulators" != verilator ]; then
+        log=$build/${unit}_icarus.log
+        if iverilog -g2012 -o "$build/${unit}_tb.vvp" "$bench" ${sources[$unit]} > "$log" 2>&1; then
+            vvp -n "$build/${unit}_tb.vvp" 2>&1 | grep -v -e 'finish called' -e 'Not enough words' > "$log"
+        fi
+        verdict "$unit icarus" "$log"
+    fi
+done
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
