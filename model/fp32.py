@@ -310,7 +310,7 @@ def sgn(a):
     return ONE
 
 
-# helpers for tests
+# bit patterns of Python floats
 
 def to_bits(value):
     import struct

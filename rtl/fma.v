@@ -119,12 +119,13 @@ module fma (
 
     assign row[13] = BOOTH_BIAS;
 
-    // carry-save tree, 14 rows to 3
+    // carry-save tree, 14 rows to 2
     wire [48:0] level1 [0:9];
     wire [48:0] level2 [0:6];
     wire [48:0] level3 [0:4];
     wire [48:0] level4 [0:3];
     wire [48:0] level5 [0:2];
+    wire [48:0] level6 [0:1];
 
     generate
         for (j = 0; j < 4; j = j + 1) begin : tree1
@@ -155,6 +156,9 @@ module fma (
     assign level5[1] = csa_carry(level4[0], level4[1], level4[2]);
     assign level5[2] = level4[3];
 
+    assign level6[0] = csa_sum(level5[0], level5[1], level5[2]);
+    assign level6[1] = csa_carry(level5[0], level5[1], level5[2]);
+
     // addend alignment
     // shift is the distance of c below its highest window place (bits 73..50)
     wire signed [10:0] product_base = $signed({3'd0, exp_a}) + $signed({3'd0, exp_b}) - 11'sd100;
@@ -180,7 +184,6 @@ module fma (
     // stage 2 registers
     reg [48:0] s2_row0;
     reg [48:0] s2_row1;
-    reg [48:0] s2_row2;
     reg [47:0] s2_addend_low;
     reg [26:0] s2_addend_high;
     reg        s2_carry_in;
@@ -191,9 +194,8 @@ module fma (
     reg signed [10:0] s2_base;
 
     always @(posedge clk) begin
-        s2_row0 <= level5[0];
-        s2_row1 <= level5[1];
-        s2_row2 <= level5[2];
+        s2_row0 <= level6[0];
+        s2_row1 <= level6[1];
         s2_addend_low <= addend[47:0];
         s2_addend_high <= addend[74:48];
         s2_carry_in <= carry_in;
@@ -208,12 +210,9 @@ module fma (
     wire [48:0] keep_product = {49{~s2_product_tail}};
     wire [48:0] product0 = s2_row0 & keep_product;
     wire [48:0] product1 = s2_row1 & keep_product;
-    wire [48:0] product2 = s2_row2 & keep_product;
-    wire [48:0] merge_sum = csa_sum(product0, product1, product2);
-    wire [48:0] merge_carry = csa_carry(product0, product1, product2) | {48'd0, s2_carry_in};
     wire [48:0] addend_low = {1'b0, s2_addend_low};
-    wire [48:0] final_sum = csa_sum(merge_sum, merge_carry, addend_low);
-    wire [48:0] final_carry = csa_carry(merge_sum, merge_carry, addend_low);
+    wire [48:0] final_sum = csa_sum(product0, product1, addend_low);
+    wire [48:0] final_carry = csa_carry(product0, product1, addend_low) | {48'd0, s2_carry_in};
     wire [48:0] low_total = final_sum + final_carry;
     wire [26:0] high_total = low_total[48] ? s2_addend_high + 27'd1 : s2_addend_high;
 
