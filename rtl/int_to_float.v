@@ -50,10 +50,11 @@ module int_to_float #(
     wire [COUNT_BITS-1:0] zeros = leading_zeros(magnitude);
     wire [WIDTH-1:0] normal = magnitude << zeros;
 
-    // round to 24 bits, nearest even
-    wire [23:0] kept = normal[WIDTH-1:WIDTH-24];
-    wire        guard = normal[WIDTH-25];
-    wire        sticky = |normal[WIDTH-26:0];
+    // round to 24 bits, nearest even; the padding lets any width take the same slices
+    wire [WIDTH+25:0] padded = {normal, 26'd0};
+    wire [23:0] kept = padded[WIDTH+25:WIDTH+2];
+    wire        guard = padded[WIDTH+1];
+    wire        sticky = |padded[WIDTH:0];
     wire        round_up = guard && (sticky || kept[0]);
     wire [24:0] rounded = {1'b0, kept} + {24'd0, round_up};
     wire [7:0]  exponent = 8'd126 + WIDTH[7:0] - {{(8-COUNT_BITS){1'b0}}, zeros} + {7'd0, rounded[24]};

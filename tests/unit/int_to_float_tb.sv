@@ -9,6 +9,8 @@ module int_to_float_tb;
     reg  [39:0] value = 40'd0;
     wire        out_valid;
     wire [31:0] result;
+    wire        narrow_valid;
+    wire [31:0] narrow_result;
 
     reg  [39:0] vectors [0:2*MAX_VECTORS];
     reg  [31:0] expected [0:MAX_VECTORS-1];
@@ -29,6 +31,20 @@ module int_to_float_tb;
         .out_valid (out_valid),
         .result    (result)
     );
+
+    // a 20-bit instance sees the values that fit its width
+    int_to_float #(
+        .WIDTH (20)
+    ) dut_narrow (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (in_valid),
+        .value     (value[19:0]),
+        .out_valid (narrow_valid),
+        .result    (narrow_result)
+    );
+
+    integer narrow_checked = 0;
 
     always #5 clk = ~clk;
 
@@ -58,6 +74,14 @@ module int_to_float_tb;
                              cycle - issue_cycle[checked]);
                 end
             end
+            if (vectors[1 + 2*checked][39:19] == 21'd0 || vectors[1 + 2*checked][39:19] == 21'h1FFFFF) begin
+                narrow_checked = narrow_checked + 1;
+                if (narrow_result !== expected[checked] || !narrow_valid) begin
+                    errors = errors + 1;
+                    $display("mismatch %0d: 20-bit int_to_float %05h gave %08h, expected %08h",
+                             checked, vectors[1 + 2*checked][19:0], narrow_result, expected[checked]);
+                end
+            end
             checked = checked + 1;
         end
     end
@@ -78,7 +102,8 @@ module int_to_float_tb;
             errors = errors + 1;
             $display("result valid without an operation");
         end
-        $display("int_to_float: %0d vectors checked, %0d errors", checked, errors);
+        $display("int_to_float: %0d vectors checked, %0d of them also at 20 bits, %0d errors",
+                 checked, narrow_checked, errors);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
