@@ -343,9 +343,12 @@ def reference(cells, count, sigma, degenerate):
             a[i][0] = two['a%d0' % i]
             for j in range(1, i + 1):
                 a[i][j] = two['a%d%d' % (i, j)]
+        rhs = [s0] + [two['y%d' % i] for i in range(1, 5)]
+        # damping: the amplitude rows keep the step of the damped normal equations
+        rhs[1] = f(a[1][1], f(amp1, k('eighth'), 0), rhs[1])
+        rhs[3] = f(a[3][3], f(amp2, k('eighth'), 0), rhs[3])
         for i in range(1, 5):
             a[i][i] = f(a[i][i], k('damp'), 0)
-        rhs = [s0] + [two['y%d' % i] for i in range(1, 5)]
         lower = [[None] * 5 for _ in range(5)]
         for i in range(1, 5):
             lower[i][0] = f(a[i][0], k('eighth'), 0)
@@ -435,14 +438,86 @@ def as_float(bits):
     return struct.unpack('<f', struct.pack('<I', bits & 0xFFFFFFFF))[0]
 
 
-if __name__ == '__main__':
+def shower(photons, width=2.0):
+    """Cells of one or more Gaussian showers: photons are (energy, x, y)."""
+    grid = {}
+    for energy, x0, y0 in photons:
+        for x in range(int(math.floor(x0)) - 6, int(math.floor(x0)) + 8):
+            for y in range(int(math.floor(y0)) - 6, int(math.floor(y0)) + 8):
+                d2 = (x - x0) ** 2 + (y - y0) ** 2
+                value = energy * math.exp(-d2 / (2 * width * width)) / (2 * math.pi * width * width)
+                grid[(x, y)] = grid.get((x, y), 0.0) + value
+    cells = sorted(((min(int(v), 16383), x, y) for (x, y), v in grid.items() if v >= 1),
+                   reverse=True)[:64]
+    count = len(cells)
+    return cells + [(0, 0, 0)] * (64 - count), count
+
+
+def cases():
+    """Directed layers: (name, cells, count, sigma)."""
+    two = 0x40000000
+    empty = [(0, 0, 0)] * 64
+    line = [(1000 + 37 * i, i % 20 - 10, (i % 20 - 10) // 2) for i in range(40)] + empty[:24]
+    yield 'zero cells', empty, 0, two
+    yield 'all E zero', [(0, i - 32, 3) for i in range(64)], 64, two
+    yield 'one cell at (0, 0)', [(5000, 0, 0)] + empty[:63], 1, two
+    yield '64 cells on one point', [(1234, 17, -9)] * 64, 64, two
+    yield '64 cells of 16383 at (-256, -256)', [(16383, -256, -256)] * 64, 64, two
+    yield '40 cells on one line', line, 40, two
+    yield 'all cells in one bin', [(300 + i, 5, 5 + (i % 2)) for i in range(64)], 64, 0x42c80000
+    yield 'stale cells past the count', [(9999, 200, -200)] * 64, 3, two
+    yield 'sigma zero', [(1000, i % 8, i // 8) for i in range(64)], 64, 0
+    yield 'sigma huge', [(1000, i % 8, i // 8) for i in range(64)], 64, 0x7f000000
+    cells, count = shower([(20000, 10.3, 5.2)])
+    yield 'one photon at (10.3, 5.2)', cells, count, two
+    cells, count = shower([(30000, -120.6, 44.1)])
+    yield 'one photon at (-120.6, 44.1)', cells, count, two
+    cells, count = shower([(20000, 3.0, 1.0), (15000, 7.0, 1.0)])
+    yield 'two photons 4 cells apart', cells, count, two
+    cells, count = shower([(25000, -50.0, -30.0), (25000, -47.0, -27.0)])
+    yield 'two photons 4.2 cells apart, diagonal', cells, count, two
+
+
+def finite(bits):
+    return (bits >> 23) & 0xFF != 0xFF
+
+
+def self_test(randoms=40):
     import random
-    rng = random.Random(1)
-    cells = [(rng.randrange(0, 3000), rng.randrange(-3, 4), rng.randrange(-3, 4))
-             for _ in range(64)]
-    sigma = 0x40000000
-    got = fit_layer(cells, 40, sigma, False)
-    want = reference(cells, 40, sigma, False)
-    for key in ('energy', 'px', 'py', 'chi2_1', 'chi2_2', 'singular'):
-        print(key, got[key], want[key])
-    print('cycles', got['cycles'])
+    failures = 0
+    print('%-36s %8s %9s %9s %11s %11s %s' % ('layer', 'energy', 'px', 'py', 'chi2_1',
+                                              'chi2_2', 'singular'))
+    for name, cells, count, sigma in cases():
+        got = fit_layer(cells, count, sigma, False)
+        want = reference(cells, count, sigma, False)
+        keys = ('energy', 'px', 'py', 'chi2_1', 'chi2_2', 'singular')
+        same = all(got[key] == want[key] for key in keys)
+        clean = all(finite(got[key]) for key in ('px', 'py', 'chi2_1', 'chi2_2'))
+        if not same or not clean:
+            failures += 1
+        print('%-36s %8d %9.3f %9.3f %11.5g %11.5g %-5s %s' % (
+            name, got['energy'], as_float(got['px']), as_float(got['py']),
+            as_float(got['chi2_1']), as_float(got['chi2_2']), got['singular'],
+            '' if same and clean else 'FAIL (%s)' % ('mismatch' if not same else 'not finite')))
+    rng = random.Random(11)
+    for trial in range(randoms):
+        count = rng.randrange(0, 65)
+        spread = rng.choice([1, 4, 256])
+        cells = [(rng.randrange(0, 16384), max(-256, min(255, rng.randrange(-spread, spread))),
+                  max(-256, min(255, rng.randrange(-spread, spread)))) for _ in range(64)]
+        sigma = rng.choice([0x3f000000, 0x40000000, 0x40400000])
+        got = fit_layer(cells, count, sigma, False)
+        want = reference(cells, count, sigma, False)
+        for key in ('energy', 'px', 'py', 'chi2_1', 'chi2_2', 'singular'):
+            if got[key] != want[key] or (key in ('px', 'py', 'chi2_1', 'chi2_2')
+                                         and not finite(got[key])):
+                failures += 1
+                print('random layer %d: %s differs or is not finite' % (trial, key))
+    print('random layers: %d, program against reference' % randoms)
+    print('fit_cycles %d' % got['cycles'])
+    print('%d passed, %d failed' % (len(list(cases())) + randoms - failures, failures))
+    return failures
+
+
+if __name__ == '__main__':
+    sys.exit(1 if self_test() else 0)
