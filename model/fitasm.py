@@ -725,11 +725,67 @@ def listing(program, trace):
     return '\n'.join(rows)
 
 
+DIRECTED_HEAD = """
+.reg r1 a
+.reg r2 b
+.reg r3 c
+.reg r28 px
+.reg r29 py
+.reg r30 chi2_1
+.reg r31 chi2_2
+main:
+@0  cvm a = s0
+@1  cvm b = sx
+@2  cvm c = sy
+"""
+
+DIRECTED_TAIL = """
+@30 mov px = #one
+@31 mov py = #one
+@32 mov chi2_1 = #one
+@33 mov chi2_2 = #one
+@34 end
+"""
+
+DIRECTED = [
+    ('a clean program', '', None),
+    ('rcp and gauss two cycles apart', '@10 rcp (r) = a\n@12 gauss (g) = b\n',
+     'two results on write port 1'),
+    ('read before the producer\'s latency', '@10 fma c = a * b\n@14 fma (d) = c * #one\n',
+     "read of c before the producer's latency"),
+    ('overwrite before a scheduled read', '@10 fma (d) = a * #one\n@11 mov a = #zero\n'
+     '@14 fma (e) = a\' * #one\n', 'overwritten before a scheduled read'),
+    ('four register reads', '@10 fma (d) = a * b + c\n@10 rcp (e) = a\n',
+     'both need read port 2'),
+    ('stale tap', '@10 fma (d) = a * b\n@19 rcp (e) = p0(d)\n', 'tap p0 holds'),
+]
+
+
+def self_test():
+    failures = 0
+    for name, body, expected in DIRECTED:
+        program = parse(DIRECTED_HEAD + body + DIRECTED_TAIL)
+        errors, _ = check(program, control_trace(program.rom))
+        if expected is None:
+            good = not errors
+        else:
+            good = any(expected in message for message in errors)
+        failures += not good
+        print('%-40s %s' % (name, 'caught' if good and expected else 'clean' if good
+                            else 'MISSED: %s' % errors))
+    print('%d passed, %d failed' % (len(DIRECTED) - failures, failures))
+    return failures
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument('program', nargs='?', default=DEFAULT_PROGRAM)
     parser.add_argument('-o', '--rom', help='write the ROM module to this file')
+    parser.add_argument('--self-test', action='store_true',
+                        help='check that the checker catches directed faults')
     args = parser.parse_args(argv)
+    if args.self_test:
+        return 1 if self_test() else 0
     try:
         program = assemble(args.program)
         trace = control_trace(program.rom)
