@@ -141,15 +141,17 @@ fma(a, b, c) is the exact value of a * b + c rounded once under the common rules
 never rounded on its own.
 
 The unit has six register stages. The first holds the operands. In the second cycle the
-multiplier significand is recoded in radix-4 Booth digits and the thirteen partial products,
-with a constant that absorbs their sign extension, are reduced to three carry-save rows modulo
+multiplier significand is recoded in radix-4 Booth digits, and the thirteen partial products,
+with a constant that absorbs their sign extension, are reduced to two carry-save rows modulo
 2\ :sup:`49`. In the same cycle the addend significand is placed in a 75-bit window whose least
-significant place is that of the product, at the distance given by the exponents. Addend bits below the window's last place
-leave only a sticky bit (the tail), and a product that lies wholly below the addend's last place
-is replaced by a tail in the same way, the addend then being placed at the top of the window. For an effective subtraction the addend is inverted and a carry is added unless it has a
-tail. The third cycle adds the rows and the addend into a 75-bit two's complement sum. The
-fourth takes the magnitude and counts its leading zeros, the fifth normalises and collects the
-guard and sticky bits, and the sixth rounds, applies flush and saturation, and packs.
+significant place is that of the product, at the distance given by the exponents. Addend bits
+below the window's last place leave only a sticky bit (the tail). A product that lies wholly
+below the addend's last place is replaced by a tail in the same way, and the addend is then
+placed at the top of the window. For an effective subtraction the addend is inverted, and a
+carry is added unless the addend has a tail. The third cycle adds the rows and the addend into a
+75-bit two's complement sum. The fourth takes the magnitude and counts its leading zeros, the
+fifth normalises and collects the guard and sticky bits, and the sixth rounds, applies flush and
+saturation, and packs.
 
 Reciprocal
 ----------
@@ -263,4 +265,5 @@ measures rcp and rsq over every fraction, and checks gauss and the conversions a
 evaluation. ``python3 model/gen_fp_vectors.py`` writes the unit vectors in tests/cases/fp/, and
 ``python3 model/gen_tables.py`` writes the table modules rcp_table and gauss_table. Each unit has
 a self-checking testbench in tests/unit/ that compares every result, in order and at the stated
-latency, with the vectors.
+latency, with the vectors, and ``bash tests/unit/run_arith.sh`` runs all of them. The
+int_to_float testbench also checks a 20-bit instance on every vector that fits 20 bits.
