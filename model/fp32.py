@@ -107,6 +107,12 @@ RSQ_SLOPE_BITS = 14
 RSQ_OFFSET_BITS = 12
 
 
+def _round_table(value):
+    """floor(value + 1/2), refused near a tie so that every libm builds the same table."""
+    assert abs(value - math.floor(value) - 0.5) > 1e-4, value
+    return int(math.floor(value + 0.5))
+
+
 def _rcp_tables():
     base = []
     slope = []
@@ -118,8 +124,8 @@ def _rcp_tables():
         touch = math.sqrt(low * high)
         gap = (1.0 / low + secant * (touch - low)) - 1.0 / touch
         start = 1.0 / low - gap / 2.0
-        base.append(int(math.floor(start * 2.0 ** RCP_SEED_BITS + 0.5)))
-        slope.append(int(math.floor(-secant * 2.0 ** RCP_SLOPE_BITS + 0.5)))
+        base.append(_round_table(start * 2.0 ** RCP_SEED_BITS))
+        slope.append(_round_table(-secant * 2.0 ** RCP_SLOPE_BITS))
     return base, slope
 
 
@@ -142,9 +148,9 @@ def _rsq_tables():
             touch = (-2.0 * secant) ** (-2.0 / 3.0)
             gap = (f(low) + secant * (touch - low)) - f(touch)
             start = f(low) - gap / 2.0
-            base.append(int(math.floor(start * 2.0 ** RSQ_SEED_BITS + 0.5)))
+            base.append(_round_table(start * 2.0 ** RSQ_SEED_BITS))
             # slope per unit of the mantissa fraction, so that both halves share the offset
-            slope.append(int(math.floor(-secant * factor * 2.0 ** RSQ_SLOPE_BITS + 0.5)))
+            slope.append(_round_table(-secant * factor * 2.0 ** RSQ_SLOPE_BITS))
     return base, slope
 
 
@@ -227,10 +233,7 @@ def _gauss_table():
         if k == 128:
             table.append(0)
             continue
-        exact = math.exp(-((k / 16.0) ** 2) / 2.0) * 2.0 ** 24
-        value = int(math.floor(exact + 0.5))
-        # keep every entry far from a rounding tie, so that any libm gives the same table
-        assert abs(exact - math.floor(exact) - 0.5) > 1e-4, k
+        value = _round_table(math.exp(-((k / 16.0) ** 2) / 2.0) * 2.0 ** 24)
         table.append(min(value, (1 << 24) - 1))
     return table
 

@@ -4,6 +4,7 @@ Each file starts with a comment line and the vector count on its own line, then 
 hexadecimal, fields separated by spaces, as $readmemh reads them.
 
     python3 model/gen_fp_vectors.py [output folder]
+    python3 model/gen_fp_vectors.py --check     compares the committed files instead
 """
 
 import os
@@ -161,15 +162,29 @@ def write(path, vectors, widths):
 
 
 def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases', 'fp')
+    committed = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases', 'fp')
+    arguments = [word for word in sys.argv[1:] if word != '--check']
+    if '--check' in sys.argv:
+        import filecmp
+        import tempfile
+        folder = tempfile.mkdtemp()
+    else:
+        folder = arguments[0] if arguments else committed
     os.makedirs(folder, exist_ok=True)
     write(os.path.join(folder, 'fma.hex'), fma_vectors(random.Random(11), 12000), (8, 8, 8, 8))
     write(os.path.join(folder, 'rcp.hex'), reciprocal_vectors(random.Random(12), 8000), (1, 8, 8))
     write(os.path.join(folder, 'gauss.hex'), gauss_vectors(random.Random(13), 4000), (8, 8))
     write(os.path.join(folder, 'int_to_float.hex'), int_to_float_vectors(random.Random(14), 4000), (10, 8))
     write(os.path.join(folder, 'conversions.hex'), conversion_vectors(random.Random(15), 6000), (8, 1, 4, 1))
+    if '--check' not in sys.argv:
+        return True
+    stale = 0
+    for name in sorted(os.listdir(folder)):
+        if not filecmp.cmp(os.path.join(folder, name), os.path.join(committed, name), shallow=False):
+            print('tests/cases/fp/%s differs from the model' % name)
+            stale += 1
+    return stale == 0
 
 
 if __name__ == '__main__':
-    main()
+    sys.exit(0 if main() else 1)

@@ -1,6 +1,7 @@
 """Write the constant tables of the reciprocal and gaussian units as Verilog.
 
     python3 model/gen_tables.py [rtl folder]
+    python3 model/gen_tables.py --check     compares the committed files instead
 
 The tables are those of model/fp32.py, so the RTL and the model share one source.
 """
@@ -53,13 +54,22 @@ def gauss_table():
 
 
 def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
+    arguments = [word for word in sys.argv[1:] if word != '--check']
+    folder = arguments[0] if arguments else os.path.join(
         os.path.dirname(os.path.abspath(__file__)), '..', 'rtl')
-    with open(os.path.join(folder, 'rcp_table.v'), 'w') as handle:
-        handle.write(rcp_table())
-    with open(os.path.join(folder, 'gauss_table.v'), 'w') as handle:
-        handle.write(gauss_table())
+    stale = 0
+    for name, text in (('rcp_table.v', rcp_table()), ('gauss_table.v', gauss_table())):
+        path = os.path.join(folder, name)
+        if '--check' in sys.argv:
+            with open(path) as handle:
+                if handle.read() != text:
+                    print('%s differs from the model' % path)
+                    stale += 1
+        else:
+            with open(path, 'w') as handle:
+                handle.write(text)
+    return stale == 0
 
 
 if __name__ == '__main__':
-    main()
+    sys.exit(0 if main() else 1)

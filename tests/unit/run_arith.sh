@@ -29,6 +29,18 @@ verdict() {
     fi
 }
 
+# the model's self-test, and the generated tables and vectors against the model
+for step in "model/fp32.py" "model/gen_tables.py --check" "model/gen_fp_vectors.py --check"; do
+    log=$build/$(basename ${step%% *} .py).log
+    if python3 $step > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $step"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $step (log $log)"
+    fi
+done
+
 for unit in fma rcp gauss int_to_float float_to_bin float_to_fixed; do
     bench=tests/unit/${unit}_tb.sv
     if [ "$simulators" != icarus ]; then
