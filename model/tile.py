@@ -464,8 +464,10 @@ def cases():
     yield '64 cells on one point', [(1234, 17, -9)] * 64, 64, two
     yield '64 cells of 16383 at (-256, -256)', [(16383, -256, -256)] * 64, 64, two
     yield '40 cells on one line', line, 40, two
-    yield 'all cells in one bin', [(300 + i, 5, 5 + (i % 2)) for i in range(64)], 64, 0x42c80000
+    yield 'cells in two bins, sigma 100', [(300 + i, 5, 5 + (i % 2)) for i in range(64)], 64, \
+        0x42c80000
     yield 'stale cells past the count', [(9999, 200, -200)] * 64, 3, two
+    yield 'two cells 400 apart, zero pivot', [(8000, -200, 5), (100, 200, 0)] + empty[:62], 2, two
     yield 'sigma zero', [(1000, i % 8, i // 8) for i in range(64)], 64, 0
     yield 'sigma huge', [(1000, i % 8, i // 8) for i in range(64)], 64, 0x7f000000
     cells, count = shower([(20000, 10.3, 5.2)])
