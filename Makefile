@@ -56,7 +56,7 @@ endef
 
 # $(call checks,LEVEL,NAME): constraints, supplies and macros of a saved stage, with its timing at SS
 define checks
-	$(call pnr_script,flow/checks.tcl,FLOW_DB=$(FLOW_BUILD)/$(1)/$(2).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_LIBS="$(call corner_libs,$(1))" FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_REPORT=$(FLOW_BUILD)/$(1)/$(2).timing.txt,$(FLOW_BUILD)/$(1)/$(2).checks.log)
+	$(call pnr_script,flow/checks.tcl,FLOW_TREE=$(if $(filter global place,$(2)),0,1) FLOW_DB=$(FLOW_BUILD)/$(1)/$(2).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_LIBS="$(call corner_libs,$(1))" FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_REPORT=$(FLOW_BUILD)/$(1)/$(2).timing.txt,$(FLOW_BUILD)/$(1)/$(2).checks.log)
 	@grep -E '^(checks|timing):' $(FLOW_BUILD)/$(1)/$(2).checks.log
 endef
 
@@ -82,27 +82,27 @@ $(1)-floorplan-run:
 	$$(call orfs,$(1),do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 	$$(call save,$(1),2_floorplan,floorplan)
 
-$(call stamped,$(1),global,floorplan,flow/scan_stitch.tcl,$(FLOW_BUILD)/$(1)/global.def)
+$(call stamped,$(1),global,floorplan,flow/$(1)/config.mk flow/scan_stitch.tcl,$(FLOW_BUILD)/$(1)/global.def)
 $(1)-global-run:
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$$(call save,$(1),3_3_place_gp,global)
 
-$(call stamped,$(1),place,global,,$(FLOW_BUILD)/$(1)/place.def)
+$(call stamped,$(1),place,global,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/place.def)
 $(1)-place-run:
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$$(call save,$(1),3_place,place)
 
-$(call stamped,$(1),cts,place,flow/post_cts.tcl,$(FLOW_BUILD)/$(1)/cts.def)
+$(call stamped,$(1),cts,place,flow/$(1)/config.mk flow/post_cts.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/cts.def)
 $(1)-cts-run:
 	$$(call orfs,$(1),do-4_1_cts do-4_cts)
 	$$(call save,$(1),4_cts,cts)
 
-$(call stamped,$(1),route,cts,,$(FLOW_BUILD)/$(1)/route.def)
+$(call stamped,$(1),route,cts,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/route.def)
 $(1)-route-run:
 	$$(call orfs,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$$(call save,$(1),5_route,route)
 
-$(call stamped,$(1),final,route,,$(FLOW_BUILD)/$(1)/final.def)
+$(call stamped,$(1),final,route,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/final.def)
 $(1)-final-run:
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
@@ -115,11 +115,13 @@ $(1)-views-run:
 	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,FF)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_fast FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_fast.lib,$(FLOW_BUILD)/$(1)/views/fast.log)
 	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,TT)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_typical FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_typical.lib,$(FLOW_BUILD)/$(1)/views/typical.log)
 
-.PHONY: $(1)-checks-global $(1)-checks-place
+.PHONY: $(1)-checks-global $(1)-checks-place $(1)-checks-cts
 $(1)-checks-global: $(FLOW_BUILD)/$(1)/stamps/global.done
 	$$(call checks,$(1),global)
 $(1)-checks-place: $(FLOW_BUILD)/$(1)/stamps/place.done
 	$$(call checks,$(1),place)
+$(1)-checks-cts: $(FLOW_BUILD)/$(1)/stamps/cts.done
+	$$(call checks,$(1),cts)
 
 .PHONY: $(1)-equiv
 $(1)-equiv: $(FLOW_BUILD)/$(1)/stamps/global.done

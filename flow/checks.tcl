@@ -3,6 +3,8 @@ foreach lib $::env(FLOW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(FLOW_DB)
+set tree [expr {[info exists ::env(FLOW_TREE)] && $::env(FLOW_TREE)}]
+if {$tree} { set ::clock_tree_built 1 }
 
 # every query of the constraints must find something
 set faults {}
@@ -66,14 +68,26 @@ foreach inst [$block getInsts] {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# SLVT share of the standard cells
+array set flavours {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} { incr flavours($flavour) }
+}
+set cells [expr {$flavours(L) + $flavours(R) + $flavours(SL)}]
+set slvt [expr {100.0 * $flavours(SL) / max(1, $cells)}]
+puts [format "checks: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $cells \
+    [expr {100.0 * $flavours(L) / max(1, $cells)}] [expr {100.0 * $flavours(R) / max(1, $cells)}] $slvt]
+if {$slvt > 32.0} { lappend faults [format "SLVT is %.1f%% of cells, over 32%%" $slvt] }
+
 estimate_parasitics -placement
+if {$tree} { set_propagated_clock [all_clocks] }
 set report $::env(FLOW_REPORT)
 report_worst_slack -max > $report
 report_tns >> $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
-puts [format "timing: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at SS, placement parasitics" \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+puts [format "timing: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps at SS, placement parasitics, %s clocks" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [expr {$tree ? "propagated" : "ideal"}]]
 
 foreach fault $faults {
     puts "checks: FAIL $fault"

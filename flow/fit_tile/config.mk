@@ -34,7 +34,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export CTS_ARGS = -max_skew 40
+export CTS_ARGS = -max_skew 60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
