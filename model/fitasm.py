@@ -783,6 +783,8 @@ def main(argv=None):
     parser.add_argument('-o', '--rom', help='write the ROM module to this file')
     parser.add_argument('--self-test', action='store_true',
                         help='check that the checker catches directed faults')
+    parser.add_argument('--compare', metavar='ROM',
+                        help='fail unless this ROM module is the one the program assembles to')
     args = parser.parse_args(argv)
     if args.self_test:
         return 1 if self_test() else 0
@@ -806,10 +808,20 @@ def main(argv=None):
     if errors:
         print('schedule check FAILED: %d errors' % len(errors))
         return 1
+    source = os.path.relpath(os.path.abspath(args.program),
+                             os.path.join(HERE, '..')).replace(os.sep, '/')
     if args.rom:
-        source = os.path.relpath(os.path.abspath(args.program),
-                                 os.path.join(HERE, '..')).replace(os.sep, '/')
         write_rom(program, args.rom, source)
+    if args.compare:
+        import tempfile
+        with tempfile.TemporaryDirectory() as folder:
+            fresh = os.path.join(folder, 'fit_rom.v')
+            write_rom(program, fresh, source)
+            with open(fresh) as handle, open(args.compare) as committed:
+                if handle.read() != committed.read():
+                    print('%s differs from the assembled program' % args.compare)
+                    return 1
+        print('%s matches the assembled program' % args.compare)
     print('schedule check passed')
     return 0
 
