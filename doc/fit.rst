@@ -681,7 +681,7 @@ of 1,480 and the limit of 1,536, as printed by the assembler::
    $ python3 model/fitasm.py -o rtl/fit_rom.v
    words: 364 of 512, constants: 12 of 16
    issued: 1211 FMA, 763 second-slot operations
-   peaks: 30 live registers, 37 scratch words, 3 register reads a cycle
+   peaks: 29 live registers, 37 scratch words, 3 register reads a cycle
    schedule: 1448 cycles
    schedule check passed
 
@@ -697,8 +697,10 @@ word in cycle order. A program that breaks a rule is rejected and no ROM is writ
   one register. An rcp issued two cycles before a gauss is caught here.
 * A register operand names a value. The value's latest write must have reached its result cycle
   (no read before the producer's latency), and the register must still hold it (no overwrite of
-  a value with a pending read). A primed name (x') reads the write before the latest, for the
-  few reads that take the old value while the new one is under way.
+  a value with a pending read).
+* No register is read in the cycles between the issue of a write to it and that write's result
+  cycle, whatever value the read names. The engine may assert this rule without knowing the
+  names.
 * A tap names the value it expects, and the FMA or second-slot result of that age must be that
   value. A tap is at most two cycles old, so a value taken from the bypass is consumed at most
   8 cycles after the FMA or reciprocal that made it.
@@ -710,8 +712,10 @@ word in cycle order. A program that breaks a rule is rejected and no ROM is writ
   scratch words are in use.
 
 ``python3 model/fitasm.py --self-test`` assembles small programs with each kind of fault (an rcp
-and a gauss two cycles apart, an early read, an overwrite before a read, four register reads, a
-stale tap) and passes only if each is reported and a clean program is not.
+and a gauss two cycles apart, an early read, an overwrite before a read, a read while a write is
+in flight, four register reads, a stale tap) and passes only if each is reported and a clean
+program is not. ``python3 model/fitasm.py --compare rtl/fit_rom.v`` fails if the committed ROM
+module is not the one the program assembles to.
 
 Model
 -----

@@ -78,11 +78,10 @@ class AsmError(Exception):
 class Operand:
     """One operand as written: kind is reg, const, tap, cell, array or sigma."""
 
-    def __init__(self, kind, code, name=None, prior=False, index=None, offset=None, field=None):
+    def __init__(self, kind, code, name=None, index=None, offset=None, field=None):
         self.kind = kind
         self.code = code
         self.name = name
-        self.prior = prior
         self.index = index
         self.offset = offset
         self.field = field
@@ -157,11 +156,9 @@ def parse_operand(program, text, where):
             raise AsmError('%s: unknown array %s' % (where, array))
         base, _ = program.arrays[array]
         return Operand('array', OPND_S, name=array, index=index, offset=(base + offset) % 64)
-    prior = text.endswith("'")
-    name = text[:-1] if prior else text
-    if name not in program.registers:
-        raise AsmError('%s: unknown value %s' % (where, name))
-    return Operand('reg', REG0 + program.registers[name], name=name, prior=prior)
+    if text not in program.registers:
+        raise AsmError('%s: unknown value %s' % (where, text))
+    return Operand('reg', REG0 + program.registers[text], name=text)
 
 
 def parse_destination(program, text, where):
@@ -496,6 +493,7 @@ def check(program, trace):
     errors = []
     instances = {}               # name -> list of Instance in issue order
     register = [None] * 32       # Instance held, as of the end of the previous cycle
+    in_flight = {}               # register -> writes issued and not yet landed
     arrivals = {}                # cycle -> list of (port, Instance)
     fma_bus = {}                 # cycle -> Instance on the FMA result bus
     slot_bus = {}                # cycle -> Instance on the second-slot result bus
@@ -517,17 +515,20 @@ def check(program, trace):
     def resolve(operand, cycle, line):
         history = instances.get(operand.name, [])
         issued = [item for item in history if item.issue < cycle]
-        want = 2 if operand.prior else 1
-        if len(issued) < want:
-            error(line, cycle, 'read of %s%s before any write' % (operand.name,
-                                                               "'" if operand.prior else ''))
+        if not issued:
+            error(line, cycle, 'read of %s before any write' % operand.name)
             return
-        target = issued[-want]
+        target = issued[-1]
         if target.arrival > cycle:
             error(line, cycle, 'read of %s before the producer\'s latency (issued %d, ready %d)'
                   % (operand.name, target.issue, target.arrival))
             return
-        held = register[operand.code - REG0]
+        number = operand.code - REG0
+        flight = [item for item in in_flight.get(number, []) if item.issue < cycle < item.arrival]
+        if flight:
+            error(line, cycle, 'r%d read while a write of %s (issued %d) is in flight'
+                  % (number, flight[0].name, flight[0].issue))
+        held = register[number]
         if held is not target:
             what = 'nothing' if held is None else '%s (issued %d)' % (held.name, held.issue)
             error(line, cycle, 'register r%d holds %s, not %s (issued %d): overwritten before '
@@ -608,6 +609,8 @@ def check(program, trace):
             target = program.registers[word.fma['dst']] if word.fma['write'] else None
             item = Instance(word.fma['dst'], serial, cycle, cycle + FMA_LATENCY, target, line)
             instances.setdefault(item.name, []).append(item)
+            if target is not None:
+                in_flight.setdefault(target, []).append(item)
             arrivals.setdefault(item.arrival, []).append((0, item))
             fma_bus[item.arrival] = item
         if word.slot:
@@ -618,6 +621,8 @@ def check(program, trace):
                 item = Instance(word.slot['dst'], serial, cycle, cycle + SLOT_LATENCY[code],
                                 target, line)
                 instances.setdefault(item.name, []).append(item)
+                if target is not None:
+                    in_flight.setdefault(target, []).append(item)
                 if item.arrival in slot_bus:
                     error(line, cycle, 'second-slot result bus already carries %s in cycle %d'
                           % (slot_bus[item.arrival].name, item.arrival))
@@ -726,7 +731,7 @@ def listing(program, trace):
 
 
 DIRECTED_HEAD = """
-.reg r1 a
+.reg r1 a n
 .reg r2 b
 .reg r3 c
 .reg r28 px
@@ -753,8 +758,10 @@ DIRECTED = [
      'two results on write port 1'),
     ('read before the producer\'s latency', '@10 fma c = a * b\n@14 fma (d) = c * #one\n',
      "read of c before the producer's latency"),
-    ('overwrite before a scheduled read', '@10 fma (d) = a * #one\n@11 mov a = #zero\n'
-     '@14 fma (e) = a\' * #one\n', 'overwritten before a scheduled read'),
+    ('overwrite before a scheduled read', '@10 fma n = b * c\n@20 fma (d) = a * #one\n',
+     'overwritten before a scheduled read'),
+    ('read while a write is in flight', '@10 fma n = b * c\n@12 fma (d) = a * #one\n',
+     'in flight'),
     ('four register reads', '@10 fma (d) = a * b + c\n@10 rcp (e) = a\n',
      'both need read port 2'),
     ('stale tap', '@10 fma (d) = a * b\n@19 rcp (e) = p0(d)\n', 'tap p0 holds'),
