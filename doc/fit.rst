@@ -620,13 +620,13 @@ value it expects, so the checker can tell which write a read was meant to see.
      - 1,326 to 1,447
      - residual sums and position, END in cycle 1,447
 
-An iteration is one 29-cycle pass per bin. A pass issues the three model values of its bin
-(z, gauss, q), 16 of the sums of that bin, and the other 7 sums of the bin before, so that
-every FMA slot of the pass is used. The sums live in the scratch
-store: each FMA reads its sum from the buffer and an STS writes the result back from the FMA
-tap six cycles later. iter0 is the pass of bin 0, which starts the sums from zero, pass runs bins
-1 to 6 on C1, and chain is the pass of bin 7, whose sums go to registers, followed by the 5 x 5
-and 2 x 2 solves. The one-photon solve and the right-hand sides fill the gaps of the pivot chain,
+An iteration is one 29-cycle pass per bin followed by 95 cycles of solves. A pass issues the
+three model values of its bin (z, gauss, q), 16 of the sums of that bin and the other 7 sums of
+the bin before, so that every FMA slot of the pass is used. The sums live in the scratch store.
+Each FMA reads its sum from the buffer, and an STS writes the result back from the FMA tap six
+cycles later. iter0 is the pass of bin 0, which starts the sums from zero, pass runs bins 1 to 6
+on C1, and chain is the pass of bin 7, whose sums go to registers, followed by the 5 x 5 and
+2 x 2 solves. The one-photon solve and the right-hand sides fill the gaps of the pivot chain,
 which issues every reciprocal six cycles after the FMA that forms its pivot.
 
 .. list-table:: Scratch store after binning
