@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 simulators=${1:-both}
-build=build/unit_arith
+build=build/arith/units
 mkdir -p "$build"
 
 declare -A sources=(
