@@ -30,3 +30,8 @@ set_output_delay {*}$outside -max 416 $outputs
 # frame marker
 set_input_delay {*}$outside -min 0 [get_ports frame_marker]
 set_input_delay {*}$outside -max 572 [get_ports frame_marker]
+
+# the chains shift only in shift mode: with scan_en low every scan flop takes D, so nothing that
+# enters at scan_in is captured and scan_out carries no data; hold is still checked on both
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
