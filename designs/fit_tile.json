@@ -39,11 +39,22 @@
       "tests/fit_tile_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=smoke"
-    ]
+    "data": [
+      "tests/cases/fit_tile"
+    ],
+    "seconds": 6,
+    "plusargs": {
+      "directed": "+test=jobs +set=directed +seed=1 +verilator+error+limit+100000",
+      "random": "+test=jobs +set=random +seed=2 +verilator+error+limit+100000",
+      "workload": "+test=workload +seed=3 +verilator+error+limit+100000",
+      "held": "+test=workload_hold +seed=4 +verilator+error+limit+100000",
+      "review": "+test=review +seed=5 +verilator+error+limit+100000",
+      "reset": "+test=reset +pulse=long +seed=6 +verilator+rand+reset+2 +verilator+error+limit+100000",
+      "reset_short": "+test=reset +pulse=short +seed=7 +verilator+rand+reset+2 +verilator+error+limit+100000",
+      "reset_return": "+test=reset_return +pulse=long +seed=8 +verilator+rand+reset+2 +verilator+error+limit+100000",
+      "reset_return_short": "+test=reset_return +pulse=short +seed=9 +verilator+rand+reset+2 +verilator+error+limit+100000",
+      "protocol": "+test=protocol +seed=10 +verilator+error+limit+100000"
+    }
   },
   "spec": "doc/interface.rst",
   "model": "model/tile.py",

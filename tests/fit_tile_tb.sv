@@ -6,14 +6,15 @@ module fit_tile_tb;
     localparam JOB_BEATS = 33;
     localparam JOB_WORDS = 36;
     localparam MAX_JOBS = 160;
-    localparam ERRORS_SHOWN = 20;
+    localparam ERRORS_SHOWN = 10;
+    localparam CHECKS = 12;
 
     // rst_n is registered at the tile's pin like every input, so the outputs answer a reset one
     // cycle late. Outputs are judged again from the second edge after rst_n is sampled high.
     localparam RESET_LATENCY = 1;
 
     // a tile that shows no progress for this long is taken as hung
-    localparam STALL_CYCLES = 8000;
+    localparam STALL_CYCLES = 4000;
     localparam MAX_CYCLES = 1500000;
 
     reg         clk = 1'b0;
@@ -58,6 +59,7 @@ module fit_tile_tb;
 
     // scoreboard, written by the monitor alone
     integer     errors = 0;
+    integer     check_errors [0:CHECKS-1];
     integer     cycle = 0;
     integer     settle = 1;
     reg         prev_checked = 1'b0;
@@ -78,6 +80,7 @@ module fit_tile_tb;
     integer     total_discarded = 0;
     integer     header_cycle = 0;
     reg         timing_open = 1'b0;
+    reg         idle_fell = 1'b0;
     integer     fit_min = 0;
     integer     fit_max = 0;
     integer     fits_timed = 0;
@@ -88,6 +91,12 @@ module fit_tile_tb;
     reg         header_beat = 1'b0;
     integer     db_job = 0;
     reg         eager = 1'b0;
+
+    // the reset runs go on to their next case after a hang, from a long reset
+    reg         recover = 1'b0;
+    reg         stalled = 1'b0;
+    reg         short_pulses = 1'b0;
+    string      pulse = "long";
 
     // grant policy
     reg         grant_hold = 1'b0;
@@ -115,16 +124,19 @@ module fit_tile_tb;
 
     // watchdog
     always @(posedge clk) begin
-        if (cycle > MAX_CYCLES || errors > 200) begin
+        if (cycle > MAX_CYCLES || errors > 1000) begin
             errors = errors + 1;
             $error("cycle %0d: run stopped (%0d errors)", cycle, errors);
             finish_run;
         end
-        if (cycle - progress_cycle > STALL_CYCLES) begin
-            errors = errors + 1;
-            $error("cycle %0d: no progress for %0d cycles (jobs %0d, grants %0d, results %0d, tile_idle %b, rb_req %b)",
-                   cycle, STALL_CYCLES, jobs_taken, grants, results_done, tile_idle, rb_req);
-            finish_run;
+        if (cycle - progress_cycle > STALL_CYCLES && !stalled) begin
+            if (counted(11))
+                $error("cycle %0d: no progress for %0d cycles (jobs %0d, grants %0d, results %0d, tile_idle %b, rb_req %b)",
+                       cycle, STALL_CYCLES, jobs_taken, grants, results_done, tile_idle, rb_req);
+            if (recover)
+                stalled = 1'b1;
+            else
+                finish_run;
         end
     end
 
@@ -132,6 +144,16 @@ module fit_tile_tb;
         input integer limit;
         begin
             random_below = (limit <= 1) ? 0 : ($unsigned($random(seed)) % limit);
+        end
+    endfunction
+
+    // counts an error of one check and tells whether to print it
+    function counted;
+        input integer check;
+        begin
+            errors = errors + 1;
+            check_errors[check] = check_errors[check] + 1;
+            counted = check_errors[check] <= ERRORS_SHOWN;
         end
     endfunction
 
@@ -174,67 +196,56 @@ module fit_tile_tb;
         if (checked) begin
             // tile_idle
             if (header_prev && tile_idle) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(0))
                     $error("cycle %0d: tile_idle still high in the cycle after a header", cycle);
             end
             if (prev_checked && idle_prev && !header_prev && !tile_idle) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(1))
                     $error("cycle %0d: tile_idle fell with no header", cycle);
             end
             if (tile_idle && owed > 1) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(2))
                     $error("cycle %0d: tile_idle high while %0d results are unsent", cycle, owed);
             end
             if (tile_idle && owed == 1 && grants == results_done && !rb_req) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(3))
                     $error("cycle %0d: tile_idle high while the last result is neither requested nor sent", cycle);
             end
 
             // rb_req
             if (prev_checked && req_prev && gnt_prev && rb_req) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(4))
                     $error("cycle %0d: rb_req still high in the cycle after rb_gnt", cycle);
             end
             if (prev_checked && req_prev && !gnt_prev && !rb_req) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(5))
                     $error("cycle %0d: rb_req fell with no grant", cycle);
             end
             if (rb_req && jobs_taken - grants < 1) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(6))
                     $error("cycle %0d: rb_req high with no result owed (jobs %0d, grants %0d)", cycle, jobs_taken, grants);
             end
 
             // return beats
             if (rb_valid !== expect_valid || rb_last !== expect_last) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(7))
                     $error("cycle %0d: rb_valid %b rb_last %b, expected %b %b (grants at -2..-4: %b)",
                            cycle, rb_valid, rb_last, expect_valid, expect_last, gnt_history[3:1]);
             end
             if (!rb_valid && rb_data !== 64'd0) begin
-                errors = errors + 1;
-                if (errors <= ERRORS_SHOWN)
+                if (counted(8))
                     $error("cycle %0d: rb_data %h while rb_valid is low", cycle, rb_data);
             end
             if (rb_valid === 1'b1 && expect_valid) begin
                 expect_data = expected_beat(return_job, expect_number);
                 beats_compared = beats_compared + 1;
                 if (rb_data !== expect_data) begin
-                    errors = errors + 1;
-                    if (errors <= ERRORS_SHOWN)
+                    if (counted(9))
                         $error("cycle %0d: job %0d beat %0d is %h, the model gives %h",
                                cycle, return_job, expect_number, rb_data, expect_data);
                 end
                 if (expect_number > 0 && (is_not_finite(rb_data[31:0]) || is_not_finite(rb_data[63:32]))) begin
-                    errors = errors + 1;
-                    if (errors <= ERRORS_SHOWN)
+                    if (counted(10))
                         $error("cycle %0d: job %0d beat %0d holds a NaN or infinity: %h",
                                cycle, return_job, expect_number, rb_data);
                 end
@@ -251,8 +262,10 @@ module fit_tile_tb;
             $error("cycle %0d: the bench granted with no request", cycle);
         end
 
-        // fit time, from a header to the first edge at which the next could be taken
-        if (timing_open && tile_idle && checked) begin
+        // fit time, from a header to the first edge after it at which tile_idle is high again
+        if (timing_open && !tile_idle)
+            idle_fell = 1'b1;
+        if (timing_open && idle_fell && tile_idle && checked) begin
             timing_open = 1'b0;
             fits_timed = fits_timed + 1;
             if (fits_timed == 1 || cycle - header_cycle < fit_min)
@@ -278,6 +291,7 @@ module fit_tile_tb;
                 total_jobs = total_jobs + 1;
                 header_cycle = cycle;
                 timing_open = 1'b1;
+                idle_fell = 1'b0;
                 progress_cycle = cycle;
             end
             if (rb_gnt) begin
@@ -366,7 +380,7 @@ module fit_tile_tb;
         integer waited;
         begin
             waited = 0;
-            while (!(tile_idle && rst_n && (settle == 0 || eager))) begin
+            while (!(tile_idle && rst_n && (settle == 0 || eager)) && !stalled) begin
                 idle_cycle(noisy);
                 waited = waited + 1;
             end
@@ -379,7 +393,7 @@ module fit_tile_tb;
         input integer stop;
         input integer reset_cycles;
         begin
-            for (beat = 0; beat < JOB_BEATS; beat = beat + 1) begin
+            for (beat = stalled ? JOB_BEATS : 0; beat < JOB_BEATS; beat = beat + 1) begin
                 if (beat == stop) begin
                     apply_reset(reset_cycles);
                     beat = JOB_BEATS;
@@ -411,7 +425,7 @@ module fit_tile_tb;
     task drain;
         input noisy;
         begin
-            while (results_done < jobs_taken || rb_req)
+            while ((results_done < jobs_taken || rb_req) && !stalled)
                 idle_cycle(noisy);
         end
     endtask
@@ -438,6 +452,10 @@ module fit_tile_tb;
         begin
             $display("%0d jobs taken, %0d results, %0d discarded by reset, %0d beats compared, %0d errors, %0d cycles",
                      total_jobs, total_results, total_discarded, beats_compared, errors, cycle);
+            $display("errors by check: idle after header %0d, idle fell %0d, idle with two results %0d, idle without request %0d, request after grant %0d, request fell %0d, request with none owed %0d, beat timing %0d, data while idle %0d, beat value %0d, not finite %0d, hang %0d",
+                     check_errors[0], check_errors[1], check_errors[2], check_errors[3], check_errors[4],
+                     check_errors[5], check_errors[6], check_errors[7], check_errors[8], check_errors[9],
+                     check_errors[10], check_errors[11]);
             if (errors == 0 && total_results > 0 && total_results + total_discarded == total_jobs)
                 $display("BENCH PASS");
             else
@@ -486,11 +504,7 @@ module fit_tile_tb;
         integer hold_start;
         integer sent;
         begin
-            grant_delay_max = 0;
-            wait_idle(1'b0);
-            send_job(0, JOB_BEATS, 0);
-            drain(1'b0);
-            fit_cycles_seen = fit_max;
+            run_first_job;
             for (index = 1; index + 1 < job_count; index = index + 2) begin
                 drain(1'b0);
                 grant_hold = 1'b1;
@@ -516,30 +530,43 @@ module fit_tile_tb;
         end
     endtask
 
-    // rst_n in each cycle of a job load and at points of the program, then a job at once
-    task run_reset_load;
-        integer stop;
+    // one job alone, for the fit time
+    task run_first_job;
         begin
             grant_delay_max = 0;
             wait_idle(1'b0);
             send_job(0, JOB_BEATS, 0);
             drain(1'b0);
             fit_cycles_seen = fit_max;
+        end
+    endtask
+
+    // rst_n in each cycle of a job load and at points of the program, then a job at once
+    task run_reset_load;
+        integer stop;
+        begin
+            run_first_job;
             round = 0;
             for (offset = 0; offset < JOB_BEATS + 12; offset = offset + 1) begin
-                for (length = 0; length < 2; length = length + 1) begin
-                    wait_idle(1'b0);
-                    if (offset < JOB_BEATS)
-                        stop = offset;
-                    else
-                        stop = JOB_BEATS + reset_point(offset - JOB_BEATS);
-                    reset_during_job(round % job_count, stop, length ? 8 + random_below(24) : 1);
-                    round = round + 1;
-                end
+                wait_idle(1'b0);
+                if (offset < JOB_BEATS)
+                    stop = offset;
+                else
+                    stop = JOB_BEATS + reset_point(offset - JOB_BEATS);
+                reset_during_job(round % job_count, stop, pulse_cycles(0));
+                round = round + 1;
             end
             drain(1'b0);
         end
     endtask
+
+    // one cycle for short pulses, else at least the block's shortest rst_n pulse
+    function integer pulse_cycles;
+        input integer unused;
+        begin
+            pulse_cycles = short_pulses ? 1 : 8 + random_below(24);
+        end
+    endfunction
 
     // cycles after the last beat at which the program is cut
     function integer reset_point;
@@ -578,6 +605,7 @@ module fit_tile_tb;
                 apply_reset(cycles);
                 grant_hold = 1'b0;
             end
+            $display("cycle %0d: rst_n was low for %0d cycles from header + %0d", cycle, cycles, stop);
             reset_then_job((job + 1) % job_count);
         end
     endtask
@@ -591,47 +619,59 @@ module fit_tile_tb;
             eager = 1'b0;
             send_job(job, JOB_BEATS, 0);
             drain(1'b0);
+            if (stalled) begin
+                $display("cycle %0d: long reset after the hang", cycle);
+                apply_reset(16);
+                stalled = 1'b0;
+            end
         end
     endtask
 
-    // rst_n in each cycle of a return, with and without a second job behind it
+    // rst_n in each cycle of a return: with one result, with a second job running, and with a
+    // second result waiting behind the full buffer
     task run_reset_return;
         integer second;
+        integer reset_cycles;
         begin
             grant_delay_max = 0;
             round = 0;
-            for (second = 0; second < 2; second = second + 1) begin
+            for (second = 0; second < 3; second = second + 1) begin
                 for (offset = -1; offset <= 5; offset = offset + 1) begin
-                    for (length = 0; length < 2; length = length + 1) begin
-                        grant_hold = 1'b1;
+                    grant_hold = 1'b1;
+                    wait_idle(1'b0);
+                    send_job(round % job_count, JOB_BEATS, 0);
+                    round = round + 1;
+                    while (!rb_req && !stalled)
+                        idle_cycle(1'b0);
+                    if (second > 0) begin
                         wait_idle(1'b0);
                         send_job(round % job_count, JOB_BEATS, 0);
                         round = round + 1;
-                        while (!rb_req)
+                        repeat (second == 1 ? 20 + random_below(600) : fit_cycles_seen + 10)
                             idle_cycle(1'b0);
-                        if (second) begin
-                            wait_idle(1'b0);
-                            send_job(round % job_count, JOB_BEATS, 0);
-                            round = round + 1;
-                            repeat (random_below(2) ? 20 : fit_max + 10)
-                                idle_cycle(1'b0);
-                        end
-                        if (offset < 0) begin
-                            repeat (random_below(8))
-                                idle_cycle(1'b0);
-                        end else begin
-                            grant_hold = 1'b0;
-                            while (!rb_gnt)
-                                idle_cycle(1'b0);
-                            grant_hold = 1'b1;
-                            repeat (offset)
-                                @(negedge clk);
-                        end
-                        apply_reset(length ? 8 + random_below(24) : 1);
-                        grant_hold = 1'b0;
-                        reset_then_job(round % job_count);
-                        round = round + 1;
                     end
+                    if (offset < 0) begin
+                        repeat (random_below(8))
+                            idle_cycle(1'b0);
+                    end else begin
+                        grant_hold = 1'b0;
+                        while (!rb_gnt && !stalled)
+                            idle_cycle(1'b0);
+                        grant_hold = 1'b1;
+                        repeat (offset)
+                            @(negedge clk);
+                    end
+                    reset_cycles = pulse_cycles(0);
+                    apply_reset(reset_cycles);
+                    grant_hold = 1'b0;
+                    if (offset < 0)
+                        $display("cycle %0d: rst_n was low for %0d cycles, %0d jobs unfinished, none granted",
+                                 cycle, reset_cycles, (second > 0) + 1);
+                    else
+                        $display("cycle %0d: rst_n was low for %0d cycles from rb_gnt + %0d, %0d jobs unfinished",
+                                 cycle, reset_cycles, offset, (second > 0) + 1);
+                    reset_then_job(round % job_count);
+                    round = round + 1;
                 end
             end
         end
@@ -658,8 +698,13 @@ module fit_tile_tb;
             $display("seed %0d", seed);
         if ($value$plusargs("set=%s", vector_set))
             $display("vector set %s", vector_set);
+        if ($value$plusargs("pulse=%s", pulse))
+            $display("rst_n pulses %s", pulse);
+        short_pulses = (pulse == "short");
         for (index = 0; index < 16; index = index + 1)
             job_of[index] = 0;
+        for (index = 0; index < CHECKS; index = index + 1)
+            check_errors[index] = 0;
 
         if (test == "workload" || test == "workload_hold")
             load_vectors("workload");
@@ -672,7 +717,7 @@ module fit_tile_tb;
 
         // reset from whatever state the tile starts in
         @(negedge clk);
-        length = (test == "reset") ? 1 : 8 + random_below(8);
+        length = pulse_cycles(0);
         bus_quiet;
         apply_reset(length);
 
@@ -682,10 +727,14 @@ module fit_tile_tb;
             run_workload;
         else if (test == "workload_hold")
             run_workload_hold;
-        else if (test == "reset")
+        else if (test == "reset") begin
+            recover = 1'b1;
             run_reset_load;
-        else if (test == "reset_return")
+        end else if (test == "reset_return") begin
+            recover = 1'b1;
+            run_first_job;
             run_reset_return;
+        end
         else if (test == "protocol")
             run_protocol;
         else begin

@@ -68,6 +68,9 @@ class Job:
     def results(self):
         result = self.fit()
         check_result(self, result)
+        reference = tile.reference(self.cells, self.count, self.sigma, self.degenerate)
+        if any(result[key] != reference[key] for key in ("energy", "px", "py", "chi2_1", "chi2_2", "singular")):
+            raise SystemExit(f"{self.name}: the program and the model's reference differ")
         clean = [cell if index < self.count else (0, 0, 0) for index, cell in enumerate(self.cells)]
         if self.fit(clean) != result:
             raise SystemExit(f"{self.name}: the model reads cells at or above the count")
@@ -153,6 +156,18 @@ def directed_jobs(rng):
                     layer=2, slot=6))
     jobs.append(Job("uniform random cells", uniform_cells(rng, 64), 64, layer=4, slot=4))
     jobs.append(Job("odd count, upper half stale", shower(rng, 7), 7, layer=1, slot=3))
+    jobs.extend(singular_jobs(rng, 2))
+    return jobs
+
+
+def singular_jobs(rng, number):
+    """Two-photon layers whose solve meets a zero pivot."""
+    jobs = []
+    while len(jobs) < number:
+        cells = shower(rng, 48, photons=2, spread=1.2)
+        job = Job("two photons, zero pivot", cells, len(cells), layer=len(jobs) + 2, slot=len(jobs) + 4)
+        if job.fit(cells + [(0, 0, 0)] * (CELLS - len(cells)))["singular"]:
+            jobs.append(job)
     return jobs
 
 
@@ -165,7 +180,9 @@ def review_jobs(rng):
     heavy = [(16383, 7, -3)] * 63 + [(1, 8, -3)]
     jobs.append(Job("63 cells in one bin and one beside it", heavy, 64, layer=2, slot=3))
     compact = [(3000 + 100 * k, k % 2, k // 2 % 2) for k in range(64)]
-    jobs.append(Job("all cells within one bin width", compact, 64, sigma=bits(40.0), layer=3, slot=4))
+    jobs.append(Job("compact cells, bins wider than the layer", compact, 64, sigma=bits(40.0), layer=3, slot=4))
+    spread = [(700 + 211 * k, k % 8 - 4, k // 8 - 4) for k in range(64)]
+    jobs.append(Job("all cells in one bin, sigma 0", spread, 64, sigma=0, layer=3, slot=3))
     jobs.append(Job("zero cells", [], 0, layer=4, slot=5))
     jobs.append(Job("all E = 0", [(0, x, y) for _, x, y in uniform_cells(rng, 64)], 64, layer=5, slot=6))
     jobs.append(Job("one cell at (0,0)", [(5000, 0, 0)], 1, layer=6, slot=7))
