@@ -9,8 +9,8 @@ module fit_tile_tb;
     localparam ERRORS_SHOWN = 10;
     localparam CHECKS = 12;
 
-    // rst_n is registered at the tile's pin like every input, so the outputs answer a reset one
-    // cycle late. Outputs are judged again from the second edge after rst_n is sampled high.
+    // the outputs may answer rst_n a cycle late, as through a pin register, so they are judged
+    // again from the second edge after rst_n is sampled high
     localparam RESET_LATENCY = 1;
 
     // a tile that shows no progress for this long is taken as hung
@@ -74,7 +74,6 @@ module fit_tile_tb;
     integer     job_of [0:15];
     integer     return_job = 0;
     integer     beats_compared = 0;
-    integer     results_compared = 0;
     integer     total_jobs = 0;
     integer     total_results = 0;
     integer     total_discarded = 0;
@@ -84,7 +83,6 @@ module fit_tile_tb;
     integer     fit_min = 0;
     integer     fit_max = 0;
     integer     fits_timed = 0;
-    integer     last_end_cycle = 0;
     integer     progress_cycle = 0;
 
     // driver state, read by the monitor at the edge that samples it
@@ -302,7 +300,6 @@ module fit_tile_tb;
             if (checked && expect_last) begin
                 results_done = results_done + 1;
                 total_results = total_results + 1;
-                last_end_cycle = cycle;
                 progress_cycle = cycle;
             end
             gnt_history = {gnt_history[2:0], rb_gnt};
@@ -377,13 +374,9 @@ module fit_tile_tb;
 
     task wait_idle;
         input noisy;
-        integer waited;
         begin
-            waited = 0;
-            while (!(tile_idle && rst_n && (settle == 0 || eager)) && !stalled) begin
+            while (!(tile_idle && rst_n && (settle == 0 || eager)) && !stalled)
                 idle_cycle(noisy);
-                waited = waited + 1;
-            end
         end
     endtask
 
