@@ -15,7 +15,9 @@ module regfile (
     input  wire [31:0] write_data0,
     input  wire        write_enable1,
     input  wire [4:0]  write_addr1,
-    input  wire [31:0] write_data1
+    input  wire [31:0] write_data1,
+
+    output wire [127:0] result_data
 );
 
     wire [31:0] entry_value [0:31];
@@ -47,16 +49,21 @@ module regfile (
     endgenerate
 
     // same-cycle bypass
-    wire [4:0]  read_addr [0:2];
-    reg  [31:0] read_data [0:2];
+    wire [4:0]  read_addr [0:6];
+    reg  [31:0] read_data [0:6];
 
     assign read_addr[0] = read_addr0;
     assign read_addr[1] = read_addr1;
     assign read_addr[2] = read_addr2;
+    assign read_addr[3] = 5'd28;
+    assign read_addr[4] = 5'd29;
+    assign read_addr[5] = 5'd30;
+    assign read_addr[6] = 5'd31;
 
+    // ports 3 to 6 are fixed on the result registers R28 to R31
     genvar p;
     generate
-        for (p = 0; p < 3; p = p + 1) begin : gen_read
+        for (p = 0; p < 7; p = p + 1) begin : gen_read
             always @* begin
                 if (write_enable0 && write_addr0 == read_addr[p])
                     read_data[p] = write_data0;
@@ -71,6 +78,7 @@ module regfile (
     assign read_data0 = read_data[0];
     assign read_data1 = read_data[1];
     assign read_data2 = read_data[2];
+    assign result_data = {read_data[6], read_data[5], read_data[4], read_data[3]};
 
     always @(posedge clk) begin
         if (rst_n) begin

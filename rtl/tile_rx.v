@@ -11,10 +11,8 @@ module tile_rx (
     input  wire        idle,
 
     output wire        header,
-    output reg         loading,
     output reg  [2:0]  layer,
     output reg  [2:0]  slot,
-    output reg  [6:0]  count,
     output reg         degenerate,
     output reg  [31:0] sigma,
 
@@ -23,6 +21,9 @@ module tile_rx (
     output wire [63:0] cell_pair,
     output wire        loaded
 );
+
+    reg        loading;
+    reg [6:0]  count;
 
     // pin registers
     reg        valid_q;

@@ -51,7 +51,8 @@ module tile_tx (
             else if (send)
                 sent <= sent + 2'd1;
 
-            rb_req <= (full | load) & ~send & ~gnt_q;
+            // the grant at the pin drops the request at once, so it is low in the cycle after rb_gnt
+            rb_req <= (full | load) & ~send & ~gnt_q & ~rb_gnt;
         end
     end
 

@@ -4,6 +4,7 @@ module regfile_tb;
     reg         rst_n = 1'b0;
     reg  [4:0]  read_addr [0:2];
     wire [31:0] read_data [0:2];
+    wire [127:0] result_data;
     reg         write_enable0 = 1'b0;
     reg  [4:0]  write_addr0 = 5'd0;
     reg  [31:0] write_data0 = 32'd0;
@@ -36,7 +37,8 @@ module regfile_tb;
         .write_data0   (write_data0),
         .write_enable1 (write_enable1),
         .write_addr1   (write_addr1),
-        .write_data1   (write_data1)
+        .write_data1   (write_data1),
+        .result_data   (result_data)
     );
 
     always #5 clk = ~clk;
@@ -74,6 +76,12 @@ module regfile_tb;
                     bypass0_hits = bypass0_hits + 1;
                 else if (write_enable1 && write_addr1 == read_addr[port])
                     bypass1_hits = bypass1_hits + 1;
+            end
+            checks = checks + 1;
+            if (result_data !== {expected_read(5'd31), expected_read(5'd30), expected_read(5'd29), expected_read(5'd28)}) begin
+                errors = errors + 1;
+                if (errors < 10)
+                    $display("mismatch t=%0t result registers: got %h", $time, result_data);
             end
         end
     endtask

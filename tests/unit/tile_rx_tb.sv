@@ -8,10 +8,8 @@ module tile_rx_tb;
     reg  [63:0] db_data = 64'd0;
 
     wire        header;
-    wire        loading;
     wire [2:0]  layer;
     wire [2:0]  slot;
-    wire [6:0]  count;
     wire        degenerate;
     wire [31:0] sigma;
     wire        cell_valid;
@@ -38,12 +36,10 @@ module tile_rx_tb;
         .db_sel     (db_sel),
         .db_last    (db_last),
         .db_data    (db_data),
-        .idle       (~loading),
+        .idle       (1'b1),
         .header     (header),
-        .loading    (loading),
         .layer      (layer),
         .slot       (slot),
-        .count      (count),
         .degenerate (degenerate),
         .sigma      (sigma),
         .cell_valid (cell_valid),
@@ -183,7 +179,7 @@ module tile_rx_tb;
 
             // header fields, held through the job
             checks = checks + 1;
-            if (layer !== job_header[2:0] || slot !== job_header[5:3] || count !== job_header[12:6]
+            if (layer !== job_header[2:0] || slot !== job_header[5:3]
                 || degenerate !== job_header[13] || sigma !== job_header[63:32])
                 fail("header fields");
 
@@ -229,8 +225,6 @@ module tile_rx_tb;
                 if (read_data !== (k < job_count ? cell_word[k] : 32'd0) || energy !== read_data[13:0])
                     fail("cell buffer");
             end
-            if (loading)
-                fail("still loading");
         end
 
         repeat (4) @(negedge clk);

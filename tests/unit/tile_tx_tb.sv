@@ -111,14 +111,14 @@ module tile_tx_tb;
                 fail("bus not idle");
             end
 
-            // rb_req rises with the load and drops one edge after the grant is sampled
+            // rb_req rises with the load and drops at the edge that samples the grant
             if (cycle == load_cycle)
                 req_expected = 1'b1;
-            if (cycle == grant_cycle + 1)
+            if (cycle == grant_cycle)
                 req_expected = 1'b0;
             if (rb_req !== req_expected)
                 fail("rb_req");
-            if (full !== (req_expected || (beat >= 0 && beat < 2)))
+            if (full !== (req_expected || (beat >= -1 && beat < 2)))
                 fail("full");
         end
     end
