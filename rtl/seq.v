@@ -168,7 +168,8 @@ module seq (
                               && ((fetch_c_set == 3'd5) ? fetch_c_val != 6'd0 : counter_live[0]);
     wire       fetch_taken1 = fetch_c_jmp == JUMP_C1
                               && ((fetch_c_set == 3'd6) ? fetch_c_val != 6'd0 : counter_live[1]);
-    wire [8:0] rom_addr = !advance ? 9'd0
+    // a reset returns the fetch stage to the first word, whatever issues in its cycle
+    wire [8:0] rom_addr = !(advance && rst_n) ? 9'd0
                         : (fetch_taken0 | fetch_taken1) ? fetch_c_addr
                         : fetch_pc + 9'd1;
     wire [85:0] rom_word;
