@@ -6,6 +6,7 @@ module cell_buffer (
     input  wire        load_enable,
     input  wire [4:0]  load_beat,
     input  wire [63:0] load_data,
+    input  wire [1:0]  load_keep,
 
     input  wire        write_enable,
     input  wire [5:0]  write_addr,
@@ -38,7 +39,7 @@ module cell_buffer (
 
             always @(posedge entry_clk) begin
                 if (load_hit)
-                    value <= load_data[32 * (i % 2) +: 32];
+                    value <= load_data[32 * (i % 2) +: 32] & {32{load_keep[i % 2]}};
                 else
                     value <= write_data;
             end

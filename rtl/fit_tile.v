@@ -37,6 +37,7 @@ module fit_tile #(
     wire        cell_valid;
     wire [4:0]  cell_beat;
     wire [63:0] cell_pair;
+    wire [1:0]  cell_keep;
     wire        loaded;
     wire        idle;
 
@@ -57,6 +58,7 @@ module fit_tile #(
         .cell_valid (cell_valid),
         .cell_beat  (cell_beat),
         .cell_pair  (cell_pair),
+        .cell_keep  (cell_keep),
         .loaded     (loaded)
     );
 
@@ -75,6 +77,7 @@ module fit_tile #(
         .clear      (header),
         .cell_valid (cell_valid),
         .cell_pair  (cell_pair),
+        .cell_keep  (cell_keep),
         .s0         (s0),
         .sx         (sx),
         .sy         (sy),
@@ -99,6 +102,7 @@ module fit_tile #(
         .load_enable  (cell_valid),
         .load_beat    (cell_beat),
         .load_data    (cell_pair),
+        .load_keep    (cell_keep),
         .write_enable (buffer_write_enable),
         .write_addr   (buffer_write_addr),
         .write_data   (buffer_write_data),

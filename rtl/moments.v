@@ -6,6 +6,7 @@ module moments (
     input  wire        clear,
     input  wire        cell_valid,
     input  wire [63:0] cell_pair,
+    input  wire [1:0]  cell_keep,
 
     output reg  [19:0] s0,
     output reg  [28:0] sx,
@@ -15,8 +16,11 @@ module moments (
     output reg  [36:0] syy
 );
 
-    // first products, E * x and E * y
+    // first products, E * x and E * y; cells beyond the count are dropped at the sums, off the
+    // multiplier paths
     reg                valid_a;
+    reg         [1:0]  keep_a;
+    reg         [1:0]  keep_b;
     reg  signed [22:0] ex_a [0:1];
     reg  signed [22:0] ey_a [0:1];
     reg         [13:0] e_a  [0:1];
@@ -41,6 +45,7 @@ module moments (
             wire signed [22:0] ey = $signed({1'b0, energy}) * y;
 
             always @(posedge clk_a) begin
+                keep_a[lane] <= cell_keep[lane];
                 ex_a[lane] <= ex;
                 ey_a[lane] <= ey;
                 e_a[lane] <= energy;
@@ -71,6 +76,7 @@ module moments (
             wire signed [30:0] eyy = ey_a[lane] * y_a[lane];
 
             always @(posedge clk_b) begin
+                keep_b[lane] <= keep_a[lane];
                 exx_b[lane] <= exx;
                 exy_b[lane] <= exy;
                 eyy_b[lane] <= eyy;
@@ -106,15 +112,33 @@ module moments (
         .gated_clk   (clk_second)
     );
 
+    wire [19:0] e_term [0:1];
+    wire [28:0] ex_term [0:1];
+    wire [28:0] ey_term [0:1];
+    wire [36:0] exx_term [0:1];
+    wire [36:0] exy_term [0:1];
+    wire [36:0] eyy_term [0:1];
+
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : gen_term
+            assign e_term[lane] = {6'd0, e_a[lane]} & {20{keep_a[lane]}};
+            assign ex_term[lane] = {{6{ex_a[lane][22]}}, ex_a[lane]} & {29{keep_a[lane]}};
+            assign ey_term[lane] = {{6{ey_a[lane][22]}}, ey_a[lane]} & {29{keep_a[lane]}};
+            assign exx_term[lane] = {{6{exx_b[lane][30]}}, exx_b[lane]} & {37{keep_b[lane]}};
+            assign exy_term[lane] = {{6{exy_b[lane][30]}}, exy_b[lane]} & {37{keep_b[lane]}};
+            assign eyy_term[lane] = {{6{eyy_b[lane][30]}}, eyy_b[lane]} & {37{keep_b[lane]}};
+        end
+    endgenerate
+
     always @(posedge clk_first) begin
         if (clear) begin
             s0 <= 20'd0;
             sx <= 29'd0;
             sy <= 29'd0;
         end else begin
-            s0 <= s0 + {6'd0, e_a[0]} + {6'd0, e_a[1]};
-            sx <= sx + {{6{ex_a[0][22]}}, ex_a[0]} + {{6{ex_a[1][22]}}, ex_a[1]};
-            sy <= sy + {{6{ey_a[0][22]}}, ey_a[0]} + {{6{ey_a[1][22]}}, ey_a[1]};
+            s0 <= s0 + e_term[0] + e_term[1];
+            sx <= sx + ex_term[0] + ex_term[1];
+            sy <= sy + ey_term[0] + ey_term[1];
         end
     end
 
@@ -124,9 +148,9 @@ module moments (
             sxy <= 37'd0;
             syy <= 37'd0;
         end else begin
-            sxx <= sxx + {{6{exx_b[0][30]}}, exx_b[0]} + {{6{exx_b[1][30]}}, exx_b[1]};
-            sxy <= sxy + {{6{exy_b[0][30]}}, exy_b[0]} + {{6{exy_b[1][30]}}, exy_b[1]};
-            syy <= syy + {{6{eyy_b[0][30]}}, eyy_b[0]} + {{6{eyy_b[1][30]}}, eyy_b[1]};
+            sxx <= sxx + exx_term[0] + exx_term[1];
+            sxy <= sxy + exy_term[0] + exy_term[1];
+            syy <= syy + eyy_term[0] + eyy_term[1];
         end
     end
 

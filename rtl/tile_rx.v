@@ -19,6 +19,7 @@ module tile_rx (
     output wire        cell_valid,
     output reg  [4:0]  cell_beat,
     output wire [63:0] cell_pair,
+    output wire [1:0]  cell_keep,
     output wire        loaded
 );
 
@@ -84,11 +85,10 @@ module tile_rx (
         end
     end
 
-    // cells at or above the count are loaded as zero
-    wire keep_even = {1'b0, cell_beat, 1'b0} < count;
-    wire keep_odd = {1'b0, cell_beat, 1'b1} < count;
-
-    assign cell_pair = {data_q[63:32] & {32{keep_odd}}, data_q[31:0] & {32{keep_even}}};
+    // cells at or above the count are to be taken as zero
+    assign cell_keep[0] = {1'b0, cell_beat, 1'b0} < count;
+    assign cell_keep[1] = {1'b0, cell_beat, 1'b1} < count;
+    assign cell_pair = data_q;
 
     // protocol checks
     always @(posedge clk) begin

@@ -5,6 +5,7 @@ module cell_buffer_tb;
     reg         load_enable = 1'b0;
     reg  [4:0]  load_beat = 5'd0;
     reg  [63:0] load_data = 64'd0;
+    reg  [1:0]  load_keep = 2'b11;
     reg         write_enable = 1'b0;
     reg  [5:0]  write_addr = 6'd0;
     reg  [31:0] write_data = 32'd0;
@@ -27,6 +28,7 @@ module cell_buffer_tb;
         .load_enable  (load_enable),
         .load_beat    (load_beat),
         .load_data    (load_data),
+        .load_keep    (load_keep),
         .write_enable (write_enable),
         .write_addr   (write_addr),
         .write_data   (write_data),
@@ -76,8 +78,9 @@ module cell_buffer_tb;
                 load_enable = 1'b1;
                 load_beat = k[4:0];
                 load_data = {$urandom, $urandom};
-                expected[2 * k] = load_data[31:0];
-                expected[2 * k + 1] = load_data[63:32];
+                load_keep = $urandom_range(0, 3) != 0 ? 2'b11 : {1'b0, k[0]};
+                expected[2 * k] = load_keep[0] ? load_data[31:0] : 32'd0;
+                expected[2 * k + 1] = load_keep[1] ? load_data[63:32] : 32'd0;
             end
             @(negedge clk);
             load_enable = 1'b0;

@@ -15,6 +15,7 @@ module tile_rx_tb;
     wire        cell_valid;
     wire [4:0]  cell_beat;
     wire [63:0] cell_pair;
+    wire [1:0]  cell_keep;
     wire        loaded;
 
     wire [19:0] s0;
@@ -45,6 +46,7 @@ module tile_rx_tb;
         .cell_valid (cell_valid),
         .cell_beat  (cell_beat),
         .cell_pair  (cell_pair),
+        .cell_keep  (cell_keep),
         .loaded     (loaded)
     );
 
@@ -55,6 +57,7 @@ module tile_rx_tb;
         .clear      (header),
         .cell_valid (cell_valid),
         .cell_pair  (cell_pair),
+        .cell_keep  (cell_keep),
         .s0         (s0),
         .sx         (sx),
         .sy         (sy),
@@ -70,6 +73,7 @@ module tile_rx_tb;
         .load_enable  (cell_valid),
         .load_beat    (cell_beat),
         .load_data    (cell_pair),
+        .load_keep    (cell_keep),
         .write_enable (1'b0),
         .write_addr   (6'd0),
         .write_data   (32'd0),
