@@ -31,8 +31,7 @@ module operand_mux (
                 4'd6: value = cell_x;
                 4'd7: value = cell_y;
                 4'd8: value = cell_word;
-                4'd9: value = sigma;
-                default: value = 32'd0;
+                default: value = sigma;
             endcase
         end
     end
