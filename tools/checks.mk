@@ -1,0 +1,122 @@
+# own checks beside sign-off: poppy runs reset from X and the scan shift, laypnr times the block flat
+CHECKS_BUILD := build/checks
+CHECKS_TIMEOUT ?= 1800
+CHECKS_SEED ?= 1
+CHECKS_KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
+CHECKS_MODELS := $(CHECKS_BUILD)/models/models.f
+CHECKS_STAGES := global place cts route final
+
+# the latest saved stage of a level that has FILE ($(call checks_latest,LEVEL,SUFFIX))
+checks_latest = $(lastword $(foreach stage,$(CHECKS_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(1)/$(stage)$(2)),$(stage))))
+
+.PHONY: checks checks-models checks-reset-x checks-scan checks-slvt checks-flat
+checks:
+	@passed=0; failed=0; for check in checks-reset-x checks-scan checks-slvt; do \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+checks-models:
+	@python3 scripts/reset_x_cells.py --kit $(CHECKS_KIT_VERILOG) --out $(CHECKS_BUILD)/models
+
+# $(call checks_sim,NAME,TOP,FILES,PASS): one poppy run; exit 0 and the bench's pass line are both needed
+define checks_sim
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@echo "poppy $(2) -> $(CHECKS_BUILD)/$(1)/sim.log"
+	@timeout $(CHECKS_TIMEOUT) $(SIM_EXE) sim --top $(2) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+	  --seed $(CHECKS_SEED) -nospecify $(3) > $(CHECKS_BUILD)/$(1)/sim.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '$(4): PASS' $(CHECKS_BUILD)/$(1)/sim.log; then \
+	    grep '$(4): PASS' $(CHECKS_BUILD)/$(1)/sim.log; \
+	  else \
+	    grep -m 12 -E '^(ERROR|error)|[Ee]rror:' $(CHECKS_BUILD)/$(1)/sim.log; \
+	    grep -E '$(4): (PASS|FAIL)' $(CHECKS_BUILD)/$(1)/sim.log; \
+	    echo "$(1): FAIL, simulator exit $$status (124 is the time-out), log $(CHECKS_BUILD)/$(1)/sim.log"; exit 1; \
+	  fi
+endef
+
+# reset from X: RTL and synthesized netlist of each level
+CHECKS_RESET := checks-reset-x-rtl-fit_tile checks-reset-x-rtl-emsplit checks-reset-x-synth-fit_tile checks-reset-x-synth-emsplit
+.PHONY: $(CHECKS_RESET)
+checks-reset-x:
+	@failed=0; for run in $(CHECKS_RESET); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$run || failed=$$((failed + 1)); done; \
+	echo "reset_x: $$failed of 4 runs failed"; test $$failed -eq 0
+
+checks-reset-x-rtl-fit_tile: checks-models
+	$(call checks_sim,reset_x/rtl_fit_tile,reset_x_fit_tile_tb,-f $(CHECKS_MODELS) $(call rtl_files,fit_tile) tests/reset_x_fit_tile_tb.sv,reset_x fit_tile)
+checks-reset-x-rtl-emsplit: checks-models
+	$(call checks_sim,reset_x/rtl_emsplit,reset_x_emsplit_tb,-f $(CHECKS_MODELS) $(call rtl_files,emsplit) tests/reset_x_emsplit_tb.sv,reset_x emsplit)
+checks-reset-x-synth-fit_tile: checks-models
+	$(call checks_sim,reset_x/synth_fit_tile,reset_x_fit_tile_tb,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/synth.v tests/reset_x_fit_tile_tb.sv,reset_x fit_tile)
+checks-reset-x-synth-emsplit: checks-models
+	$(call checks_sim,reset_x/synth_emsplit,reset_x_emsplit_tb,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/synth.v $(FLOW_BUILD)/emsplit/synth.v tests/reset_x_emsplit_tb.sv,reset_x emsplit)
+
+# scan shift through every chain of the stitched netlist, the latest saved stage unless given
+SCAN_STAGE_fit_tile ?= $(call checks_latest,fit_tile,.v)
+SCAN_STAGE_emsplit ?= $(call checks_latest,emsplit,.v)
+SCAN_NETLIST_fit_tile = $(FLOW_BUILD)/fit_tile/$(SCAN_STAGE_fit_tile).v
+SCAN_NETLIST_emsplit = $(FLOW_BUILD)/emsplit/$(SCAN_STAGE_emsplit).v
+SCAN_BLOCKS_fit_tile :=
+SCAN_BLOCKS_emsplit = --block fit_tile=$(SCAN_NETLIST_fit_tile)
+SCAN_FILES_fit_tile = $(SCAN_NETLIST_fit_tile)
+SCAN_FILES_emsplit = $(SCAN_NETLIST_fit_tile) $(SCAN_NETLIST_emsplit)
+
+.PHONY: checks-scan-fit_tile checks-scan-emsplit
+checks-scan:
+	@failed=0; for level in fit_tile emsplit; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory checks-scan-$$level || failed=$$((failed + 1)); done; \
+	echo "scan shift: $$failed of 2 levels failed"; test $$failed -eq 0
+
+checks-scan-fit_tile checks-scan-emsplit: checks-scan-%: checks-models
+	@mkdir -p $(CHECKS_BUILD)/scan/$*
+	@rm -f $(CHECKS_BUILD)/scan/$*/scan_tb.sv $(CHECKS_BUILD)/scan/$*/chains.status
+	@test -n "$(SCAN_STAGE_$*)" || { echo "scan chains of $*: FAIL, no placed netlist in $(FLOW_BUILD)/$*"; exit 1; }
+	@echo "scan chains of $* in $(SCAN_NETLIST_$*)"
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST_$*) $(SCAN_BLOCKS_$*) --bench $(CHECKS_BUILD)/scan/$*/scan_tb.sv \
+	  --json $(CHECKS_BUILD)/scan/$*/chains.json > $(CHECKS_BUILD)/scan/$*/chains.txt 2>&1; \
+	  echo $$? > $(CHECKS_BUILD)/scan/$*/chains.status; grep -E '^scan chains: ' $(CHECKS_BUILD)/scan/$*/chains.txt; \
+	  test -s $(CHECKS_BUILD)/scan/$*/scan_tb.sv || { echo "scan chains of $*: FAIL, no bench written"; exit 1; }
+	$(call checks_sim,scan/$*,scan_shift_tb,-f $(CHECKS_MODELS) $(SCAN_FILES_$*) $(CHECKS_BUILD)/scan/$*/scan_tb.sv,scan shift)
+	@test "$$(cat $(CHECKS_BUILD)/scan/$*/chains.status)" = 0 || { echo "scan chains of $*: FAIL, see $(CHECKS_BUILD)/scan/$*/chains.txt"; exit 1; }
+
+# SLVT share of each level and of the whole block, from the flow's checks of the latest checked stage
+SLVT_STAGE_fit_tile ?= $(call checks_latest,fit_tile,.checks.log)
+SLVT_STAGE_emsplit ?= $(call checks_latest,emsplit,.checks.log)
+
+checks-slvt:
+	@test -n "$(SLVT_STAGE_fit_tile)" -a -n "$(SLVT_STAGE_emsplit)" || { echo "slvt share: FAIL, no checks log of a placed stage"; exit 1; }
+	@python3 scripts/slvt_share.py --tile $(FLOW_BUILD)/fit_tile/$(SLVT_STAGE_fit_tile).checks.log \
+	  --top $(FLOW_BUILD)/emsplit/$(SLVT_STAGE_emsplit).checks.log --top-netlist $(FLOW_BUILD)/emsplit/$(SLVT_STAGE_emsplit).v
+
+# flat timing of the routed block in laypnr: both modes at SS and FF, every tile with its own parasitics
+FLAT_STAGE ?= final
+FLAT_TOP_NETLIST ?= $(FLOW_BUILD)/emsplit/$(FLAT_STAGE).v
+FLAT_TILE_NETLIST ?= $(FLOW_BUILD)/fit_tile/$(FLAT_STAGE).v
+FLAT_TOP_SPEF ?= $(FLOW_BUILD)/emsplit/orfs/results/asap7/emsplit/base/6_final.spef
+FLAT_TILE_SPEF ?= $(FLOW_BUILD)/fit_tile/orfs/results/asap7/fit_tile/base/6_final.spef
+FLAT_SKEW_LIMIT ?= 100
+CHECKS_FLAT := checks-flat-func-slow checks-flat-func-fast checks-flat-shift-slow checks-flat-shift-fast
+flat_libs = $(call kit_libs,$(1)) $(KIT_LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: $(CHECKS_FLAT)
+checks-flat:
+	@failed=0; for run in $(CHECKS_FLAT); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$run || failed=$$((failed + 1)); done; \
+	echo "flat timing: $$failed of 4 runs failed"; test $$failed -eq 0
+
+$(CHECKS_FLAT): checks-flat-%:
+	@mkdir -p $(CHECKS_BUILD)/flat
+	@echo "laypnr scripts/flat_timing.tcl -> $(CHECKS_BUILD)/flat/$*.log"
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	case $$corner in slow) libs="$(call flat_libs,SS)";; fast) libs="$(call flat_libs,FF)";; esac; \
+	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/emsplit_$$mode.sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	  FLAT_REPORT=$(CHECKS_BUILD)/flat/$*.txt \
+	  timeout $(CHECKS_TIMEOUT) $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_splash scripts/flat_timing.tcl \
+	  > $(CHECKS_BUILD)/flat/$*.log 2>&1; status=$$?; \
+	grep -E '^flat ' $(CHECKS_BUILD)/flat/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^flat $$mode $$corner: pass" $(CHECKS_BUILD)/flat/$*.log; then \
+	  grep -m 5 -E '^\[ERROR|^Error' $(CHECKS_BUILD)/flat/$*.log; \
+	  echo "flat $*: FAIL, laypnr exit $$status (124 is the time-out), log $(CHECKS_BUILD)/flat/$*.log"; exit 1; \
+	fi
