@@ -206,7 +206,7 @@ cluster whose header is accepted after the configuration packet's last beat.
    * - z[l], position of layer l
      - l as binary32 (0.0, 1.0, ... 7.0)
    * - threshold, split threshold
-     - 0.25 (0x3E800000)
+     - 0.6 (0x3F19999A)
 
 A configuration header is held with cs_ready low until every cluster slot is free, so that every
 cluster is processed under one configuration. The configuration is never changed while a cluster
