@@ -5,7 +5,7 @@ module fit_tile_tb;
     localparam TILE_CHAINS = 13;
     localparam JOB_BEATS = 33;
     localparam JOB_WORDS = 36;
-    localparam MAX_JOBS = 160;
+    localparam MAX_JOBS = 200;
     localparam ERRORS_SHOWN = 10;
     localparam CHECKS = 12;
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Job vectors for the fit tile's testbench, with the results of the tile model.
 
-Writes tests/cases/fit_tile/{directed,review,random,workload}.hex. Each file holds the job count
+Writes tests/cases/fit_tile/{directed,review,random,workload,tables}.hex. Each file holds the job count
 in its first word and then 36 words a job: the job header, the 32 cell beats and the three
 result beats that the model gives.
 """
@@ -200,6 +200,11 @@ def review_jobs(rng):
     for number, sigma in enumerate([0x00000000, 0xC0000000, 0x7F7FFFFF, 0x00000001, 0x00800000]):
         jobs.append(Job(f"sigma {sigma:08x}", shower(rng, 30), 30, sigma=sigma, layer=(6 + number) % 8,
                         slot=(2 + number) % 8))
+    for number, sigma in enumerate([0x7F800000, 0x7FC00000, 0xFF800000]):
+        jobs.append(Job(f"sigma {sigma:08x}", shower(rng, 30), 30, sigma=sigma, layer=number, slot=number + 1))
+    rounding = [(16383, 8, 1)] * 32 + [(31, -8, 1), (63, 1, 1)]
+    jobs.append(Job("moment sum 2^25 - 1, which rounds up to a power of two", rounding, len(rounding),
+                    layer=6, slot=2))
     jobs.append(Job("layer 7, slot 7, unused header bits set", shower(rng, 20), 20, layer=7, slot=7,
                     spare_bits=0x3FFFF))
     return jobs
@@ -225,6 +230,53 @@ def random_jobs(rng, number):
         spare = rng.randrange(1 << 18) if rng.random() < 0.25 else 0
         jobs.append(Job(f"random {index}", cells, count, sigma=sigma, layer=rng.randrange(8),
                         slot=rng.randrange(8), spare_bits=spare))
+    return jobs
+
+
+def rsq_entry(job):
+    """The seed-table entry of the layer's reciprocal square root, or None where the table is not read."""
+    operands = []
+    original = tile.rsq
+
+    def recorded(value):
+        operands.append(value)
+        return original(value)
+
+    tile.rsq = recorded
+    try:
+        tile.reference(job.cells, job.count, job.sigma, job.degenerate)
+    finally:
+        tile.rsq = original
+    _, exponent, significand = fp32.unpack(operands[0])
+    if significand == 0:
+        return None
+    return ((exponent & 1) << fp32.RSQ_INDEX_BITS) | ((significand & 0x7FFFFF) >> (23 - fp32.RSQ_INDEX_BITS))
+
+
+def table_jobs(rng, earlier, limit=4000):
+    """Layers that reach the reciprocal square root's seed entries which no earlier job reaches.
+
+    Each layer takes one square root, for its axis, so every entry needs a job of its own.
+    """
+    reached = {rsq_entry(job) for job in earlier}
+    jobs = []
+    for _ in range(limit):
+        if len(reached - {None}) == 2 << fp32.RSQ_INDEX_BITS:
+            break
+        count = rng.randrange(2, 65)
+        kind = rng.randrange(3)
+        if kind == 0:
+            cells = uniform_cells(rng, count)
+        else:
+            cells = shower(rng, count, photons=kind, elongation=rng.uniform(1.0, 4.0))
+        sigma = SIGMA_DEFAULT if rng.random() < 0.5 else bits(rng.uniform(0.3, 10.0))
+        job = Job(f"table {len(jobs)}", cells, min(count, len(cells)), sigma=sigma, layer=rng.randrange(8),
+                  slot=rng.randrange(8))
+        entry = rsq_entry(job)
+        if entry not in reached:
+            reached.add(entry)
+            job.name += f", square-root seed {entry}"
+            jobs.append(job)
     return jobs
 
 
@@ -261,11 +313,16 @@ def main():
     parser.add_argument("--seed", type=int, default=20261225)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
-    rng = random.Random(arguments.seed)
-    write_set(arguments.out, "directed", directed_jobs(rng), rng)
-    write_set(arguments.out, "review", review_jobs(rng), rng)
-    write_set(arguments.out, "random", random_jobs(rng, 80), rng)
-    write_set(arguments.out, "workload", workload_jobs(rng, 16), rng)
+    makers = {"directed": directed_jobs, "review": review_jobs, "random": lambda rng: random_jobs(rng, 80),
+              "workload": lambda rng: workload_jobs(rng, 16)}
+    sets = {}
+    for name, maker in makers.items():
+        rng = random.Random(f"{arguments.seed}-{name}")
+        sets[name] = (maker(rng), rng)
+    rng = random.Random(f"{arguments.seed}-tables")
+    sets["tables"] = (table_jobs(rng, [job for jobs, _ in sets.values() for job in jobs]), rng)
+    for name, (jobs, rng) in sets.items():
+        write_set(arguments.out, name, jobs, rng)
 
 
 if __name__ == "__main__":
