@@ -50,11 +50,23 @@
       "tests/emsplit_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=smoke"
-    ]
+    "data": [
+      "tests/cases/emsplit"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 22,
+    "plusargs": {
+      "workload": "+test=workload +verilator+error+limit+100000",
+      "config": "+test=config +verilator+error+limit+100000",
+      "backpressure": "+test=backpressure +verilator+error+limit+100000",
+      "frame": "+test=frame +verilator+error+limit+100000",
+      "reset": "+test=reset +verilator+rand+reset+2 +verilator+seed+5 +verilator+error+limit+100000",
+      "degenerate": "+test=degenerate +verilator+error+limit+100000",
+      "admission": "+test=admission +verilator+error+limit+100000",
+      "random1": "+test=random +seed=1 +verilator+error+limit+100000",
+      "random2": "+test=random +seed=2 +verilator+error+limit+100000",
+      "random3": "+test=random +seed=3 +verilator+error+limit+100000"
+    }
   },
   "spec": "doc/interface.rst",
   "model": "model/top.py",

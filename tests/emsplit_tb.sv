@@ -369,6 +369,8 @@ module emsplit_tb;
 
         // frame timer, bounded by a start at the rise of rst_n and one at the rise of cs_ready
         marker_in = marker_pipe[MARKER_DELAY-1];
+        if (verbose && frame_marker === 1'b1)
+            $display("cycle %0d: frame marker at the pin, frame numbers %0d and %0d", cycle, timer_number[0], timer_number[1]);
         marker_pipe = {marker_pipe[MARKER_DELAY-2:0], frame_marker === 1'b1};
         if (marker_in && zone && resets_seen > 0)
             fail_check("bench: a marker reached the frame timer while the block was in reset");

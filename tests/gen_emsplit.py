@@ -32,11 +32,6 @@ def f32(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 
-DEFAULT_SIGMA = [f32(2.0)] * 8
-DEFAULT_Z = [f32(float(layer)) for layer in range(8)]
-DEFAULT_THRESHOLD = f32(0.25)
-
-
 # beats
 
 class Beat:
