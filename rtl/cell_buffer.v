@@ -21,6 +21,12 @@ module cell_buffer (
 
     wire [31:0] entry_value [0:63];
 
+    // loads and scratch writes never meet, so each lane feeds its entries through one select
+    wire [31:0] lane_data [0:1];
+
+    assign lane_data[0] = load_enable ? load_data[31:0] & {32{load_keep[0]}} : write_data;
+    assign lane_data[1] = load_enable ? load_data[63:32] & {32{load_keep[1]}} : write_data;
+
     genvar i;
     generate
         for (i = 0; i < 64; i = i + 1) begin : gen_entry
@@ -38,10 +44,7 @@ module cell_buffer (
             );
 
             always @(posedge entry_clk) begin
-                if (load_hit)
-                    value <= load_data[32 * (i % 2) +: 32] & {32{load_keep[i % 2]}};
-                else
-                    value <= write_data;
+                value <= lane_data[i % 2];
             end
 
             assign entry_value[i] = value;
@@ -50,5 +53,12 @@ module cell_buffer (
 
     assign read_data = entry_value[read_addr];
     assign energy = entry_value[energy_addr][13:0];
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(load_enable && write_enable))
+                else $error("cell_buffer: scratch write during a load");
+        end
+    end
 
 endmodule
