@@ -52,7 +52,7 @@ module tile_rx (
 
     assign header = beat & ~loading;
     assign cell_valid = beat & loading;
-    assign loaded = cell_valid && cell_beat == 5'd31;
+    assign loaded = cell_valid & last_q;
 
     // job header
     wire header_clk;
@@ -97,7 +97,7 @@ module tile_rx (
                 else $error("tile_rx: job header while the tile is busy");
             assert (!(header && last_q))
                 else $error("tile_rx: db_last on a job header");
-            assert (!(cell_valid && last_q != loaded))
+            assert (!(cell_valid && last_q != (cell_beat == 5'd31)))
                 else $error("tile_rx: db_last not on the 33rd beat");
             assert (!(loading && !beat))
                 else $error("tile_rx: gap in a job");
