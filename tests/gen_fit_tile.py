@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Job vectors for the fit tile's testbench, with the results of the tile model.
 
-Writes tests/cases/fit_tile/{directed,review,random,workload,tables}.hex. Each file holds the job count
-in its first word and then 36 words a job: the job header, the 32 cell beats and the three
-result beats that the model gives.
+Writes tests/cases/fit_tile/{directed,review,random,workload,tables}.hex. Each file holds the
+job count in its first word and then 36 words a job: the job header, the 32 cell beats and the
+three result beats that the model gives.
 """
 
 import argparse
