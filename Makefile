@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_DIR ?= /opt/signoff
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 LEVELS := fit_tile emsplit
 comma := ,
 
