@@ -713,7 +713,8 @@ module seq (
         reg          source_read;
         integer      r;
 
-        if (!rst_n) begin
+        // an unknown reset at power-up takes the reset arm
+        if (!rst_n || rst_n === 1'bx) begin
             for (r = 0; r < 32; r = r + 1)
                 pending[r] = 3'd0;
             overwritten = 64'd0;
