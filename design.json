@@ -71,7 +71,8 @@
   "spec": "doc/interface.rst",
   "model": "model/top.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fit_tile"
   ],
   "platform": "asap7",
   "flow": {
