@@ -1,5 +1,5 @@
 module fit_tile #(
-    parameter TILE_CHAINS = 13
+    parameter TILE_CHAINS = 17
 ) (
     input  wire                   clk,
     input  wire                   rst_n,

@@ -2,7 +2,7 @@
 
 module fit_tile_tb;
 
-    localparam TILE_CHAINS = 13;
+    localparam TILE_CHAINS = 17;
     localparam JOB_BEATS = 33;
     localparam JOB_WORDS = 36;
     localparam MAX_JOBS = 200;
