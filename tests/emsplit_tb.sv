@@ -3,7 +3,6 @@
 module emsplit_tb;
 
     localparam NUM_TILES = 16;
-    localparam SCAN_CHAINS = NUM_TILES * 13 + 16;
     localparam F = 1536;
     localparam RESET_MIN = 8;
     localparam RESET_HOLD = 64;
@@ -58,7 +57,6 @@ module emsplit_tb;
     reg          res_ready = 1'b0;
     reg          frame_marker = 1'b0;
     wire         frame_error;
-    wire [SCAN_CHAINS-1:0] scan_out;
 
     emsplit dut (
         .clk          (clk),
@@ -74,8 +72,8 @@ module emsplit_tb;
         .frame_marker (frame_marker),
         .frame_error  (frame_error),
         .scan_en      (1'b0),
-        .scan_in      ({SCAN_CHAINS{1'b0}}),
-        .scan_out     (scan_out)
+        .scan_in      ('0),
+        .scan_out     ()
     );
 
     // vectors
@@ -482,6 +480,9 @@ module emsplit_tb;
                             fail_check($sformatf("cluster header accepted with all %0d slots taken", SLOTS));
                         if (tokens_high < 8)
                             fail_check($sformatf("cluster header accepted with at most %0d tokens", tokens_high));
+                        // The frame number is allowed from the cycle before to the cycle after
+                        // the header's edge, because the header reaches ingress behind its pin
+                        // register, and from either bound of the timer's start.
                         frames = 16'd0;
                         for (index = 0; index < 2; index = index + 1) begin
                             frames[number_before[index] % 16] = 1'b1;
