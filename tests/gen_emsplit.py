@@ -322,7 +322,9 @@ def degenerate(rng):
 
     beats = cluster_packet(0x5D, shower(rng, cells_per_layer=(4, 8)))
     section.add(beats[:_layer_start(beats, 5) + 1])
-    section.add(cluster_packet(0x5E, shower(rng, cells_per_layer=(1, 4))))
+    beats = cluster_packet(0x5E, shower(rng, cells_per_layer=(1, 4)))
+    section.add(beats[:_layer_start(beats, 4)])
+    section.add(cluster_packet(0x63, shower(rng, cells_per_layer=(1, 4))))
 
     beats = [packet_header(1, 0x5F)]
     beats[0].last = True
