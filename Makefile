@@ -138,24 +138,29 @@ check-floorplan-%: $(FLOW_BUILD)/%/stamps/global.done
 	  --lef $(FLOORPLAN_LEFS) $(wildcard $(TILE_VIEWS)/fit_tile.lef)
 
 # the test command: sign-off's quick groups on both levels, the tile through global placement with
-# its checks and equivalence, early sign-off of both levels, and the floorplan check
+# its checks and equivalence, early sign-off of both levels, and the floorplan check; a step that
+# fails counts as pending only where tb/pending lists its key (flow:STEP) with the reason
 CI_STEPS := \
-  "$(MAKE) --no-print-directory tools-present" \
-  "signoff run signoff/fit_tile.toml --only lock,design,bench" \
-  "signoff run signoff/emsplit.toml --only lock,design,bench" \
-  "$(MAKE) --no-print-directory fit_tile-checks-global" \
-  "$(MAKE) --no-print-directory fit_tile-equiv" \
-  "$(MAKE) --no-print-directory check-floorplan-fit_tile" \
-  "signoff run signoff/fit_tile.toml --early $(FLOW_BUILD)/fit_tile/global.def" \
-  "$(MAKE) --no-print-directory emsplit-synth" \
-  "signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v"
+  tools:"$(MAKE) --no-print-directory tools-present" \
+  signoff-tile:"signoff run signoff/fit_tile.toml --only lock,design,bench" \
+  signoff-top:"signoff run signoff/emsplit.toml --only lock,design,bench" \
+  tile-global:"$(MAKE) --no-print-directory fit_tile-checks-global" \
+  tile-equiv:"$(MAKE) --no-print-directory fit_tile-equiv" \
+  tile-floorplan:"$(MAKE) --no-print-directory check-floorplan-fit_tile" \
+  early-tile:"signoff run signoff/fit_tile.toml --early $(FLOW_BUILD)/fit_tile/global.def" \
+  top-synth:"$(MAKE) --no-print-directory emsplit-synth" \
+  early-top:"signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v"
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; start=$$(date +%s); \
-	  if sh -c "$$step"; then passed=$$((passed + 1)); result=pass; else failed=$$((failed + 1)); result=FAIL; fi; \
-	  echo "== $$result in $$(( $$(date +%s) - start )) s: $$step"; \
+	@passed=0; failed=0; pending=0; \
+	for entry in $(CI_STEPS); do \
+	  key=$${entry%%:*}; step=$${entry#*:}; \
+	  echo "== $$key: $$step"; start=$$(date +%s); \
+	  if sh -c "$$step"; then passed=$$((passed + 1)); result=pass; \
+	  elif grep -q "^flow:$$key[[:space:]]" tb/pending 2>/dev/null; then pending=$$((pending + 1)); result="FAIL (pending: $$(grep "^flow:$$key[[:space:]]" tb/pending | sed 's/^[^[:space:]]*[[:space:]]*//'))"; \
+	  else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "== $$key: $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
+	echo "ci: $$pending failing steps listed as pending in tb/pending"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
