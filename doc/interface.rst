@@ -136,6 +136,15 @@ result word moves in every cycle in which res_valid and res_ready are both high.
 while cs_valid is high, and the beat then waits. The clusterizer may hold cs_valid low between any
 two beats. res_valid stays high with res_data unchanged until the word is taken.
 
+cs_ready comes from a register at its pin, so it cannot depend on the beat being offered. The
+block therefore takes beats into an input queue of four entries, and cs_ready is high in a cycle
+when the queue has room for that cycle's beat and for the beats that can still be in flight.
+ingress takes beats from the head of the queue. A beat that ingress cannot take yet (a header
+waiting for admission, or a cell beat waiting for its memory) waits at the head of the queue, the
+beats behind it wait in the queue, and cs_ready falls once the queue is full. At most three beats
+of a packet move after a header that waits at the head of the queue. The design does not rely
+on the queue for throughput: it is empty whenever ingress takes one beat a cycle.
+
 Cell stream
 -----------
 
@@ -194,7 +203,7 @@ A layer of count n therefore takes 1 + ceil(n / 2) beats, and a cluster packet t
 A configuration packet has nine payload beats. Beat l (0 to 7) holds the Gaussian width of layer l
 in bits 31:0 and the layer's position along the shower direction in bits 63:32, both binary32.
 The ninth beat holds the split threshold, binary32, in bits 31:0. The values take effect for every
-cluster whose header is accepted after the configuration packet's last beat.
+cluster admitted after the configuration packet's last beat.
 
 .. list-table:: Configuration after reset
    :header-rows: 1
@@ -208,7 +217,7 @@ cluster whose header is accepted after the configuration packet's last beat.
    * - threshold, split threshold
      - 0.6 (0x3F19999A)
 
-A configuration header is held with cs_ready low until every cluster slot is free, so that every
+A configuration header waits at the head of the input queue until every cluster slot is free, so that every
 cluster is processed under one configuration. The configuration is never changed while a cluster
 is in the block.
 
@@ -238,17 +247,18 @@ Admission and slots
 The block admits clusters at the rate at which its tiles can fit them. A token count T, in jobs,
 starts at NUM_TILES after reset. A free-running counter of period F, started by the reset, adds
 NUM_TILES to T each time it wraps, with the result limited to NUM_TILES - P. P is the number of
-admitted jobs whose layer has not yet been completely received. A cluster header is accepted only
-when T is at least 8 and a slot is free. Accepting it subtracts 8 from T and adds 8 to P. Each
+admitted jobs whose layer has not yet been completely received. A cluster is admitted in the first cycle in
+which its header is at the head of the input queue, T is at least 8 and a slot is free. Admission
+subtracts 8 from T and adds 8 to P. Each
 layer of an admitted cluster that has been completely received subtracts 1 from P.
 
 The P term keeps a cluster whose payload is paused from refilling tokens for tiles that its own
 jobs will still need, and the limit of NUM_TILES keeps a burst to what the tiles can start within
 one fit. A stream of NUM_TILES / 8 clusters a frame is never held.
 
-The block holds eight cluster slots. The lowest free slot is allocated when a cluster header is
-accepted. The slot is freed in the cycle in which the cluster's result word is taken at the
-result port. While no slot is free, a cluster header waits with cs_ready low.
+The block holds eight cluster slots. The lowest free slot is allocated when a cluster is
+admitted. The slot is freed in the cycle in which the cluster's result word is taken at the
+result port. While no slot is free, a cluster header waits at the head of the input queue.
 
 Layer memories
 --------------
@@ -256,8 +266,8 @@ Layer memories
 Memory l holds layer l of every slot, at word address slot x 32 + k for cell beat k. Words beyond
 the layer's cell beats keep older contents, and the tile ignores cells whose index is at or above
 the layer's count. Each memory has a single port. A dispatch read of a layer, once started, holds
-its memory for 32 consecutive cycles. A cell beat for that memory waits meanwhile, with cs_ready
-low. When a dispatch read and a cell beat want one memory in the same cycle, the read goes first.
+its memory for 32 consecutive cycles. A cell beat for that memory waits meanwhile at the head of
+the input queue. When a dispatch read and a cell beat want one memory in the same cycle, the read goes first.
 
 A layer is flagged degenerate when none of its cells has E above zero, or when every cell with E
 above zero lies on one (x, y) point. The flag is formed in integer logic while the cells arrive,
@@ -480,7 +490,8 @@ Result word
    * - 4
      - saturated, x0 or y0 was limited to the 16-bit range
    * - 3:0
-     - frame number, low four bits of the frame count in the cycle the header was accepted
+     - frame number, low four bits of the frame timer's frame number in the cycle the header moved
+       at the port
 
 No field is ever NaN or infinite. Result words leave in the order in which the clusters were
 admitted.
@@ -533,20 +544,20 @@ Where requests meet
    * - Requests
      - Outcome
    * - a dispatch read and a cell beat on one layer memory
-     - the dispatch read first, for its 32 reads, and the beat waits with cs_ready low
+     - the dispatch read first, for its 32 reads, and the beat waits in the input queue
    * - two tiles with results ready
      - the tile whose job was dispatched first is granted first
    * - a configuration packet while clusters are in the block
      - the configuration header waits until every slot is free
    * - a cluster header with fewer than 8 tokens or no free slot
-     - the header waits with cs_ready low
+     - the header waits at the head of the input queue
    * - a frame marker during a fit
      - the fit is unaffected, and only the frame count and frame_error change
    * - res_ready low while clusters arrive
-     - results wait in their slots, and cs_ready falls when the eighth slot is taken
+     - results wait in their slots, and a ninth cluster waits at the head of the input queue
    * - a token refill and a header acceptance in one cycle
      - the refill applies to the count after the acceptance
-   * - a slot freed and a header accepted in one cycle
+   * - a slot freed and a header waiting in one cycle
      - the freed slot is available from the next cycle
 
 Throughput and latency
