@@ -69,7 +69,7 @@ module config_regs (
 
     always @(posedge threshold_clk) begin
         if (!rst_n)
-            threshold_value <= 32'h3E800000;
+            threshold_value <= 32'h3F19999A;
         else
             threshold_value <= data[31:0];
     end

@@ -48,6 +48,7 @@ module ingress #(
     reg        in_first;
     reg        in_last;
     reg [63:0] in_data;
+    reg [3:0]  in_frame;
     reg        ready_seen;
 
     always @(posedge clk) begin
@@ -64,6 +65,7 @@ module ingress #(
         in_first <= cs_first;
         in_last <= cs_last;
         in_data <= cs_data;
+        in_frame <= frame_number;
     end
 
     // skid queue for the beats still in flight when cs_ready falls
@@ -73,7 +75,7 @@ module ingress #(
     reg [1:0] write_ptr;
     reg [1:0] read_ptr;
     reg [2:0] fill;
-    wire [65:0] entry [0:3];
+    wire [69:0] entry [0:3];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -96,7 +98,7 @@ module ingress #(
     generate
         for (i = 0; i < 4; i = i + 1) begin : gen_entry
             wire       entry_clk;
-            reg [65:0] value;
+            reg [69:0] value;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -106,7 +108,7 @@ module ingress #(
             );
 
             always @(posedge entry_clk) begin
-                value <= {in_first, in_last, in_data};
+                value <= {in_frame, in_first, in_last, in_data};
             end
 
             assign entry[i] = value;
@@ -114,7 +116,8 @@ module ingress #(
     endgenerate
 
     wire        head_valid = fill != 3'd0;
-    wire [65:0] head = entry[read_ptr];
+    wire [69:0] head = entry[read_ptr];
+    wire [3:0]  head_frame = head[69:66];
     wire        head_first = head[65];
     wire        head_last = head[64];
     wire [63:0] head_data = head[63:0];
@@ -377,7 +380,7 @@ module ingress #(
         admit_slot <= free_index;
         if (accept) begin
             tag_value[free_index] <= head_data[7:0];
-            frame_value[free_index] <= frame_number;
+            frame_value[free_index] <= head_frame;
             slot_format_error[free_index] <= fault;
         end else if (fault) begin
             slot_format_error[slot] <= 1'b1;
