@@ -15,15 +15,19 @@ module emsplit_tb;
     localparam MARKER_DELAY = 4;
     localparam ERROR_DELAY = 4;
 
-    // A header that the token rule and the slots allow may still wait this many cycles, for the
-    // pin registers and the update of the count. A cell beat may wait for one 32-cycle dispatch
-    // read and the same margin.
+    // Beats enter a queue of four at the pin, so a header that waits for admission lets at most
+    // three more beats move. The fourth proves that it was admitted.
+    localparam QUEUE_BEHIND = 3;
+
+    // The pin may stall for one 32-cycle dispatch read and this margin while nothing else holds
+    // the head of the queue.
     localparam HOLD_SLACK = 4;
     localparam BEAT_WAIT_LIMIT = 32 + 8;
 
     // A layer counts as received inside the block at most this many cycles after its last beat
-    // crossed the pin. The token bounds below allow for it.
-    localparam RECEIVE_DELAY = 16;
+    // moved at the pin, once its cluster is known to be admitted; this covers a memory wait and
+    // the queue.
+    localparam RECEIVE_DELAY = 48;
 
     localparam MAX_BEATS = 65536;
     localparam MAX_PACKETS = 2048;
@@ -120,10 +124,25 @@ module emsplit_tb;
     reg  [15:0]  queue_frames [0:QUEUE_SIZE-1];
     integer      queue_head = 0;
     integer      queue_tail = 0;
-    integer      outstanding = 0;
 
     integer      tail_packet = -1;
     integer      tail_layers = 0;
+    integer      tail_entry = -1;
+
+    // headers that moved at the pin and are not yet known to be admitted
+    localparam WAITING_SIZE = 16;
+    integer      waiting_packet [0:WAITING_SIZE-1];
+    integer      waiting_type [0:WAITING_SIZE-1];
+    integer      waiting_edge [0:WAITING_SIZE-1];
+    integer      waiting_behind [0:WAITING_SIZE-1];
+    integer      waiting_layers [0:WAITING_SIZE-1];
+    reg          waiting_possible [0:WAITING_SIZE-1];
+    integer      waiting_head = 0;
+    integer      waiting_tail = 0;
+    integer      moved_clusters = 0;
+    integer      known_clusters = 0;
+    integer      taken_clusters = 0;
+    integer      stall_cycles = 0;
     integer      tokens_high = NUM_TILES;
     integer      tokens_low = NUM_TILES;
     integer      pending_early = 0;
@@ -147,14 +166,13 @@ module emsplit_tb;
 
     reg          header_waiting = 1'b0;
     integer      header_offer_edge = 0;
-    integer      header_free_cycles = 0;
-    integer      beat_wait = 0;
     reg          hold_pending = 1'b0;
     reg  [127:0] hold_data = 128'd0;
     reg          error_prev = 1'b0;
 
     // tallies
     integer      clusters_accepted = 0;
+    integer      clusters_admitted = 0;
     integer      configs_accepted = 0;
     integer      headers_lost = 0;
     integer      beats_lost = 0;
@@ -167,6 +185,7 @@ module emsplit_tb;
 
     // what the stimulus reads, one edge late so that it never races the monitor
     integer      accepted_seen = 0;
+    integer      admitted_seen = 0;
     integer      results_seen = 0;
     integer      outstanding_seen = 0;
     integer      queue_seen = 0;
@@ -174,6 +193,7 @@ module emsplit_tb;
     reg          ready_seen = 1'b0;
     integer      ready_edge_seen = 0;
     integer      accept_edge [0:MAX_PACKETS-1];
+    integer      admit_edge [0:MAX_PACKETS-1];
     integer      last_edge [0:MAX_PACKETS-1];
     integer      result_edge [0:MAX_PACKETS-1];
     integer      moved_beats [0:MAX_PACKETS-1];
@@ -297,6 +317,64 @@ module emsplit_tb;
         error_at_edge <= frame_error;
     end
 
+    // layers of the tail cluster received at the pin in this cycle
+    task automatic layers_received;
+        input integer count;
+        begin
+            if (tail_entry >= waiting_head && tail_entry < waiting_tail) begin
+                waiting_layers[tail_entry % WAITING_SIZE] = waiting_layers[tail_entry % WAITING_SIZE] + count;
+            end else begin
+                pending_early = pending_early - count;
+                received_at[received_tail % 256] = cycle + RECEIVE_DELAY;
+                received_count[received_tail % 256] = count;
+                received_tail = received_tail + 1;
+            end
+        end
+    endtask
+
+    // whether the oldest waiting header is at or ahead of a packet's
+    function automatic reg admit_pending;
+        input integer packet;
+        integer       index;
+        begin
+            admit_pending = 1'b0;
+            for (index = waiting_head; index < waiting_tail; index = index + 1)
+                if (waiting_packet[index % WAITING_SIZE] == packet)
+                    admit_pending = 1'b1;
+        end
+    endfunction
+
+    // the oldest waiting header is now known to have been admitted
+    task automatic admit_head;
+        integer entry;
+        begin
+            entry = waiting_head % WAITING_SIZE;
+            if (waiting_type[entry] == 1) begin
+                if (!waiting_possible[entry])
+                    fail_check($sformatf("cluster of packet %0d (header at %0d) admitted although the count stayed below 8 or every slot stayed taken",
+                                         waiting_packet[entry], waiting_edge[entry]));
+                tokens_high = tokens_high - 8;
+                known_clusters = known_clusters + 1;
+                clusters_admitted = clusters_admitted + 1;
+                pending_early = pending_early + 8 - waiting_layers[entry];
+                if (waiting_layers[entry] > 0) begin
+                    received_at[received_tail % 256] = cycle + RECEIVE_DELAY;
+                    received_count[received_tail % 256] = waiting_layers[entry];
+                    received_tail = received_tail + 1;
+                end
+            end else begin
+                if (!waiting_possible[entry])
+                    fail_check($sformatf("configuration of packet %0d (header at %0d) taken while clusters stayed in the block",
+                                         waiting_packet[entry], waiting_edge[entry]));
+            end
+            if (waiting_packet[entry] >= 0)
+                admit_edge[waiting_packet[entry]] <= cycle;
+            if (verbose)
+                $display("cycle %0d: packet %0d known admitted, tokens %0d..%0d", cycle, waiting_packet[entry], tokens_low, tokens_high);
+            waiting_head = waiting_head + 1;
+        end
+    endtask
+
     // monitor
     always @(posedge clk) begin : monitor
         reg         move;
@@ -351,7 +429,6 @@ module emsplit_tb;
             flushed = 1'b1;
             results_flushed = results_flushed + (queue_tail - queue_head);
             queue_head = queue_tail;
-            outstanding = 0;
             tail_packet = -1;
             tail_layers = 0;
             tokens_high = NUM_TILES;
@@ -361,8 +438,12 @@ module emsplit_tb;
             received_head = received_tail;
             hold_pending = 1'b0;
             header_waiting = 1'b0;
-            header_free_cycles = 0;
-            beat_wait = 0;
+            waiting_head = waiting_tail;
+            tail_entry = -1;
+            moved_clusters = 0;
+            known_clusters = 0;
+            taken_clusters = 0;
+            stall_cycles = 0;
         end
 
         // frame timer, bounded by a start at the rise of rst_n and one at the rise of cs_ready
@@ -409,31 +490,47 @@ module emsplit_tb;
             error_falls = error_falls + 1;
         error_prev = error_at_edge === 1'b1;
 
-        // token bounds: the high bound refills at the earliest wrap and counts layers as
-        // received at the pin, the low bound at the latest wrap and RECEIVE_DELAY later
+        // Token bounds. The high bound takes a cluster's tokens when its admission is proved
+        // and refills at the earliest wrap; the low bound takes them when its header moves at
+        // the pin, refills at the latest wrap, and counts layers as received RECEIVE_DELAY late.
         while (received_head != received_tail && received_at[received_head % 256] <= cycle) begin
             pending_late = pending_late - received_count[received_head % 256];
             received_head = received_head + 1;
         end
 
-        // header holds
-        move = cs_valid === 1'b1 && ready_at_edge === 1'b1;
-        if (!zone && cs_valid === 1'b1 && cs_first === 1'b1 && !move) begin
-            packet_type = cs_data[63:60];
-            may_take = tokens_low >= 8 && outstanding < SLOTS && (packet_type != 2 || outstanding == 0);
-            header_free_cycles = may_take ? header_free_cycles + 1 : 0;
-            if (header_free_cycles == HOLD_SLACK + 1)
-                fail_check($sformatf("header of type %0d held with at least %0d tokens and %0d clusters in the block",
-                                     packet_type, tokens_low, outstanding));
-        end else begin
-            header_free_cycles = 0;
+        // whether each waiting header could be admitted in this cycle
+        if (!zone) begin
+            for (index = waiting_head; index < waiting_tail; index = index + 1) begin
+                entry = index % WAITING_SIZE;
+                if (waiting_type[entry] == 1 && tokens_high >= 8 && known_clusters - taken_clusters < SLOTS)
+                    waiting_possible[entry] = 1'b1;
+                if (waiting_type[entry] == 2 && known_clusters == taken_clusters)
+                    waiting_possible[entry] = 1'b1;
+            end
         end
-        if (!zone && cs_valid === 1'b1 && cs_first !== 1'b1 && !move) begin
-            beat_wait = beat_wait + 1;
-            if (beat_wait == BEAT_WAIT_LIMIT + 1)
-                fail_check($sformatf("payload beat of packet %0d held for more than %0d cycles", offer_packet, BEAT_WAIT_LIMIT));
+
+        // The pin may stall behind a header that cannot be admitted yet; otherwise only for a
+        // memory read.
+        move = cs_valid === 1'b1 && ready_at_edge === 1'b1;
+        if (!zone && cs_valid === 1'b1 && !move) begin
+            may_take = 1'b1;
+            for (index = waiting_head; index < waiting_tail; index = index + 1) begin
+                entry = index % WAITING_SIZE;
+                if (waiting_type[entry] == 1 && !(tokens_low >= 0 && moved_clusters - taken_clusters <= SLOTS))
+                    may_take = 1'b0;
+                if (waiting_type[entry] == 2 && moved_clusters != taken_clusters)
+                    may_take = 1'b0;
+            end
+            if (cs_first === 1'b1 && cs_data[63:60] == 1 && !(tokens_low >= 8 && moved_clusters - taken_clusters < SLOTS))
+                may_take = 1'b0;
+            if (cs_first === 1'b1 && cs_data[63:60] == 2 && moved_clusters != taken_clusters)
+                may_take = 1'b0;
+            stall_cycles = may_take ? stall_cycles + 1 : 0;
+            if (stall_cycles == BEAT_WAIT_LIMIT + 1)
+                fail_check($sformatf("beat of packet %0d held for %0d cycles with tokens at least %0d and %0d clusters in the block",
+                                     offer_packet, stall_cycles, tokens_low, moved_clusters - taken_clusters));
         end else begin
-            beat_wait = 0;
+            stall_cycles = 0;
         end
         if (!zone && cs_valid === 1'b1 && cs_first === 1'b1 && !header_waiting) begin
             header_waiting = 1'b1;
@@ -455,6 +552,13 @@ module emsplit_tb;
             end else begin
                 if (offer_packet >= 0)
                     moved_beats[offer_packet] <= moved_beats[offer_packet] + 1;
+
+                // a fourth beat behind a waiting header proves its admission
+                for (index = waiting_head; index < waiting_tail; index = index + 1)
+                    waiting_behind[index % WAITING_SIZE] = waiting_behind[index % WAITING_SIZE] + 1;
+                while (waiting_head != waiting_tail && waiting_behind[waiting_head % WAITING_SIZE] > QUEUE_BEHIND)
+                    admit_head;
+
                 if (cs_first === 1'b1) begin
                     if (header_waiting && cycle - header_offer_edge > max_header_wait && cs_data[63:60] == 1)
                         max_header_wait = cycle - header_offer_edge;
@@ -463,26 +567,27 @@ module emsplit_tb;
                         accept_edge[offer_packet] <= cycle;
 
                     // a new header ends the cluster in progress
-                    if (tail_layers > 0) begin
-                        pending_early = pending_early - tail_layers;
-                        received_at[received_tail % 256] = cycle + RECEIVE_DELAY;
-                        received_count[received_tail % 256] = tail_layers;
-                        received_tail = received_tail + 1;
-                        tail_layers = 0;
-                    end
+                    if (tail_layers > 0)
+                        layers_received(tail_layers);
                     tail_packet = -1;
+                    tail_entry = -1;
 
                     packet_type = cs_data[63:60];
+                    if (packet_type == 1 || packet_type == 2) begin
+                        entry = waiting_tail % WAITING_SIZE;
+                        waiting_packet[entry] = offer_packet;
+                        waiting_type[entry] = packet_type;
+                        waiting_edge[entry] = cycle;
+                        waiting_behind[entry] = 0;
+                        waiting_layers[entry] = 0;
+                        waiting_possible[entry] = 1'b0;
+                        waiting_tail = waiting_tail + 1;
+                    end
                     if (packet_type == 1) begin
                         if (offer_packet < 0 || packet_kind(offer_packet) != KIND_CLUSTER)
                             fail_check("bench: cluster header without an expected result");
-                        if (outstanding >= SLOTS)
-                            fail_check($sformatf("cluster header accepted with all %0d slots taken", SLOTS));
-                        if (tokens_high < 8)
-                            fail_check($sformatf("cluster header accepted with at most %0d tokens", tokens_high));
                         // The frame number is allowed from the cycle before to the cycle after
-                        // the header's edge, because the header reaches ingress behind its pin
-                        // register, and from either bound of the timer's start.
+                        // the header's edge, and from either bound of the timer's start.
                         frames = 16'd0;
                         for (index = 0; index < 2; index = index + 1) begin
                             frames[number_before[index] % 16] = 1'b1;
@@ -490,7 +595,7 @@ module emsplit_tb;
                             frames[number_after[index] % 16] = 1'b1;
                         end
                         if (verbose)
-                            $display("cycle %0d: cluster %0d accepted, tokens %0d..%0d, pending layers %0d..%0d, frames %b",
+                            $display("cycle %0d: cluster %0d moved at the pin, tokens %0d..%0d, pending layers %0d..%0d, frames %b",
                                      cycle, offer_packet, tokens_low, tokens_high, pending_early, pending_late, frames);
                         entry = queue_tail % QUEUE_SIZE;
                         queue_packet[entry] = offer_packet;
@@ -498,17 +603,14 @@ module emsplit_tb;
                         queue_accept_edge[entry] = cycle;
                         queue_frames[entry] = frames;
                         queue_tail = queue_tail + 1;
-                        outstanding = outstanding + 1;
+                        moved_clusters = moved_clusters + 1;
                         clusters_accepted = clusters_accepted + 1;
-                        tokens_high = tokens_high - 8;
-                        tokens_low = (tokens_low >= 8) ? tokens_low - 8 : 0;
-                        pending_early = pending_early + 8;
+                        tokens_low = tokens_low - 8;
                         pending_late = pending_late + 8;
                         tail_packet = offer_packet;
                         tail_layers = 8;
+                        tail_entry = waiting_tail - 1;
                     end else if (packet_type == 2) begin
-                        if (outstanding != 0)
-                            fail_check($sformatf("configuration header accepted with %0d clusters in the block", outstanding));
                         configs_accepted = configs_accepted + 1;
                     end
                 end
@@ -519,24 +621,19 @@ module emsplit_tb;
                         if (control[7:4] > tail_layers)
                             fail_check("bench: more layers received than the cluster has");
                         tail_layers = tail_layers - control[7:4];
-                        pending_early = pending_early - control[7:4];
-                        received_at[received_tail % 256] = cycle + RECEIVE_DELAY;
-                        received_count[received_tail % 256] = control[7:4];
-                        received_tail = received_tail + 1;
+                        layers_received(control[7:4]);
                     end
                 end
             end
         end
 
-        // refills, after the acceptance of the same cycle
+        // refills, after the admission of the same cycle
         if (cycle == wrap_high) begin
             tokens_high = (tokens_high + NUM_TILES < NUM_TILES - pending_early) ? tokens_high + NUM_TILES : NUM_TILES - pending_early;
             wrap_high = wrap_high + F;
         end
         if (cycle == wrap_low) begin
             tokens_low = (tokens_low + NUM_TILES < NUM_TILES - pending_late) ? tokens_low + NUM_TILES : NUM_TILES - pending_late;
-            if (tokens_low < 0)
-                tokens_low = 0;
             wrap_low = wrap_low + F;
         end
 
@@ -557,6 +654,8 @@ module emsplit_tb;
             end else begin
                 entry = queue_head % QUEUE_SIZE;
                 packet = queue_packet[entry];
+                while (waiting_head != waiting_tail && admit_pending(packet))
+                    admit_head;
                 expected = expected_table[packet];
                 if (data_at_edge[127:4] !== expected[127:4])
                     fail_check($sformatf("packet %0d result\n      got      %s\n      expected %s",
@@ -574,13 +673,14 @@ module emsplit_tb;
                     $display("cycle %0d: result of packet %0d, latency %0d", cycle, packet, latency);
                 results_checked = results_checked + 1;
                 queue_head = queue_head + 1;
-                outstanding = outstanding - 1;
+                taken_clusters = taken_clusters + 1;
             end
         end
 
         accepted_seen <= clusters_accepted;
+        admitted_seen <= clusters_admitted;
         results_seen <= results_checked;
-        outstanding_seen <= outstanding;
+        outstanding_seen <= moved_clusters - taken_clusters;
         queue_seen <= queue_tail - queue_head;
         lost_seen <= headers_lost;
         ready_seen <= !awaiting_ready;
@@ -721,15 +821,15 @@ module emsplit_tb;
         end
     endtask
 
-    task automatic wait_accepted;
+    task automatic wait_admitted;
         input integer packet;
         input integer limit;
         integer       start;
         begin
             start = cycle;
-            while (accept_edge[packet] < 0) begin
+            while (admit_edge[packet] < 0) begin
                 if (cycle - start > limit) begin
-                    fail_check($sformatf("packet %0d not accepted within %0d cycles", packet, limit));
+                    fail_check($sformatf("packet %0d not known admitted within %0d cycles", packet, limit));
                     finish_run;
                 end
                 tick;
@@ -789,8 +889,8 @@ module emsplit_tb;
         begin
             if (!finished) begin
                 finished = 1'b1;
-                $display("clusters accepted %0d, configurations %0d, results checked %0d, flushed by reset %0d",
-                         clusters_accepted, configs_accepted, results_checked, results_flushed);
+                $display("cluster headers moved %0d, known admitted %0d, configurations %0d, results checked %0d, flushed by reset %0d",
+                         clusters_accepted, clusters_admitted, configs_accepted, results_checked, results_flushed);
                 $display("headers lost to resets %0d, beats lost %0d, frame_error rises %0d falls %0d",
                          headers_lost, beats_lost, error_rises, error_falls);
                 $display("longest cluster header wait %0d cycles", max_header_wait);
@@ -866,9 +966,9 @@ module emsplit_tb;
 
             // the third cluster waits for the first refill, which gives the phase of the count
             send_all(0, 3, 0);
-            wait_accepted(pk(2), 2 * F);
+            wait_admitted(pk(2), 2 * F);
             tick;
-            wrap = accept_edge[pk(2)];
+            wrap = admit_edge[pk(2)];
             $display("cycle %0d: first refill seen at %0d", cycle, wrap);
 
             // two clusters a frame
@@ -883,7 +983,7 @@ module emsplit_tb;
             wait_until(wrap + 4 * F - 500);
             send_all(7, 9, 0);
             tick;
-            if (last_edge[pk(8)] > wrap + 4 * F - 24)
+            if (last_edge[pk(8)] > wrap + 4 * F - 40)
                 fail_check($sformatf("bench: the burst's first half ended at %0d, too close to the refill at %0d",
                                      last_edge[pk(8)], wrap + 4 * F));
             wait_until(wrap + 4 * F + 2);
@@ -906,9 +1006,9 @@ module emsplit_tb;
             // each configuration header waits until the clusters before it have left
             send_all(0, 6, 5);
             drain(3 * F);
-            if (accept_edge[pk(1)] <= result_edge[pk(0)])
+            if (admit_edge[pk(1)] <= result_edge[pk(0)])
                 fail_check("the first configuration was taken before the cluster ahead of it left");
-            if (accept_edge[pk(4)] <= result_edge[pk(3)])
+            if (admit_edge[pk(4)] <= result_edge[pk(3)])
                 fail_check("the second configuration was taken before the clusters ahead of it left");
 
             // the reset restores the configuration after reset
@@ -934,19 +1034,19 @@ module emsplit_tb;
             fork
                 send_all(0, 12, 0);
                 begin
-                    while (accepted_seen < SLOTS) begin
+                    while (admitted_seen < SLOTS) begin
                         if (cycle > 7 * F) begin
-                            fail_check($sformatf("only %0d clusters admitted with the results held", accepted_seen));
+                            fail_check($sformatf("only %0d clusters admitted with the results held", admitted_seen));
                             finish_run;
                         end
                         tick;
                     end
                     eighth = cycle;
                     wait_until(eighth + 2 * F + 100);
-                    if (accepted_seen != SLOTS)
-                        fail_check($sformatf("%0d clusters admitted with the results held", accepted_seen));
-                    if (!(cs_valid && cs_first && offer_packet == pk(SLOTS) && ready_at_edge === 1'b0))
-                        fail_check("the ninth header is not waiting with cs_ready low");
+                    if (admitted_seen != SLOTS)
+                        fail_check($sformatf("%0d clusters admitted with the results held", admitted_seen));
+                    if (moved_beats[pk(SLOTS)] > 1 + QUEUE_BEHIND || moved_beats[pk(SLOTS + 1)] != 0 || ready_at_edge !== 1'b0)
+                        fail_check($sformatf("%0d beats of the ninth cluster moved with the results held", moved_beats[pk(SLOTS)]));
                     ready_percent = 70;
                 end
             join
@@ -1146,9 +1246,9 @@ module emsplit_tb;
             start_markers(cycle + 10, F);
 
             send_all(0, 3, 0);
-            wait_accepted(pk(2), 2 * F);
+            wait_admitted(pk(2), 2 * F);
             tick;
-            wrap = accept_edge[pk(2)];
+            wrap = admit_edge[pk(2)];
 
             // a header takes its tokens and its payload pauses across the next refill
             wait_until(wrap + F - 400);
@@ -1161,12 +1261,12 @@ module emsplit_tb;
             // second waits for the refill after
             send_all(4, 6, 0);
             drain(3 * F);
-            if (accept_edge[pk(5)] < wrap + 2 * F - HOLD_SLACK)
-                fail_check($sformatf("the second short cluster was admitted at %0d, before the refill at %0d",
-                                     accept_edge[pk(5)], wrap + 2 * F));
-            if (accept_edge[pk(5)] > wrap + 2 * F + HOLD_SLACK)
-                fail_check($sformatf("the second short cluster was admitted at %0d, after the refill at %0d",
-                                     accept_edge[pk(5)], wrap + 2 * F));
+            if (admit_edge[pk(5)] < wrap + 2 * F - HOLD_SLACK)
+                fail_check($sformatf("the second short cluster was admitted by %0d, before the refill at %0d",
+                                     admit_edge[pk(5)], wrap + 2 * F));
+            if (admit_edge[pk(5)] > wrap + 2 * F + BEAT_WAIT_LIMIT)
+                fail_check($sformatf("the second short cluster was admitted by %0d, long after the refill at %0d",
+                                     admit_edge[pk(5)], wrap + 2 * F));
 
             $display("FIGURE latency_cycles %0d", max_latency);
             if (max_latency > LATENCY_LIMIT)
@@ -1226,6 +1326,7 @@ module emsplit_tb;
     initial begin
         for (k = 0; k < MAX_PACKETS; k = k + 1) begin
             accept_edge[k] = -1;
+            admit_edge[k] = -1;
             last_edge[k] = -1;
             result_edge[k] = -1;
             moved_beats[k] = 0;
