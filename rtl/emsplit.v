@@ -1,7 +1,7 @@
 module emsplit #(
-    parameter NUM_TILES = 16,
+    parameter NUM_TILES = 14,
     localparam TILE_CHAINS = 17,
-    localparam TOP_CHAINS = 16,
+    localparam TOP_CHAINS = 20,
     localparam SCAN_CHAINS = NUM_TILES * TILE_CHAINS + TOP_CHAINS
 ) (
     input  wire                   clk,

@@ -2,7 +2,7 @@
 
 module emsplit_tb;
 
-    localparam NUM_TILES = 16;
+    localparam NUM_TILES = 14;
     localparam F = 1536;
     localparam RESET_MIN = 8;
     localparam RESET_HOLD = 64;

@@ -14,7 +14,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan
 export TILE_UTILIZATION = 57
-export TILE_ASPECT = 1.0
+export TILE_ASPECT = 0.8
 export TILE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/fit_tile/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
