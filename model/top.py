@@ -289,7 +289,7 @@ class Timing:
         self.grant_to_last = 10         # grant decision to the result in collect's registers
         self.release = 13               # start of a layer's arithmetic to the next grant
         self.layer_cycles = 19          # start of a layer's arithmetic to its end
-        self.final_cycles = 32          # axis fit after the last layer
+        self.final_cycles = 33          # axis fit after the last layer
         self.push_to_pin = 2            # finished cluster to res_valid at the pin
 
 

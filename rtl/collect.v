@@ -78,7 +78,7 @@ module collect #(
 
     localparam [4:0] LAYER_FREE = 5'd12;
     localparam [4:0] LAYER_END = 5'd18;
-    localparam [4:0] FINAL_END = 5'd30;
+    localparam [4:0] FINAL_END = 5'd31;
 
     // grants in dispatch order
     reg       granted;
@@ -166,13 +166,27 @@ module collect #(
 
     wire [7:0] axis_before = layer == 3'd0 ? 8'd0 : axis_mask[slot];
     wire [7:0] split_before = layer == 3'd0 ? 8'd0 : split_mask[slot];
-    wire       fresh = axis_before == 8'd0;
     wire [7:0] layer_bit = 8'd1 << layer;
 
     wire start = phase == PHASE_IDLE && rx_full;
     wire start_fit = start && !rx_degenerate;
     wire layer_end = phase == PHASE_LAYER && step == LAYER_END;
     wire final_end = phase == PHASE_FINAL && step == FINAL_END;
+
+    // x0 and y0 wait in temporaries, turn into fixed point one after the other, and enter the
+    // slot's Swzz word together
+    reg x0_convert;
+    reg pair_write;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            x0_convert <= 1'b0;
+            pair_write <= 1'b0;
+        end else begin
+            x0_convert <= phase == PHASE_FINAL && step == 5'd28;
+            pair_write <= phase == PHASE_FINAL && step == FINAL_END - 5'd1;
+        end
+    end
     wire axis_fit = (axis_mask[slot] & (axis_mask[slot] - 8'd1)) != 8'd0;
 
     wire split_valid;
@@ -283,14 +297,33 @@ module collect #(
     wire [31:0] temp [0:4];
     wire [31:0] sum [0:55];
 
-    wire [31:0] slot_sum [0:6];
+    // the slot's sums, read as zero until a layer of the cluster has entered them; the select
+    // and the zeroing are registered when the layer starts, off the operand paths
+    reg [7:0]  slot_select;
+    reg        fresh;
+    reg [31:0] slot_sum [0:6];
+
+    always @(posedge clk) begin
+        if (start) begin
+            slot_select <= 8'd1 << rx_slot;
+            fresh <= rx_layer == 3'd0 || axis_mask[rx_slot] == 8'd0;
+        end
+    end
+
+    integer v;
+    integer w;
+
+    always @* begin
+        for (v = 0; v < 7; v = v + 1) begin
+            slot_sum[v] = 32'd0;
+            for (w = 0; w < 8; w = w + 1) begin
+                if (slot_select[w] && !fresh)
+                    slot_sum[v] = slot_sum[v] | sum[w*7 + v];
+            end
+        end
+    end
 
     genvar k;
-    generate
-        for (k = 0; k < 7; k = k + 1) begin : gen_view
-            assign slot_sum[k] = fresh ? 32'd0 : sum[slot*7 + k];
-        end
-    endgenerate
 
     wire [31:0] weight;
     wire [31:0] source [0:21];
@@ -406,7 +439,7 @@ module collect #(
     );
 
     wire        result_valid = pipe_fma[5] | pipe_rcp[5];
-    wire [31:0] result = pipe_rcp[5] ? rcp_result : fma_result;
+    wire [31:0] result = fma_result;
     wire [3:0]  result_destination = result_valid ? pipe_destination[5] : DEST_NONE;
 
     assign split_valid = result_destination == DEST_SPLIT;
@@ -418,7 +451,7 @@ module collect #(
     wire        saturated;
 
     float_to_fixed u_fixed (
-        .value     (result),
+        .value     (x0_convert ? temp[1] : temp[3]),
         .fixed     (fixed),
         .saturated (saturated)
     );
@@ -427,8 +460,9 @@ module collect #(
         for (k = 0; k < 5; k = k + 1) begin : gen_temp
             wire       temp_clk;
             reg [31:0] value;
-            wire write = result_destination == DEST_T0 + k
-                       || (k == 1 && result_destination == DEST_X0);
+            wire raw_write = (k == 1 && result_destination == DEST_X0)
+                          || (k == 3 && result_destination == DEST_Y0);
+            wire write = result_destination == DEST_T0 + k || raw_write || (k == 1 && x0_convert);
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -438,8 +472,10 @@ module collect #(
             );
 
             always @(posedge temp_clk) begin
-                if (k == 1 && result_destination == DEST_X0)
+                if (k == 1 && x0_convert)
                     value <= {15'd0, saturated, fixed};
+                else if (k == 0 && pipe_rcp[5])
+                    value <= rcp_result;
                 else
                     value <= result;
             end
@@ -458,7 +494,7 @@ module collect #(
                 reg [31:0] value;
                 wire       write = slot == s
                                 && (result_destination == DEST_SW + k
-                                    || (k == 2 && result_destination == DEST_Y0));
+                                    || (k == 2 && pair_write));
 
                 clock_gate u_gate (
                     .clk         (clk),
@@ -468,7 +504,7 @@ module collect #(
                 );
 
                 always @(posedge sum_clk) begin
-                    if (k == 2 && result_destination == DEST_Y0)
+                    if (k == 2 && pair_write)
                         value <= {temp[1][15:0], fixed};
                     else
                         value <= result;
@@ -480,7 +516,7 @@ module collect #(
     endgenerate
 
     always @(posedge clk) begin
-        if (result_destination == DEST_Y0)
+        if (pair_write)
             slot_saturated[slot] <= temp[1][16] | saturated;
     end
 
