@@ -206,8 +206,57 @@ synthesis in the section below.
 First synthesis
 ~~~~~~~~~~~~~~~
 
-To be filled from the first synthesis run (cells and flip-flops of fit_tile and of emsplit's own
-logic, the choice of NUM_TILES, TILE_CHAINS and TOP_CHAINS, and the outlines that follow).
+The first synthesis at full size (make fit_tile-synth and make emsplit-synth at commit 3ca8ec2,
+slow corner, 1,040 ps) gives the following counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - fit_tile
+     - 29,077
+     - 5,755
+     - 4,357
+   * - emsplit, own logic and memories
+     - 22,961
+     - 6,672
+     - 9,170
+
+NUM_TILES is 14, which gives 14 x 29,077 + 22,961 = 430,039 cells, nearest to 431,000 (12 tiles
+give 371,885 and 16 give 488,193). The tile is 12% above the planned 26,000 cells and the top is
+53% above its planned 15,000, mostly because the tile has 5,755 flip-flops against the 4,500
+planned (the arithmetic pipelines and the engine's taps) and the top holds 6,672 (per-slot sums,
+the input queue and the bus stages). Nothing was padded or cut to meet the plan's figures.
+
+The scan chains follow from the flip-flops. TILE_CHAINS is 17 (339 flip-flops a chain) and
+TOP_CHAINS is 20 (334 a chain), so SCAN_CHAINS is 14 x 17 + 20 = 258.
+
+The outline follows from the tile's area. With scan flip-flops the tile's cells take about
+4,900 um2, so at 57% its core is about 8,600 um2. Two rows of seven tiles with a centre column
+must make a 5:1 strip. For a tile of height h and area A, with 10 um channels, the strip is about
+2h + 18 um high and 7 (A / h + 10) + C wide, where C is the centre column. Setting the width to
+five times the height leaves C = 10h + 22 - 7A / h, which is about 110 to 130 um for h of 83 to
+84 um. The tile is therefore made wider than tall, with its height 0.8 of its width (about
+105 x 84 um), and the strip is about 860 x 185 um. The layout runs give the exact figures in the
+runs table.
+
+Port budgets of the tile
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's ports are timed against the mean clock arrival at its registers, as the block's are.
+Every tile input is captured by a register at its pin and every output leaves from one, so the
+tile's own part of a port path is a register's setup or clock-to-output and a short wire. The far
+end is a bus pipeline register in the adjacent channel, within about 60 um of the pin. At the
+slow corner the outside part needs about 60 ps of clock-to-output, 80 ps for 60 um of M4 or M5
+with a repeater, 30 ps of setup and up to 100 ps of skew between a tile and the top, about 270 ps
+in all before the 31 ps of uncertainty and the 5% derate. The budgets give 600 ps of the 1,040 ps
+period to the outside on inputs and outputs alike. That leaves the tile 409 ps after uncertainty
+for a pin register's path, which needs about 100 ps, and leaves the top more than twice its
+estimate. In the shift mode the tile's ports have 4 ns of the 10 ns period outside, as the
+block's do.
 
 Clock
 -----
