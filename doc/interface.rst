@@ -23,16 +23,16 @@ Parameters
      - Value
      - Meaning
    * - NUM_TILES
-     - 16 (12 to 16, even)
+     - 14 (12 to 16, even)
      - fit tiles in the block
    * - F
      - 1,536
      - cycles in a frame (64 crossings of the 40.08 MHz bunch clock)
    * - TILE_CHAINS
-     - 13
+     - 17
      - scan chains in each tile
    * - TOP_CHAINS
-     - 16
+     - 20
      - scan chains of the top's own registers
    * - SCAN_CHAINS
      - NUM_TILES x TILE_CHAINS + TOP_CHAINS
