@@ -8,7 +8,8 @@ the degenerate flags follow from the beats alone. The frame number field (bits 3
 timing, so the caller passes the frame number of each cluster in frames; without it the field is
 zero.
 
-Run as a script, it prints the worst latency that the search finds for 12, 14 and 16 tiles.
+Run as a script, it prints the worst latency that the search finds for 12, 14 and 16 tiles, with
+the admission rule's refill once a frame or, for comparison, one token at a time.
 """
 
 import argparse
@@ -276,8 +277,9 @@ def result_words(beats, frames=None):
 class Timing:
     """Cycle figures of the block between the pins, the buses and the tiles."""
 
-    def __init__(self, num_tiles, fit_cycles):
+    def __init__(self, num_tiles, fit_cycles, refill="frame"):
         self.num_tiles = num_tiles
+        self.refill = refill            # "frame": NUM_TILES at each wrap; "continuous": one at a time
         self.fit_cycles = fit_cycles
         self.frame = FRAME
         self.pin_to_parser = 1          # a beat that moves at edge e is parsed in cycle e + 1
@@ -293,18 +295,35 @@ class Timing:
         self.push_to_pin = 2            # finished cluster to res_valid at the pin
 
 
-def simulate(timing, clusters):
+def refills(timing):
+    """Cycles at which tokens are added, and how many."""
+    n = timing.num_tiles
+    step = 1
+    while True:
+        if timing.refill == "frame":
+            yield step * timing.frame - 1, n
+        else:
+            yield -(-step * timing.frame // n) - 1, 1
+        step += 1
+
+
+def simulate(timing, clusters, admitted=None):
     """Times of one arrival pattern.
 
     clusters: list of (offer, layer_beats, pause) with offer the cycle at which the header is
     offered, layer_beats the 8 beat counts of its layers (layer header included) and pause a dict
     {layer: cycles} of gaps before a layer's beats. Returns the latency of each cluster, from its
-    last input word at the pins to its result word at the pins.
+    last input word at the pins to its result word at the pins. The admission cycles go to
+    admitted.
+
+    Memory conflicts between cell beats and dispatch reads are left out: they only delay a
+    cluster's last word, which shortens its latency.
     """
     n = timing.num_tiles
     tokens = n
     pending = []                # cycles at which admitted layers complete
-    next_refill = timing.frame - 1
+    schedule = refills(timing)
+    next_refill, amount = next(schedule)
     stream_free = 0
     tile_free = [0] * n         # decision cycle from which each tile is seen idle
     buffer_free = [0] * n       # cycle from which each tile's output buffer is empty
@@ -322,12 +341,14 @@ def simulate(timing, clusters):
         while True:
             while next_refill < time:
                 pending = [done for done in pending if done > next_refill]
-                tokens = min(tokens + n, n - len(pending))
-                next_refill += timing.frame
+                tokens = min(tokens + amount, n - len(pending))
+                next_refill, amount = next(schedule)
             if tokens >= 8:
                 break
             time = next_refill + 1
         tokens -= 8
+        if admitted is not None:
+            admitted.append(time)
 
         # payload; each layer becomes a job when its last beat has been parsed
         for layer in range(LAYERS):
@@ -395,25 +416,33 @@ def patterns(timing, rng, count):
         yield clusters
 
 
-def latency_search(num_tiles, fit_cycles, trials=2000, seed=1):
-    timing = Timing(num_tiles, fit_cycles)
+def latency_search(num_tiles, fit_cycles, refill="frame", trials=2000, seed=1):
+    """Worst latency over the arrival patterns, and how far a steady stream of NUM_TILES / 8
+    clusters a frame has been held after eight frames."""
+    timing = Timing(num_tiles, fit_cycles, refill)
     rng = random.Random(seed)
     worst = 0
     for clusters in patterns(timing, rng, trials):
         worst = max(worst, max(simulate(timing, clusters)))
-    return worst
+    rate = num_tiles / 8
+    stream = [(int(k * FRAME / rate) + 100, [10] * LAYERS, {}) for k in range(int(8 * rate))]
+    admitted = []
+    simulate(timing, stream, admitted)
+    return worst, admitted[-1] - stream[-1][0]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--fit-cycles", type=int, default=1480)
+    parser.add_argument("--fit-cycles", type=int, default=1448)
+    parser.add_argument("--refill", choices=["frame", "continuous"], default="frame")
     parser.add_argument("--trials", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    print(f"fit_cycles {args.fit_cycles}, limit {2 * FRAME} cycles")
+    print(f"fit_cycles {args.fit_cycles}, refill {args.refill}, limit {2 * FRAME} cycles")
     for num_tiles in (12, 14, 16):
-        worst = latency_search(num_tiles, args.fit_cycles, args.trials, args.seed)
-        print(f"NUM_TILES {num_tiles}: worst latency {worst} cycles")
+        worst, held = latency_search(num_tiles, args.fit_cycles, args.refill, args.trials, args.seed)
+        print(f"NUM_TILES {num_tiles}: worst latency {worst} cycles, "
+              f"a stream of {num_tiles / 8:g} clusters a frame held {held} cycles after 8 frames")
 
 
 if __name__ == "__main__":
