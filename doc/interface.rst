@@ -134,7 +134,8 @@ Ports
 A beat moves on the cell stream in every cycle in which cs_valid and cs_ready are both high, and a
 result word moves in every cycle in which res_valid and res_ready are both high. cs_ready may fall
 while cs_valid is high, and the beat then waits. The clusterizer may hold cs_valid low between any
-two beats. res_valid stays high with res_data unchanged until the word is taken.
+two beats. res_valid stays high with res_data unchanged until the word is taken. Result words
+leave at most every second cycle.
 
 cs_ready comes from a register at its pin, so it cannot depend on the beat being offered. The
 block therefore takes beats into an input queue of four entries, and cs_ready is high in a cycle
@@ -245,16 +246,20 @@ Admission and slots
 -------------------
 
 The block admits clusters at the rate at which its tiles can fit them. A token count T, in jobs,
-starts at NUM_TILES after reset. A free-running counter of period F, started by the reset, adds
-NUM_TILES to T each time it wraps, with the result limited to NUM_TILES - P. P is the number of
-admitted jobs whose layer has not yet been completely received. A cluster is admitted in the first cycle in
+starts at NUM_TILES after reset. T gains one token at a time, NUM_TILES tokens in every F cycles.
+An accumulator, cleared by the reset, adds NUM_TILES in every cycle, and in a cycle in which it
+reaches F it subtracts F and T gains a token, unless T is already NUM_TILES - P. P is the number
+of admitted jobs whose layer has not yet been completely received. A cluster is admitted in the first cycle in
 which its header is at the head of the input queue, T is at least 8 and a slot is free. Admission
 subtracts 8 from T and adds 8 to P. Each
 layer of an admitted cluster that has been completely received subtracts 1 from P.
 
 The P term keeps a cluster whose payload is paused from refilling tokens for tiles that its own
 jobs will still need, and the limit of NUM_TILES keeps a burst to what the tiles can start within
-one fit. A stream of NUM_TILES / 8 clusters a frame is never held.
+one fit. Tokens come one at a time, so that the count carries over from one frame to the next. A
+refill of NUM_TILES once a frame would throw away the tokens left over after a cluster (6 of 14)
+and admit only one cluster a frame with 12 or 14 tiles. A stream of NUM_TILES / 8 clusters a
+frame is never held for long.
 
 The block holds eight cluster slots. The lowest free slot is allocated when a cluster is
 admitted. The slot is freed in the cycle in which the cluster's result word is taken at the
@@ -555,8 +560,8 @@ Where requests meet
      - the fit is unaffected, and only the frame count and frame_error change
    * - res_ready low while clusters arrive
      - results wait in their slots, and a ninth cluster waits at the head of the input queue
-   * - a token refill and a header acceptance in one cycle
-     - the refill applies to the count after the acceptance
+   * - a token gained and a cluster admitted in one cycle
+     - the token is added to the count after the admission
    * - a slot freed and a header waiting in one cycle
      - the freed slot is available from the next cycle
 
