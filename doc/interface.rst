@@ -259,7 +259,7 @@ jobs will still need, and the limit of NUM_TILES keeps a burst to what the tiles
 one fit. Tokens come one at a time, so that the count carries over from one frame to the next. A
 refill of NUM_TILES once a frame would throw away the tokens left over after a cluster (6 of 14)
 and admit only one cluster a frame with 12 or 14 tiles. A stream of NUM_TILES / 8 clusters a
-frame is never held for long.
+frame keeps pace with the tokens.
 
 The block holds eight cluster slots. The lowest free slot is allocated when a cluster is
 admitted. The slot is freed in the cycle in which the cluster's result word is taken at the
