@@ -14,7 +14,7 @@ design_json_emsplit ?= design.json
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
 
 TILE_VIEWS := $(FLOW_BUILD)/fit_tile/views
-TILE_VIEW_STAGE ?= cts
+TILE_VIEW_STAGE ?= final
 SYNTH_LIBS_fit_tile :=
 SYNTH_LIBS_emsplit := $(KIT_LIB_DIR)/fakeram_256x64.lib $(wildcard $(TILE_VIEWS)/fit_tile_slow.lib)
 SYNTH_BOXES_fit_tile :=
@@ -63,6 +63,11 @@ endef
 kit_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
 corner_libs = $(call kit_libs,SS) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_slow.lib)
 
+# one corner a session, from the constraints without drivers, on the routed parasitics once there are any
+view_settings = SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,$(2))" \
+  FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  $(if $(filter final,$(TILE_VIEW_STAGE)),FLOW_SPEF=$(FLOW_BUILD)/$(1)/final.spef)
+
 define level
 $(FLOW_BUILD)/$(1)/files.f: $(design_json_$(1)) FORCE
 	@mkdir -p $$(@D)
@@ -104,16 +109,18 @@ $(1)-route-run:
 
 $(call stamped,$(1),final,route,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/final.def)
 $(1)-final-run:
-	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/final.spef
 	$$(call save,$(1),6_final,final)
 
 $(call stamped,$(1),views,$(TILE_VIEW_STAGE),flow/write_views.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib)
 $(1)-views-run:
 	mkdir -p $(FLOW_BUILD)/$(1)/views
-	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,SS)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_slow FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_slow.lib FLOW_LEF=$(FLOW_BUILD)/$(1)/views/$(1).lef,$(FLOW_BUILD)/$(1)/views/slow.log)
-	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,FF)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_fast FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_fast.lib,$(FLOW_BUILD)/$(1)/views/fast.log)
-	$$(call pnr_script,flow/write_views.tcl,SDC_NO_DRIVERS=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,TT)" FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_LIBRARY=$(1)_typical FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_typical.lib,$(FLOW_BUILD)/$(1)/views/typical.log)
+	$$(call pnr_script,flow/write_views.tcl,$(call view_settings,$(1),SS) FLOW_LIBRARY=$(1)_slow FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_slow.lib FLOW_LEF=$(FLOW_BUILD)/$(1)/views/$(1).lef,$(FLOW_BUILD)/$(1)/views/slow.log)
+	$$(call pnr_script,flow/write_views.tcl,$(call view_settings,$(1),FF) FLOW_LIBRARY=$(1)_fast FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_fast.lib,$(FLOW_BUILD)/$(1)/views/fast.log)
+	$$(call pnr_script,flow/write_views.tcl,$(call view_settings,$(1),TT) FLOW_LIBRARY=$(1)_typical FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_typical.lib,$(FLOW_BUILD)/$(1)/views/typical.log)
+	$(if $(filter final,$(TILE_VIEW_STAGE)),cp $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/views/$(1).gds)
 
 .PHONY: $(1)-checks-global $(1)-checks-place $(1)-checks-cts
 $(1)-checks-global: $(FLOW_BUILD)/$(1)/stamps/global.done

@@ -38,3 +38,6 @@ export CTS_ARGS = -max_skew 60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fit_tile/fastroute.tcl
