@@ -8,8 +8,7 @@ the degenerate flags follow from the beats alone. The frame number field (bits 3
 timing, so the caller passes the frame number of each cluster in frames; without it the field is
 zero.
 
-Run as a script, it prints the worst latency that the search finds for 12, 14 and 16 tiles, with
-the admission rule's refill once a frame or, for comparison, one token at a time.
+Run as a script, it prints the worst latency that the search finds for 12, 14 and 16 tiles.
 """
 
 import argparse
@@ -277,9 +276,8 @@ def result_words(beats, frames=None):
 class Timing:
     """Cycle figures of the block between the pins, the buses and the tiles."""
 
-    def __init__(self, num_tiles, fit_cycles, refill="frame"):
+    def __init__(self, num_tiles, fit_cycles):
         self.num_tiles = num_tiles
-        self.refill = refill            # "frame": NUM_TILES at each wrap; "continuous": one at a time
         self.fit_cycles = fit_cycles
         self.frame = FRAME
         self.pin_to_parser = 1          # a beat that moves at edge e is parsed in cycle e + 1
@@ -295,15 +293,16 @@ class Timing:
         self.push_to_pin = 2            # finished cluster to res_valid at the pin
 
 
-def refills(timing):
-    """Cycles at which tokens are added, and how many."""
+def token_gains(timing):
+    """Cycles in which ingress's accumulator passes F and a token is offered.
+
+    The accumulator is cleared by the reset and adds NUM_TILES in every cycle from cycle 0, so it
+    reaches F for the k-th time in the first cycle c with (c + 1) NUM_TILES >= k F.
+    """
     n = timing.num_tiles
     step = 1
     while True:
-        if timing.refill == "frame":
-            yield step * timing.frame - 1, n
-        else:
-            yield -(-step * timing.frame // n) - 1, 1
+        yield -(-step * timing.frame // n) - 1
         step += 1
 
 
@@ -322,8 +321,8 @@ def simulate(timing, clusters, admitted=None):
     n = timing.num_tiles
     tokens = n
     pending = []                # cycles at which admitted layers complete
-    schedule = refills(timing)
-    next_refill, amount = next(schedule)
+    gains = token_gains(timing)
+    next_gain = next(gains)
     stream_free = 0
     tile_free = [0] * n         # decision cycle from which each tile is seen idle
     buffer_free = [0] * n       # cycle from which each tile's output buffer is empty
@@ -334,18 +333,19 @@ def simulate(timing, clusters, admitted=None):
     latency = []
 
     for number, (offer, layer_beats, pause) in enumerate(clusters):
-        # a slot, and tokens refilled at every wrap of ingress's frame counter
+        # a slot, and the tokens gained before this cycle; a gain in the cycle of an admission
+        # comes after it, capped with the admitted jobs pending
         time = max(offer, stream_free)
         if number >= 8:
             time = max(time, finish[number - 8])
         while True:
-            while next_refill < time:
-                pending = [done for done in pending if done > next_refill]
-                tokens = min(tokens + amount, n - len(pending))
-                next_refill, amount = next(schedule)
+            while next_gain < time:
+                pending = [done for done in pending if done > next_gain]
+                tokens = min(tokens + 1, n - len(pending))
+                next_gain = next(gains)
             if tokens >= 8:
                 break
-            time = next_refill + 1
+            time = next_gain + 1
         tokens -= 8
         if admitted is not None:
             admitted.append(time)
@@ -416,10 +416,10 @@ def patterns(timing, rng, count):
         yield clusters
 
 
-def latency_search(num_tiles, fit_cycles, refill="frame", trials=2000, seed=1):
+def latency_search(num_tiles, fit_cycles, trials=2000, seed=1):
     """Worst latency over the arrival patterns, and how far a steady stream of NUM_TILES / 8
     clusters a frame has been held after eight frames."""
-    timing = Timing(num_tiles, fit_cycles, refill)
+    timing = Timing(num_tiles, fit_cycles)
     rng = random.Random(seed)
     worst = 0
     for clusters in patterns(timing, rng, trials):
@@ -434,13 +434,12 @@ def latency_search(num_tiles, fit_cycles, refill="frame", trials=2000, seed=1):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--fit-cycles", type=int, default=1448)
-    parser.add_argument("--refill", choices=["frame", "continuous"], default="frame")
     parser.add_argument("--trials", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    print(f"fit_cycles {args.fit_cycles}, refill {args.refill}, limit {2 * FRAME} cycles")
+    print(f"fit_cycles {args.fit_cycles}, limit {2 * FRAME} cycles")
     for num_tiles in (12, 14, 16):
-        worst, held = latency_search(num_tiles, args.fit_cycles, args.refill, args.trials, args.seed)
+        worst, held = latency_search(num_tiles, args.fit_cycles, args.trials, args.seed)
         print(f"NUM_TILES {num_tiles}: worst latency {worst} cycles, "
               f"a stream of {num_tiles / 8:g} clusters a frame held {held} cycles after 8 frames")
 

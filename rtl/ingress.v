@@ -42,6 +42,7 @@ module ingress #(
     localparam [2:0] CONFIG = 3'd4;
 
     localparam [4:0] TILES = NUM_TILES;
+    localparam [11:0] FRAME_CYCLES = FRAME;
 
     // pin registers
     reg        in_valid;
@@ -139,7 +140,7 @@ module ingress #(
     // tokens
     reg [4:0]  tokens;
     reg [3:0]  pending;
-    reg [10:0] refill_count;
+    reg [10:0] accumulator;
 
     wire can_admit = tokens >= 5'd8 && slot_busy != 8'hFF;
     wire all_free = slot_busy == 8'h00;
@@ -337,23 +338,23 @@ module ingress #(
         end
     end
 
-    // token count and its own frame counter
-    wire       refill = refill_count == FRAME - 1;
-    wire [4:0] tokens_taken = accept ? tokens - 5'd8 : tokens;
-    wire [3:0] pending_after = pending + (accept ? 4'd8 : 4'd0) - {3'd0, complete};
-    wire [5:0] refilled = {1'b0, tokens_taken} + {1'b0, TILES};
-    wire [5:0] room = {1'b0, TILES} - {2'd0, pending_after};
+    // token count, one token each time the accumulator passes a frame
+    wire [11:0] accumulated = {1'b0, accumulator} + {7'd0, TILES};
+    wire        gain = accumulated >= FRAME_CYCLES;
+    wire [4:0]  tokens_taken = accept ? tokens - 5'd8 : tokens;
+    wire [3:0]  pending_after = pending + (accept ? 4'd8 : 4'd0) - {3'd0, complete};
+    wire [5:0]  room = {1'b0, TILES} - {2'd0, pending_after};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             tokens <= TILES;
             pending <= 4'd0;
-            refill_count <= 11'd0;
+            accumulator <= 11'd0;
         end else begin
             pending <= pending_after;
-            refill_count <= refill ? 11'd0 : refill_count + 11'd1;
-            if (refill)
-                tokens <= 5'(refilled < room ? refilled : room);
+            accumulator <= 11'(gain ? accumulated - FRAME_CYCLES : accumulated);
+            if (gain && {1'b0, tokens_taken} < room)
+                tokens <= tokens_taken + 5'd1;
             else
                 tokens <= tokens_taken;
         end
