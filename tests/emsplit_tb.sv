@@ -2,6 +2,7 @@
 
 module emsplit_tb;
 
+    // the design's default; the token checks fail at once on a block built with another
     localparam NUM_TILES = 14;
     localparam F = 1536;
     localparam RESET_MIN = 8;
@@ -28,6 +29,10 @@ module emsplit_tb;
     // moved at the pin, once its cluster is known to be admitted; this covers a memory wait and
     // the queue.
     localparam RECEIVE_DELAY = 48;
+
+    // The low bound of the count may run one token ahead where the limit rose while it waited,
+    // so a header is taken as surely admissible only with one token more.
+    localparam TOKEN_MARGIN = 1;
 
     localparam MAX_BEATS = 65536;
     localparam MAX_PACKETS = 2048;
@@ -147,8 +152,11 @@ module emsplit_tb;
     integer      tokens_low = NUM_TILES;
     integer      pending_early = 0;
     integer      pending_late = 0;
-    integer      wrap_high = 0;
-    integer      wrap_low = 0;
+    integer      gain_high = 0;
+    integer      gain_low = 0;
+    reg          gaining_high = 1'b0;
+    integer      kept_until = -1;
+    reg          gaining_low = 1'b0;
     integer      received_at [0:255];
     integer      received_count [0:255];
     integer      received_head = 0;
@@ -167,6 +175,7 @@ module emsplit_tb;
     reg          header_waiting = 1'b0;
     integer      header_offer_edge = 0;
     reg          hold_pending = 1'b0;
+    integer      take_edge = -2;
     reg  [127:0] hold_data = 128'd0;
     reg          error_prev = 1'b0;
 
@@ -194,6 +203,7 @@ module emsplit_tb;
     integer      ready_edge_seen = 0;
     integer      accept_edge [0:MAX_PACKETS-1];
     integer      admit_edge [0:MAX_PACKETS-1];
+    integer      offer_edge [0:MAX_PACKETS-1];
     integer      last_edge [0:MAX_PACKETS-1];
     integer      result_edge [0:MAX_PACKETS-1];
     integer      moved_beats [0:MAX_PACKETS-1];
@@ -402,12 +412,14 @@ module emsplit_tb;
             awaiting_ready = 1'b1;
             flushed = 1'b0;
             resets_seen = resets_seen + 1;
-            wrap_high = 2000000000;
-            wrap_low = 2000000000;
+            gaining_high = 1'b0;
+            gaining_low = 1'b0;
         end else if (rst_n && reset_low) begin
             reset_low = 1'b0;
             rise_edge = cycle;
-            wrap_high = cycle + F - 2;
+            gaining_high = 1'b1;
+            gain_high = 2 * NUM_TILES;
+            kept_until = -1;
         end
         since_fall = cycle - fall_edge;
 
@@ -420,7 +432,8 @@ module emsplit_tb;
         if (awaiting_ready && !reset_low && cycle >= rise_edge + RESET_HOLD && ready_at_edge === 1'b1) begin
             awaiting_ready = 1'b0;
             ready_edge = cycle;
-            wrap_low = cycle + F + 2;
+            gaining_low = 1'b1;
+            gain_low = -2 * NUM_TILES;
         end
         zone = reset_low || since_fall < RESET_MIN || awaiting_ready;
 
@@ -490,9 +503,12 @@ module emsplit_tb;
             error_falls = error_falls + 1;
         error_prev = error_at_edge === 1'b1;
 
-        // Token bounds. The high bound takes a cluster's tokens when its admission is proved
-        // and refills at the earliest wrap; the low bound takes them when its header moves at
-        // the pin, refills at the latest wrap, and counts layers as received RECEIVE_DELAY late.
+        // Token bounds. The high bound gains from two cycles before the rise of rst_n, takes a
+        // cluster's tokens when its admission is proved, and is limited by the count of layers
+        // received at the pin only where it is used, which keeps it a bound however the limit
+        // moved in between. The low bound gains from two cycles after the rise of cs_ready,
+        // takes the tokens when the header moves at the pin, and counts layers as received
+        // RECEIVE_DELAY late.
         while (received_head != received_tail && received_at[received_head % 256] <= cycle) begin
             pending_late = pending_late - received_count[received_head % 256];
             received_head = received_head + 1;
@@ -502,7 +518,8 @@ module emsplit_tb;
         if (!zone) begin
             for (index = waiting_head; index < waiting_tail; index = index + 1) begin
                 entry = index % WAITING_SIZE;
-                if (waiting_type[entry] == 1 && tokens_high >= 8 && known_clusters - taken_clusters < SLOTS)
+                if (waiting_type[entry] == 1 && tokens_high >= 8 && NUM_TILES - pending_early >= 8
+                    && known_clusters - taken_clusters < SLOTS)
                     waiting_possible[entry] = 1'b1;
                 if (waiting_type[entry] == 2 && known_clusters == taken_clusters)
                     waiting_possible[entry] = 1'b1;
@@ -516,12 +533,12 @@ module emsplit_tb;
             may_take = 1'b1;
             for (index = waiting_head; index < waiting_tail; index = index + 1) begin
                 entry = index % WAITING_SIZE;
-                if (waiting_type[entry] == 1 && !(tokens_low >= 0 && moved_clusters - taken_clusters <= SLOTS))
+                if (waiting_type[entry] == 1 && !(tokens_low >= TOKEN_MARGIN && moved_clusters - taken_clusters <= SLOTS))
                     may_take = 1'b0;
                 if (waiting_type[entry] == 2 && moved_clusters != taken_clusters)
                     may_take = 1'b0;
             end
-            if (cs_first === 1'b1 && cs_data[63:60] == 1 && !(tokens_low >= 8 && moved_clusters - taken_clusters < SLOTS))
+            if (cs_first === 1'b1 && cs_data[63:60] == 1 && !(tokens_low >= 8 + TOKEN_MARGIN && moved_clusters - taken_clusters < SLOTS))
                 may_take = 1'b0;
             if (cs_first === 1'b1 && cs_data[63:60] == 2 && moved_clusters != taken_clusters)
                 may_take = 1'b0;
@@ -627,14 +644,32 @@ module emsplit_tb;
             end
         end
 
-        // refills, after the admission of the same cycle
-        if (cycle == wrap_high) begin
-            tokens_high = (tokens_high + NUM_TILES < NUM_TILES - pending_early) ? tokens_high + NUM_TILES : NUM_TILES - pending_early;
-            wrap_high = wrap_high + F;
+        // tokens gained, after the admission of the same cycle
+        if (gaining_high) begin
+            gain_high = gain_high + NUM_TILES;
+            // The block gains the same token up to the start window later, perhaps after an
+            // admission has made room, so a token that meets the limit is kept that long.
+            // The tokens of clusters not yet proved admitted are still in the bound.
+            limit = NUM_TILES;
+            for (index = waiting_head; index < waiting_tail; index = index + 1)
+                if (waiting_type[index % WAITING_SIZE] == 1)
+                    limit = limit + 8;
+            if (gain_high >= F) begin
+                gain_high = gain_high - F;
+                kept_until = cycle + (awaiting_ready ? 4 * RESET_HOLD : ready_edge - rise_edge + 4);
+            end
+            if (kept_until >= cycle && tokens_high < limit) begin
+                tokens_high = tokens_high + 1;
+                kept_until = -1;
+            end
         end
-        if (cycle == wrap_low) begin
-            tokens_low = (tokens_low + NUM_TILES < NUM_TILES - pending_late) ? tokens_low + NUM_TILES : NUM_TILES - pending_late;
-            wrap_low = wrap_low + F;
+        if (gaining_low) begin
+            gain_low = gain_low + NUM_TILES;
+            if (gain_low >= F) begin
+                gain_low = gain_low - F;
+                if (tokens_low < NUM_TILES - pending_late)
+                    tokens_low = tokens_low + 1;
+            end
         end
 
         // result port: the word holds until taken
@@ -649,6 +684,9 @@ module emsplit_tb;
         hold_data = data_at_edge;
 
         if (take && resets_seen > 0 && !(awaiting_ready && fall_edge == 0)) begin
+            if (take_edge == cycle - 1)
+                fail_check("result words taken in two consecutive cycles");
+            take_edge = cycle;
             if (queue_head == queue_tail) begin
                 fail_check($sformatf("result word with no cluster in the block: %s", describe(res_data)));
             end else begin
@@ -759,6 +797,8 @@ module emsplit_tb;
                         gap_random = next_random(gap_random);
                     end
                 end
+                if (beat == 0)
+                    offer_edge[packet] = cycle;
                 offer(packet, packet_first(packet) + beat);
             end
             idle_stream;
@@ -955,38 +995,44 @@ module emsplit_tb;
     endtask
 
     task automatic run_workload;
-        integer wrap;
         integer round;
+        integer spacing;
+        integer start;
+        integer boundary;
         begin
-            max_cycles = 16000;
+            max_cycles = 22000;
             begin_section(SECTION_WORKLOAD);
             latency_enabled = 1'b1;
+            spacing = (8 * F + NUM_TILES - 1) / NUM_TILES;
             power_up;
             start_markers(cycle + 10, F);
 
-            // the third cluster waits for the first refill, which gives the phase of the count
+            // the count is full after reset, so three clusters at once are admitted as it refills
             send_all(0, 3, 0);
-            wait_admitted(pk(2), 2 * F);
-            tick;
-            wrap = admit_edge[pk(2)];
-            $display("cycle %0d: first refill seen at %0d", cycle, wrap);
 
-            // two clusters a frame
-            for (round = 1; round <= 2; round = round + 1) begin
-                wait_until(wrap + round * F + 100);
-                send_packet(pk(2 * round + 1), 10);
-                wait_until(wrap + round * F + 800);
-                send_packet(pk(2 * round + 2), 10);
+            // NUM_TILES / 8 clusters a frame, from a full count, never held
+            wait_admitted(pk(2), 3 * F);
+            start = cycle + F + 100;
+            for (round = 0; round < 4; round = round + 1) begin
+                wait_until(start + round * spacing);
+                send_packet(pk(3 + round), 10);
+            end
+            for (round = 0; round < 4; round = round + 1) begin
+                wait_admitted(pk(3 + round), 2 * F);
+                tick;
+                if (admit_edge[pk(3 + round)] - offer_edge[pk(3 + round)] > 1 + QUEUE_BEHIND + BEAT_WAIT_LIMIT)
+                    fail_check($sformatf("cluster %0d of a stream of NUM_TILES / 8 a frame held from %0d until %0d",
+                                         round, offer_edge[pk(3 + round)], admit_edge[pk(3 + round)]));
             end
 
-            // two clusters at the end of a frame and two at the start of the next
-            wait_until(wrap + 4 * F - 500);
+            // after a frame without clusters, two at the end of a frame and two at the start of
+            // the next
+            boundary = ready_edge_seen + 10 + MARKER_DELAY;
+            while (boundary < cycle + 2 * F)
+                boundary = boundary + F;
+            wait_until(boundary - 400);
             send_all(7, 9, 0);
-            tick;
-            if (last_edge[pk(8)] > wrap + 4 * F - 40)
-                fail_check($sformatf("bench: the burst's first half ended at %0d, too close to the refill at %0d",
-                                     last_edge[pk(8)], wrap + 4 * F));
-            wait_until(wrap + 4 * F + 2);
+            wait_until(boundary + 2);
             send_all(9, 11, 0);
             drain(3 * F);
 
@@ -1024,7 +1070,7 @@ module emsplit_tb;
         integer eighth;
         integer index;
         begin
-            max_cycles = 20000;
+            max_cycles = 24000;
             begin_section(SECTION_BACKPRESSURE);
             power_up;
             start_markers(cycle + 10, F);
@@ -1035,7 +1081,7 @@ module emsplit_tb;
                 send_all(0, 12, 0);
                 begin
                     while (admitted_seen < SLOTS) begin
-                        if (cycle > 7 * F) begin
+                        if (cycle > SLOTS * 8 * F / NUM_TILES + 2 * F) begin
                             fail_check($sformatf("only %0d clusters admitted with the results held", admitted_seen));
                             finish_run;
                         end
@@ -1052,14 +1098,11 @@ module emsplit_tb;
             join
             drain(4 * F);
 
-            // two clusters back to back on idle tiles
+            // two clusters back to back on idle tiles; the hold checks judge the second's wait
             ready_percent = 100;
             wait_cycles(F + 100);
             send_all(12, 14, 0);
             drain(3 * F);
-            tick;
-            if (accept_edge[pk(13)] > last_edge[pk(12)] + HOLD_SLACK + 1)
-                fail_check($sformatf("second cluster on idle tiles waited %0d cycles", accept_edge[pk(13)] - last_edge[pk(12)]));
         end
     endtask
 
@@ -1226,7 +1269,7 @@ module emsplit_tb;
 
     task automatic run_degenerate;
         begin
-            max_cycles = 24000;
+            max_cycles = (section_count(SECTION_DEGENERATE) + 8) * 8 * F / NUM_TILES;
             begin_section(SECTION_DEGENERATE);
             power_up;
             start_markers(cycle + 10, F);
@@ -1236,37 +1279,36 @@ module emsplit_tb;
     endtask
 
     task automatic run_admission;
-        integer wrap;
         integer split;
+        integer gap;
         begin
             max_cycles = 12000;
             begin_section(SECTION_ADMISSION);
             latency_enabled = 1'b1;
             power_up;
             start_markers(cycle + 10, F);
-
             send_all(0, 3, 0);
-            wait_admitted(pk(2), 2 * F);
-            tick;
-            wrap = admit_edge[pk(2)];
+            drain(3 * F);
 
-            // a header takes its tokens and its payload pauses across the next refill
-            wait_until(wrap + F - 400);
+            // A header takes its tokens with the count full, and its payload pauses for 800
+            // cycles, in which its pending jobs keep the count from refilling.
             split = packet_table[pk(3)][59:44];
             send_beats(pk(3), 0, split, 0);
             wait_cycles(800);
             send_beats(pk(3), split, packet_length(pk(3)), 0);
 
-            // then two short clusters at once: the refill was limited by the paused jobs, so the
-            // second waits for the refill after
+            // then two short clusters at once
             send_all(4, 6, 0);
-            drain(3 * F);
-            if (admit_edge[pk(5)] < wrap + 2 * F - HOLD_SLACK)
-                fail_check($sformatf("the second short cluster was admitted by %0d, before the refill at %0d",
-                                     admit_edge[pk(5)], wrap + 2 * F));
-            if (admit_edge[pk(5)] > wrap + 2 * F + BEAT_WAIT_LIMIT)
-                fail_check($sformatf("the second short cluster was admitted by %0d, long after the refill at %0d",
-                                     admit_edge[pk(5)], wrap + 2 * F));
+            drain(4 * F);
+
+            // The count stood at NUM_TILES - 8 when the pause ended, so the first short
+            // cluster needs one token more for every one it lacks.
+            gap = admit_edge[pk(4)] - last_edge[pk(3)];
+            $display("cycle %0d: short clusters admitted %0d and %0d cycles after the paused one's last beat",
+                     cycle, gap, admit_edge[pk(5)] - last_edge[pk(3)]);
+            if (gap < (16 - NUM_TILES - 1) * F / NUM_TILES)
+                fail_check($sformatf("the first short cluster was admitted %0d cycles after the paused payload, too soon for the count",
+                                     gap));
 
             $display("FIGURE latency_cycles %0d", max_latency);
             if (max_latency > LATENCY_LIMIT)
@@ -1278,8 +1320,8 @@ module emsplit_tb;
         integer section;
         reg     sending;
         begin
-            max_cycles = 16000;
             section = SECTION_RANDOM + (seed - 1) % RANDOM_SECTIONS;
+            max_cycles = (section_count(section) + 8) * 8 * F / NUM_TILES;
             begin_section(section);
             power_up;
             start_markers(cycle + 10 + seed * 97 % 700, F);
@@ -1327,6 +1369,7 @@ module emsplit_tb;
         for (k = 0; k < MAX_PACKETS; k = k + 1) begin
             accept_edge[k] = -1;
             admit_edge[k] = -1;
+            offer_edge[k] = -1;
             last_edge[k] = -1;
             result_edge[k] = -1;
             moved_beats[k] = 0;

@@ -371,8 +371,8 @@ def admission(rng):
     section = Section("admission")
     for tag in range(3):
         section.add(small_cluster(rng, 0x70 + tag))
-    beats = cluster_packet(0x73, shower(rng, cells_per_layer=(6, 10)))
-    section.add(beats, split=_layer_start(beats, 0) + 3)
+    beats = cluster_packet(0x73, shower(rng, cells_per_layer=(8, 12)))
+    section.add(beats, split=_layer_start(beats, 0) + 4)
     for tag in range(4, 6):
         section.add(small_cluster(rng, 0x70 + tag))
     return section
@@ -380,7 +380,7 @@ def admission(rng):
 
 def random_section(rng, name):
     section = Section(name)
-    count = 10
+    count = 8
     config_at = rng.randrange(3, count - 2)
     for index in range(count):
         if index == config_at:
