@@ -54,11 +54,15 @@ module cell_buffer (
     assign read_data = entry_value[read_addr];
     assign energy = entry_value[energy_addr][13:0];
 
-    always @(posedge clk) begin
-        if (rst_n) begin
+    // checks, armed by a reset so that a random start state is not judged
+    always @(posedge clk) begin : checks
+        reg [15:0] armed;
+        if (rst_n && armed == 16'hA5C3) begin
             assert (!(load_enable && write_enable))
                 else $error("cell_buffer: scratch write during a load");
         end
+        if (!rst_n)
+            armed = 16'hA5C3;
     end
 
 endmodule

@@ -154,11 +154,15 @@ module moments (
         end
     end
 
-    always @(posedge clk) begin
-        if (rst_n) begin
+    // checks, armed by a reset so that a random start state is not judged
+    always @(posedge clk) begin : checks
+        reg [15:0] armed;
+        if (rst_n && armed == 16'hA5C3) begin
             assert (!(clear && (valid_a || valid_b)))
                 else $error("moments: clear while cells are in the pipeline");
         end
+        if (!rst_n)
+            armed = 16'hA5C3;
     end
 
 endmodule

@@ -80,11 +80,15 @@ module regfile (
     assign read_data2 = read_data[2];
     assign result_data = {read_data[6], read_data[5], read_data[4], read_data[3]};
 
-    always @(posedge clk) begin
-        if (rst_n) begin
+    // checks, armed by a reset so that a random start state is not judged
+    always @(posedge clk) begin : checks
+        reg [15:0] armed;
+        if (rst_n && armed == 16'hA5C3) begin
             assert (!(write_enable0 && write_enable1 && write_addr0 == write_addr1))
                 else $error("regfile: both write ports to entry %0d", write_addr0);
         end
+        if (!rst_n)
+            armed = 16'hA5C3;
     end
 
 endmodule

@@ -701,8 +701,10 @@ module seq (
     assign tx_data = {result_registers[127:64], result_registers[63:0],
                       36'd0, s0, singular, degenerate, slot, layer};
 
-    // schedule checks, simulation only: the variables below feed nothing but the checks
+    // schedule checks, armed by a reset so that a random start state is not judged; the
+    // variables below feed nothing but the checks
     always @(posedge clk) begin : schedule_check
+        reg   [15:0] armed;
         reg   [2:0]  pending [0:31];
         reg   [2:0]  pending_next [0:31];
         reg   [63:0] overwritten;
@@ -722,7 +724,9 @@ module seq (
             fma_tap_valid2 = 1'b0;
             slot_tap_valid1 = 1'b0;
             slot_tap_valid2 = 1'b0;
-        end else begin
+            if (!rst_n)
+                armed = 16'hA5C3;
+        end else if (armed == 16'hA5C3) begin
             assert (fma_out_valid == fma_valid[5] && rcp_out_valid == rcp_valid[5]
                     && gauss_out_valid == gauss_valid[3] && convert_out_valid == convert_valid[1])
                 else $error("seq: unit result valid out of step with the issue pipes");

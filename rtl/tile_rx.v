@@ -90,9 +90,10 @@ module tile_rx (
     assign cell_keep[1] = {1'b0, cell_beat, 1'b1} < count;
     assign cell_pair = data_q;
 
-    // protocol checks
-    always @(posedge clk) begin
-        if (rst_n) begin
+    // checks, armed by a reset so that a random start state is not judged
+    always @(posedge clk) begin : checks
+        reg [15:0] armed;
+        if (rst_n && armed == 16'hA5C3) begin
             assert (!(header && !idle))
                 else $error("tile_rx: job header while the tile is busy");
             assert (!(header && last_q))
@@ -104,6 +105,8 @@ module tile_rx (
             assert (!(header && data_q[12:6] > 7'd64))
                 else $error("tile_rx: cell count above 64");
         end
+        if (!rst_n)
+            armed = 16'hA5C3;
     end
 
 endmodule

@@ -89,13 +89,17 @@ module tile_tx (
         end
     end
 
-    always @(posedge clk) begin
-        if (rst_n) begin
+    // checks, armed by a reset so that a random start state is not judged
+    always @(posedge clk) begin : checks
+        reg [15:0] armed;
+        if (rst_n && armed == 16'hA5C3) begin
             assert (!(load && full))
                 else $error("tile_tx: result loaded into a full buffer");
             assert (!(gnt_q && (granted || !full)))
                 else $error("tile_tx: grant without a waiting result");
         end
+        if (!rst_n)
+            armed = 16'hA5C3;
     end
 
 endmodule
