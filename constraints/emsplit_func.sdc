@@ -11,8 +11,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# scan_en is low in functional operation
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is low in functional operation. the layout flow leaves it free, so that it gets an input
+# buffer and a tree, and the shift paths from it get their hold repaired
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -31,7 +34,9 @@ set_output_delay {*}$outside -max 416 $outputs
 set_input_delay {*}$outside -min 0 [get_ports frame_marker]
 set_input_delay {*}$outside -max 572 [get_ports frame_marker]
 
-# the chains shift only in shift mode: with scan_en low every scan flop takes D, so nothing that
-# enters at scan_in is captured and scan_out carries no data; hold is still checked on both
+# no setup through the scan ports in functional mode. with scan_en held at 0 the stitched netlist is
+# proved equal to the RTL, which never reads scan_in and gives scan_out no function: CI runs that proof
+# for the tile (make fit_tile-equiv), and sign-off's equiv and rtl checks run it on the top's final
+# netlist. hold is still checked on both.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]

@@ -7,8 +7,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan_en is low in functional operation
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is low in functional operation. the layout flow leaves it free, so that it gets an input
+# buffer and a tree, and the shift paths from it get their hold repaired
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # the views for the top are written without drivers, whose slow Liberty would enter every arc
 if {![info exists ::env(SDC_NO_DRIVERS)]} {

@@ -6,6 +6,7 @@ export DESIGN_NICKNAME = fit_tile
 export VERILOG_FILES = $(FLOW_NETLIST)
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
+export FLOW_SCAN_FREE = 1
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
