@@ -2,7 +2,6 @@ module db_pipe #(
     parameter NUM_TILES = 16
 ) (
     input  wire                 clk,
-    input  wire                 rst_n,
     input  wire                 scan_en,
 
     input  wire                 in_valid,
@@ -20,8 +19,15 @@ module db_pipe #(
     output reg                  out_tile_rst_n
 );
 
+    // the tiles' reset rides along unreset, and the stage is cleared by the reset that enters it
+    // with the beat, so that a job cut by a reset ends at a tile in the cycle in which the tile's
+    // own reset falls
     always @(posedge clk) begin
-        if (!rst_n) begin
+        out_tile_rst_n <= in_tile_rst_n;
+    end
+
+    always @(posedge clk) begin
+        if (!in_tile_rst_n) begin
             out_valid <= 1'b0;
             out_last <= 1'b0;
             out_sel <= {NUM_TILES{1'b0}};
@@ -34,17 +40,12 @@ module db_pipe #(
         end
     end
 
-    // the tiles' reset rides along unreset
-    always @(posedge clk) begin
-        out_tile_rst_n <= in_tile_rst_n;
-    end
-
     // data moves only with a beat
     wire data_clk;
 
     clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (in_valid | ~rst_n),
+        .enable      (in_valid | ~in_tile_rst_n),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );

@@ -187,7 +187,6 @@ module emsplit #(
                 .NUM_TILES (NUM_TILES)
             ) u_stage (
                 .clk            (clk),
-                .rst_n          (centre_rst_n),
                 .scan_en        (scan_en),
                 .in_valid       (db_valid[d]),
                 .in_last        (db_last[d]),
