@@ -86,8 +86,10 @@ module collect #(
     reg       rx_full;
     wire      rx_release;
 
-    wire grant = order_valid && !granted && !rx_full && rb_req[order_tile];
-    wire received = granted && rb_valid && rb_last;
+    // every tile number of the order queue reads a defined request, with 12 or 14 tiles too
+    wire [15:0] request = 16'(rb_req);
+    wire        grant = order_valid && !granted && !rx_full && request[order_tile];
+    wire        received = granted && rb_valid && rb_last;
 
     assign order_pop = received;
 
@@ -326,7 +328,7 @@ module collect #(
     genvar k;
 
     wire [31:0] weight;
-    wire [31:0] source [0:21];
+    wire [31:0] source [0:31];
 
     assign source[SRC_ZERO] = 32'd0;
     assign source[SRC_ONE] = 32'h3F800000;
@@ -345,6 +347,11 @@ module collect #(
         end
         for (k = 0; k < 7; k = k + 1) begin : gen_sum_source
             assign source[SRC_SW + k] = slot_sum[k];
+        end
+
+        // codes the step table never issues read zero, so that no read of the select is undefined
+        for (k = 22; k < 32; k = k + 1) begin : gen_unused_source
+            assign source[k] = 32'd0;
         end
     endgenerate
 
