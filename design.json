@@ -54,7 +54,7 @@
       "tests/cases/emsplit"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 21,
+    "seconds": 25,
     "plusargs": {
       "workload": "+test=workload +verilator+error+limit+100000",
       "config": "+test=config +verilator+error+limit+100000",

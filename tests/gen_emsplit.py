@@ -335,7 +335,23 @@ def degenerate(rng):
     beats = other_packet(15, 1, rng)
     section.add(beats)
 
-    # malformed configurations, each followed by a cluster under what it wrote
+    # cs_last on a layer header, of a layer without cells and of one with cells
+    layers = shower(rng, cells_per_layer=(2, 5))
+    layers[2] = []
+    beats = cluster_packet(0x64, layers)
+    beats = beats[:_layer_start(beats, 2) + 1]
+    beats[-1].last = True
+    section.add(beats)
+    beats = cluster_packet(0x65, shower(rng, cells_per_layer=(2, 5)))
+    beats = beats[:_layer_start(beats, 3) + 1]
+    beats[-1].last = True
+    section.add(beats)
+
+    # malformed configurations, each followed by a cluster under what it wrote; the first is
+    # a header alone
+    beats = [packet_header(2)]
+    beats[0].last = True
+    section.add(beats)
     beats = config_packet([f32(1.5)] * 8, [f32(3.0)] * 8, f32(0.5))
     beats = beats[:9]
     section.add(beats)
