@@ -602,23 +602,22 @@ module collect #(
         out_slot <= head;
     end
 
-    // checks start after a reset, so that a random start state is not judged; the variables
-    // below feed nothing but the checks
+    // checks, armed by a reset so that a random start state is not judged; an unknown arm
+    // skips them, and the variable feeds nothing but the checks
     always @(posedge clk) begin : checks
         reg [15:0] armed;
-        reg        checking;
-        checking = rst_n && armed == 16'hA5C3;
+        if (rst_n && armed == 16'hA5C3) begin
+            assert (!(fma_done ^ pipe_fma[5]))
+                else $error("collect: multiply-add result out of step");
+            assert (!(rcp_done ^ pipe_rcp[5]))
+                else $error("collect: reciprocal result out of step");
+            assert (!(phase == PHASE_LAYER && step == 5'd1 && !weight_done))
+                else $error("collect: weight not ready");
+            assert (!(result_push && finished_fill == 4'd8))
+                else $error("collect: finished queue overflow");
+        end
         if (!rst_n)
             armed = 16'hA5C3;
-
-        assert (!checking || !(fma_done ^ pipe_fma[5]))
-            else $error("collect: multiply-add result out of step");
-        assert (!checking || !(rcp_done ^ pipe_rcp[5]))
-            else $error("collect: reciprocal result out of step");
-        assert (!checking || !(phase == PHASE_LAYER && step == 5'd1 && !weight_done))
-            else $error("collect: weight not ready");
-        assert (!checking || !(result_push && finished_fill == 4'd8))
-            else $error("collect: finished queue overflow");
     end
 
 endmodule

@@ -244,21 +244,20 @@ module dispatch #(
     assign order_valid = order_fill != 6'd0;
     assign order_tile = order_entry[order_read];
 
-    // checks start after a reset, so that a random start state is not judged; the variables
-    // below feed nothing but the checks
+    // checks, armed by a reset so that a random start state is not judged; an unknown arm
+    // skips them, and the variable feeds nothing but the checks
     always @(posedge clk) begin : checks
         reg [15:0] armed;
-        reg        checking;
-        checking = rst_n && armed == 16'hA5C3;
+        if (rst_n && armed == 16'hA5C3) begin
+            assert (!(admit && cluster_fill == 4'd8))
+                else $error("dispatch: cluster queue overflow");
+            assert (!(start && order_fill == 6'd32))
+                else $error("dispatch: order queue overflow");
+            assert (!(order_pop && order_fill == 6'd0))
+                else $error("dispatch: pop of an empty order queue");
+        end
         if (!rst_n)
             armed = 16'hA5C3;
-
-        assert (!checking || !(admit && cluster_fill == 4'd8))
-            else $error("dispatch: cluster queue overflow");
-        assert (!checking || !(start && order_fill == 6'd32))
-            else $error("dispatch: order queue overflow");
-        assert (!checking || !(order_pop && order_fill == 6'd0))
-            else $error("dispatch: pop of an empty order queue");
     end
 
 endmodule

@@ -450,19 +450,18 @@ module ingress #(
         config_index <= config_beat;
     end
 
-    // checks start after a reset, so that a random start state is not judged; the variables
-    // below feed nothing but the checks
+    // checks, armed by a reset so that a random start state is not judged; an unknown arm
+    // skips them, and the variable feeds nothing but the checks
     always @(posedge clk) begin : checks
         reg [15:0] armed;
-        reg        checking;
-        checking = rst_n && armed == 16'hA5C3;
+        if (rst_n && armed == 16'hA5C3) begin
+            assert (!(take && fill == 3'd4))
+                else $error("ingress: beat taken into a full queue");
+            assert (!(accept && pending != 4'd0))
+                else $error("ingress: header accepted while layers are pending");
+        end
         if (!rst_n)
             armed = 16'hA5C3;
-
-        assert (!checking || !(take && fill == 3'd4))
-            else $error("ingress: beat taken into a full queue");
-        assert (!checking || !(accept && pending != 4'd0))
-            else $error("ingress: header accepted while layers are pending");
     end
 
 endmodule

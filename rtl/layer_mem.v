@@ -46,17 +46,16 @@ module layer_mem (
         read_data <= ram_data;
     end
 
-    // checks start after a reset, so that a random start state is not judged; the variables
-    // below feed nothing but the checks
+    // checks, armed by a reset so that a random start state is not judged; an unknown arm
+    // skips them, and the variable feeds nothing but the checks
     always @(posedge clk) begin : checks
         reg [15:0] armed;
-        reg        checking;
-        checking = rst_n && armed == 16'hA5C3;
+        if (rst_n && armed == 16'hA5C3) begin
+            assert (!(read_enable && write_enable))
+                else $error("layer_mem: read and write in one cycle");
+        end
         if (!rst_n)
             armed = 16'hA5C3;
-
-        assert (!checking || !(read_enable && write_enable))
-            else $error("layer_mem: read and write in one cycle");
     end
 
 endmodule
