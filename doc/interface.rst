@@ -540,6 +540,10 @@ A reset of the block alone does the following.
 * ingress discards beats until one with cs_first.
 * Every tile is idle, with an empty output buffer, and no request or grant is pending.
 
+The reset reaches each stage of the dispatch bus together with the beats that pass through it,
+and clears that stage. A job cut by a reset therefore stops at a tile's pins in the cycle in which
+the tile's own reset arrives.
+
 Where requests meet
 -------------------
 

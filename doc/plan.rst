@@ -150,28 +150,37 @@ NUM_TILES tiles therefore fit NUM_TILES layers, NUM_TILES / 8 clusters, a frame,
 fit_cycles is at most F = 1,536.
 
 The admission rule of the Interface document bounds the work that can stand in front of a
-cluster. The count T never exceeds NUM_TILES - P, and it gains NUM_TILES once a frame. The jobs
-admitted in any one frame, together with the jobs of earlier frames whose data was still arriving
-when that frame's refill came, are therefore at most NUM_TILES. A job then waits at most for one
-earlier round of NUM_TILES jobs on the tiles, and the worst latency from a cluster's last word to
-its result is one dispatch round, two fits and the collection. The worst case for each NUM_TILES,
-found by the model's search over arrival patterns, is given below.
+cluster. The count T never exceeds NUM_TILES - P, and it gains NUM_TILES tokens a frame, one at a
+time. The jobs admitted in any window of one frame, together with the admitted jobs whose data
+is still arriving, are therefore at most NUM_TILES plus the tokens gained in that window. A job
+then waits at most for one earlier round of NUM_TILES jobs on the tiles, and the worst latency
+from a cluster's last word to its result is one dispatch round, two fits and the collection. The
+model searches arrival patterns for the worst case (python3 model/top.py --fit-cycles N, at
+commit 5a87df6). Its figures leave out the waits of cell beats behind dispatch reads, which only
+delay a cluster's last word, so they err high.
 
 .. list-table::
    :header-rows: 1
 
-   * - NUM_TILES
-     - Worst latency (cycles)
+   * - fit_cycles
+     - 12 tiles
+     - 14 tiles
+     - 16 tiles
      - Limit
-   * - 12
-     - to be filled from the model's search
+   * - 1,448 (the schedule)
+     - 2,848
+     - 2,901
+     - 2,818
      - 3,072
-   * - 14
-     - to be filled from the model's search
+   * - 1,480 (the plan's target)
+     - 2,912
+     - 2,965
+     - 2,914
      - 3,072
-   * - 16
-     - to be filled from the model's search
-     - 3,072
+
+A refill of NUM_TILES once a frame, which the first form of the rule used, threw away the tokens
+left over after each cluster and admitted only one cluster a frame with 12 or 14 tiles, and let
+2 x NUM_TILES jobs in at once with 16 tiles (3,452 cycles).
 
 Floorplan
 ---------
