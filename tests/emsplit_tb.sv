@@ -49,10 +49,8 @@ module emsplit_tb;
     localparam SECTION_RANDOM = 7;
     localparam RANDOM_SECTIONS = 3;
 
-    // packet kinds of the packet table
-    localparam KIND_OTHER = 0;
+    // packet kind of a cluster in the packet table
     localparam KIND_CLUSTER = 1;
-    localparam KIND_CONFIG = 2;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
@@ -193,10 +191,7 @@ module emsplit_tb;
     integer      error_falls = 0;
 
     // what the stimulus reads, one edge late so that it never races the monitor
-    integer      accepted_seen = 0;
     integer      admitted_seen = 0;
-    integer      results_seen = 0;
-    integer      outstanding_seen = 0;
     integer      queue_seen = 0;
     integer      lost_seen = 0;
     reg          ready_seen = 1'b0;
@@ -715,10 +710,7 @@ module emsplit_tb;
             end
         end
 
-        accepted_seen <= clusters_accepted;
         admitted_seen <= clusters_admitted;
-        results_seen <= results_checked;
-        outstanding_seen <= moved_clusters - taken_clusters;
         queue_seen <= queue_tail - queue_head;
         lost_seen <= headers_lost;
         ready_seen <= !awaiting_ready;
