@@ -58,16 +58,26 @@ for {set chain 0} {$chain < $count} {incr chain} {
     }
 
     # the scan output leaves its tie cell for the chain's last flop
+    # through a buffer of its own, which the ports were given before the chains existed
     set tie [[$out getNet] getFirstOutput]
     set tied [$out getNet]
     $out disconnect
-    $out connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
+    lassign [[lindex $strip end 2] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     if {[llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
         odb::dbInst_destroy [$tie getInst]
         odb::dbNet_destroy $tied
     }
     set longest [expr {max($longest, [llength $strip])}]
 }
+
+global_connect
 
 # an over-long chain is stitched all the same, so that the later steps still run; the floorplan check fails on it
 puts "scan: $total flops in $count chains, the longest $longest"

@@ -31,6 +31,7 @@ export REMOVE_ABC_BUFFERS = 0
 # placement
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
