@@ -15,6 +15,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # buffer and a tree, and the shift paths from it get their hold repaired
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en crosses the die to the far tiles, which takes more than a functional cycle. it is constant
+    # in functional operation and its setup is timed in shift mode, so the flow checks only its hold here
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

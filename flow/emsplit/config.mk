@@ -6,6 +6,7 @@ export DESIGN_NICKNAME = emsplit
 export VERILOG_FILES = $(FLOW_NETLIST)
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(FLOW_SDC)
+export FLOW_SCAN_FREE = 1
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -36,11 +37,19 @@ export REMOVE_ABC_BUFFERS = 0
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/emsplit/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/emsplit/post_cts.tcl
 export CTS_ARGS = -max_skew 100
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export FASTROUTE_TCL = $(FLOW_DIR)/emsplit/fastroute.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/emsplit/final_rc.tcl

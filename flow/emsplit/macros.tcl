@@ -21,13 +21,14 @@ set west [expr {($row + 1) / 2}]
 set south_y [expr {round($margin / 0.27) * 0.27}]
 set north_y [expr {$south_y + $height + $channel}]
 
-# tile k of a row counts from the west edge
+# tiles 2k and 2k+1 face each other across the channel in column k, counted from the west edge, so that
+# every return-bus group of four consecutive tiles is a block of two columns around its channel stage
 set index 0
 foreach name $tiles {
-    set k [expr {$index % $row}]
+    set k [expr {$index / 2}]
     set x [expr {$k < $west ? $margin + $k * $pitch : $die_width - $margin - ($row - $k) * $pitch + $pitch - $width}]
     set x [expr {round($x / 0.432) * 0.432}]
-    if {$index < $row} {
+    if {$index % 2 == 0} {
         place_macro -macro_name $name -location [list $x $north_y] -orientation R0
     } else {
         place_macro -macro_name $name -location [list $x $south_y] -orientation MX
@@ -45,7 +46,9 @@ set ram_width [expr {double([$ram getWidth]) / $dbu}]
 set ram_height [expr {double([$ram getHeight]) / $dbu}]
 set pair_channel $::env(TOP_RAM_CHANNEL)
 set span [expr {4 * $ram_width + 3 * $pair_channel}]
-set left [expr {$die_width / 2 - $span / 2}]
+source $::env(FLOW_DIR)/emsplit/column.tcl
+lassign [column_edges] column_left column_right
+set left [expr {($column_left + $column_right) / 2 - $span / 2}]
 set middle [expr {$die_height / 2}]
 set offset $::env(TOP_RAM_OFFSET)
 

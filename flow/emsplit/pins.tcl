@@ -1,6 +1,7 @@
-# cell stream and clock on the north edge, results on the south edge, both at the centre; the rest on the west
-lassign [ord::get_die_area] left bottom right top
-set middle [expr {($left + $right) / 2}]
+# cell stream and clock on the north edge, results on the south edge, both at the column's centre; the rest on the west
+source $::env(FLOW_DIR)/emsplit/column.tcl
+lassign [column_edges] column_left column_right
+set middle [expr {($column_left + $column_right) / 2}]
 
 proc pin_names {patterns} {
     lmap port [get_ports -quiet $patterns] { get_name $port }
@@ -8,5 +9,12 @@ proc pin_names {patterns} {
 
 set_io_pin_constraint -pin_names [pin_names clk] -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
 set_io_pin_constraint -pin_names [pin_names {cs_*}] -region top:[expr {$middle - 60}]-[expr {$middle + 60}]
-set_io_pin_constraint -pin_names [pin_names {res_*}] -region bottom:[expr {$middle - 80}]-[expr {$middle + 80}]
-set_io_pin_constraint -pin_names [pin_names {frame_* rst_n scan_*}] -region left:*
+set_io_pin_constraint -pin_names [pin_names {res_*}] -region bottom:[expr {$middle - 70}]-[expr {$middle + 70}]
+
+# frame and reset pins at the mouth of the centre channel, where their registers have room; scan along the rest
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile [[ord::get_db] findMaster fit_tile]
+set channel_bottom [expr {round($::env(TOP_MARGIN) / 0.27) * 0.27 + double([$tile getHeight]) / $dbu}]
+set_io_pin_constraint -pin_names [pin_names {frame_* rst_n}] -region left:[expr {$channel_bottom + 2}]-[expr {$channel_bottom + $::env(TOP_CHANNEL) - 2}]
+set_io_pin_constraint -pin_names [pin_names scan_*] -region left:*

@@ -1,0 +1,17 @@
+# edges of the centre column between the west and east tiles, as the outline and the tile placement set them
+proc column_edges {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tile [[ord::get_db] findMaster fit_tile]
+    set count [llength [lsearch -all -inline -exact [lmap inst [$block getInsts] { [$inst getMaster] getName }] fit_tile]]
+    set width [expr {double([$tile getWidth]) / $dbu}]
+    set pitch [expr {floor(($width + $::env(TOP_CHANNEL)) / 0.432) * 0.432}]
+    set row [expr {$count / 2}]
+    set west [expr {($row + 1) / 2}]
+    set east [expr {$row - $west}]
+    set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+    set margin $::env(TOP_MARGIN)
+    set left [expr {round(($margin + ($west - 1) * $pitch + $width) / 0.432) * 0.432}]
+    set right [expr {round(($die_width - $margin - $east * $pitch + $pitch - $width) / 0.432) * 0.432}]
+    return [list $left $right]
+}

@@ -1,0 +1,44 @@
+# each memory clock pin gets a buffer of its own beside it, driven from the input of the nearest leaf
+# buffer of its former net's tree, so that it is clocked with the registers' leaves. two memories on one
+# leaf had pushed that leaf's slew to 133 ps
+set block [ord::get_db_block]
+set index 0
+foreach memory $::memory_clocks {
+    lassign $memory name root
+    set pin [[$block findInst $name] findITerm clk]
+    set box [$pin getBBox]
+    set px [$box xCenter]
+    set py [$box yCenter]
+    set nearest ""
+    set distance -1
+    foreach inst [$block getInsts] {
+        if {![string match "clkbuf_leaf_*_$root" [$inst getName]]} continue
+        set leaf [$inst getBBox]
+        set d [expr {abs([$leaf xCenter] - $px) + abs([$leaf yCenter] - $py)}]
+        if {$distance < 0 || $d < $distance} {
+            set nearest $inst
+            set distance $d
+        }
+    }
+    if {$nearest eq ""} {
+        $pin connect [$block findNet $root]
+        puts "memory clock: $name back on $root, which has no leaf buffers"
+        continue
+    }
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_memory_$index"]
+    set net [odb::dbNet_create $block "clknet_memory_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set macro [[$block findInst $name] getBBox]
+    set x [expr {$px < [$macro xCenter] ? [$macro xMin] - 1000 : [$macro xMax] + 1000}]
+    $buffer setLocation $x [expr {$py - 500}]
+    $buffer setPlacementStatus PLACED
+    puts [format "memory clock: %s from a copy of %s, %.1f um away" $name [$nearest getName] [expr {$distance / 1000.0}]]
+    incr index
+}
+global_connect
+
+source $::env(FLOW_DIR)/post_cts.tcl
