@@ -1,0 +1,16 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells
+tile-01,2026-12-25 02:08,3ca8ec2,fit_tile,final (no GDS),11.9,0.0,,27,0,,
+tile-02,2026-12-25 02:11,3ca8ec2,fit_tile,route (place density 0.60),13.5,0.0,,18,0,,
+tile-03,2026-12-25 02:11,3ca8ec2,fit_tile,route (place density 0.56),14.3,0.0,,15,0,,
+tile-04,2026-12-25 02:14,3ca8ec2,fit_tile,route (layer adjustment 0.20),13.0,0.0,,3,0,,
+tile-05,2026-12-25 02:17,3ca8ec2,fit_tile,route (layer adjustment 0.15),16.9,0.0,,5,0,,
+tile-06,2026-12-25 02:17,3ca8ec2,fit_tile,route (layer adjustment 0.10),17.1,0.0,,0,0,,
+tile-07,2026-12-25 02:25,27e4daa,fit_tile,final,25.5,0.0,6.5,0,0,5281.8,35647
+top-01,2026-12-25 02:33,3ca8ec2,emsplit,floorplan (memory on a tile),,,,,,,
+top-02,2026-12-25 02:35,3ca8ec2,emsplit,cts,-74.2,-74.2,12.5,,,,52658
+top-03,2026-12-25 02:38,3ca8ec2,emsplit,final,3.9,0.0,9.1,14156,0,8344.1,76271
+top-04,2026-12-25 02:47,dcb9421,emsplit,route (stopped),-985.0,,,,,,
+top-05,2026-12-25 02:52,dcb9421,emsplit,final,-235.5,-34853.8,8.0,31,0,8715.7,84096
+top-06,2026-12-25 03:04,02537b0,emsplit,final,30.3,0.0,8.6,115,0,7431.7,68606
+tile-08,2026-12-25 03:10,5614c6d,fit_tile,final (sign-off PASS),22.8,0.0,7.1,1,0,5302.0,35735
+top-07,2026-12-25 03:19,a4181f8,emsplit,final,10.8,0.0,0.8,164,0,7721.9,72314

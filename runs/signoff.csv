@@ -1,0 +1,14 @@
+name,figure,value
+fit_tile,bench_fit_cycles,1448
+fit_tile,cell_area_um2,5266.4
+fit_tile,core_area_um2,8403.68
+fit_tile,die_area_um2,8806.79
+fit_tile,excepted_endpoints,0
+fit_tile,exceptions,1
+fit_tile,hold_slack_ns,0.008532
+fit_tile,period_ns,1.04
+fit_tile,power_mw,6.23697
+fit_tile,setup_slack_ns,0.028258
+fit_tile,synth_cells,29077
+fit_tile,timed_endpoints,29276
+fit_tile,wire_length_um,200678
