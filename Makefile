@@ -147,10 +147,16 @@ check-floorplan-%: $(FLOW_BUILD)/%/stamps/global.done
 # the test command: sign-off's quick groups on both levels, the tile through global placement with
 # its checks and equivalence, early sign-off of both levels, and the floorplan check; a step that
 # fails counts as pending only where tb/pending lists its key (flow:STEP) with the reason
+# the function checks of both levels run beside the flow steps, each in its own sign-off folder
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_BACKGROUND := \
+  function-tile:"signoff run signoff/fit_tile.toml --only $(CI_FUNCTION) --out build/signoff/fit_tile.ci" \
+  function-top:"signoff run signoff/emsplit.toml --only $(CI_FUNCTION) --out build/signoff/emsplit.ci"
+
 CI_STEPS := \
   tools:"$(MAKE) --no-print-directory tools-present" \
-  signoff-tile:"signoff run signoff/fit_tile.toml --only lock,design,bench" \
-  signoff-top:"signoff run signoff/emsplit.toml --only lock,design,bench" \
+  model:"$(MAKE) --no-print-directory check-model" \
+  units:"bash tests/unit/run_arith.sh verilator && bash tests/unit/run_tile.sh verilator" \
   tile-global:"$(MAKE) --no-print-directory fit_tile-checks-global" \
   tile-equiv:"$(MAKE) --no-print-directory fit_tile-equiv" \
   tile-floorplan:"$(MAKE) --no-print-directory check-floorplan-fit_tile" \
@@ -158,16 +164,43 @@ CI_STEPS := \
   top-synth:"$(MAKE) --no-print-directory emsplit-synth" \
   early-top:"signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v"
 
+.PHONY: check-model
+check-model:
+	python3 model/fp32.py
+	python3 model/gen_tables.py --check
+	python3 model/gen_fp_vectors.py --check
+	python3 model/fitasm.py --compare rtl/fit_rom.v
+	python3 model/fitasm.py --self-test
+	python3 model/tile.py
+
 ci:
-	@passed=0; failed=0; pending=0; \
+	@mkdir -p build/ci; \
+	for entry in $(CI_BACKGROUND); do \
+	  key=$${entry%%:*}; step=$${entry#*:}; \
+	  ( start=$$(date +%s); if sh -c "$$step" > build/ci/$$key.log 2>&1; then echo pass; else echo FAIL; fi > build/ci/$$key.result; \
+	    echo "$$(( $$(date +%s) - start ))" > build/ci/$$key.seconds ) & \
+	done; \
+	passed=0; failed=0; pending=0; \
 	for entry in $(CI_STEPS); do \
 	  key=$${entry%%:*}; step=$${entry#*:}; \
 	  echo "== $$key: $$step"; start=$$(date +%s); \
 	  if sh -c "$$step"; then passed=$$((passed + 1)); result=pass; \
-	  elif grep -q "^flow:$$key[[:space:]]" tb/pending 2>/dev/null; then pending=$$((pending + 1)); result="FAIL (pending: $$(grep "^flow:$$key[[:space:]]" tb/pending | sed 's/^[^[:space:]]*[[:space:]]*//'))"; \
+	  elif grep -q "^ci_$$key[[:space:]]" signoff/pending 2>/dev/null; then pending=$$((pending + 1)); result="FAIL (pending: $$(grep "^ci_$$key[[:space:]]" signoff/pending | sed 's/^[^[:space:]]*[[:space:]]*//'))"; \
 	  else failed=$$((failed + 1)); result=FAIL; fi; \
 	  echo "== $$key: $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "ci: $$pending failing steps listed as pending in tb/pending"; \
+	wait; \
+	for entry in $(CI_BACKGROUND); do \
+	  key=$${entry%%:*}; step=$${entry#*:}; \
+	  echo "== $$key: $$step"; tail -n 12 build/ci/$$key.log; \
+	  if [ "$$(cat build/ci/$$key.result 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); result=pass; \
+	  elif grep -q "^ci_$$key[[:space:]]" signoff/pending 2>/dev/null; then pending=$$((pending + 1)); result="FAIL (pending)"; \
+	  else failed=$$((failed + 1)); result=FAIL; fi; \
+	  echo "== $$key: $$result in $$(cat build/ci/$$key.seconds 2>/dev/null) s"; \
+	done; \
+	echo "ci: $$pending failing steps listed as pending in signoff/pending"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the project's own checks beside sign-off
+include tools/checks.mk
