@@ -202,5 +202,33 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# every level from the checkout to GDS, the sign-off command on each, then the project's own checks;
+# the top is made in a second make call so that it reads the tile's views that the first one wrote
+.PHONY: signoff views
+signoff:
+	$(MAKE) --no-print-directory fit_tile-views
+	$(MAKE) --no-print-directory emsplit-views
+	@failed=0; \
+	for level in fit_tile emsplit; do \
+	  signoff run signoff/$$level.toml || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan-fit_tile check-floorplan-emsplit checks checks-flat || failed=1; \
+	test $$failed -eq 0
+
+# the hand-off views of the block: GDS, LEF, Liberty at each corner, netlists, parasitics, constraints
+HANDOFF := build/handoff
+views:
+	$(MAKE) --no-print-directory fit_tile-views
+	$(MAKE) --no-print-directory emsplit-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/emsplit/final.gds $(HANDOFF)/emsplit.gds
+	cp $(FLOW_BUILD)/emsplit/views/emsplit.lef $(FLOW_BUILD)/emsplit/views/emsplit_*.lib $(HANDOFF)/
+	cp $(FLOW_BUILD)/emsplit/final.v $(HANDOFF)/emsplit.v
+	cp $(FLOW_BUILD)/fit_tile/final.v $(HANDOFF)/fit_tile.v
+	cp $(FLOW_BUILD)/emsplit/final.spef $(HANDOFF)/emsplit.spef
+	cp $(FLOW_BUILD)/fit_tile/final.spef $(HANDOFF)/fit_tile.spef
+	cp constraints/emsplit_func.sdc constraints/emsplit_shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
 # the project's own checks beside sign-off
 include tools/checks.mk
