@@ -8,30 +8,32 @@ their behaviour are specified in the Interface document.
 Views
 -----
 
+make views builds the hand-off views into build/handoff from the routed layouts of both levels.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Make target
+     - File
      - Contents
    * - GDS
-     - make gds
+     - emsplit.gds
      - the merged layout of the top and its tiles
    * - LEF
-     - make lef
-     - the block's abstract, pins on the edges given in the plan, obstructions up to M7
+     - emsplit.lef
+     - the block's abstract, pins on the edges given in the plan
    * - Liberty
-     - make lib
-     - timing views at the slow (SS, 0.63 V, 100 C) and fast corners, each written in a session
-       with that corner alone
+     - emsplit_slow.lib, emsplit_typical.lib, emsplit_fast.lib
+     - timing views at SS, TT and FF, each written in a session with that corner alone, from the
+       constraints without driving cells
    * - netlist
-     - make netlist
-     - the final Verilog netlist of the top, with fit_tile as a cell, and the tile's own netlist
+     - emsplit.v, fit_tile.v
+     - the final netlists of the top, with fit_tile as a cell, and of the tile
    * - SPEF
-     - make spef
-     - parasitics of the top and of the tile, at both corners
+     - emsplit.spef, fit_tile.spef
+     - parasitics of the top and of the tile, extracted with the kit's one set of RC rules
    * - SDC
-     - make sdc
+     - emsplit_func.sdc, emsplit_shift.sdc
      - the functional and shift constraints at the block's ports
 
 Connection
