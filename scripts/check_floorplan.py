@@ -248,6 +248,17 @@ def check(level, design, settings, sizes, legal, faults, notes):
                 driver[name] = inst
             if pin == "SI":
                 loads[name].append((inst, pin))
+    # a chain may reach its scan output through one buffer
+    buffer_out = {}
+    for name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            if pin == "Y" and components.get(inst, {}).get("master", "").startswith("BUF"):
+                buffer_out[inst] = name
+    for name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            if pin == "A" and inst in buffer_out:
+                ports = [p for i, p in design["nets"][buffer_out[inst]]["pins"] if i == "PIN" and p.startswith("scan_out")]
+                loads[name].extend(("PIN", port) for port in ports)
     flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
     plain = [n for n, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     if plain:
