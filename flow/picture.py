@@ -8,6 +8,7 @@ lefs = globals().get("lefs", "")
 if lefs:
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.lef_files = lefs.split()
+    options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -26,8 +27,10 @@ if shown:
         names = {info.name, f"{info.layer}/{info.datatype}"}
         node.visible = bool(names & set(shown))
 
-view.zoom_fit()
 width = int(globals().get("width", "900"))
-box = view.box()
-height = max(120, int(width * box.height() / max(1e-9, box.width())))
+box = view.cellview(0).cell.dbbox().enlarged(2.0, 2.0)
+height = max(120, int(width * box.height() / box.width()))
+view.zoom_box(box)
+view.resize(width, height)
+view.zoom_box(box)
 view.save_image(image, width, height)
