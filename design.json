@@ -54,7 +54,7 @@
       "tests/cases/emsplit"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 25,
+    "seconds": 27,
     "plusargs": {
       "workload": "+test=workload +verilator+error+limit+100000",
       "config": "+test=config +verilator+error+limit+100000",
@@ -65,7 +65,8 @@
       "admission": "+test=admission +verilator+error+limit+100000",
       "random1": "+test=random +seed=1 +verilator+error+limit+100000",
       "random2": "+test=random +seed=2 +verilator+error+limit+100000",
-      "random3": "+test=random +seed=3 +verilator+error+limit+100000"
+      "random3": "+test=random +seed=3 +verilator+error+limit+100000",
+      "order": "+test=order +verilator+error+limit+100000"
     }
   },
   "spec": "doc/interface.rst",

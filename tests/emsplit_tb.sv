@@ -48,6 +48,20 @@ module emsplit_tb;
     localparam SECTION_ADMISSION = 6;
     localparam SECTION_RANDOM = 7;
     localparam RANDOM_SECTIONS = 3;
+    localparam SECTION_ORDER = 10;
+
+    // Return order. From idle, jobs take the lowest idle tile, so the first cluster's layers run
+    // on tiles 0 to 7 and the second cluster's layer 0 on tile 8. The first cluster's layer 7 is
+    // held back (ORDER_SPAN from the last beat of its layer 0 to that of its layer 7) so that
+    // tile 0 is free for dispatch again, FIT_CYCLES + 8 after its job, between the second
+    // cluster's layers 0 and 1, which then run on tiles 8 and 0. The other two rounds move that
+    // point by one job on the dispatch bus either way. The second cluster's axis changes if its
+    // layer 0 or 1 is taken late, so a grant by tile number rather than by dispatch order shows
+    // wherever the two requests wait together.
+    localparam FIT_CYCLES = 1448;
+    localparam ORDER_SPAN = FIT_CYCLES - 42;
+    localparam ORDER_STEP = 33;
+    localparam ORDER_ROUNDS = 3;
 
     // packet kind of a cluster in the packet table
     localparam KIND_CLUSTER = 1;
@@ -1334,6 +1348,41 @@ module emsplit_tb;
         end
     endtask
 
+    task automatic run_order;
+        integer round;
+        integer first;
+        integer split;
+        integer length;
+        integer done;
+        integer start;
+        begin
+            max_cycles = 14000;
+            begin_section(SECTION_ORDER);
+            power_up;
+            start_markers(cycle + 10, F);
+            send_packet(pk(0), 0);
+            for (round = 0; round < ORDER_ROUNDS; round = round + 1) begin
+                first = pk(1 + 2 * round);
+                split = packet_table[first][59:44];
+                length = packet_length(first);
+
+                // layer 0, then layers 1 to 6 at once
+                done = 0;
+                while (beat_table[packet_first(first) + done][71:68] == 0)
+                    done = done + 1;
+                send_beats(first, 0, done + 1, 0);
+                start = cycle;
+                send_beats(first, done + 1, split, 0);
+
+                // layer 7, and the second cluster right behind it
+                wait_until(start + ORDER_SPAN + (round - 1) * ORDER_STEP - (length - split));
+                send_beats(first, split, length, 0);
+                send_packet(first + 1, 0);
+                drain(3 * F);
+            end
+        end
+    endtask
+
     task automatic run_test;
         begin
             if (test == "workload")
@@ -1352,6 +1401,8 @@ module emsplit_tb;
                 run_admission;
             else if (test == "random")
                 run_random;
+            else if (test == "order")
+                run_order;
             else
                 fail_check($sformatf("unknown run %s", test));
         end

@@ -25,7 +25,7 @@ KIND_CLUSTER = 1
 KIND_CONFIG = 2
 
 SECTIONS = ["workload", "config", "backpressure", "frame", "reset", "degenerate", "admission",
-            "random1", "random2", "random3"]
+            "random1", "random2", "random3", "order"]
 
 
 def f32(value):
@@ -420,6 +420,77 @@ def random_section(rng, name):
     return section
 
 
+def axis_fields(config, fits, order):
+    """Axis of a cluster when collect takes its layer results in the given order."""
+    config = dict(config, z=[config["z"][layer] for layer in order])
+    result = top.accumulate(config, [fits[layer] for layer in order])
+    return tuple(result[key] for key in ("tx", "ty", "x0", "y0", "saturated"))
+
+
+def late_orders():
+    """Layer orders in which layer 0, layer 1 or both arrive one to three places late."""
+    for first, count in ((0, 1), (1, 1), (0, 2)):
+        for delay in range(1, 4 - count + 1):
+            order = list(range(8))
+            block = order[first:first + count]
+            del order[first:first + count]
+            order[first + delay:first + delay] = block
+            yield order
+
+
+def opposed_layers(rng):
+    """Layers 0 and 1 heavy and on opposite sides, the rest light near the middle.
+
+    The first two products of each sum nearly cancel, so their rounding errors stay visible in
+    the sums and in the axis.
+    """
+    side = (rng.randrange(120, 220), rng.randrange(100, 200))
+    layers = []
+    for layer in range(8):
+        if layer < 2:
+            sign = 1 - 2 * layer
+            centre = (sign * side[0], sign * side[1])
+            count, low, high = 24, 9000, 16000
+        else:
+            centre = (rng.randrange(-20, 20), rng.randrange(-20, 20))
+            count, low, high = rng.randint(4, 8), 500, 3000
+        cells = {}
+        while len(cells) < count:
+            x = int(round(rng.gauss(centre[0], 2.5)))
+            y = int(round(rng.gauss(centre[1], 2.5)))
+            cells[(x, y)] = rng.randrange(low, high)
+        layers.append([(e, x, y) for (x, y), e in cells.items()])
+    return layers
+
+
+def order_sensitive(rng, config, tries=100):
+    """Layers whose axis changes when layer 0 or 1 is taken late."""
+    for _ in range(tries):
+        layers = opposed_layers(rng)
+        cluster = top.Cluster(0, config)
+        for layer, cells in enumerate(layers):
+            cluster.counts[layer] = len(cells)
+            cluster.cells[layer] = cells
+        fits = top.fit_cluster(cluster)
+        right = axis_fields(config, fits, range(8))
+        if all(axis_fields(config, fits, order) != right for order in late_orders()):
+            return layers
+    raise SystemExit("no order-sensitive cluster in %d tries" % tries)
+
+
+def order_section(rng):
+    section = Section("order")
+    config = top.default_config()
+    config["z"] = [f32(0.37 + 1.13 * l) for l in range(8)]
+    section.add(config_packet(config["sigma"], config["z"], config["threshold"]))
+    for number in range(3):
+        # the first cluster's layer 7 is held back at split, the second follows it at once
+        beats = cluster_packet(0xA0 + 2 * number, shower(rng, cells_per_layer=(2, 6)))
+        section.add(beats, split=_layer_start(beats, 7))
+        section.add(cluster_packet(0xA1 + 2 * number, order_sensitive(rng, config)))
+    return section
+
+
 # expected words
 
 def expected_words(section):
@@ -463,6 +534,7 @@ def main():
     sections = [builder(random.Random(rng.getrandbits(32))) for builder in builders]
     for number in range(3):
         sections.append(random_section(random.Random(rng.getrandbits(32)), "random%d" % (number + 1)))
+    sections.append(order_section(random.Random(rng.getrandbits(32))))
 
     beat_lines = []
     packet_lines = []
