@@ -110,7 +110,10 @@ that covers it. Rows S1 to S4 come from a second review of the plan.
      - serious
      - Jobs leave in layer order and collect grants in dispatch order from an order queue of
        tile numbers.
-     - top bench runs test=random (results bit-exact under heavy return traffic)
+     - top bench run order (tiles of falling number behind an axis fit, order-sensitive sums);
+       requests never meet in this design (jobs leave at least 33 cycles apart and collect
+       answers within 17), so a grant by tile number would also pass, which is listed as a
+       weakness of the bench
    * - S2
      - A one-cycle rst_n pulse ends at the port before the piped reset reaches ingress, so a
        packet sent at once is accepted and then erased without notice.
