@@ -68,6 +68,7 @@ module emsplit_tb;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
+    reg          design_checks_on = 1'b0;
     reg          cs_valid = 1'b0;
     reg          cs_first = 1'b0;
     reg          cs_last = 1'b0;
@@ -940,6 +941,8 @@ module emsplit_tb;
                 $display("headers lost to resets %0d, beats lost %0d, frame_error rises %0d falls %0d",
                          headers_lost, beats_lost, error_rises, error_falls);
                 $display("longest cluster header wait %0d cycles", max_header_wait);
+                if (!design_checks_on)
+                    fail_check("bench: the design's checks were never switched on after the power-up reset");
                 $display("cycles %0d, errors %0d", cycle, errors);
                 if (errors == 0 && results_checked > 0)
                     $display("BENCH PASS");
@@ -967,6 +970,8 @@ module emsplit_tb;
             rst_n = 1'b1;
             wait_ready(RESET_HOLD + 400);
             segment_resets = resets_seen;
+            $asserton;
+            design_checks_on = 1'b1;
         end
     endtask
 
@@ -1440,6 +1445,10 @@ module emsplit_tb;
             ready_random = 1;
         if (gap_random == 0)
             gap_random = 1;
+        // the design's own checks hold only once a reset has reached every unit: from a random
+        // start the reset pipeline can give the tiles a short false reset, behind which they
+        // would judge the leftover contents of the bus stages
+        $assertoff;
         run_test;
         finish_run;
     end
