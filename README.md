@@ -1,0 +1,83 @@
+# emsplit
+
+emsplit is the electromagnetic shower-axis and two-photon splitter of an endcap calorimeter
+trigger ASIC, one copy per 60-degree sector, in ASAP7 at 962 MHz. Clusters arrive on a 64-bit
+cell stream, their eight layers are stored in eight 256 x 64 SRAMs, and each layer is fitted on
+one of 14 fit tiles: principal axis from energy moments, an eight-bin profile along it, and three
+Gauss-Newton iterations of a one-photon and a two-photon model in binary32. A collector fits the
+axis across the layers and emits one 128-bit word per cluster. The block is hierarchical, with
+fit_tile hardened once and placed 14 times around a centre column.
+
+![The routed block: fourteen tiles in two rows around the centre column with the eight memories (run top-07)](runs/pictures/emsplit_route.png)
+
+**Not signed off.** fit_tile passes the sign-off command (SIGNOFF PASS, run tile-08). The top's
+first whole sign-off run ended SIGNOFF FAIL on static IR drop, DRC on the top's M6 and V7 via
+stacks, the scan inputs' crossing entry and its gate-level runs; each miss is listed with its figure
+in signoff/pending and in runs/. Every other check of the top passed in that run.
+
+## Targets and results
+
+Figures are from the runs named, at commit or run as runs/runs.csv gives them.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +55.3 ps (top), +10.1 ps flat | tile-08 sign-off, top sign-off 1, make checks-flat |
+| Hold at FF | no negative slack | +8.5 ps (tile), +4.9 ps (top), +8.7 ps flat | as above |
+| Scan shift | 100 MHz | shift setup slack +2,632 ps at SS | top sign-off 1 |
+| Skew across tiles and top | 100 ps | 81.0 ps at SS, 82.7 ps at FF | make checks-flat |
+| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 42.7 ps of the mean arrival | top sign-off 1 |
+| Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961); 540,923 placed (14 x 34,515 + 57,713) | first synthesis; sign-off runs |
+| Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | top-07 |
+| Tile utilization | 57% | 58.8% at the floorplan, 63.1% routed | make check-floorplan-fit_tile; tile-08 |
+| Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
+| Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router violations | sign-off routing |
+| SLVT share | at most 32% | 10.5% tile, 5.1% top, 10.0% block (at the clock-tree stage) | make checks |
+| Static IR drop | 0.5% tile, 1.5% top | 0.15% tile, 2.54% top (open) | tile-08, top sign-off 1 |
+| Scan chains | at most 400 flops | 17 x 339 a tile, 20 x 334 at the top, shift simulated through all 258 | make checks |
+| Fit time | at most 1,536 cycles | 1,448 cycles | FIGURE fit_cycles, tile bench |
+| Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
+| Coverage | 90% of lines and branches | tile 99.9% and 99.5%, top 97.9% and 96.9% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 15, top 27 and 17 | sign-off mutants |
+
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes |
+| doc/interface.rst | ports, packet formats, buses, admission, result word, frame timer, reset |
+| doc/arithmetic.rst | the binary32 units and their exact algorithms |
+| doc/fit.rst | the tile's algorithm, instruction set, microprogram and schedule |
+| doc/design_review.rst | review findings, their fixes and the tests that cover them |
+| doc/integration.rst | notes for the chip's top level |
+| runs/ | the table of layout and sign-off runs, and a record of each deciding run |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | the Verilog of both levels, one module per file |
+| model/ | the bit-exact reference model, the microprogram and its assembler |
+| tests/ | the testbenches of both levels, unit benches, and generated vectors in tests/cases/ |
+| constraints/ | SDC of each level in the functional and shift modes |
+| flow/ | floorplan, pins, macros, power grid, scan and clock scripts, by level |
+| signoff/ | sign-off configuration of each level, the specification's limits, open items |
+| scripts/ | the project's own checks beside sign-off |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
+
+## Use
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the design and bench checks of both levels, the tile's flow through global placement with
+its constraint and supply checks, the equivalence proof of that netlist, the early sign-off of
+both levels and the floorplan check. `make signoff` rebuilds both levels from a clean checkout to
+GDS and runs the sign-off command and the project's own checks. `make views` builds the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF, SDC).
+
+The project needs the installed sign-off command `signoff`, which is the block's sign-off: only
+its SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with the
+ASAP7 platform, Verilator, Python 3 and the tools listed in tools/README.rst, which also says
+which tool runs each step.
