@@ -1,0 +1,22 @@
+Layout runs
+===========
+
+runs.csv has a row for every layout run of both levels. Slacks are the flow's own, at the slow
+corner on the routed parasitics where the run reached the final stage (flow/figures.tcl), and at
+the last stage reached otherwise; the hold column is the worst of the slow and fast corners.
+Overflow counts the gcell edges over the global router's reduced capacity after its last reroute,
+and DRC the detailed router's violations. Sign-off's own figures are in signoff.csv, which
+``signoff run ... --record`` writes.
+
+The records below give the cause and the fix of each run that decided something.
+
+* tile-01.rst: global-route overflow and the routing layers' reserve
+* tile-07.rst: the tile's first sign-off and scan_en
+* tile-08.rst: the tile's passing sign-off and the scan output buffers
+* top-01.rst: the centre column, and the frame and reset pins
+* top-03.rst: the first routed top and the memory clocks
+* top-05.rst: scan_en at the top, and the tiles placed by return-bus group
+* top-07.rst: the top's first sign-off: crossings, drop, DRC and gate-level simulation
+
+The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs of the latest runs
+(placement with the cells' threshold-voltage layers, routing with M2 to M9).
