@@ -972,6 +972,9 @@ module emsplit_tb;
             segment_resets = resets_seen;
             $asserton;
             design_checks_on = 1'b1;
+            // frame_error is judged from here: from a random start it may change before the reset acts
+            error_rises = 0;
+            error_falls = 0;
         end
     endtask
 
