@@ -7,7 +7,7 @@ emsplit,excepted_endpoints,516
 emsplit,exceptions,3
 emsplit,hold_slack_ns,0.005812
 emsplit,period_ns,1.04
-emsplit,power_mw,146.047
+emsplit,power_mw,146.161
 emsplit,setup_slack_ns,0.04585
 emsplit,synth_cells,23209
 emsplit,timed_endpoints,37446
