@@ -52,5 +52,5 @@ checks on it read::
 
 The gate-level frame run has since been mended in the bench (frame_error counted from the
 power-up reset on). A full sign-off of top-09 was not run in this session: its drc, lvs and
-gate-level checks are unjudged, and runs/signoff.csv holds top-08's figures with the power and
-drop figures renewed from top-09.
+gate-level checks are unjudged, and runs/signoff.csv holds top-08's figures with the power
+figure renewed from top-09.
