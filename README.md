@@ -11,9 +11,12 @@ fit_tile hardened once and placed 14 times around a centre column.
 ![The routed block: fourteen tiles in two rows around the centre column with the eight memories (run top-07)](runs/pictures/emsplit_route.png)
 
 **Not signed off.** fit_tile passes the sign-off command (SIGNOFF PASS, run tile-08). The top's
-first whole sign-off run ended SIGNOFF FAIL on static IR drop, DRC on the top's M6 and V7 via
-stacks, the scan inputs' crossing entry and its gate-level runs; each miss is listed with its figure
-in signoff/pending and in runs/. Every other check of the top passed in that run.
+second whole sign-off run (top-08) failed only on static IR drop (1.54% against 1.5%); the layout
+with M5 straps at 2.7 um (top-09) brings the drop to 1.05% in a power and drop run,
+but top-09 has not completed a whole sign-off run.
+The RTL is frozen at commit 9a6f78a: later RTL changes need a reason from a report, a review
+finding or a failing test. Open items are listed in signoff/pending, in doc/verification.rst
+(Known weaknesses) and below.
 
 ## Targets and results
 
@@ -21,8 +24,8 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +55.3 ps (top), +10.1 ps flat | tile-08 sign-off, top sign-off 1, make checks-flat |
-| Hold at FF | no negative slack | +8.5 ps (tile), +4.9 ps (top), +8.7 ps flat | as above |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +45.9 ps (top), +10.1 ps flat | tile-08, top-08 sign-off, make checks-flat |
+| Hold at FF | no negative slack | +8.5 ps (tile), +5.8 ps (top), +8.7 ps flat | as above |
 | Scan shift | 100 MHz | shift setup slack +2,632 ps at SS | top sign-off 1 |
 | Skew across tiles and top | 100 ps | 81.0 ps at SS, 82.7 ps at FF | make checks-flat |
 | Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 42.7 ps of the mean arrival | top sign-off 1 |
@@ -32,7 +35,7 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 | Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
 | Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router violations | sign-off routing |
 | SLVT share | at most 32% | 10.5% tile, 5.1% top, 10.0% block (at the clock-tree stage) | make checks |
-| Static IR drop | 0.5% tile, 1.5% top | 0.15% tile, 2.54% top (open) | tile-08, top sign-off 1 |
+| Static IR drop | 0.5% tile, 1.5% top | 0.15% tile, 1.05% VDD and 1.04% VSS top | tile-08, top-09 |
 | Scan chains | at most 400 flops | 17 x 339 a tile, 20 x 334 at the top, shift simulated through all 258 | make checks |
 | Fit time | at most 1,536 cycles | 1,448 cycles | FIGURE fit_cycles, tile bench |
 | Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
@@ -81,3 +84,18 @@ The project needs the installed sign-off command `signoff`, which is the block's
 its SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with the
 ASAP7 platform, Verilator, Python 3 and the tools listed in tools/README.rst, which also says
 which tool runs each step.
+
+## Open items
+
+- The locked planned sizes (52,000 cells a tile, 30,000 in the top) are twice the specification's
+  estimates of 26,000 and 15,000; the row limits_cells in signoff/pending keeps this open.
+- The tile has 29,077 synthesized cells and 5,755 flip-flops against the planned 26,000 and
+  4,500, and the top 22,961 against 15,000. 14 tiles bring the synthesized block nearest 431,000
+  cells, but repair, clock and hold buffers take the placed count to 540,923.
+- The top's clock uses the tree builder with a skew bound, the memories on copied leaf buffers
+  and the tiles balanced by their views' insertion delay, not the planned trunk along the centre
+  channel. Flat skew is 81 ps against 100 ps, and the insertion delay to the farthest tile
+  flip-flop is 653 ps at SS against the planned 550 ps.
+- The last dispatch-bus stage drives all 14 tiles from one register set, about 410 um each way.
+  It meets timing and is the longest path on the die.
+- The weaknesses of the benches found by probes are listed in doc/verification.rst.
