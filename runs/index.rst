@@ -17,6 +17,8 @@ The records below give the cause and the fix of each run that decided something.
 * top-03.rst: the first routed top and the memory clocks
 * top-05.rst: scan_en at the top, and the tiles placed by return-bus group
 * top-07.rst: the top's first sign-off: crossings, drop, DRC and gate-level simulation
+* top-08.rst: the top's second sign-off, the via stacks and the M5 straps
+* top-09.rst: the top's passing sign-off, and the flat hold miss
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs of the latest runs
 (placement with the cells' threshold-voltage layers, routing with M2 to M9).

@@ -1,17 +1,17 @@
 name,figure,value
 emsplit,bench_latency_cycles,2763
-emsplit,cell_area_um2,7132.1
+emsplit,cell_area_um2,7302.77
 emsplit,core_area_um2,171188
 emsplit,die_area_um2,173599
 emsplit,excepted_endpoints,516
 emsplit,exceptions,3
-emsplit,hold_slack_ns,0.005812
+emsplit,hold_slack_ns,0.008686
 emsplit,period_ns,1.04
 emsplit,power_mw,146.161
-emsplit,setup_slack_ns,0.04585
+emsplit,setup_slack_ns,0.022146
 emsplit,synth_cells,23209
 emsplit,timed_endpoints,37446
-emsplit,wire_length_um,771007
+emsplit,wire_length_um,769019
 fit_tile,bench_fit_cycles,1448
 fit_tile,cell_area_um2,5266.4
 fit_tile,core_area_um2,8403.68

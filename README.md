@@ -10,10 +10,10 @@ fit_tile hardened once and placed 14 times around a centre column.
 
 ![The routed block: fourteen tiles in two rows around the centre column with the eight memories (run top-07)](runs/pictures/emsplit_route.png)
 
-**Not signed off.** fit_tile passes the sign-off command (SIGNOFF PASS, run tile-08). The top's
-second whole sign-off run (top-08) failed only on static IR drop (1.54% against 1.5%); the layout
-with M5 straps at 2.7 um (top-09) brings the drop to 1.05% in a power and drop run,
-but top-09 has not completed a whole sign-off run.
+**Not signed off.** The sign-off command passes at both levels: SIGNOFF PASS for fit_tile (run
+tile-08) and for emsplit (run top-09). The project's flat timing of the top with every tile
+(make checks-flat) still misses hold at the fast corner by 7.6 ps inside one tile, which the
+tile alone meets with 8.5 ps to spare, so the block is not signed off until that script passes.
 The RTL is frozen at commit 9a6f78a: later RTL changes need a reason from a report, a review
 finding or a failing test. Open items are listed in signoff/pending, in doc/verification.rst
 (Known weaknesses) and below.
@@ -24,12 +24,12 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +45.9 ps (top), +10.1 ps flat | tile-08, top-08 sign-off, make checks-flat |
-| Hold at FF | no negative slack | +8.5 ps (tile), +5.8 ps (top), +8.7 ps flat | as above |
-| Scan shift | 100 MHz | shift setup slack +2,632 ps at SS | top sign-off 1 |
-| Skew across tiles and top | 100 ps | 81.0 ps at SS, 82.7 ps at FF | make checks-flat |
-| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 42.7 ps of the mean arrival | top sign-off 1 |
-| Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961); 540,923 placed (14 x 34,515 + 57,713) | first synthesis; sign-off runs |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +22.1 ps (top), +14.7 ps flat | tile-08, top-09 sign-off, make checks-flat on top-09 |
+| Hold at FF | no negative slack | +8.5 ps (tile), +8.7 ps (top); flat -7.6 ps (open) | as above |
+| Scan shift | 100 MHz | shift setup slack +2,834 ps at SS | top-09 sign-off |
+| Skew across tiles and top | 100 ps | 65.1 ps at SS, 54.4 ps at FF | make checks-flat on top-09 |
+| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 41.0 ps of the mean arrival | top-09 sign-off |
+| Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961); 540,804 placed (14 x 34,515 + 57,594) | first synthesis; sign-off runs |
 | Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | top-07 |
 | Tile utilization | 57% | 58.8% at the floorplan, 63.1% routed | make check-floorplan-fit_tile; tile-08 |
 | Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
@@ -39,8 +39,8 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 | Scan chains | at most 400 flops | 17 x 339 a tile, 20 x 334 at the top, shift simulated through all 258 | make checks |
 | Fit time | at most 1,536 cycles | 1,448 cycles | FIGURE fit_cycles, tile bench |
 | Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
-| Coverage | 90% of lines and branches | tile 99.9% and 99.5%, top 97.9% and 96.9% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 15, top 27 and 17 | sign-off mutants |
+| Coverage | 90% of lines and branches | tile 99.9% and 99.5%, top 98.1% and 97.2% | tile-08, top-09 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 15, top 27 and 17 | tile-08, top-09 sign-off |
 
 
 ## Documents
@@ -87,15 +87,17 @@ which tool runs each step.
 
 ## Open items
 
+- Flat hold at FF misses by 7.6 ps (TNS -221.8 ps) inside u_tile[11], listed as flat_hold in
+  signoff/pending: the tile needs about 16 ps more hold margin in its own repair.
 - The locked planned sizes (52,000 cells a tile, 30,000 in the top) are twice the specification's
   estimates of 26,000 and 15,000; the row limits_cells in signoff/pending keeps this open.
 - The tile has 29,077 synthesized cells and 5,755 flip-flops against the planned 26,000 and
   4,500, and the top 22,961 against 15,000. 14 tiles bring the synthesized block nearest 431,000
-  cells, but repair, clock and hold buffers take the placed count to 540,923.
+  cells, but repair, clock and hold buffers take the placed count to 540,804.
 - The top's clock uses the tree builder with a skew bound, the memories on copied leaf buffers
   and the tiles balanced by their views' insertion delay, not the planned trunk along the centre
-  channel. Flat skew is 81 ps against 100 ps, and the insertion delay to the farthest tile
-  flip-flop is 653 ps at SS against the planned 550 ps.
+  channel. Flat skew is 65.1 ps against 100 ps, and the insertion delay to the farthest tile
+  flip-flop is 676 ps at SS against the planned 550 ps.
 - The last dispatch-bus stage drives all 14 tiles from one register set, about 410 um each way.
   It meets timing and is the longest path on the die.
 - The weaknesses of the benches found by probes are listed in doc/verification.rst.
