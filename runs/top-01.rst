@@ -14,7 +14,7 @@ Run top-01 stopped in macro placement::
 
 The memories and the cs_, res_ and clk pins were centred on the die, at x = 465.9 um. With four
 tiles west and three east the column lies between x = 450.6 and 595.3 um, so its middle is at
-523.0 um. A helper (flow/emsplit/column.tcl) now gives the column's edges from the tile size and
+523.0 um. A script (flow/emsplit/column.tcl) now gives the column's edges from the tile size and
 count, and the memory placement and the pin constraints use its middle.
 
 Run top-02 then reached the clock tree with WNS -74.2 ps at the slow corner (placement

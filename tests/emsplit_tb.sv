@@ -732,7 +732,7 @@ module emsplit_tb;
         ready_edge_seen <= ready_edge;
     end
 
-    // stimulus helpers
+    // stimulus tasks
 
     // Stimulus from tasks changes a quarter period after the rising edge, so that no
     // simulator can let it reach the edge that precedes it.
