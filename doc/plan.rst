@@ -240,6 +240,10 @@ give 371,885 and 16 give 488,193). The tile is 12% above the planned 26,000 cell
 planned (the arithmetic pipelines and the engine's taps) and the top holds 6,672 (per-slot sums,
 the input queue and the bus stages). Nothing was padded or cut to meet the plan's figures.
 
+The specification's cells settings (52,000 for fit_tile and 30,000 for emsplit) are ceilings at
+twice each level's estimate, because synthesis settings alone move a count by about half. They are
+not planned sizes, and the counts above lie well inside them.
+
 The scan chains follow from the flip-flops. TILE_CHAINS is 17 (339 flip-flops a chain) and
 TOP_CHAINS is 20 (334 a chain), so SCAN_CHAINS is 14 x 17 + 20 = 258.
 

@@ -50,3 +50,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3072
+
+[[goal]]
+figure = "die_area_um2"
+max = 173600

@@ -89,8 +89,6 @@ which tool runs each step.
 
 - Flat hold at FF misses by 7.6 ps (TNS -221.8 ps) inside u_tile[11], listed as flat_hold in
   signoff/pending: the tile needs about 16 ps more hold margin in its own repair.
-- The locked planned sizes (52,000 cells a tile, 30,000 in the top) are twice the specification's
-  estimates of 26,000 and 15,000; the row limits_cells in signoff/pending keeps this open.
 - The tile has 29,077 synthesized cells and 5,755 flip-flops against the planned 26,000 and
   4,500, and the top 22,961 against 15,000. 14 tiles bring the synthesized block nearest 431,000
   cells, but repair, clock and hold buffers take the placed count to 540,804.
