@@ -190,4 +190,42 @@ module fit_tile #(
 
     assign scan_out = {TILE_CHAINS{1'b0}};
 
+`ifndef SYNTHESIS
+    // fit time check, armed by a reset so that a random start state is not judged. a job runs from
+    // its header at the pins to the cycle after the program reaches its end word, where the tile
+    // could take the next header unless the output buffer is still waiting for the return bus. the
+    // fit must end within one frame, or the tiles fall behind the input
+    localparam FIT_LIMIT = 1536;
+
+    wire    fit_end = u_seq.issue && u_seq.is_end;
+    reg     fit_armed = 1'b0;
+    reg     fit_open = 1'b0;
+    integer fit_start = 0;
+    integer fit_cycle = 0;
+    integer fit_longest = 0;
+
+    always @(posedge clk) begin
+        fit_cycle <= fit_cycle + 1;
+        if (rst_n === 1'b0) begin
+            fit_armed <= 1'b1;
+            fit_open <= 1'b0;
+        end else if (fit_armed) begin
+            if (fit_open && fit_end) begin
+                fit_open <= 1'b0;
+                if (fit_cycle + 1 - fit_start > fit_longest) begin
+                    fit_longest <= fit_cycle + 1 - fit_start;
+                    $display("fit_tile %m: longest fit so far %0d cycles", fit_cycle + 1 - fit_start);
+                end
+            end else if (fit_open && fit_cycle - fit_start >= FIT_LIMIT) begin
+                $error("fit_tile %m: job from cycle %0d not done within %0d cycles", fit_start, FIT_LIMIT);
+                fit_open <= 1'b0;
+            end
+            if (!fit_open && tile_idle && db_valid && db_sel) begin
+                fit_open <= 1'b1;
+                fit_start <= fit_cycle;
+            end
+        end
+    end
+`endif
+
 endmodule
