@@ -48,10 +48,19 @@ endef
 
 ORFS_RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
-# $(call save,LEVEL,ODB,NAME): the stage's database, with a DEF and a netlist of it
+# $(call save,LEVEL,ODB,NAME): the stage's database and constraints, with a DEF and a netlist of it
 define save
 	cp $(call ORFS_RESULTS,$(1))/$(2).odb $(FLOW_BUILD)/$(1)/$(3).odb
+	if [ -f $(call ORFS_RESULTS,$(1))/$(2).sdc ]; then cp $(call ORFS_RESULTS,$(1))/$(2).sdc $(FLOW_BUILD)/$(1)/$(3).sdc; fi
 	$(call pnr_script,flow/write_def.tcl,FLOW_DB=$(FLOW_BUILD)/$(1)/$(3).odb FLOW_DEF=$(FLOW_BUILD)/$(1)/$(3).def FLOW_VERILOG=$(FLOW_BUILD)/$(1)/$(3).v,$(FLOW_BUILD)/$(1)/$(3).save.log)
+endef
+
+# $(call restore,LEVEL,ODB,NAME): a redone floorplan empties the flow's folder, and a later stage whose
+# inputs did not change is not redone, so the next stage takes that stage's result from its saved copy
+define restore
+	mkdir -p $(call ORFS_RESULTS,$(1))
+	test -f $(call ORFS_RESULTS,$(1))/$(2).odb || cp $(FLOW_BUILD)/$(1)/$(3).odb $(call ORFS_RESULTS,$(1))/$(2).odb
+	test -f $(call ORFS_RESULTS,$(1))/$(2).sdc || cp $(if $(wildcard $(FLOW_BUILD)/$(1)/$(3).sdc),$(FLOW_BUILD)/$(1)/$(3).sdc,$(call ORFS_RESULTS,$(1))/2_floorplan.sdc) $(call ORFS_RESULTS,$(1))/$(2).sdc
 endef
 
 # $(call checks,LEVEL,NAME): constraints, supplies and macros of a saved stage, with its timing at SS
@@ -64,7 +73,11 @@ kit_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.g
 corner_libs = $(call kit_libs,SS) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_slow.lib)
 
 # one corner a session, from the constraints without drivers, on the routed parasitics once there are any
-view_settings = SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call kit_libs,$(2))" \
+view_corner_SS := slow
+view_corner_FF := fast
+view_corner_TT := typical
+view_libs = $(call kit_libs,$(2)) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_$(view_corner_$(2)).lib)
+view_settings = SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call view_libs,$(1),$(2))" \
   FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
   $(if $(filter final,$(TILE_VIEW_STAGE)),FLOW_SPEF=$(FLOW_BUILD)/$(1)/final.spef)
 
@@ -94,21 +107,25 @@ $(1)-global-run:
 
 $(call stamped,$(1),place,global,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/place.def)
 $(1)-place-run:
+	$$(call restore,$(1),3_3_place_gp,global)
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$$(call save,$(1),3_place,place)
 
 $(call stamped,$(1),cts,place,flow/$(1)/config.mk flow/post_cts.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/cts.def)
 $(1)-cts-run:
+	$$(call restore,$(1),3_place,place)
 	$$(call orfs,$(1),do-4_1_cts do-4_cts)
 	$$(call save,$(1),4_cts,cts)
 
 $(call stamped,$(1),route,cts,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/route.def)
 $(1)-route-run:
+	$$(call restore,$(1),4_cts,cts)
 	$$(call orfs,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$$(call save,$(1),5_route,route)
 
 $(call stamped,$(1),final,route,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/final.def)
 $(1)-final-run:
+	$$(call restore,$(1),5_route,route)
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
 	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/final.spef
