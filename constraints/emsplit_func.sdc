@@ -38,6 +38,15 @@ set_output_delay {*}$outside -max 416 $outputs
 set_input_delay {*}$outside -min 0 [get_ports frame_marker]
 set_input_delay {*}$outside -max 572 [get_ports frame_marker]
 
+# the layout flow repairs port hold 35 ps beyond the budget. the register that stands for the mean
+# arrival is the timer's choice in each session: the top's own picks one in the centre, which shares
+# most of the tree with the port registers (37.4 ps of reconvergence credit at FF), but one in a
+# tile shares only the root (6.9 ps), and the port paths must hold against either
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    set_input_delay {*}$outside -min -35 [all_inputs -no_clocks]
+    set_output_delay {*}$outside -min -35 $outputs
+}
+
 # no setup through the scan ports in functional mode. with scan_en held at 0 the stitched netlist is
 # proved equal to the RTL, which never reads scan_in and gives scan_out no function: CI runs that proof
 # for the tile (make fit_tile-equiv), and sign-off's equiv and rtl checks run it on the top's final
