@@ -271,6 +271,27 @@ for a pin register's path, which needs about 100 ps, and leaves the top more tha
 estimate. In the shift mode the tile's ports have 4 ns of the 10 ns period outside, as the
 block's do.
 
+Port hold margin of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's port budgets count from the mean clock arrival, which the constraints take as the
+clock pin of the register whose arrival lies nearest the mean. That register differs between
+sessions. Timed alone, the top takes one of its own registers in the centre column, whose clock
+path shares most of the tree with the port registers and so returns 37.4 ps of reconvergence
+pessimism at FF on a result output (layout top-09). Timed flat with every tile, the mean falls on
+a tile's register whose path parts from the port registers' after the second buffer of the tree, and
+the same output gets 6.9 ps back. A port's hold at FF therefore loses about 30.5 ps between the two
+sessions, and top-09's result outputs went from +25.1 ps alone to -7.6 ps flat. The 5% derate on
+the 300 ps of unshared clock path at each end is what the credit pays for.
+
+The layout flow of the top therefore repairs every port's hold with its minimum delay set 35 ps
+below the specification's (30.5 ps, and 4.5 ps for the reference register's own distance from the
+mean), on top of the flow's 10 ps hold margin. Sign-off and the flat timing read the
+specification's budgets unchanged. The tiles' own paths lose nothing in the flat context, since the
+worst register-to-register hold inside a tile was +8.7 ps flat and +8.5 ps alone. The clock at a
+tile's pin arrives with a slew of 14 to 23 ps at FF and 23 to 36 ps at SS in the flat run, against
+9 ps in the tile's own sign-off, and that difference did not show in the tile's hold.
+
 Clock
 -----
 

@@ -19,6 +19,7 @@ The records below give the cause and the fix of each run that decided something.
 * top-07.rst: the top's first sign-off: crossings, drop, DRC and gate-level simulation
 * top-08.rst: the top's second sign-off, the via stacks and the M5 straps
 * top-09.rst: the top's passing sign-off, and the flat hold miss
+* top-10.rst: the flat hold miss traced to the ports' reference register, and the port hold margin
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs of the latest runs
 (placement with the cells' threshold-voltage layers, routing with M2 to M9).

@@ -10,10 +10,11 @@ fit_tile hardened once and placed 14 times around a centre column.
 
 ![The routed block: fourteen tiles in two rows around the centre column with the eight memories (run top-07)](runs/pictures/emsplit_route.png)
 
-**Not signed off.** The sign-off command passes at both levels: SIGNOFF PASS for fit_tile (run
-tile-08) and for emsplit (run top-09). The project's flat timing of the top with every tile
-(make checks-flat) still misses hold at the fast corner by 7.6 ps inside one tile, which the
-tile alone meets with 8.5 ps to spare, so the block is not signed off until that script passes.
+**Not signed off.** The sign-off command passed at both levels: SIGNOFF PASS for fit_tile (run
+tile-08) and for emsplit (run top-09). Top-09 missed hold at FF by 7.6 ps at its output ports in the
+project's flat timing (make checks-flat). Top-10 repairs port hold with a margin and passes flat
+timing in both modes at SS and FF, but has had no whole sign-off run yet, so the block is not
+signed off until one make signoff passes at both levels.
 The RTL is frozen at commit 9a6f78a: later RTL changes need a reason from a report, a review
 finding or a failing test. Open items are listed in signoff/pending, in doc/verification.rst
 (Known weaknesses) and below.
@@ -24,10 +25,10 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +22.1 ps (top), +14.7 ps flat | tile-08, top-09 sign-off, make checks-flat on top-09 |
-| Hold at FF | no negative slack | +8.5 ps (tile), +8.7 ps (top); flat -7.6 ps (open) | as above |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +22.1 ps (top), +3.4 ps flat | tile-08, top-09 sign-off, make checks-flat on top-10 |
+| Hold at FF | no negative slack | +8.5 ps (tile), +8.7 ps (top); flat +8.7 ps | as above; make checks-flat on top-10 |
 | Scan shift | 100 MHz | shift setup slack +2,834 ps at SS | top-09 sign-off |
-| Skew across tiles and top | 100 ps | 65.1 ps at SS, 54.4 ps at FF | make checks-flat on top-09 |
+| Skew across tiles and top | 100 ps | 63.4 ps at SS, 52.8 ps at FF | make checks-flat on top-10 |
 | Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 41.0 ps of the mean arrival | top-09 sign-off |
 | Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961); 540,804 placed (14 x 34,515 + 57,594) | first synthesis; sign-off runs |
 | Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | top-07 |
@@ -87,8 +88,6 @@ which tool runs each step.
 
 ## Open items
 
-- Flat hold at FF misses by 7.6 ps (TNS -221.8 ps) inside u_tile[11], listed as flat_hold in
-  signoff/pending: the tile needs about 16 ps more hold margin in its own repair.
 - The tile has 29,077 synthesized cells and 5,755 flip-flops against the planned 26,000 and
   4,500, and the top 22,961 against 15,000. 14 tiles bring the synthesized block nearest 431,000
   cells, but repair, clock and hold buffers take the placed count to 540,804.
