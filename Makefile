@@ -76,9 +76,17 @@ corner_libs = $(call kit_libs,SS) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fak
 view_corner_SS := slow
 view_corner_FF := fast
 view_corner_TT := typical
+
+# the top's functional constraints take the setup of the scan ports out, so its views come from the
+# shift constraints, which give every port its arcs and the functional ports the same ones
+view_mode_fit_tile := func
+view_mode_emsplit := shift
+
+# the top's views are committed, and the copies name no tool, so the writer's stamp line is left out
+views_unstamped := emsplit
 view_libs = $(call kit_libs,$(2)) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_$(view_corner_$(2)).lib)
 view_settings = SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call view_libs,$(1),$(2))" \
-  FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_$(view_mode_$(1)).sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
   $(if $(filter final,$(TILE_VIEW_STAGE)),FLOW_SPEF=$(FLOW_BUILD)/$(1)/final.spef)
 
 define level
@@ -131,12 +139,13 @@ $(1)-final-run:
 	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/final.spef
 	$$(call save,$(1),6_final,final)
 
-$(call stamped,$(1),views,$(TILE_VIEW_STAGE),flow/write_views.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib)
+$(call stamped,$(1),views,$(TILE_VIEW_STAGE),flow/write_views.tcl constraints/$(1)_$(view_mode_$(1)).sdc,$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib)
 $(1)-views-run:
 	mkdir -p $(FLOW_BUILD)/$(1)/views
 	$$(call pnr_script,flow/write_views.tcl,$(call view_settings,$(1),SS) FLOW_LIBRARY=$(1)_slow FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_slow.lib FLOW_LEF=$(FLOW_BUILD)/$(1)/views/$(1).lef,$(FLOW_BUILD)/$(1)/views/slow.log)
 	$$(call pnr_script,flow/write_views.tcl,$(call view_settings,$(1),FF) FLOW_LIBRARY=$(1)_fast FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_fast.lib,$(FLOW_BUILD)/$(1)/views/fast.log)
 	$$(call pnr_script,flow/write_views.tcl,$(call view_settings,$(1),TT) FLOW_LIBRARY=$(1)_typical FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_typical.lib,$(FLOW_BUILD)/$(1)/views/typical.log)
+	$(if $(filter $(views_unstamped),$(1)),sed -i '/generated-by: /d' $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_*.lib)
 	$(if $(filter final,$(TILE_VIEW_STAGE)),cp $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/views/$(1).gds)
 
 .PHONY: $(1)-checks-global $(1)-checks-place $(1)-checks-cts
@@ -233,19 +242,39 @@ signoff:
 	test $$failed -eq 0
 
 # the hand-off views of the block: GDS, LEF, Liberty at each corner, netlists, parasitics, constraints
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+handoff_libs = $(call kit_libs,$(1)) $(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_$(view_corner_$(1)).lib
+handoff_sdc = FLOW_CORNERS="slow typical fast" FLOW_LIBS_SLOW="$(call handoff_libs,SS)" FLOW_LIBS_TYPICAL="$(call handoff_libs,TT)" \
+  FLOW_LIBS_FAST="$(call handoff_libs,FF)" FLOW_DB=$(FLOW_BUILD)/emsplit/final.odb FLOW_SPEF=$(FLOW_BUILD)/emsplit/final.spef \
+  FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_SDC=constraints/emsplit_$(1).sdc FLOW_OUT=$(HANDOFF)/emsplit_$(1).sdc
+
+.PHONY: views-handoff views-commit
 views:
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory emsplit-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(MAKE) --no-print-directory views-handoff
+
+views-handoff:
+	rm -rf $(HANDOFF) $(HANDOFF).logs && mkdir -p $(HANDOFF) $(HANDOFF).logs
 	cp $(FLOW_BUILD)/emsplit/final.gds $(HANDOFF)/emsplit.gds
 	cp $(FLOW_BUILD)/emsplit/views/emsplit.lef $(FLOW_BUILD)/emsplit/views/emsplit_*.lib $(HANDOFF)/
 	cp $(FLOW_BUILD)/emsplit/final.v $(HANDOFF)/emsplit.v
 	cp $(FLOW_BUILD)/fit_tile/final.v $(HANDOFF)/fit_tile.v
 	cp $(FLOW_BUILD)/emsplit/final.spef $(HANDOFF)/emsplit.spef
 	cp $(FLOW_BUILD)/fit_tile/final.spef $(HANDOFF)/fit_tile.spef
-	cp constraints/emsplit_func.sdc constraints/emsplit_shift.sdc $(HANDOFF)/
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,func),$(HANDOFF).logs/sdc_func.log)
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,shift),$(HANDOFF).logs/sdc_shift.log)
+	python3 scripts/check_views.py --dir $(HANDOFF) --top emsplit --sdc emsplit_func.sdc emsplit_shift.sdc \
+	  --gds --tile fit_tile --tile-gds $(FLOW_BUILD)/fit_tile/final.gds --allow-empty 'fakeram_.*'
 	ls -l $(HANDOFF)
+
+# the committed abstract and timing views, refreshed from the layout in the flow's build; sign-off's
+# rebuilt check then holds them to what that layout gives
+views-commit:
+	$(MAKE) --no-print-directory emsplit-views
+	python3 scripts/check_views.py --dir $(FLOW_BUILD)/emsplit/views --top emsplit
+	cp $(FLOW_BUILD)/emsplit/views/emsplit.lef $(FLOW_BUILD)/emsplit/views/emsplit_slow.lib \
+	  $(FLOW_BUILD)/emsplit/views/emsplit_typical.lib $(FLOW_BUILD)/emsplit/views/emsplit_fast.lib views/
 
 # the project's own checks beside sign-off
 include tools/checks.mk

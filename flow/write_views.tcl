@@ -1,10 +1,23 @@
-# one corner's timing view of a laid-out tile, and its abstract; the constraints leave out the drivers
+# one corner's timing view of a laid-out level, and its abstract; the constraints leave out the drivers
 foreach lib $::env(FLOW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(FLOW_DB)
 if {$::env(FLOW_TREE)} { set ::clock_tree_built 1 }
+
+# the top's constraints set the input drivers unconditionally. the driver's delay would enter every
+# arc of the view, and the chip's own driver is counted again at the chip level, so the command is
+# disabled while the constraints are read
+if {[info exists ::env(SDC_NO_DRIVERS)]} {
+    rename set_driving_cell set_driving_cell_kept
+    proc set_driving_cell {args} {}
+}
 read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(SDC_NO_DRIVERS)]} {
+    rename set_driving_cell {}
+    rename set_driving_cell_kept set_driving_cell
+}
+
 source $::env(FLOW_RC)
 if {[info exists ::env(FLOW_SPEF)] && [file exists $::env(FLOW_SPEF)]} {
     read_spef $::env(FLOW_SPEF)
