@@ -513,8 +513,13 @@ A missing marker is not an error, because the count returns to 0 by itself.
 
 frame_marker is registered at its pin and reaches the timer four cycles later, and frame_error is
 registered at its pin four cycles after the timer. frame_error therefore changes eight cycles
-after the marker that sets or clears it is sampled at the pin. The frame number in a result word
-is that of the timer's count, which runs four cycles behind the pin.
+after the marker that sets or clears it is sampled at the pin.
+
+The timer's values in cycle n are those that edge n samples. After a reset the count and the
+frame number are 0 in the cycle in which the centre units leave reset (see Reset), and the count
+is k mod F k cycles later until a marker takes effect. A marker sampled at the pin in cycle M
+reaches the timer in cycle M + 4, so the count is 0 and the frame number one higher from cycle
+M + 5 on.
 
 Reset
 -----
@@ -522,9 +527,12 @@ Reset
 rst_n is sampled at its pin and carried to the centre and to the tiles in pipeline stages.
 reset_pipe holds the internal reset for RESET_HOLD cycles after rst_n has risen at the centre,
 however short the pulse, so that every pipeline, bus stage, clock gate and handshake is cleared.
-The tiles leave reset before the centre units. While any unit is in reset, and until the last
-one has left it, cs_ready and res_valid are low. Clock-gate enables are forced on during reset, so
-that every gated register sees the reset edge.
+The tiles leave reset before the centre units. If R is the first cycle in which rst_n is sampled
+high at its pin, the centre units, the frame timer among them, leave reset in cycle
+R + RESET_HOLD + 4 (R + 68), the first cycle in which they act on their inputs. The four cycles
+are the pin register, two stages to the centre and the register after the hold count. While any
+unit is in reset, and until the last one has left it, cs_ready and res_valid are low. Clock-gate
+enables are forced on during reset, so that every gated register sees the reset edge.
 
 rst_n must be held low for at least RESET_MIN cycles. This is longer than the pipeline from the
 rst_n pin to the cs_ready and res_valid registers, so both are low before rst_n rises. A shorter

@@ -16,6 +16,10 @@ module emsplit_tb;
     localparam MARKER_DELAY = 4;
     localparam ERROR_DELAY = 4;
 
+    // the centre units, the frame timer among them, first act at this edge after the one that
+    // samples rst_n high
+    localparam CENTRE_RELEASE = RESET_HOLD + 4;
+
     // Beats enter a queue of four at the pin, so a header that waits for admission lets at most
     // three more beats move. The fourth proves that it was admitted.
     localparam QUEUE_BEHIND = 3;
@@ -139,7 +143,7 @@ module emsplit_tb;
     integer      queue_packet [0:QUEUE_SIZE-1];
     integer      queue_last_edge [0:QUEUE_SIZE-1];
     integer      queue_accept_edge [0:QUEUE_SIZE-1];
-    reg  [15:0]  queue_frames [0:QUEUE_SIZE-1];
+    reg  [3:0]   queue_frame [0:QUEUE_SIZE-1];
     integer      queue_head = 0;
     integer      queue_tail = 0;
 
@@ -176,13 +180,11 @@ module emsplit_tb;
     integer      received_tail = 0;
 
     reg  [3:0]   marker_pipe = 4'd0;
-    integer      timer_count [0:1];
-    integer      timer_number [0:1];
-    reg          timer_loaded [0:1];
+    integer      timer_count = 0;
+    integer      timer_number = 0;
+    reg          timer_loaded = 1'b0;
     reg          timer_error = 1'b0;
-    integer      number_before [0:1];
-    integer      number_now [0:1];
-    integer      number_after [0:1];
+    integer      number_sampled = 0;
     reg  [15:0]  error_history = 16'd0;
 
     reg          header_waiting = 1'b0;
@@ -403,7 +405,6 @@ module emsplit_tb;
         reg         zone;
         reg  [7:0]  control;
         reg  [3:0]  packet_type;
-        reg  [15:0] frames;
         reg  [127:0] expected;
         integer     since_fall;
         integer     packet;
@@ -413,7 +414,6 @@ module emsplit_tb;
         integer     limit;
         reg         may_take;
         reg         marker_in;
-        reg         held_timer;
 
         // reset at the pin
         if (!rst_n && !reset_low) begin
@@ -469,36 +469,30 @@ module emsplit_tb;
             stall_cycles = 0;
         end
 
-        // frame timer, bounded by a start at the rise of rst_n and one at the rise of cs_ready
+        // frame timer; a register's value in cycle n is the one that edge n samples
         marker_in = marker_pipe[MARKER_DELAY-1];
         if (verbose && frame_marker === 1'b1)
-            $display("cycle %0d: frame marker at the pin, frame numbers %0d and %0d", cycle, timer_number[0], timer_number[1]);
+            $display("cycle %0d: frame marker at the pin, frame number %0d", cycle, timer_number);
         marker_pipe = {marker_pipe[MARKER_DELAY-2:0], frame_marker === 1'b1};
         if (marker_in && zone && resets_seen > 0)
             fail_check("bench: a marker reached the frame timer while the block was in reset");
-        for (index = 0; index < 2; index = index + 1) begin
-            held_timer = (index == 0) ? reset_low : zone;
-            number_before[index] = number_now[index];
-            number_now[index] = timer_number[index];
-            if (held_timer) begin
-                timer_count[index] = 0;
-                timer_number[index] = 0;
-                timer_loaded[index] = 1'b0;
-                if (index == 0)
-                    timer_error = 1'b0;
-            end else if (marker_in) begin
-                if (timer_loaded[index] && index == 0)
-                    timer_error = timer_count[index] != F - 1;
-                timer_loaded[index] = 1'b1;
-                timer_count[index] = 0;
-                timer_number[index] = timer_number[index] + 1;
-            end else if (timer_count[index] == F - 1) begin
-                timer_count[index] = 0;
-                timer_number[index] = timer_number[index] + 1;
-            end else begin
-                timer_count[index] = timer_count[index] + 1;
-            end
-            number_after[index] = timer_number[index];
+        number_sampled = timer_number;
+        if (reset_low || cycle < rise_edge + CENTRE_RELEASE) begin
+            timer_count = 0;
+            timer_number = 0;
+            timer_loaded = 1'b0;
+            timer_error = 1'b0;
+        end else if (marker_in) begin
+            if (timer_loaded)
+                timer_error = timer_count != F - 1;
+            timer_loaded = 1'b1;
+            timer_count = 0;
+            timer_number = timer_number + 1;
+        end else if (timer_count == F - 1) begin
+            timer_count = 0;
+            timer_number = timer_number + 1;
+        end else begin
+            timer_count = timer_count + 1;
         end
         error_history = {error_history[14:0], timer_error};
 
@@ -613,22 +607,14 @@ module emsplit_tb;
                     if (packet_type == 1) begin
                         if (offer_packet < 0 || packet_kind(offer_packet) != KIND_CLUSTER)
                             fail_check("bench: cluster header without an expected result");
-                        // The frame number is allowed from the cycle before to the cycle after
-                        // the header's edge, and from either bound of the timer's start.
-                        frames = 16'd0;
-                        for (index = 0; index < 2; index = index + 1) begin
-                            frames[number_before[index] % 16] = 1'b1;
-                            frames[number_now[index] % 16] = 1'b1;
-                            frames[number_after[index] % 16] = 1'b1;
-                        end
                         if (verbose)
-                            $display("cycle %0d: cluster %0d moved at the pin, tokens %0d..%0d, pending layers %0d..%0d, frames %b",
-                                     cycle, offer_packet, tokens_low, tokens_high, pending_early, pending_late, frames);
+                            $display("cycle %0d: cluster %0d moved at the pin, tokens %0d..%0d, pending layers %0d..%0d, frame %0d",
+                                     cycle, offer_packet, tokens_low, tokens_high, pending_early, pending_late, number_sampled % 16);
                         entry = queue_tail % QUEUE_SIZE;
                         queue_packet[entry] = offer_packet;
                         queue_last_edge[entry] = cycle;
                         queue_accept_edge[entry] = cycle;
-                        queue_frames[entry] = frames;
+                        queue_frame[entry] = number_sampled % 16;
                         queue_tail = queue_tail + 1;
                         moved_clusters = moved_clusters + 1;
                         clusters_accepted = clusters_accepted + 1;
@@ -708,9 +694,9 @@ module emsplit_tb;
                 if (data_at_edge[127:4] !== expected[127:4])
                     fail_check($sformatf("packet %0d result\n      got      %s\n      expected %s",
                                          packet, describe(data_at_edge), describe(expected)));
-                if (!queue_frames[entry][data_at_edge[3:0]])
-                    fail_check($sformatf("packet %0d frame number %0d, expected one of %b (header at %0d)",
-                                         packet, data_at_edge[3:0], queue_frames[entry], queue_accept_edge[entry]));
+                if (data_at_edge[3:0] !== queue_frame[entry])
+                    fail_check($sformatf("packet %0d frame number %0d, expected %0d (header at %0d)",
+                                         packet, data_at_edge[3:0], queue_frame[entry], queue_accept_edge[entry]));
                 if (not_finite(data_at_edge[127:96]) || not_finite(data_at_edge[95:64]))
                     fail_check($sformatf("packet %0d result has a field that is not finite: %s", packet, describe(res_data)));
                 latency = cycle - queue_last_edge[entry];
@@ -1126,7 +1112,7 @@ module emsplit_tb;
         integer late;
         integer ready;
         begin
-            max_cycles = 20000;
+            max_cycles = 24000;
             begin_section(SECTION_FRAME);
             power_up;
             wait_cycles(20);
@@ -1186,6 +1172,32 @@ module emsplit_tb;
             drain(3 * F);
             if (error_rises != 4 || error_falls != 3)
                 fail_check($sformatf("frame_error rose %0d and fell %0d times, expected 4 and 3", error_rises, error_falls));
+
+            // headers in the cycle before and the cycle after a change of the frame number, the
+            // first at a return to 0 that an in-time marker meets
+            send_at_wrap(pk(7), 0, 1'b1);
+            send_at_wrap(pk(8), 1, 1'b0);
+            drain(3 * F);
+        end
+    endtask
+
+    // a packet whose header moves offset cycles after the edge at which the count returns to 0
+    task automatic send_at_wrap;
+        input integer packet;
+        input integer offset;
+        input reg     with_marker;
+        integer       wrap;
+        begin
+            wrap = cycle - 1 + F - timer_count;
+            if (wrap < cycle + MARKER_DELAY + 2)
+                wrap = wrap + F;
+            if (with_marker)
+                start_markers(wrap - MARKER_DELAY, 0);
+            wait_until(wrap + offset);
+            send_packet(packet, 0);
+            stop_markers;
+            if (accept_edge[packet] != wrap + offset)
+                fail_check($sformatf("bench: header of packet %0d moved at %0d, not at %0d", packet, accept_edge[packet], wrap + offset));
         end
     endtask
 
@@ -1424,14 +1436,6 @@ module emsplit_tb;
             last_edge[k] = -1;
             result_edge[k] = -1;
             moved_beats[k] = 0;
-        end
-        for (k = 0; k < 2; k = k + 1) begin
-            timer_count[k] = 0;
-            timer_number[k] = 0;
-            timer_loaded[k] = 1'b0;
-            number_before[k] = 0;
-            number_now[k] = 0;
-            number_after[k] = 0;
         end
         $readmemh("tests/cases/emsplit/beats.hex", beat_table);
         $readmemh("tests/cases/emsplit/packets.hex", packet_table);
