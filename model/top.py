@@ -271,6 +271,23 @@ def result_words(beats, frames=None):
     return words
 
 
+# return-bus grants
+
+def grant_order(idle_masks):
+    """Tiles granted the return bus, in grant order, for jobs dispatched one after another.
+
+    idle_masks holds the tile_idle bits that dispatch sees at each job's start. A job goes to the
+    lowest-numbered idle tile, dispatch writes that tile into the order queue, and collect grants
+    the tile at the head of the queue once it requests, whatever other tiles request meanwhile.
+    """
+    order = []
+    for mask in idle_masks:
+        if mask == 0:
+            raise ValueError("a job starts only while some tile is idle")
+        order.append((mask & -mask).bit_length() - 1)
+    return order
+
+
 # latency of the admission rule
 
 class Timing:
