@@ -9,7 +9,7 @@ CHECKS_STAGES := global place cts route final
 # the latest saved stage of a level that has FILE ($(call checks_latest,LEVEL,SUFFIX))
 checks_latest = $(lastword $(foreach stage,$(CHECKS_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(1)/$(stage)$(2)),$(stage))))
 
-.PHONY: checks checks-models checks-reset-x checks-scan checks-slvt checks-flat
+.PHONY: checks checks-models checks-reset-x checks-scan checks-slvt checks-size checks-flat
 checks:
 	@passed=0; failed=0; for check in checks-reset-x checks-scan checks-slvt; do \
 	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then passed=$$((passed + 1)); \
@@ -79,14 +79,22 @@ checks-scan-fit_tile checks-scan-emsplit: checks-scan-%: checks-models
 	$(call checks_sim,scan/$*,scan_shift_tb,-f $(CHECKS_MODELS) $(SCAN_FILES_$*) $(CHECKS_BUILD)/scan/$*/scan_tb.sv,scan shift)
 	@test "$$(cat $(CHECKS_BUILD)/scan/$*/chains.status)" = 0 || { echo "scan chains of $*: FAIL, see $(CHECKS_BUILD)/scan/$*/chains.txt"; exit 1; }
 
-# SLVT share of each level and of the whole block, from the flow's checks of the latest checked stage
-SLVT_STAGE_fit_tile ?= $(call checks_latest,fit_tile,.checks.log)
-SLVT_STAGE_emsplit ?= $(call checks_latest,emsplit,.checks.log)
+# SLVT share of each level and of the whole block, from the final netlists
+SLVT_TILE_NETLIST ?= $(FLOW_BUILD)/fit_tile/final.v
+SLVT_TOP_NETLIST ?= $(FLOW_BUILD)/emsplit/final.v
 
 checks-slvt:
-	@test -n "$(SLVT_STAGE_fit_tile)" -a -n "$(SLVT_STAGE_emsplit)" || { echo "slvt share: FAIL, no checks log of a placed stage"; exit 1; }
-	@python3 scripts/slvt_share.py --tile $(FLOW_BUILD)/fit_tile/$(SLVT_STAGE_fit_tile).checks.log \
-	  --top $(FLOW_BUILD)/emsplit/$(SLVT_STAGE_emsplit).checks.log --top-netlist $(FLOW_BUILD)/emsplit/$(SLVT_STAGE_emsplit).v
+	@python3 scripts/slvt_share.py --tile $(SLVT_TILE_NETLIST) --top $(SLVT_TOP_NETLIST)
+
+# placed cells of each level and of the block by kind, from the final layouts
+SIZE_TILE_DEF ?= $(FLOW_BUILD)/fit_tile/final.def
+SIZE_TOP_DEF ?= $(FLOW_BUILD)/emsplit/final.def
+SIZE_TILE_LEF ?= $(TILE_VIEWS)/fit_tile.lef
+
+checks-size:
+	@mkdir -p $(CHECKS_BUILD)/size
+	@python3 scripts/cell_kinds.py --tile $(SIZE_TILE_DEF) --top $(SIZE_TOP_DEF) --lef $(FLOORPLAN_LEFS) $(SIZE_TILE_LEF) \
+	  --json $(CHECKS_BUILD)/size/kinds.json
 
 # flat timing of the routed block in laypnr: both modes at SS and FF, every tile with its own parasitics
 FLAT_STAGE ?= final
