@@ -264,7 +264,7 @@ def source_structure(source, pin, masters, last_stage):
     if last_stage and source.startswith(last_stage):
         return "dispatch bus, last stage to the tiles"
     if source.startswith(("u_db_pipe[", "u_dispatch.")):
-        return "dispatch bus, earlier stages"
+        return "dispatch unit and earlier bus stages"
     if source.startswith(("u_rb_group.", "u_rb_join.")):
         return "return bus, group and join stages"
     if source.startswith("u_mem["):
@@ -292,7 +292,7 @@ def sink_structure(name, pin):
     if name.startswith("u_rb_join."):
         return "return bus, group and join stages"
     if name.startswith("u_db_pipe["):
-        return "dispatch bus, earlier stages"
+        return "dispatch unit and earlier bus stages"
     if name.startswith("u_mem[") and name.endswith("u_ram"):
         return "memories"
     return None
