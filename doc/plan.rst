@@ -256,6 +256,200 @@ five times the height leaves C = 10h + 22 - 7A / h, which is about 110 to 130 um
 105 x 84 um), and the strip is about 860 x 185 um. The layout runs give the exact figures in the
 runs table.
 
+Placed cells
+~~~~~~~~~~~~
+
+make checks-size counts the placed instances of the final layouts by kind, from each instance's
+name and cell. Every instance falls in exactly one kind, and an instance of no kind fails the
+count. The table gives the counts of runs tile-08 and top-09. The block is 14 tiles and the top's
+own cells. Macros and physical-only cells are listed below the placed cells and are not part of
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (instance prefix)
+     - fit_tile
+     - emsplit
+     - Block
+   * - Synthesized flip-flops
+     - 5,755
+     - 6,672
+     - 87,242
+   * - Synthesized logic
+     - 22,946
+     - 16,022
+     - 337,266
+   * - Clock gates
+     - 117
+     - 94
+     - 1,732
+   * - Clock buffers (clkbuf)
+     - 480
+     - 551
+     - 7,271
+   * - Input port buffers (input)
+     - 70
+     - 211
+     - 1,191
+   * - Output port buffers (output)
+     - 68
+     - 308
+     - 1,260
+   * - Slew and load repair (load_slew)
+     - 0
+     - 19,833
+     - 19,833
+   * - Wire length repair (max_length)
+     - 0
+     - 273
+     - 273
+   * - Long-wire repair (wire)
+     - 0
+     - 238
+     - 238
+   * - Setup repair buffers (rebuffer)
+     - 1,698
+     - 7,560
+     - 31,332
+   * - Logic rebuilt by setup repair (remap)
+     - 163
+     - 411
+     - 2,693
+   * - Hold buffers (hold)
+     - 3,192
+     - 5,369
+     - 50,057
+   * - Scan output buffers (scan_out_buffer)
+     - 16
+     - 20
+     - 244
+   * - Tie cells
+     - 10
+     - 32
+     - 172
+   * - Placed cells
+     - 34,515
+     - 57,594
+     - 540,804
+   * - Cell area of the placed cells (um2)
+     - 5,266.4
+     - 7,302.8
+     - 81,032.3
+   * - Macros
+     - none
+     - 14 tiles, 8 memories
+     - 8 memories
+   * - Taps
+     - 612
+     - 1,217
+     - 9,785
+   * - Row ends
+     - 608
+     - 13,384
+     - 21,896
+   * - Fill
+     - 17,425
+     - 30,465
+     - 274,415
+   * - Decap
+     - 17,012
+     - 74,621
+     - 312,789
+
+Of the block's 540,804 placed cells, 426,240 come from synthesis and 114,564 were added in
+layout. Repair added 56,820 (port, slew, wire and setup buffers and the rebuilt logic), hold repair
+50,057, the tree builder 7,271 clock buffers, and the scan stitch and tie repair 416. The
+synthesized netlists of these runs hold 29,077 cells in the tile and 23,209 in the top, macros
+left out, or 430,287 in the block, and repair rebuilt or removed 4,047 of them.
+
+Each buffer that repair or hold repair inserted is given to a structure. Buffers whose loads are
+all scan inputs or scan enables belong to scan. Otherwise a buffer belongs to the structure of the
+register, tile pin or port that drives its net through other buffers and inverters, and where that
+driver is plain logic, to the structure of its loads if they all belong to one. In top-09 the
+28,423 buffers and inverters of repair (the rebuilt logic left out) and the 5,369 hold buffers
+fall as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Repair buffers
+     - Hold buffers
+     - Area (um2)
+   * - Tile scan chains between the west-edge ports and the tiles
+     - 12,689
+     - 3
+     - 1,112.6
+   * - Other logic of the centre column
+     - 4,561
+     - 454
+     - 406.4
+   * - Dispatch bus, last stage to the tiles
+     - 2,898
+     - 0
+     - 372.8
+   * - Return bus, tiles to the group stage
+     - 2,859
+     - 94
+     - 251.5
+   * - Return bus, group and join stages
+     - 1,986
+     - 77
+     - 171.9
+   * - Scan enable tree
+     - 1,084
+     - 0
+     - 101.8
+   * - Memories
+     - 867
+     - 296
+     - 97.7
+   * - The top's own scan chains
+     - 679
+     - 3,816
+     - 389.0
+   * - Dispatch unit and first bus stage
+     - 344
+     - 155
+     - 41.8
+   * - Ports
+     - 295
+     - 473
+     - 60.9
+   * - Reset
+     - 161
+     - 1
+     - 13.6
+
+In tile-08, 2,943 of the 3,192 hold buffers are on the scan chains, and 1,374 of the 1,836 repair
+buffers are on other logic.
+
+The hold buffers of the scan chains are 45,018 of the block's 50,057 (14 x 2,943 in the tiles and
+3,816 at the top), or 8.3% of its placed cells. Each of them sits on a link from one flip-flop's
+QN to the next one's SI where the two flip-flops hang on different leaves of the clock tree, and no
+link within a leaf has one. In tile-08, 2,776 of the 3,846 links between leaves carry hold
+buffers, and none of the 1,892 links within a leaf. The chains are stitched by location after
+global placement, before the tree exists, so two thirds of their links cross between leaves. A
+stitch that keeps the flip-flops of each leaf together, run after the tree is built, would cross
+leaves about once for each of the tile's 340 leaves and would remove most of these buffers. It is a
+change of the flow's scan step, not of the RTL, and has not been tried.
+
+The 12,689 repeaters on the tile chains are 22% of the top's placed cells and 15% of its cell area.
+Every scan port is on the west edge, so each of the tiles' 238 chains runs from that edge to its
+tile and back, up to the length of the die, and repair buffers these wires for slew. An RTL change
+cannot remove them. Chains joined inside the top would exceed 400 flip-flops, because a tile's
+chain already holds 339, and pipeline registers on the way leave the same wire to buffer. Scan
+ports beside the tiles on the north and south edges would remove most of them, but that changes
+the interface, and at 2.3% of the block's placed cells the repeaters do not justify it.
+
+The last dispatch stage drives its 94 nets (data, selects, grants, valid and last) from one
+register set to all 14 tiles, about 410 um each way, through 2,898 repeaters (5.0% of the top's
+placed cells) and no hold buffers. A further stage, or a register set on each side, would shorten
+each net's reach but not the wire that must reach 14 tile pins, so it would save few repeaters,
+and it would add at least 94 flip-flops and a cycle of latency. The stage meets timing, so an RTL
+change is not worth making for it.
+
 Port budgets of the tile
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -330,3 +524,7 @@ Threshold voltages
 
 Flip-flops and clock buffers are LVT. SLVT is used on critical paths only, at most 32% of cells
 at each level and for the whole block. RVT may replace LVT where there is slack.
+
+make checks-slvt counts the threshold voltages on the final netlists. Fill, decap, taps and row
+ends are left out, because they carry no logic. In runs tile-08 and top-09, SLVT is 13.1% of the
+tile's 34,515 cells, 15.3% of the top's 57,594 and 13.3% of the block's 540,804.
