@@ -41,6 +41,9 @@ What is run
    * - flat timing, skew and insertion delay across the top and every tile
      - make checks-flat
      - make signoff
+   * - SLVT share of the final netlists of both levels and the block
+     - make checks-slvt
+     - make signoff
 
 Known weaknesses
 ----------------
@@ -63,5 +66,3 @@ These were found by probes and by reasoning, and are not closed.
   moment sums in reset, and two control bits that only the fixed microprogram drives) and six
   of the top bench's 50, all inside the tiles (fma and reciprocal corner cases, a register-file
   bypass bit, the engine's busy flag, a counter reset). They have no better test yet.
-* The SLVT share is read from the flow's checks at the clock-tree stage, not from the final
-  netlist.
