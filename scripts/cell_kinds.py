@@ -338,6 +338,32 @@ def attribute(design, masters, of):
     return table
 
 
+# a chain link's flip-flops are on one leaf when their clock pins share a net
+def scan_links(design, masters):
+    graph = Graph(design, masters)
+    instances = design["instances"]
+    links = Counter()
+    leaves = set()
+    for name, (master, _) in instances.items():
+        if not re.match(FLOP, master) or "SI" not in graph.pins[name]:
+            continue
+        leaves.add(graph.pins[name].get("CLK"))
+        holds = 0
+        source = graph.driver.get(graph.pins[name]["SI"])
+        while source and source[0] != "PIN" and graph.repeater(source[0]):
+            holds += source[0].startswith("hold")
+            source = graph.driver.get(graph.pins[source[0]].get("A"))
+        if not source or source[0] == "PIN" or not re.match(FLOP, instances[source[0]][0]):
+            continue
+        where = "within a leaf" if graph.pins[source[0]].get("CLK") == graph.pins[name].get("CLK") \
+            else "between leaves"
+        links[where] += 1
+        links[f"{where}, held"] += holds > 0
+        links[f"{where}, hold buffers"] += holds
+    links["leaves"] = len(leaves)
+    return links
+
+
 def placed(counts):
     return sum(count for kind, count in counts.items() if kind not in PHYSICAL + MACROS)
 
@@ -370,6 +396,7 @@ def main():
                 raise Fault(f"kinds outside the table: {sorted(unknown)}")
         structures = {"fit_tile": attribute(tile, masters, tile_of),
                       "emsplit": attribute(top, masters, top_of)}
+        links = {"fit_tile": scan_links(tile, masters), "emsplit": scan_links(top, masters)}
     except Fault as fault:
         print(f"cell kinds: FAIL {fault}")
         return 1
@@ -397,6 +424,11 @@ def main():
         for name, columns in sorted(table.items(), key=lambda item: -item[1]["repair"] - item[1]["hold"]):
             print(f"cell kinds:   {name:<40} repair {columns['repair']:>6}  hold {columns['hold']:>6}  "
                   f"{columns['area']:8.1f} um2")
+    for level, counted in links.items():
+        print(f"cell kinds: {level}, scan chain links on {counted['leaves']} clock leaves: "
+              + ", ".join(f"{where} {counted[where]} ({counted[where + ', held']} with "
+                          f"{counted[where + ', hold buffers']} hold buffers)"
+                          for where in ("within a leaf", "between leaves")))
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"inputs": {"fit_tile": args.tile, "emsplit": args.top}, "tiles": tiles,
@@ -407,7 +439,8 @@ def main():
                        "structures": {level: {name: {column: round(value, 3)
                                                      for column, value in columns.items()}
                                               for name, columns in table.items()}
-                                      for level, table in structures.items()}}, handle, indent=1)
+                                      for level, table in structures.items()},
+                       "scan_links": links}, handle, indent=1)
     print("cell kinds: pass, every placed instance has exactly one kind")
     return 0
 
