@@ -429,7 +429,7 @@ The hold buffers of the scan chains are 45,018 of the block's 50,057 (14 x 2,943
 3,816 at the top), or 8.3% of its placed cells. Each of them sits on a link from one flip-flop's
 QN to the next one's SI where the two flip-flops hang on different leaves of the clock tree, and no
 link within a leaf has one. In tile-08, 2,776 of the 3,846 links between leaves carry hold
-buffers, and none of the 1,892 links within a leaf. The chains are stitched by location after
+buffers, and none of the 1,892 links within a leaf (make checks-size counts them). The chains are stitched by location after
 global placement, before the tree exists, so two thirds of their links cross between leaves. A
 stitch that keeps the flip-flops of each leaf together, run after the tree is built, would cross
 leaves about once for each of the tile's 340 leaves and would remove most of these buffers. It is a
