@@ -264,9 +264,34 @@ views-handoff:
 	cp $(FLOW_BUILD)/fit_tile/final.spef $(HANDOFF)/fit_tile.spef
 	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,func),$(HANDOFF).logs/sdc_func.log)
 	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,shift),$(HANDOFF).logs/sdc_shift.log)
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,func) FLOW_READ_BACK=1,$(HANDOFF).logs/sdc_func.back.log)
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,shift) FLOW_READ_BACK=1,$(HANDOFF).logs/sdc_shift.back.log)
+	@for mode in func shift; do \
+	  grep '^slack' $(HANDOFF).logs/sdc_$$mode.log > $(HANDOFF).logs/sdc_$$mode.slack || { echo "views: no slack in sdc_$$mode.log"; exit 1; }; \
+	  grep '^slack' $(HANDOFF).logs/sdc_$$mode.back.log | diff $(HANDOFF).logs/sdc_$$mode.slack - \
+	    || { echo "views: the written $$mode constraints time the layout otherwise than the committed ones"; exit 1; }; \
+	  sed "s/^/$$mode /" $(HANDOFF).logs/sdc_$$mode.slack; \
+	done
 	python3 scripts/check_views.py --dir $(HANDOFF) --top emsplit --sdc emsplit_func.sdc emsplit_shift.sdc \
 	  --gds --tile fit_tile --tile-gds $(FLOW_BUILD)/fit_tile/final.gds --allow-empty 'fakeram_.*'
 	ls -l $(HANDOFF)
+
+# power of a tile and of the top's own cells at TT and SS, with the workload's switching activity
+# from the sign-off run of each level; the tiles and memories count at the top by their Liberty only
+SIGNOFF_RUN_emsplit ?= build/signoff/emsplit
+SIGNOFF_RUN_fit_tile ?= build/signoff/fit_tile
+power_settings = POWER_LIBS="$(call view_libs,$(1),$(2))" POWER_NETLIST=$(SIGNOFF_RUN_$(1))/layout/final.v POWER_TOP=$(1) \
+  POWER_CORNER=$(2) POWER_SPEF=$(SIGNOFF_RUN_$(1))/parasitics/$(2).spef POWER_SDC=constraints/$(1)_func.sdc \
+  POWER_ACTIVITY=$(SIGNOFF_RUN_$(1))/activity/activity.tcl
+
+.PHONY: views-power
+views-power:
+	mkdir -p $(HANDOFF).logs
+	$(call pnr_script,scripts/power_corner.tcl,$(call power_settings,fit_tile,TT),$(HANDOFF).logs/power_fit_tile_TT.log)
+	$(call pnr_script,scripts/power_corner.tcl,$(call power_settings,fit_tile,SS),$(HANDOFF).logs/power_fit_tile_SS.log)
+	$(call pnr_script,scripts/power_corner.tcl,$(call power_settings,emsplit,TT),$(HANDOFF).logs/power_emsplit_TT.log)
+	$(call pnr_script,scripts/power_corner.tcl,$(call power_settings,emsplit,SS),$(HANDOFF).logs/power_emsplit_SS.log)
+	@grep -h '^power ' $(HANDOFF).logs/power_*.log
 
 # the committed abstract and timing views, refreshed from the layout in the flow's build; sign-off's
 # rebuilt check then holds them to what that layout gives

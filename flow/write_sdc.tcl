@@ -11,11 +11,17 @@ foreach corner $::env(FLOW_CORNERS) {
     read_spef -corner $corner $::env(FLOW_SPEF)
 }
 
-# port budgets then name the register that stands for the mean arrival at all corners
+# port budgets then name the register that stands for the mean arrival at all corners. a second
+# session reads the written file back, and both print their worst slacks for comparison
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+set back [info exists ::env(FLOW_READ_BACK)]
+read_sdc [expr {$back ? $::env(FLOW_OUT) : $::env(FLOW_SDC)}]
 set_propagated_clock [all_clocks]
 report_clock_properties
+foreach corner $::env(FLOW_CORNERS) {
+    puts [format "slack %s setup %.2f hold %.2f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+if {$back} { exit }
 write_sdc -no_timestamp $::env(FLOW_OUT)
 
 # the driver's library is the first corner's; without it each corner's timer takes its own

@@ -39,13 +39,16 @@ def liberty_groups(text):
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
             kind = re.search(r"timing_type\s*:\s*(\w+)", group)
             tables = {}
-            for table in re.finditer(r"(\w+)\(\w+\)\s*\{\s*values\(([^;]*)\);", group):
-                tables[table.group(1)] = [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table.group(2))]
+            shapes = {}
+            for table in re.finditer(r"(\w+)\((\w+)\)\s*\{\s*values\(([^;]*)\);", group):
+                tables[table.group(1)] = [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table.group(3))]
+                shapes[table.group(1)] = table.group(2)
             timings.append({
                 "related": related.group(1) if related else None,
                 "type": kind.group(1) if kind else "combinational",
                 "early": "sdf_cond" in group,
                 "tables": tables,
+                "templates": shapes,
             })
         pins.append((match.group(1), direction, timings))
     return pins
