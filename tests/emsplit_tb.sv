@@ -67,6 +67,14 @@ module emsplit_tb;
     localparam ORDER_STEP = 33;
     localparam ORDER_ROUNDS = 3;
 
+    // Every tile in use. Two clusters of one shape from idle tiles, the second offered
+    // SPREAD_OFFSET cycles after the first: its first six jobs take tiles 8 to 13, and its last
+    // two take tiles 0 and 1 as soon as the first cluster's jobs there are seen to end, FIT_CYCLES
+    // + 8 after they started. No job of the second waits, so its result follows the first's by
+    // exactly the distance of the offers. A tile that is never seen idle makes its sixth job wait
+    // for tile 0. The offset lies 16 cycles inside the 33-cycle window of this pattern.
+    localparam SPREAD_OFFSET = FIT_CYCLES + 8 - 182;
+
     // packet kind of a cluster in the packet table
     localparam KIND_CLUSTER = 1;
 
@@ -1376,7 +1384,7 @@ module emsplit_tb;
         integer done;
         integer start;
         begin
-            max_cycles = 14000;
+            max_cycles = 17000;
             begin_section(SECTION_ORDER);
             power_up;
             start_markers(cycle + 10, F);
@@ -1400,6 +1408,17 @@ module emsplit_tb;
                 send_packet(first + 1, 0);
                 drain(3 * F);
             end
+
+            first = pk(1 + 2 * ORDER_ROUNDS);
+            start = cycle;
+            send_packet(first, 0);
+            wait_until(start + SPREAD_OFFSET);
+            send_packet(first + 1, 0);
+            drain(3 * F);
+            if (result_edge[first + 1] - result_edge[first] != accept_edge[first + 1] - accept_edge[first])
+                fail_check($sformatf("result of packet %0d %0d cycles after that of packet %0d, whose header moved %0d cycles before it",
+                                     first + 1, result_edge[first + 1] - result_edge[first], first,
+                                     accept_edge[first + 1] - accept_edge[first]));
         end
     endtask
 

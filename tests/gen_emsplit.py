@@ -488,6 +488,11 @@ def order_section(rng):
         beats = cluster_packet(0xA0 + 2 * number, shower(rng, cells_per_layer=(2, 6)))
         section.add(beats, split=_layer_start(beats, 7))
         section.add(cluster_packet(0xA1 + 2 * number, order_sensitive(rng, config)))
+
+    # two clusters of one shape, the second sent while the first's jobs are still running
+    layers = shower(rng, cells_per_layer=(1, 4))
+    section.add(cluster_packet(0xA6, layers))
+    section.add(cluster_packet(0xA7, layers))
     return section
 
 
