@@ -26,6 +26,9 @@ What is run
    * - unit benches of the arithmetic units and the tile's storage and bus units
      - tests/unit/run_arith.sh, tests/unit/run_tile.sh
      - CI
+   * - unit bench of dispatch's order queue and collect's return-bus grants
+     - tests/unit/run_collect.sh
+     - by hand, not yet in CI
    * - tile bench (11 runs) and top bench (11 runs), coverage and mutants of both levels
      - signoff run --only lock,design,bench,coverage,mutants
      - CI
@@ -45,24 +48,74 @@ What is run
      - make checks-slvt
      - make signoff
 
+Top bench
+---------
+
+The top bench drives the cell stream, the frame markers and res_ready, and judges the ports
+alone. Every result word is compared with the model's, and its frame number with the bench's own
+frame timer, which starts in the cycle in which the specification releases the centre from reset
+(Interface, Reset). The frame run moves headers in the cycle at and the cycle after a return of
+the count to 0, so a frame number taken one cycle early or late fails it. A copy of the RTL that
+samples the frame number one cycle late failed the frame run.
+
+The order run ends with two clusters of one shape from idle tiles, the second offered while the
+first's jobs still run, so that its jobs take tiles 8 to 13 and then tiles 0 and 1 as they are
+seen idle again. No job of the second cluster waits for a tile, so its result word must follow
+the first's by exactly the distance of their headers. A tile whose tile_idle never rises makes a
+job wait: mutant 97 of the sign-off's draw (busy stuck at 1 in tile 8) failed the order run by
+17 cycles on the sign-off's mutated netlist.
+
+The unit bench of dispatch and collect runs ten rounds of eight jobs. The bench draws the idle
+tiles that dispatch sees for each job, the model gives each job's tile and the grant order, and
+the tiles then request in one cycle, in reverse order or at random, through two register stages
+each way as at the top. 35 of its 80 grants pass over a lower-numbered tile's request. A copy of
+collect that grants by tile number failed it at its first grant.
+
 Known weaknesses
 ----------------
 
 These were found by probes and by reasoning, and are not closed.
 
-* The return-bus grant order cannot be observed at the ports. Jobs leave at least 33 cycles apart
-  and collect answers a request within 17 cycles, so two requests never meet, and a design that
-  granted by tile number would pass every run, the order run included. The order queue is
-  therefore checked only by reading and by the model.
-* The top bench accepts a result's frame number from the cycle before to the cycle after the
-  header moved, and either bound of when the frame timer started after reset, rather than one
-  exact value.
+* The return-bus grant order cannot be observed at the top's ports. Jobs leave at least 33
+  cycles apart and collect answers a request within 17 cycles, so two requests never meet, and a
+  design that granted by tile number would pass every run of the top bench, the order run
+  included. The order is checked by the unit bench of dispatch and collect, which is not a bench
+  of the top, so the top's mutant draw does not run it.
 * Before its first reset the design's behaviour is undefined. The reset path to the tiles has no
   reset of its own, so from a random start it can give the tiles a false reset of up to 32
   cycles. The top bench therefore switches the design's own assertions on only after the
   power-up reset has acted. The tile bench drives the tile's reset directly.
 * Mutants survive in both draws although both benches meet the bars: eight of the tile bench's
   50 (arithmetic corner cases in the fma, the forced clock-gate enables of the cell buffer and
-  moment sums in reset, and two control bits that only the fixed microprogram drives) and six
-  of the top bench's 50, all inside the tiles (fma and reciprocal corner cases, a register-file
-  bypass bit, the engine's busy flag, a counter reset). They have no better test yet.
+  moment sums in reset, and two control bits that only the fixed microprogram drives). They have
+  no better test yet.
+* Five of the top bench's 50 mutants survive, all inside single tiles. Four of them change no
+  port for any input, by the arguments below, which were made by reading the RTL and the fit
+  program and are not proofs. They stay listed as survivors.
+
+  * 19, header_at_pins with db_valid inverted (fit_tile, tile 10). The mutated term is high only
+    for db_sel without db_valid, which dispatch never drives and the bus stages never form, so
+    tile_idle falls one cycle late after each header. The next job leaves at least 33 cycles
+    later, so the extra cycle reaches no port. Only a bench that drives the tile's pins can show
+    it.
+  * 12, the flush of a reciprocal whose rounded exponent is 0 (rcp, tile 13). The mutant returns
+    a word with exponent field 0 and a non-zero fraction in place of a zero of the same sign. Only
+    fma operands take reciprocal results, the fma takes an operand with exponent field 0 as a
+    zero of its sign whatever the fraction, and no reciprocal result is stored or left in R28 to
+    R31, the registers that go to the return bus.
+  * 96, the second write port's enable inverted for entry 31 (regfile, tile 3). No second-slot
+    operation of the program writes R31, and a second-slot operation without a write carries
+    destination 0. The mutant writes entry 31 only while the second port's destination holds 31
+    without a write, which happens only from a power-up state of that unreset pipe and ends with
+    the first job's first second-slot results. Every job writes R31 (cen5) before it reads it.
+  * 104, the reset of the loop counters (seq, tile 7). Every job header clears the counters,
+    index registers and wait count as the reset does, and nothing reads them between a reset and
+    the next header, because the engine issues nothing before the job starts and the fetch
+    address is held at 0.
+
+  The fifth, 6, the addend alignment of a zero product (fma, tile 3), drops the addend only in an
+  fma whose product is zero by a zero factor while the other factor lies more than 2^173 above
+  the addend. In the fit program only reciprocals and the products formed from them (iw, y0, h,
+  ax and ay, and the reciprocals of near-zero pivots and amplitudes) reach above 2^47. Reading the
+  program found no input that meets one of them with a zero factor and an addend below 2^-47, and
+  no search by simulation was made. It is neither shown nor excluded.
