@@ -1,9 +1,16 @@
 Integration notes
 =================
 
-emsplit is delivered as a hardened block for the chip's top level, one copy per endcap sector.
-These notes give what the chip's owner needs to place, connect, time and power it. The ports and
-their behaviour are specified in the Interface document.
+emsplit is delivered as a hardened block for the chip's top level, one copy per endcap sector. It
+is an ASAP7 block of 931.824 x 186.3 um with one clock, clk, at 962 MHz (1,040 ps). It holds 14
+fit_tile partitions and eight 256 x 64 memories, and it carries its own supply grid up to M9.
+These notes give what the chip's owner needs to place, connect, time, power and test it. The ports
+and their behaviour are specified in the Interface document.
+
+Every figure below names the run that gave it, as the run records name them: tile-08 (the
+tile's passing sign-off), top-09 (the top's passing sign-off, at commit ad38e27) and top-10 (the
+top with the port hold margin, at commit f4d3123, from whose layout the current views were
+written). The figures are renewed from the release run.
 
 Views
 -----
@@ -18,14 +25,15 @@ make views builds the hand-off views into build/handoff from the routed layouts 
      - Contents
    * - GDS
      - emsplit.gds
-     - the merged layout of the top and its tiles
+     - the layout of the top with its 14 tiles merged in, as the block's DRC and LVS read it
    * - LEF
      - emsplit.lef
-     - the block's abstract, pins on the edges given in the plan
+     - the block's abstract: signal pins on their edges, supply pins on the M9 straps, and
+       obstructions over the whole block on M1 to M9
    * - Liberty
      - emsplit_slow.lib, emsplit_typical.lib, emsplit_fast.lib
-     - timing views at SS, TT and FF, each written in a session with that corner alone, from the
-       constraints without driving cells
+     - timing views at SS, TT and FF with setup, hold and clock-to-output of every port against
+       clk, and the block's clock insertion delay
    * - netlist
      - emsplit.v, fit_tile.v
      - the final netlists of the top, with fit_tile as a cell, and of the tile
@@ -34,35 +42,482 @@ make views builds the hand-off views into build/handoff from the routed layouts 
      - parasitics of the top and of the tile, extracted with the kit's one set of RC rules
    * - SDC
      - emsplit_func.sdc, emsplit_shift.sdc
-     - the functional and shift constraints at the block's ports
+     - the functional and shift constraints as sign-off reads them, resolved on the final layout
 
-Connection
-----------
+The memories are empty cells named fakeram_256x64 in the GDS, because the kit gives them as LEF
+abstracts only. The block's DRC and LVS treated them as black boxes in the same way. The chip's
+GDS must supply the memory layout under that cell name.
 
-The cell stream enters on the north long edge and the results leave on the south edge, both near
-the centre. frame_marker, frame_error, rst_n and the scan ports are on the west edge. The clock
-pin is at the centre of the north edge. The chip's top routes to the block's pins on M4 to M7 and
-over the block only above M7. The block's grid is on M8 and M9 and is fed from the chip's bumps,
-each rail's bumps on a 40 um grid.
+Each Liberty view is written in a timing session with that corner alone, since a session with
+several corners loaded gives the fast view the slow clock-to-output. The views are written from the
+shift-mode constraints, because the functional constraints take the setup of the scan ports out.
+The functional arcs are the same in both. The input drivers of the constraints are left out, so
+that the chip's own drivers are not counted twice.
 
-Timing at the ports
--------------------
+The SDC files give the port delays against a register clock pin (-reference_pin) that stands for
+the mean clock arrival at the block's registers at every corner, which is how the block was signed
+off. They name no file of the build machine and can be read as they are by a timer that has the
+block's netlists and parasitics. make views reads each file back and checks that it gives the
+same worst slacks at SS, TT and FF as the committed constraints.
 
-Every port is registered at its pin. The block needs 416 ps of the period outside it on the cell
-stream and on res_ready, 572 ps on frame_marker and 416 ps on its outputs, counted from the mean
-clock arrival at its port registers. The chip's clock must reach the clk pin with the block's
-insertion delay allowed for, as given in its Liberty view.
+make views also checks the set before it ends. Each Liberty view must give every port its arcs
+against clk, a clock-to-output above the insertion delay, and delays of its own corner (the fast
+view well below the slow one). The LEF must obstruct M1 to M9 and carry the supply pins, the SDC
+files must name no path of the build machine and call none of the budget procedures, and the GDS must hold
+each tile exactly as the tile's own GDS, with no empty cell but the memories.
 
-Reset and start-up
-------------------
+The LEF and the Liberty views are also committed in the repository's views folder, and sign-off's
+rebuilt check holds those copies to the views of the layout under sign-off. make views-commit
+refreshes them from the flow's build.
 
-rst_n is synchronous to clk and must be held low for at least 8 cycles. The block holds its
-internal reset for 64 cycles after that and raises cs_ready when every unit has left reset. A
-configuration packet should follow every reset, because reset restores the default
-configuration.
+Placement and routing
+---------------------
+
+The block is placed as a whole. Its LEF obstructs every
+routing layer from M1 to M9 over the whole outline, because the block routes signals up to M7 and
+builds its supply grid on M8 and M9. The chip therefore routes nothing over the block. It
+connects to the signal pins at the edges and to the supply at the M9 straps only.
+
+The signal pins are 24 nm wide and 84 nm deep on the block's edge. Positions are those of the pin
+centres along the edge, from the block's lower left corner (layout top-10).
+
+.. list-table:: Signal pins
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - cs_data
+     - input
+     - 64
+     - north
+     - M5
+     - x = 516.6 to 526.8
+   * - cs_first
+     - input
+     - 1
+     - north
+     - M5
+     - x = 521.9
+   * - cs_valid
+     - input
+     - 1
+     - north
+     - M5
+     - x = 522.1
+   * - cs_last
+     - input
+     - 1
+     - north
+     - M5
+     - x = 523.4
+   * - cs_ready
+     - output
+     - 1
+     - north
+     - M5
+     - x = 523.5
+   * - clk
+     - input
+     - 1
+     - north
+     - M5
+     - x = 523.6
+   * - res_data
+     - output
+     - 128
+     - south
+     - M5
+     - x = 455.4 to 529.4
+   * - res_ready
+     - input
+     - 1
+     - south
+     - M5
+     - x = 508.5
+   * - res_valid
+     - output
+     - 1
+     - south
+     - M5
+     - x = 508.6
+   * - scan_in
+     - input
+     - 258
+     - west
+     - M4
+     - y = 0.8 to 185.5
+   * - scan_en
+     - input
+     - 1
+     - west
+     - M4
+     - y = 69.2
+   * - scan_out
+     - output
+     - 258
+     - west
+     - M4
+     - y = 69.3 to 117.1
+   * - rst_n
+     - input
+     - 1
+     - west
+     - M4
+     - y = 93.1
+   * - frame_error
+     - output
+     - 1
+     - west
+     - M4
+     - y = 94.2
+   * - frame_marker
+     - input
+     - 1
+     - west
+     - M4
+     - y = 94.3
+
+No pin lies on the east edge. The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide
+on a 12 um pitch for each rail, running north to south over the full height.
+
+Clock
+-----
+
+clk enters at the centre of the north edge and drives the top's tree, which reaches the top's own
+registers, the memories and the clock pins of the 14 tiles. Every register of the block, the
+port registers included, is clocked well after the edge at the clk pin. The Liberty views give
+this insertion delay as the earliest and latest clock arrival at any register of the block, with
+the 5% derates (layout top-10, at a transition of 20 ps at clk).
+
+.. list-table:: Insertion delay from the clk pin
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - Spread (ps)
+   * - SS
+     - 491
+     - 650
+     - 159
+   * - TT
+     - 361
+     - 480
+     - 118
+   * - FF
+     - 285
+     - 381
+     - 96
+
+.. list-table:: Clock figures of the signed-off block
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - mean arrival at the top's registers, SS / TT / FF
+     - 594 / 434 / 340 ps
+     - top-09 sign-off
+   * - skew at the top's registers, SS
+     - 66 ps
+     - top-09 sign-off
+   * - skew over the top and every tile flop, SS / FF
+     - 63.4 / 52.8 ps
+     - top-10, make checks-flat
+   * - arrival at the farthest tile flop, SS
+     - 671.5 ps
+     - top-10, make checks-flat
+
+The chip's clock tree must treat the block's clk pin as a sink with this insertion delay, and
+deliver the edge there early by that much against the registers that exchange data with the
+block. The chip's tool reads the delay from the views' clock tree paths (min_clock_tree_path and
+max_clock_tree_path of clk). A tree balanced to the bare pin gives the block's inputs a hold
+requirement of several hundred picoseconds that the chip's registers cannot meet.
+
+Port timing
+-----------
+
+Every port is registered at its pin, and every port path was signed off against the
+specification's budgets below. The budgets count from the mean clock arrival at the block's port
+registers, and the chip's side of each path must stay within them.
+
+.. list-table:: Port budgets of the specification
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside the block (ps)
+     - Driver or load
+   * - cs_valid, cs_first, cs_last, cs_data, res_ready, rst_n
+     - functional
+     - inputs arrive between 0 and 416
+     - BUFx4_ASAP7_75t_R
+   * - frame_marker
+     - functional
+     - input arrives between 0 and 572
+     - BUFx4_ASAP7_75t_R
+   * - cs_ready, res_valid, res_data, frame_error
+     - functional
+     - outputs are captured outside within 416, and held for 0
+     - 5 fF
+   * - every input and output
+     - shift
+     - 4,000 of the 10,000 ps period, held for 0
+     - BUFx4_ASAP7_75t_R, 5 fF
+
+Clock uncertainty is 31 ps for setup and 8 ps for hold in both modes, and the clock is driven at
+the pin as the inputs are. In the functional mode scan_en is held at 0, and scan_in and scan_out
+keep only their hold checks.
+
+The Liberty views express the same paths at the clk pin. The tables below give the worst value of
+each port group, read at 20 ps of transition at clk and at the data pin, and at a load of 5 fF
+(layout top-10). A negative setup time means that data may arrive after the clock edge at the pin.
+Clock-to-output runs from the earliest to the latest value of the group.
+
+.. list-table:: Input ports
+   :header-rows: 1
+
+   * - Input
+     - Pins
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - cs_data
+     - 64
+     - -147
+     - 371
+     - -123
+     - 224
+   * - cs_first
+     - 1
+     - -175
+     - 366
+     - -136
+     - 221
+   * - cs_last
+     - 1
+     - -169
+     - 359
+     - -132
+     - 218
+   * - cs_valid
+     - 1
+     - -185
+     - 367
+     - -139
+     - 225
+   * - frame_marker
+     - 1
+     - -223
+     - 378
+     - -116
+     - 200
+   * - res_ready
+     - 1
+     - -200
+     - 369
+     - -146
+     - 237
+   * - rst_n
+     - 1
+     - -89
+     - 255
+     - -35
+     - 128
+   * - scan_en
+     - 1
+     - 2,526
+     - -159
+     - 1,282
+     - -47
+   * - scan_in
+     - 258
+     - 1,903
+     - 344
+     - 904
+     - 232
+
+.. list-table:: Output ports
+   :header-rows: 1
+
+   * - Output
+     - Pins
+     - Clock to output SS (ps)
+     - Clock to output FF (ps)
+   * - cs_ready
+     - 1
+     - 795 to 848
+     - 440 to 467
+   * - frame_error
+     - 1
+     - 1,010 to 1,056
+     - 568 to 598
+   * - res_data
+     - 128
+     - 746 to 846
+     - 415 to 460
+   * - res_valid
+     - 1
+     - 777 to 828
+     - 433 to 462
+   * - scan_out
+     - 258
+     - 892 to 3,733
+     - 516 to 1,898
+
+The hold time of a functional input is about the clock's arrival at its port register less the
+path from the pin to that register, which a chip tree balanced to the insertion delay meets by
+itself. scan_en and scan_in have setup times of up to 2.5 ns at SS, because scan_en is buffered
+as a tree across the whole block and the scan inputs reach chains in tiles across the block. Both
+are timed for setup in the shift mode only.
+
+Power
+-----
+
+Power is given at TT, as sign-off computes it, and at SS. Both use the switching activity of the
+sign-off workloads, which run the clock at 1,040 ps: at the top, the top bench's workload of 11
+clusters in 13,434 cycles (top-09 sign-off), and in each tile, back-to-back fits of 1,448 cycles
+(tile-08 sign-off). Each tile is
+counted with the power of its own run, so the tiles are taken as fully busy. Glitch power is left
+out, because the activity comes from a simulation without cell delays.
+
+.. list-table:: Power by part
+   :header-rows: 1
+
+   * - Part
+     - TT (mW)
+     - SS (mW)
+   * - the top's own cells
+     - 5.1
+     - 5.6
+   * - 14 tiles
+     - 87.3 (6.24 each)
+     - 77.8 (5.56 each)
+   * - 8 memories by their Liberty (estimate)
+     - 21.7
+     - 21.7
+   * - 8 memories, the specification's 4 mW each (estimate)
+     - 32.0
+     - 32.0
+   * - block
+     - 146.2
+     - 137.1
+
+The TT figures are those of the top-09 and tile-08 sign-off runs. The SS figures come from make
+views-power on the same netlists, parasitics and activity, whose TT figures agree with sign-off's
+within 2% (5.2 mW for the top's own cells and 6.27 mW for a tile). SS gives less dynamic power at
+its 0.63 V supply and about seven times the leakage.
+
+Supply grid and static drop
+---------------------------
+
+The block's grid runs M1 and M2 rails, M5 straps over the centre column, and M8 and M9 straps on
+a 12 um pitch, with via stacks from M8 down to the tiles' M5 straps. The drop analysis assumed
+that the chip feeds the block from bumps over its M9 straps, as follows.
+
+.. list-table:: Bump grid assumed by the drop analysis
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um from the lower left corner)
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 10 + 40i, y = 10 + 40j
+     - 120 (24 x 5)
+     - 1,760
+   * - VSS
+     - x = 30 + 40i, y = 30 + 40j
+     - 92 (23 x 4)
+     - 1,364
+
+Each bump has a 16 um square pad and feeds every M9 strap of its rail that lies under the pad, at
+points 1.6 um apart along the strap (the nearest strap alone where none lies under it). The chip
+must place its bumps on this grid, or have the drop analysed again with its own.
+
+The static drop limit of 2% of the supply per rail is shared as 1.5% at the top and 0.5% inside a
+tile, because the drops of the two levels add.
+
+.. list-table:: Static drop at TT, 0.7 V
+   :header-rows: 1
+
+   * - Rail
+     - Level
+     - Drop (mV)
+     - Drop (%)
+     - Limit (%)
+     - Run
+   * - VDD
+     - top
+     - 7.36
+     - 1.05
+     - 1.5
+     - top-09 sign-off
+   * - VSS
+     - top
+     - 7.25
+     - 1.04
+     - 1.5
+     - top-09 sign-off
+   * - VDD
+     - tile
+     - 0.98
+     - 0.14
+     - 0.5
+     - tile-08 sign-off
+   * - VSS
+     - tile
+     - 1.03
+     - 0.15
+     - 0.5
+     - tile-08 sign-off
+
+The worst drop at the top lies at the memories (u_mem[1] on VDD, u_mem[3] on VSS), so it rests on
+their estimated power.
+
+Reset and configuration
+-----------------------
+
+The reset is synchronous to clk, which must run throughout. The chip holds rst_n low for at least
+8 cycles. The block carries it to the centre and to the tiles in pipeline stages, holds its
+internal reset for 64 cycles after rst_n has risen at the centre, and releases the tiles before
+the centre units, as the Interface document (Reset) specifies. cs_ready and res_valid stay low
+until every unit has left reset, so the chip simply waits for cs_ready before it sends the first
+beat. Beats are discarded until one with cs_first.
+
+Reset restores the configuration given in the Interface document (Configuration after reset). A
+configuration packet must follow every reset whose use needs other values, and it takes effect for
+every cluster admitted after its last beat. frame_error is cleared by the reset, and the first
+frame marker after it only loads the frame count.
 
 Test
 ----
 
-The scan chains are brought out to scan_in and scan_out on the west edge. scan_en is held low in
-functional operation. Chains shift at up to 100 MHz.
+Every flip-flop of the block is a scan flip-flop. There are 258 chains at the ports, scan_in[i]
+to scan_out[i]: 17 in each of the 14 tiles and 20 through the top's own registers. They hold 333
+to 339 flip-flops each, and a chain inverts its data when it holds an odd number of them, because
+the scan cells have only an inverting output (134 of the 258, in the top-09 final netlist, as make
+checks-scan lists them).
+
+Scan shifts with scan_en high at up to 100 MHz, which is the shift mode of the constraints (10 ns,
+with 4 ns outside the block on every port). scan_en needs up to 2.5 ns of setup at SS, so the
+capture cycle runs at the shift clock too, and the block is not timed for capture at speed. In
+functional operation scan_en must be held low and scan_in is ignored. scan_out then toggles with
+the last flip-flop of each chain and must not be used.
+
+Estimates
+---------
+
+The memories have a typical Liberty view only. The following therefore rest on it and are
+estimates.
+
+* Timing through the memories at SS and FF, which the block's sign-off took from the typical view
+  with 10% derates, twice the margin of the other cells.
+* The memories' power, 2.72 mW each from their Liberty at every corner plus the specification's
+  4 mW each.
+* The static drop at the top, whose worst points lie at the memories.
