@@ -62,9 +62,9 @@ same worst slacks at SS, TT and FF as the committed constraints.
 
 make views also checks the set before it ends. Each Liberty view must give every port its arcs
 against clk, a clock-to-output above the insertion delay, and delays of its own corner (the fast
-view well below the slow one). The LEF must obstruct M1 to M9 and carry the supply pins, the SDC
-files must name no path of the build machine and call none of the budget procedures, and the GDS must hold
-each tile exactly as the tile's own GDS, with no empty cell but the memories.
+view well below the slow one). The LEF must obstruct M1 to M9 and carry the supply pins. The SDC
+files must name no path of the build machine and call none of the budget procedures. The GDS
+must hold each tile as the tile's own GDS has it, with no empty cell but the memories.
 
 The LEF and the Liberty views are also committed in the repository's views folder, and sign-off's
 rebuilt check holds those copies to the views of the layout under sign-off. make views-commit
