@@ -119,7 +119,7 @@ $(1)-place-run:
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$$(call save,$(1),3_place,place)
 
-$(call stamped,$(1),cts,place,flow/$(1)/config.mk flow/post_cts.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/cts.def)
+$(call stamped,$(1),cts,place,flow/$(1)/config.mk flow/post_cts.tcl flow/scan_restitch.tcl constraints/$(1)_func.sdc,$(FLOW_BUILD)/$(1)/cts.def)
 $(1)-cts-run:
 	$$(call restore,$(1),3_place,place)
 	$$(call orfs,$(1),do-4_1_cts do-4_cts)
@@ -230,13 +230,14 @@ ci:
 
 # every level from the checkout to GDS, the sign-off command on each, then the project's own checks;
 # the top is made in a second make call so that it reads the tile's views that the first one wrote
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)
 .PHONY: signoff views
 signoff:
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory emsplit-views
 	@failed=0; \
 	for level in fit_tile emsplit; do \
-	  signoff run signoff/$$level.toml || failed=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan-fit_tile check-floorplan-emsplit checks checks-flat || failed=1; \
 	test $$failed -eq 0
