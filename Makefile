@@ -244,9 +244,8 @@ signoff:
 
 # the hand-off views of the block: GDS, LEF, Liberty at each corner, netlists, parasitics, constraints
 HANDOFF ?= build/handoff
-handoff_libs = $(call kit_libs,$(1)) $(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_$(view_corner_$(1)).lib
-handoff_sdc = FLOW_CORNERS="slow typical fast" FLOW_LIBS_SLOW="$(call handoff_libs,SS)" FLOW_LIBS_TYPICAL="$(call handoff_libs,TT)" \
-  FLOW_LIBS_FAST="$(call handoff_libs,FF)" FLOW_DB=$(FLOW_BUILD)/emsplit/final.odb FLOW_SPEF=$(FLOW_BUILD)/emsplit/final.spef \
+handoff_sdc = FLOW_CORNERS="slow typical fast" FLOW_LIBS_SLOW="$(call view_libs,emsplit,SS)" FLOW_LIBS_TYPICAL="$(call view_libs,emsplit,TT)" \
+  FLOW_LIBS_FAST="$(call view_libs,emsplit,FF)" FLOW_DB=$(FLOW_BUILD)/emsplit/final.odb FLOW_SPEF=$(FLOW_BUILD)/emsplit/final.spef \
   FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_SDC=constraints/emsplit_$(1).sdc FLOW_OUT=$(HANDOFF)/emsplit_$(1).sdc
 
 .PHONY: views-handoff views-commit
