@@ -26,6 +26,15 @@ if {[info exists ::env(FLOW_SPEF)] && [file exists $::env(FLOW_SPEF)]} {
 }
 if {$::env(FLOW_TREE)} { set_propagated_clock [all_clocks] }
 
+# a driver left in the constraints shows as a transition at its input port
+if {[info exists ::env(SDC_NO_DRIVERS)]} {
+    set driven [lmap port [all_inputs] { expr {[get_property $port slew_max] > 0 ? [get_name $port] : [continue]} }]
+    if {[llength $driven]} {
+        puts "views: [llength $driven] inputs still have a driver, [lindex $driven 0] first"
+        exit 1
+    }
+}
+
 # the model would otherwise carry the source latency in every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(FLOW_LIBRARY) $::env(FLOW_LIB)
