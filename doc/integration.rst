@@ -52,7 +52,8 @@ Each Liberty view is written in a timing session with that corner alone, since a
 several corners loaded gives the fast view the slow clock-to-output. The views are written from the
 shift-mode constraints, because the functional constraints take the setup of the scan ports out.
 The functional arcs are the same in both. The input drivers of the constraints are left out, so
-that the chip's own drivers are not counted twice.
+that the chip's own drivers are not counted twice, and the session stops if any input still shows
+a driver's transition.
 
 The SDC files give the port delays against a register clock pin (-reference_pin) that stands for
 the mean clock arrival at the block's registers at every corner, which is how the block was signed
