@@ -56,8 +56,8 @@ that the chip's own drivers are not counted twice, and the session stops if any 
 a driver's transition.
 
 The SDC files give the port delays against a register clock pin (-reference_pin) that stands for
-the mean clock arrival at the block's registers at every corner, which is how the block was signed
-off. They name no file of the build machine and can be read as they are by a timer that has the
+the mean clock arrival at the top's own registers at every corner, which is how the block was
+signed off. They name no file of the build machine and can be read as they are by a timer that has the
 block's netlists and parasitics. make views reads each file back and checks that it gives the
 same worst slacks at SS, TT and FF as the committed constraints.
 
@@ -74,10 +74,10 @@ refreshes them from the flow's build.
 Placement and routing
 ---------------------
 
-The block is placed as a whole. Its LEF obstructs every
-routing layer from M1 to M9 over the whole outline, because the block routes signals up to M7 and
-builds its supply grid on M8 and M9. The chip therefore routes nothing over the block. It
-connects to the signal pins at the edges and to the supply at the M9 straps only.
+The block is placed as a whole. Its LEF obstructs every routing layer from M1 to M9 over the
+whole outline, because the block routes signals up to M7 and builds its supply grid on M8 and M9.
+The chip therefore routes nothing over the block. It connects to the signal pins at the edges and
+to the supply at the M9 straps only.
 
 The signal pins are 24 nm wide and 84 nm deep on the block's edge. Positions are those of the pin
 centres along the edge, from the block's lower left corner (layout top-10).
