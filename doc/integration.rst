@@ -57,8 +57,8 @@ a driver's transition.
 
 The SDC files give the port delays against a register clock pin (-reference_pin) that stands for
 the mean clock arrival at the top's own registers at every corner, which is how the block was
-signed off. They name no file of the build machine and can be read as they are by a timer that has the
-block's netlists and parasitics. make views reads each file back and checks that it gives the
+signed off. They name no file of the build machine and can be read as they are by a timer that has
+the block's netlists and parasitics. make views reads each file back and checks that it gives the
 same worst slacks at SS, TT and FF as the committed constraints.
 
 make views also checks the set before it ends. Each Liberty view must give every port its arcs
