@@ -17,3 +17,5 @@ top-07,2026-12-25 03:19,a4181f8,emsplit,final,10.8,0.0,0.8,164,0,7721.9,72314
 top-08,2026-12-25 04:18,01a649c,emsplit,final,46.4,0.0,6.9,42,0,7557.9,70489
 top-09,2026-12-25 04:38,898b9b9,emsplit,final (M5 straps at 2.7 um),14.7,0.0,9.1,2,0,7728.5,72195
 top-10,2026-12-25 06:26,f4d3123,emsplit,final (port hold margin),2.6,0.0,9.1,2,0,7749.2,72558
+tile-09,2026-12-25 07:05,0f3d981,fit_tile,final (scan stitched by clock leaf),23.4,0.0,9.8,8,0,5124.1,33239
+top-11,2026-12-25 07:07,0f3d981,emsplit,final (scan stitched by clock leaf),41.7,0.0,9.5,1,0,7310.0,66574
