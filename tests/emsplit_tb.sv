@@ -1120,7 +1120,7 @@ module emsplit_tb;
         integer late;
         integer ready;
         begin
-            max_cycles = 24000;
+            max_cycles = 30000;
             begin_section(SECTION_FRAME);
             power_up;
             wait_cycles(20);
@@ -1185,6 +1185,14 @@ module emsplit_tb;
             // first at a return to 0 that an in-time marker meets
             send_at_wrap(pk(7), 0, 1'b1);
             send_at_wrap(pk(8), 1, 1'b0);
+            drain(3 * F);
+
+            // the same at the first two returns to 0 after a reset, with no marker, so that the
+            // timer's start is judged to the cycle
+            quiet_reset(RESET_MIN);
+            wait_ready(RESET_HOLD + 400);
+            send_at_wrap(pk(9), 0, 1'b0);
+            send_at_wrap(pk(10), 1, 1'b0);
             drain(3 * F);
         end
     endtask

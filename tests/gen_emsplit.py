@@ -224,7 +224,7 @@ def backpressure(rng):
 
 def frame(rng):
     section = Section("frame")
-    for tag in range(9):
+    for tag in range(11):
         section.add(small_cluster(rng, 0x30 + tag))
     return section
 
