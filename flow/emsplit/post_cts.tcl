@@ -1,10 +1,10 @@
-# each memory clock pin gets a buffer of its own beside it, driven from the input of the nearest leaf
-# buffer of its former net's tree, so that it is clocked with the registers' leaves. two memories on one
-# leaf had pushed that leaf's slew to 133 ps
 if {$::env(TOP_CLOCK_TRUNK)} {
     trunk_balance
 }
 
+# each memory clock pin gets a buffer of its own beside it, driven from the input of the nearest leaf
+# buffer of its former net's tree, so that it is clocked with the registers' leaves. two memories on one
+# leaf had pushed that leaf's slew to 133 ps
 set block [ord::get_db_block]
 set index 0
 foreach memory $::memory_clocks {
