@@ -55,8 +55,11 @@ The top bench drives the cell stream, the frame markers and res_ready, and judge
 alone. Every result word is compared with the model's, and its frame number with the bench's own
 frame timer, which starts in the cycle in which the specification releases the centre from reset
 (Interface, Reset). The frame run moves headers in the cycle at and the cycle after a return of
-the count to 0, so a frame number taken one cycle early or late fails it. A copy of the RTL that
-samples the frame number one cycle late failed the frame run.
+the count to 0, once at an in-time marker and twice at the first returns after a reset, so a
+frame number taken a cycle early or late, or a timer that starts a cycle early or late, fails
+it. Two copies of the RTL failed the frame run: one that samples the frame number a cycle late,
+and one whose frame timer leaves reset a cycle late. The early cases rest on the headers in the
+cycle of the change and were not run on a copy.
 
 The order run ends with two clusters of one shape from idle tiles, the second offered while the
 first's jobs still run, so that its jobs take tiles 8 to 13 and then tiles 0 and 1 as they are
