@@ -20,6 +20,7 @@ module fma_tb;
     integer     errors = 0;
     integer     cycle = 0;
     integer     issue_cycle [0:MAX_VECTORS-1];
+    string      path = "tests/cases/fp/fma.hex";
 
     fma dut (
         .clk       (clk),
@@ -70,7 +71,9 @@ module fma_tb;
     end
 
     initial begin
-        $readmemh("tests/cases/fp/fma.hex", vectors);
+        if ($value$plusargs("vectors=%s", path))
+            $display("vectors from %s", path);
+        $readmemh(path, vectors);
         count = vectors[0];
         if (count <= 0 || count > MAX_VECTORS) begin
             $display("vector file unreadable");

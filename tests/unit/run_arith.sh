@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 simulators=${1:-both}
-build=build/arith/units
+build=${UNIT_BUILD:-build/arith/units}
 mkdir -p "$build"
 
 declare -A sources=(
@@ -30,7 +30,8 @@ verdict() {
 }
 
 # the model's self-test, and the generated tables and vectors against the model
-for step in "model/fp32.py" "model/gen_tables.py --check" "model/gen_fp_vectors.py --check"; do
+for step in "model/fp32.py" "model/gen_tables.py --check" "model/gen_fp_vectors.py --check" \
+        "tests/unit/gen_fma_corners.py --check"; do
     log=$build/$(basename ${step%% *} .py).log
     if python3 $step > "$log" 2>&1; then
         passed=$((passed + 1))
@@ -41,24 +42,28 @@ for step in "model/fp32.py" "model/gen_tables.py --check" "model/gen_fp_vectors.
     fi
 done
 
-for unit in fma rcp gauss int_to_float float_to_bin float_to_fixed; do
+# the fma bench runs twice, on the random vectors and on the directed corners
+declare -A runs=([fma_corners]="+vectors=tests/unit/fma_corners.hex")
+
+for run in fma fma_corners rcp gauss int_to_float float_to_bin float_to_fixed; do
+    unit=${run%_corners}
     bench=tests/unit/${unit}_tb.sv
     if [ "$simulators" != icarus ]; then
-        log=$build/${unit}_verilator.log
+        log=$build/${run}_verilator.log
         if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "${unit}_tb" \
             -Mdir "$build/obj_$unit" "$bench" ${sources[$unit]} > "$build/${unit}_build.log" 2>&1; then
-            "$build/obj_$unit/V${unit}_tb" +verilator+quiet 2>&1 | grep -v '^- ' > "$log"
+            "$build/obj_$unit/V${unit}_tb" +verilator+quiet ${runs[$run]:-} 2>&1 | grep -v '^- ' > "$log"
         else
             cp "$build/${unit}_build.log" "$log"
         fi
-        verdict "$unit verilator" "$log"
+        verdict "$run verilator" "$log"
     fi
     if [ "$simulators" != verilator ]; then
-        log=$build/${unit}_icarus.log
+        log=$build/${run}_icarus.log
         if iverilog -g2012 -o "$build/${unit}_tb.vvp" "$bench" ${sources[$unit]} > "$log" 2>&1; then
-            vvp -n "$build/${unit}_tb.vvp" 2>&1 | grep -v -e 'finish called' -e 'Not enough words' > "$log"
+            vvp -n "$build/${unit}_tb.vvp" ${runs[$run]:-} 2>&1 | grep -v -e 'finish called' -e 'Not enough words' > "$log"
         fi
-        verdict "$unit icarus" "$log"
+        verdict "$run icarus" "$log"
     fi
 done
 
