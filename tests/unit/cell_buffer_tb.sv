@@ -117,6 +117,16 @@ module cell_buffer_tb;
         load_job();
         sweep();
 
+        // the gate enables are forced in reset, so every entry takes its input then
+        @(negedge clk);
+        write_data = $urandom;
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        for (k = 0; k < 64; k = k + 1)
+            expected[k] = write_data;
+        sweep();
+
         $display("checks %0d, errors %0d", checks, errors);
         if (errors == 0)
             $display("BENCH PASS");

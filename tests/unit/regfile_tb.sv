@@ -124,6 +124,23 @@ module regfile_tb;
             check_reads();
         end
 
+        // an address on a port whose enable is low writes nothing
+        for (k = 0; k < 32; k = k + 1) begin
+            @(negedge clk);
+            write_addr0 = k[4:0];
+            write_data0 = $urandom;
+            write_addr1 = 5'd31 - k[4:0];
+            write_data1 = $urandom;
+        end
+        @(negedge clk);
+        for (k = 0; k < 32; k = k + 1) begin
+            read_addr[0] = k[4:0];
+            read_addr[1] = 5'd31 - k[4:0];
+            read_addr[2] = k[4:0] ^ 5'd13;
+            #1;
+            check_reads();
+        end
+
         // bypass from each port into all three reads of the same cycle
         @(negedge clk);
         write_enable0 = 1'b1;

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 simulators=${1:-both}
-build=build/tile_units
+build=${UNIT_BUILD:-build/tile_units}
 mkdir -p "$build"
 
 gate="rtl/clock_gate.v tests/unit/ICGx1_ASAP7_75t_R.v"

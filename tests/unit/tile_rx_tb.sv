@@ -235,6 +235,34 @@ module tile_rx_tb;
         checks = checks + 1;
         if (loaded_pulses != 400 || header_pulses != 400)
             fail("pulse count");
+
+        // a one-cycle reset among the cells: nothing in the moment pipeline is added after it
+        job = 400;
+        @(negedge clk);
+        db_valid = 1'b1;
+        db_sel = 1'b1;
+        db_data = {32'h40000000, 18'd0, 1'b0, 7'd64, 6'd0};
+        for (k = 0; k < 12; k = k + 1) begin
+            @(negedge clk);
+            random_word = $urandom;
+            db_data = {$urandom | 32'd1, 18'd0, random_word[13:0] | 14'd1};
+        end
+        rst_n = 1'b0;
+        @(posedge clk);
+        #1;
+        got[0] = {44'd0, s0};
+        got[1] = {{35{sx[28]}}, sx};
+        got[3] = {{27{sxx[36]}}, sxx};
+        @(negedge clk);
+        rst_n = 1'b1;
+        db_valid = 1'b0;
+        db_sel = 1'b0;
+        repeat (4) @(posedge clk);
+        #1;
+        checks = checks + 1;
+        if (got[0] !== {44'd0, s0} || got[1] !== {{35{sx[28]}}, sx} || got[3] !== {{27{sxx[36]}}, sxx})
+            fail("moments changed after a reset");
+
         $display("checks %0d, headers %0d, loads %0d, errors %0d", checks, header_pulses, loaded_pulses, errors);
         if (errors == 0)
             $display("BENCH PASS");
