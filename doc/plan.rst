@@ -489,12 +489,54 @@ tile's pin arrives with a slew of 14 to 23 ps at FF and 23 to 36 ps at SS in the
 Clock
 -----
 
-clk enters at the north edge of the centre column. The top's tree runs a trunk down the column
-and east and west along the centre channel, with a tap at each tile's clock pin in the middle of
-the tile's channel edge. Every tile has the same internal latency, so the top balances the tile
-pins against its own registers and the memory clocks with the latency that the tile's timing view
-gives. Skew across tiles and top is at most 100 ps, measured flat over both levels. The insertion
-budget at the slow corner is about 550 ps to the farthest tile's flip-flops.
+clk enters at the north edge of the centre column. The tree builder makes the top's tree from
+the port, with a limit of 100 ps of skew. Every tile has the same internal latency, and the tree
+builder balances the tile pins against the top's registers with the latency that the tile's
+timing view gives. The memories are kept off its sinks, and once the tree is built each memory
+clock pin gets a copy of the nearest leaf buffer of the register tree, driven from that leaf's
+input and placed beside the pin.
+
+Skew across tiles and top is at most 100 ps, measured flat over both levels. The insertion
+budget at the slow corner is about 550 ps to the farthest tile's flip-flops. Run top-10a gave the
+figures below after routing, flat over both levels. The insertion is 120 ps over the budget. The
+tile's own latency takes 270 to 310 ps of it, and the tree reaches the farthest tile pin at 363
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Flat skew (ps)
+     - 92.2
+     - 78.7
+   * - Insertion to the farthest tile flip-flop (ps)
+     - 670.5
+     - 400.0
+   * - Tile clock pins (ps)
+     - 316 to 363
+     - 181 to 235
+   * - Slew at the tile clock pins (ps)
+     - 23 to 33
+     - 12 to 20
+
+TOP_CLOCK_TRUNK = 1 builds a clock trunk in its place. A trunk of BUFx16f buffers runs down the
+column's axis to the centre channel, where a spine starts east and another west along the
+channel's axis, each with a stage at every tile column. Tiles 2k and 2k+1 face each other across
+the channel, so one BUFx4 tap drives both clock pins, which lie in the middle of the tiles'
+channel edges. The nearer taps have buffers ahead of them, so that every tile pin is clocked at
+the time of the farthest. A register outside the column, or in the channel nearer a tap than the
+column's axis, is clocked from the nearest tap, so a bus stage shares the clock with its tiles
+down to their tap. The column's registers and its clock gates have branches of their own from
+the centre. Each branch starts with a chain of pads whose length is set once the tree builder has
+made the leaves below it, so that its registers meet the tile pins' arrival plus the longest
+clock path of the tile's slow view. Each clock gate gets pads ahead of its clock pin until its
+registers meet the rest. In run top-10b the trunk took flat skew at SS to 64.5 ps and the
+insertion to 643.0 ps, with flat skew at FF of 79.7 ps. It is not the default, because its taps
+and branches are balanced at SS only. The nearer taps are held back by cells and the farther ones
+are mostly wire, and at FF one port register lay 60 ps from the port registers' mean, against
+the 52 ps that sign-off allows.
 
 Clock gates (the clock_gate wrapper of an ICG cell, with its test enable on scan_en) gate the
 register file entries, the cell buffer, the arithmetic pipelines, idle tiles and collect's

@@ -20,6 +20,7 @@ The records below give the cause and the fix of each run that decided something.
 * top-08.rst: the top's second sign-off, the via stacks and the M5 straps
 * top-09.rst: the top's passing sign-off, and the flat hold miss
 * top-10.rst: the flat hold miss traced to the ports' reference register, and the port hold margin
+* top-10-trunk.rst: the clock trunk against the tree builder's tree from the port (top-10a, top-10b)
 * tile-09.rst: scan chains stitched again by clock leaf, at both levels (tile-09, top-11)
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs of the latest runs
