@@ -100,8 +100,8 @@ checks-size:
 FLAT_STAGE ?= final
 FLAT_TOP_NETLIST ?= $(FLOW_BUILD)/emsplit/$(FLAT_STAGE).v
 FLAT_TILE_NETLIST ?= $(FLOW_BUILD)/fit_tile/$(FLAT_STAGE).v
-FLAT_TOP_SPEF ?= $(FLOW_BUILD)/emsplit/orfs/results/asap7/emsplit/base/6_final.spef
-FLAT_TILE_SPEF ?= $(FLOW_BUILD)/fit_tile/orfs/results/asap7/fit_tile/base/6_final.spef
+FLAT_TOP_SPEF ?= $(FLOW_BUILD)/emsplit/final.spef
+FLAT_TILE_SPEF ?= $(FLOW_BUILD)/fit_tile/final.spef
 FLAT_SKEW_LIMIT ?= 100
 CHECKS_FLAT := checks-flat-func-slow checks-flat-func-fast checks-flat-shift-slow checks-flat-shift-fast
 flat_libs = $(call kit_libs,$(1)) $(KIT_LIB_DIR)/fakeram_256x64.lib
