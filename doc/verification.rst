@@ -23,7 +23,8 @@ What is run
    * - schedule checker of the microprogram, with its directed faults
      - python3 model/fitasm.py --self-test
      - CI
-   * - unit benches of the arithmetic units and the tile's storage and bus units
+   * - unit benches of the arithmetic units, with directed fma corners, and of the tile's storage
+       and bus units
      - tests/unit/run_arith.sh, tests/unit/run_tile.sh
      - CI
    * - unit bench of dispatch's order queue and collect's return-bus grants
@@ -47,6 +48,21 @@ What is run
    * - SLVT share of the final netlists of both levels and the block
      - make checks-slvt
      - make signoff
+
+Tile unit benches
+-----------------
+
+The fma bench runs twice, on the model's random vectors and on directed corners that
+tests/unit/gen_fma_corners.py takes from the model: sums whose leading one falls at every place
+from the product's last place to place 73, including cancellations that leave 1 to 2^43 units of
+that place, products with a zero or subnormal factor against every kind of addend, every
+three-bit Booth group at every digit of the second factor, exact ties, and the ends of the range.
+The storage benches check that an address on a register-file port whose enable is low writes
+nothing, that every cell-buffer entry takes its input while the reset is low, and that after a
+one-cycle reset among a job's cells nothing in the moment pipeline is added to the sums.
+Hand-made copies of the RTL with the tile draw's mutants 4, 97, 99 and 105 (Known weaknesses)
+each failed the new check of their unit, and the copy with mutant 23 failed both fma runs. The
+copies with 25 and 96 passed the benches of their units, the Booth-group corners included.
 
 Top bench
 ---------
@@ -88,10 +104,51 @@ These were found by probes and by reasoning, and are not closed.
   reset of its own, so from a random start it can give the tiles a false reset of up to 32
   cycles. The top bench therefore switches the design's own assertions on only after the
   power-up reset has acted. The tile bench drives the tile's reset directly.
-* Mutants survive in both draws although both benches meet the bars: eight of the tile bench's
-  50 (arithmetic corner cases in the fma, the forced clock-gate enables of the cell buffer and
-  moment sums in reset, and two control bits that only the fixed microprogram drives). They have
-  no better test yet.
+* Seven of the tile bench's 50 mutants survive in the sign-off's mutant check of 25 December
+  2026, which caught 27 of 30 over all modules and 16 of 20 in control logic, where the check set
+  95 of the earlier draw aside by its own rule and drew another. No input found shows any of them
+  at the tile's pins, so they stay listed as survivors. Five of them, and 95, change no port for
+  any input, by the arguments below, which were made by reading the RTL, the fit program and the
+  assembled ROM and are not proofs. The unit benches show 4, 23, 97, 99 and 105 (Tile unit
+  benches).
+
+  * 25, the Booth negation of a digit 111 (fma). The correct row holds the sign-extension one
+    alone at place 2j + 25, and the mutated row holds ones at places 2j to 2j + 24 with the
+    correction one at place 2j of the next row, which is the same sum. The correction lies below
+    the next row's own bits, and digit 12 never forms 111, so the product is unchanged for every
+    multiplier.
+  * 96, the forced reset enable of the moments' second product stage. These registers have no
+    reset, and valid_b, which has one, is high only in the cycle after valid_a has loaded them.
+    They differ only in what the sums add while the reset is low, and each header clears the sums
+    before its cells arrive.
+  * 97, the reset of valid_a. valid_a then follows cell_valid in reset, which is low from the
+    tile's first reset edge on, so only a one-cycle reset among a job's cells leaves it high. The
+    sums then take one pair more at the next edge and the second-order sums one more at the edge
+    after that. tile_idle rises at the first of these two edges, so a header is taken at the
+    second at the earliest and clears the sums at the edge after it.
+  * 4, the forced reset enable of cell-buffer entry 14. The entries have no reset, so the forced
+    enable only makes them take their input while the reset is low. Every job writes all 64
+    entries with its 32 cell beats, cells at and above the count as zero, before the program
+    starts, so no value from before the job reaches a port.
+  * 105, the first write port's enable stuck at 1 for register-file entry 13. No ROM word carries
+    destination 13 in its fma field without writing it, so the address reaches the register file
+    without its enable only as a stale destination after a reset, and every job writes R13 (c2)
+    before it first reads it.
+  * 95, value_one stuck at 1 (seq), of the earlier draw. It is read only for a counter that the
+    issuing word both loads and tests, which no ROM word does (the schedule checker and seq's
+    assertion reject it), and every header and reset clear the counter flags.
+
+  The fma's 23 (a zero second factor not flagged) and 99 (bit 4 of the leading-zero count) are
+  neither shown nor excluded at the tile's pins. 23 changes a result only when b is zero or
+  subnormal while a is not, and the addend is either a negative zero or subnormal under a
+  negative product sign, or more than 2^150 below a. Of the 563,479 distinct fma operations of
+  the tile's five vector sets, 17,147 have such a b and none such an addend, and none gives a
+  negative zero. 99 changes only sums below 32 units of the product's last place, a cancellation
+  to within 2^-41 of the product. The closest of those operations came to 207,744 units, and with
+  an operand of few significant bits, such as a cell coordinate, a cancelling sum is a multiple of
+  2^15 units. A random search of 271,141 further layers through the tile model, with extreme
+  widths, cells on one point or one line, and 1 to 64 cells, met neither condition. The search
+  script was not kept.
 * Five of the top bench's 50 mutants survive, all inside single tiles. Four of them change no
   port for any input, by the arguments below, which were made by reading the RTL and the fit
   program and are not proofs. They stay listed as survivors.
