@@ -182,7 +182,7 @@ CI_BACKGROUND := \
 CI_STEPS := \
   tools:"$(MAKE) --no-print-directory tools-present" \
   model:"$(MAKE) --no-print-directory check-model" \
-  units:"bash tests/unit/run_arith.sh verilator && bash tests/unit/run_tile.sh verilator" \
+  units:"bash tests/unit/run_arith.sh verilator && bash tests/unit/run_tile.sh verilator && bash tests/unit/run_collect.sh verilator" \
   tile-global:"$(MAKE) --no-print-directory fit_tile-checks-global" \
   tile-equiv:"$(MAKE) --no-print-directory fit_tile-equiv" \
   tile-floorplan:"$(MAKE) --no-print-directory check-floorplan-fit_tile" \

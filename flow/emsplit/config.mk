@@ -43,7 +43,9 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/emsplit/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/emsplit/post_cts.tcl
-export CTS_ARGS = -max_skew 100
+# the tiles' own tree spreads their flops by about 55 ps at SS, so the top's share of the 100 ps
+# across tiles and top is bounded at 40
+export CTS_ARGS = -max_skew 40
 export TOP_CLOCK_TRUNK = 0
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_TAP_BUFFER = BUFx4_ASAP7_75t_L
