@@ -490,17 +490,19 @@ Clock
 -----
 
 clk enters at the north edge of the centre column. The tree builder makes the top's tree from
-the port, with a limit of 100 ps of skew. Every tile has the same internal latency, and the tree
+the port, with a limit of 40 ps of skew. The tiles' own trees spread their flip-flops over about
+55 ps at SS, so 40 ps is the top's share of the 100 ps across tiles and top. With the limit at
+100 ps the tree builder spent it on timing and brought the tile pins in over 50 ps, and flat skew
+reached 94.9 ps (top-11). Every tile has the same internal latency, and the tree
 builder balances the tile pins against the top's registers with the latency that the tile's
 timing view gives. The memories are kept off its sinks, and once the tree is built each memory
 clock pin gets a copy of the nearest leaf buffer of the register tree, driven from that leaf's
 input and placed beside the pin.
 
 Skew across tiles and top is at most 100 ps, measured flat over both levels. The insertion
-budget at the slow corner is about 550 ps to the farthest tile's flip-flops. Run top-10a gave the
-figures below after routing, flat over both levels. The insertion is 120 ps over the budget. The
-tile's own latency takes 270 to 310 ps of it, and the tree reaches the farthest tile pin at 363
-ps.
+budget at the slow corner is about 550 ps to the farthest tile's flip-flops. Run top-12 gave the
+figures below after routing, flat over both levels. The insertion is 140 ps over the budget. The
+tile's own latency takes 232 to 287 ps of it (its slow view).
 
 .. list-table::
    :header-rows: 1
@@ -509,17 +511,11 @@ ps.
      - SS
      - FF
    * - Flat skew (ps)
-     - 92.2
-     - 78.7
+     - 69.9
+     - 52.8
    * - Insertion to the farthest tile flip-flop (ps)
-     - 670.5
-     - 400.0
-   * - Tile clock pins (ps)
-     - 316 to 363
-     - 181 to 235
-   * - Slew at the tile clock pins (ps)
-     - 23 to 33
-     - 12 to 20
+     - 690.4
+     - 408
 
 TOP_CLOCK_TRUNK = 1 builds a clock trunk in its place. A trunk of BUFx16f buffers runs down the
 column's axis to the centre channel, where a spine starts east and another west along the

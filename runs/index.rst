@@ -22,6 +22,7 @@ The records below give the cause and the fix of each run that decided something.
 * top-10.rst: the flat hold miss traced to the ports' reference register, and the port hold margin
 * top-10-trunk.rst: the clock trunk against the tree builder's tree from the port (top-10a, top-10b)
 * tile-09.rst: scan chains stitched again by clock leaf, at both levels (tile-09, top-11)
+* top-12.rst: the top's skew bound of 40 ps, against the bound of 100 and the trunk
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs of the latest runs
 (placement with the cells' threshold-voltage layers, routing with M2 to M9).

@@ -21,3 +21,4 @@ tile-09,2026-12-25 07:05,0f3d981,fit_tile,final (scan stitched by clock leaf),23
 top-11,2026-12-25 07:07,0f3d981,emsplit,final (scan stitched by clock leaf),41.7,0.0,9.5,1,0,7310.0,66574
 top-10a,2026-12-25 07:09,f2b2e96,emsplit,final (tree builder from the port; TOP_CLOCK_TRUNK=0),55.1,0.0,9.8,1,0,7481.9,69707
 top-10b,2026-12-25 07:05,f2b2e96,emsplit,final (clock trunk),5.8,0.0,11.7,2,0,7536.2,69972
+top-12,2026-12-25 07:18,0f3d981,emsplit,final (tree builder skew bound 40 ps),40.3,0.0,10.2,2,0,7372.8,67730
