@@ -24,5 +24,6 @@ The records below give the cause and the fix of each run that decided something.
 * tile-09.rst: scan chains stitched again by clock leaf, at both levels (tile-09, top-11)
 * top-12.rst: the top's skew bound of 40 ps, against the bound of 100 and the trunk
 
-The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs of the latest runs
-(placement with the cells' threshold-voltage layers, routing with M2 to M9).
+The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs: the routed layouts of
+the release runs tile-10 (M2 to M5) and top-13 (every layer), and the placements of tile-08 and top-09 with
+the cells' threshold-voltage layers.
