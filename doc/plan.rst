@@ -261,7 +261,7 @@ Placed cells
 
 make checks-size counts the placed instances of the final layouts by kind, from each instance's
 name and cell. Every instance falls in exactly one kind, and an instance of no kind fails the
-count. The table gives the counts of runs tile-08 and top-09. The block is 14 tiles and the top's
+count. The table gives the counts of runs tile-10 and top-13. The block is 14 tiles and the top's
 own cells. Macros and physical-only cells are listed below the placed cells and are not part of
 them.
 
@@ -277,65 +277,65 @@ them.
      - 6,672
      - 87,242
    * - Synthesized logic
-     - 22,946
-     - 16,022
-     - 337,266
+     - 22,705
+     - 15,854
+     - 333,724
    * - Clock gates
      - 117
      - 94
      - 1,732
    * - Clock buffers (clkbuf)
      - 480
-     - 551
-     - 7,271
+     - 529
+     - 7,249
    * - Input port buffers (input)
      - 70
-     - 211
-     - 1,191
+     - 130
+     - 1,110
    * - Output port buffers (output)
      - 68
-     - 308
-     - 1,260
+     - 216
+     - 1,168
    * - Slew and load repair (load_slew)
-     - 0
-     - 19,833
-     - 19,833
+     - 3
+     - 18,505
+     - 18,547
    * - Wire length repair (max_length)
      - 0
-     - 273
-     - 273
+     - 360
+     - 360
    * - Long-wire repair (wire)
      - 0
-     - 238
-     - 238
+     - 246
+     - 246
    * - Setup repair buffers (rebuffer)
-     - 1,698
-     - 7,560
-     - 31,332
+     - 1,794
+     - 7,143
+     - 32,259
    * - Logic rebuilt by setup repair (remap)
-     - 163
-     - 411
-     - 2,693
+     - 543
+     - 255
+     - 7,857
    * - Hold buffers (hold)
-     - 3,192
-     - 5,369
-     - 50,057
+     - 457
+     - 3,075
+     - 9,473
    * - Scan output buffers (scan_out_buffer)
-     - 16
-     - 20
-     - 244
+     - 17
+     - 18
+     - 256
    * - Tie cells
      - 10
      - 32
      - 172
    * - Placed cells
-     - 34,515
-     - 57,594
-     - 540,804
+     - 32,019
+     - 53,129
+     - 501,395
    * - Cell area of the placed cells (um2)
-     - 5,266.4
-     - 7,302.8
-     - 81,032.3
+     - 5,088.6
+     - 6,947.0
+     - 78,186.9
    * - Macros
      - none
      - 14 tiles, 8 memories
@@ -349,25 +349,25 @@ them.
      - 13,384
      - 21,896
    * - Fill
-     - 17,425
-     - 30,465
-     - 274,415
+     - 16,844
+     - 28,287
+     - 264,103
    * - Decap
-     - 17,012
-     - 74,621
-     - 312,789
+     - 17,422
+     - 75,886
+     - 319,794
 
-Of the block's 540,804 placed cells, 426,240 come from synthesis and 114,564 were added in
-layout. Repair added 56,820 (port, slew, wire and setup buffers and the rebuilt logic), hold repair
-50,057, the tree builder 7,271 clock buffers, and the scan stitch and tie repair 416. The
-synthesized netlists of these runs hold 29,077 cells in the tile and 23,209 in the top, macros
-left out, or 430,287 in the block, and repair rebuilt or removed 4,047 of them.
+Of the block's 501,395 placed cells, 422,698 come from synthesis and 78,697 were added in layout.
+Repair added 61,547 (port, slew, wire and setup buffers and the rebuilt logic), hold repair 9,473,
+the tree builder 7,249 clock buffers, and the scan stitch and tie repair 428. The synthesized
+netlists of these runs hold 29,077 cells in the tile and 22,856 in the top, macros left out, or
+429,934 in the block, and repair rebuilt or removed 7,236 of them.
 
 Each buffer that repair or hold repair inserted is given to a structure. Buffers whose loads are
 all scan inputs or scan enables belong to scan. Otherwise a buffer belongs to the structure of the
 register, tile pin or port that drives its net through other buffers and inverters, and where that
-driver is plain logic, to the structure of its loads if they all belong to one. In top-09 the
-28,423 buffers and inverters of repair (the rebuilt logic left out) and the 5,369 hold buffers
+driver is plain logic, to the structure of its loads if they all belong to one. In top-13 the
+26,600 buffers and inverters of repair (the rebuilt logic left out) and the 3,075 hold buffers
 fall as follows.
 
 .. list-table::
@@ -378,64 +378,66 @@ fall as follows.
      - Hold buffers
      - Area (um2)
    * - Tile scan chains between the west-edge ports and the tiles
-     - 12,689
-     - 3
-     - 1,112.6
+     - 11,642
+     - 21
+     - 1,064.3
    * - Other logic of the centre column
-     - 4,561
-     - 454
-     - 406.4
-   * - Dispatch bus, last stage to the tiles
-     - 2,898
-     - 0
-     - 372.8
+     - 4,520
+     - 469
+     - 402.6
    * - Return bus, tiles to the group stage
-     - 2,859
-     - 94
-     - 251.5
+     - 2,446
+     - 317
+     - 246.3
    * - Return bus, group and join stages
-     - 1,986
-     - 77
-     - 171.9
-   * - Scan enable tree
-     - 1,084
+     - 2,227
+     - 277
+     - 212.1
+   * - Dispatch bus, last stage to the tiles
+     - 1,935
      - 0
-     - 101.8
-   * - Memories
-     - 867
-     - 296
-     - 97.7
+     - 228.2
    * - The top's own scan chains
-     - 679
-     - 3,816
-     - 389.0
-   * - Dispatch unit and first bus stage
-     - 344
-     - 155
-     - 41.8
-   * - Ports
-     - 295
-     - 473
-     - 60.9
-   * - Reset
-     - 161
+     - 1,305
+     - 231
+     - 145.9
+   * - Scan enable tree
+     - 951
      - 1
-     - 13.6
+     - 91.3
+   * - Memories
+     - 830
+     - 488
+     - 108.1
+   * - Dispatch unit and earlier bus stages
+     - 310
+     - 181
+     - 41.1
+   * - Ports
+     - 296
+     - 1,090
+     - 124.4
+   * - Reset
+     - 138
+     - 0
+     - 13.2
 
-In tile-08, 2,943 of the 3,192 hold buffers are on the scan chains, and 1,374 of the 1,836 repair
-buffers are on other logic.
+In tile-10, 161 of the 457 hold buffers are on the scan chains and 218 on the ports, and 1,371 of
+the 1,935 repair buffers are on other logic.
 
-The hold buffers of the scan chains are 45,018 of the block's 50,057 (14 x 2,943 in the tiles and
-3,816 at the top), or 8.3% of its placed cells. Each of them sits on a link from one flip-flop's
-QN to the next one's SI where the two flip-flops hang on different leaves of the clock tree, and no
-link within a leaf has one. In tile-08, 2,776 of the 3,846 links between leaves carry hold
-buffers, and none of the 1,892 links within a leaf (make checks-size counts them). The chains are stitched by location after
-global placement, before the tree exists, so two thirds of their links cross between leaves. A
-stitch that keeps the flip-flops of each leaf together, run after the tree is built, would cross
-leaves about once for each of the tile's 340 leaves and would remove most of these buffers. It is a
-change of the flow's scan step, not of the RTL, and has not been tried.
+The chains are stitched again by clock leaf once the tree is built, which took the hold buffers on
+them from 45,018 in tile-08 and top-09 (14 x 2,943 in the tiles and 3,816 at the top, 8.3% of the
+block's placed cells) to 2,485 in tile-10 and top-13 (14 x 161 and 231, 0.5%). The flip-flops of
+each leaf now follow one another, so a chain leaves a leaf about once. In tile-10 the 5,400 links
+within a leaf carry no hold buffer, and 129 of the 338 links between leaves carry 137. At the top,
+136 of the 296 links between leaves carry 238, and one of the 6,356 links within a leaf carries 2
+(make checks-size counts them). A shift link is a flip-flop's output wired straight into the next
+one's scan input, and where the next leaf is clocked later than the last by more than that short
+path's delay, the link needs hold buffers. These crossings remain as long as the chain must pass
+from leaf to leaf and the tree leaves skew between the leaves. The top's own chains carry 1,305
+repair buffers, against 679 in top-09.
 
-The 12,689 repeaters on the tile chains are 22% of the top's placed cells and 15% of its cell area.
+The 11,642 repeaters on the tile chains are 22% of the top's placed cells and 15% of its cell area.
 Every scan port is on the west edge, so each of the tiles' 238 chains runs from that edge to its
 tile and back, up to the length of the die, and repair buffers these wires for slew. An RTL change
 cannot remove them. Chains joined inside the top would exceed 400 flip-flops, because a tile's
@@ -444,7 +446,7 @@ ports beside the tiles on the north and south edges would remove most of them, b
 the interface, and at 2.3% of the block's placed cells the repeaters do not justify it.
 
 The last dispatch stage drives its 94 nets (data, selects, grants, valid and last) from one
-register set to all 14 tiles, about 410 um each way, through 2,898 repeaters (5.0% of the top's
+register set to all 14 tiles, about 410 um each way, through 1,935 repeaters (3.6% of the top's
 placed cells) and no hold buffers. A further stage, or a register set on each side, would shorten
 each net's reach but not the wire that must reach 14 tile pins, so it would save few repeaters,
 and it would add at least 94 flip-flops and a cycle of latency. The stage meets timing, so an RTL
@@ -564,5 +566,5 @@ Flip-flops and clock buffers are LVT. SLVT is used on critical paths only, at mo
 at each level and for the whole block. RVT may replace LVT where there is slack.
 
 make checks-slvt counts the threshold voltages on the final netlists. Fill, decap, taps and row
-ends are left out, because they carry no logic. In runs tile-08 and top-09, SLVT is 13.1% of the
-tile's 34,515 cells, 15.3% of the top's 57,594 and 13.3% of the block's 540,804.
+ends are left out, because they carry no logic. In runs tile-10 and top-13, SLVT is 12.3% of the
+tile's 32,019 cells, 13.7% of the top's 53,129 and 12.5% of the block's 501,395.

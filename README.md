@@ -30,12 +30,12 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 | Scan shift | 100 MHz | shift setup slack +2,834 ps at SS | top-09 sign-off |
 | Skew across tiles and top | 100 ps | 63.4 ps at SS, 52.8 ps at FF | make checks-flat on top-10 |
 | Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 41.0 ps of the mean arrival | top-09 sign-off |
-| Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961); 540,804 placed (14 x 34,515 + 57,594), which are 426,240 synthesized cells left after repair and 114,564 added in layout: 56,820 by repair, 50,057 hold buffers (45,018 of them on scan-chain links) and 7,687 clock buffers, scan output buffers and ties | first synthesis; make checks-size on tile-08 and top-09 |
+| Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961). 501,395 placed (14 x 32,019 + 53,129), of which 422,698 are synthesized cells left after repair and 78,697 were added in layout: 61,547 by repair, 9,473 hold buffers and 7,677 clock buffers, scan output buffers and ties | first synthesis; make checks-size on tile-10 and top-13 |
 | Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | top-07 |
 | Tile utilization | 57% | 58.8% at the floorplan, 63.1% routed | make check-floorplan-fit_tile; tile-08 |
 | Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
 | Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router violations | sign-off routing |
-| SLVT share | at most 32% | 13.1% tile, 15.3% top, 13.3% block (final netlists) | make checks-slvt on tile-08 and top-09 |
+| SLVT share | at most 32% | 12.3% tile, 13.7% top, 12.5% block (final netlists) | make checks-slvt on tile-10 and top-13 |
 | Static IR drop | 0.5% tile, 1.5% top | 0.15% tile, 1.05% VDD and 1.04% VSS top | tile-08, top-09 |
 | Scan chains | at most 400 flops | 17 x 339 a tile, 20 x 334 at the top, shift simulated through all 258 | make checks |
 | Fit time | at most 1,536 cycles | 1,448 cycles | FIGURE fit_cycles, tile bench |
