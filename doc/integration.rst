@@ -7,10 +7,9 @@ fit_tile partitions and eight 256 x 64 memories, and it carries its own supply g
 These notes give what the chip's owner needs to place, connect, time, power and test it. The ports
 and their behaviour are specified in the Interface document.
 
-Every figure below names the run that gave it, as the run records name them: tile-08 (the
-tile's passing sign-off), top-09 (the top's passing sign-off, at commit ad38e27) and top-10 (the
-top with the port hold margin, at commit f4d3123, from whose layout the current views were
-written). The figures are renewed from the release run.
+Every figure below names the run that gave it, as the run records name them: tile-10 and top-13,
+the release layouts of the tile and the top. Both were built from a clean checkout of commit
+5e0b6cd and passed sign-off in one make signoff, and the views were written from them.
 
 Views
 -----
@@ -80,7 +79,7 @@ The chip therefore routes nothing over the block. It connects to the signal pins
 to the supply at the M9 straps only.
 
 The signal pins are 24 nm wide and 84 nm deep on the block's edge. Positions are those of the pin
-centres along the edge, from the block's lower left corner (layout top-10).
+centres along the edge, from the block's lower left corner (layout top-13).
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -96,55 +95,55 @@ centres along the edge, from the block's lower left corner (layout top-10).
      - 64
      - north
      - M5
-     - x = 516.6 to 526.8
-   * - cs_first
-     - input
-     - 1
-     - north
-     - M5
-     - x = 521.9
-   * - cs_valid
-     - input
-     - 1
-     - north
-     - M5
-     - x = 522.1
-   * - cs_last
-     - input
-     - 1
-     - north
-     - M5
-     - x = 523.4
-   * - cs_ready
-     - output
-     - 1
-     - north
-     - M5
-     - x = 523.5
+     - x = 516.9 to 526.2
    * - clk
      - input
      - 1
      - north
      - M5
-     - x = 523.6
+     - x = 522.0
+   * - cs_valid
+     - input
+     - 1
+     - north
+     - M5
+     - x = 522.3
+   * - cs_ready
+     - output
+     - 1
+     - north
+     - M5
+     - x = 523.4
+   * - cs_first
+     - input
+     - 1
+     - north
+     - M5
+     - x = 523.5
+   * - cs_last
+     - input
+     - 1
+     - north
+     - M5
+     - x = 524.6
    * - res_data
      - output
      - 128
      - south
      - M5
-     - x = 455.4 to 529.4
-   * - res_ready
-     - input
-     - 1
-     - south
-     - M5
-     - x = 508.5
+     - x = 454.7 to 528.7
    * - res_valid
      - output
      - 1
      - south
      - M5
-     - x = 508.6
+     - x = 523.7
+   * - res_ready
+     - input
+     - 1
+     - south
+     - M5
+     - x = 524.0
    * - scan_in
      - input
      - 258
@@ -192,7 +191,7 @@ clk enters at the centre of the north edge and drives the top's tree, which reac
 registers, the memories and the clock pins of the 14 tiles. Every register of the block, the
 port registers included, is clocked well after the edge at the clk pin. The Liberty views give
 this insertion delay as the earliest and latest clock arrival at any register of the block, with
-the 5% derates (layout top-10, at a transition of 20 ps at clk).
+the 5% derates (layout top-13, at a transition of 20 ps at clk).
 
 .. list-table:: Insertion delay from the clk pin
    :header-rows: 1
@@ -202,17 +201,17 @@ the 5% derates (layout top-10, at a transition of 20 ps at clk).
      - Latest (ps)
      - Spread (ps)
    * - SS
-     - 491
-     - 650
-     - 159
+     - 489
+     - 694
+     - 205
    * - TT
-     - 361
-     - 480
-     - 118
+     - 366
+     - 505
+     - 139
    * - FF
-     - 285
-     - 381
-     - 96
+     - 292
+     - 395
+     - 103
 
 .. list-table:: Clock figures of the signed-off block
    :header-rows: 1
@@ -221,17 +220,17 @@ the 5% derates (layout top-10, at a transition of 20 ps at clk).
      - Value
      - Run
    * - mean arrival at the top's registers, SS / TT / FF
-     - 594 / 434 / 340 ps
-     - top-09 sign-off
+     - 621 / 458 / 362 ps
+     - top-13 sign-off
    * - skew at the top's registers, SS
-     - 66 ps
-     - top-09 sign-off
+     - 54.5 ps
+     - top-13 sign-off
    * - skew over the top and every tile flop, SS / FF
-     - 63.4 / 52.8 ps
-     - top-10, make checks-flat
-   * - arrival at the farthest tile flop, SS
-     - 671.5 ps
-     - top-10, make checks-flat
+     - 69.9 / 52.8 ps
+     - top-13, make checks-flat
+   * - arrival at the farthest tile flop, SS / FF
+     - 690.4 / 408.3 ps
+     - top-13, make checks-flat
 
 The chip's clock tree must treat the block's clk pin as a sink with this insertion delay, and
 deliver the edge there early by that much against the registers that exchange data with the
@@ -276,7 +275,7 @@ keep only their hold checks.
 
 The Liberty views express the same paths at the clk pin. The tables below give the worst value of
 each port group, read at 20 ps of transition at clk and at the data pin, and at a load of 5 fF
-(layout top-10). A negative setup time means that data may arrive after the clock edge at the pin.
+(layout top-13). A negative setup time means that data may arrive after the clock edge at the pin.
 Clock-to-output runs from the earliest to the latest value of the group.
 
 .. list-table:: Input ports
@@ -290,58 +289,58 @@ Clock-to-output runs from the earliest to the latest value of the group.
      - Hold FF (ps)
    * - cs_data
      - 64
-     - -147
-     - 371
-     - -123
-     - 224
+     - -142
+     - 360
+     - -133
+     - 232
    * - cs_first
      - 1
-     - -175
-     - 366
+     - -147
+     - 350
      - -136
-     - 221
+     - 227
    * - cs_last
      - 1
-     - -169
-     - 359
-     - -132
-     - 218
+     - -143
+     - 346
+     - -134
+     - 225
    * - cs_valid
      - 1
-     - -185
-     - 367
-     - -139
-     - 225
+     - -209
+     - 383
+     - -163
+     - 252
    * - frame_marker
      - 1
-     - -223
-     - 378
-     - -116
-     - 200
+     - -293
+     - 442
+     - -149
+     - 236
    * - res_ready
      - 1
-     - -200
-     - 369
-     - -146
-     - 237
+     - -178
+     - 396
+     - -149
+     - 257
    * - rst_n
      - 1
-     - -89
-     - 255
-     - -35
-     - 128
+     - -230
+     - 386
+     - -109
+     - 199
    * - scan_en
      - 1
-     - 2,526
-     - -159
-     - 1,282
-     - -47
+     - 1,951
+     - 387
+     - 947
+     - 242
    * - scan_in
      - 258
-     - 1,903
-     - 344
-     - 904
-     - 232
+     - 1,987
+     - 372
+     - 918
+     - 245
 
 .. list-table:: Output ports
    :header-rows: 1
@@ -352,28 +351,28 @@ Clock-to-output runs from the earliest to the latest value of the group.
      - Clock to output FF (ps)
    * - cs_ready
      - 1
-     - 795 to 848
-     - 440 to 467
+     - 799 to 853
+     - 451 to 478
    * - frame_error
      - 1
-     - 1,010 to 1,056
-     - 568 to 598
+     - 945 to 998
+     - 565 to 603
    * - res_data
      - 128
-     - 746 to 846
-     - 415 to 460
+     - 820 to 915
+     - 451 to 495
    * - res_valid
      - 1
-     - 777 to 828
-     - 433 to 462
+     - 792 to 840
+     - 451 to 478
    * - scan_out
      - 258
-     - 892 to 3,733
-     - 516 to 1,898
+     - 941 to 3,331
+     - 534 to 1,688
 
 The hold time of a functional input is about the clock's arrival at its port register less the
 path from the pin to that register, which a chip tree balanced to the insertion delay meets by
-itself. scan_en and scan_in have setup times of up to 2.5 ns at SS, because scan_en is buffered
+itself. scan_en and scan_in have setup times of up to 2.0 ns at SS, because scan_en is buffered
 as a tree across the whole block and the scan inputs reach chains in tiles across the block. Both
 are timed for setup in the shift mode only.
 
@@ -382,10 +381,10 @@ Power
 
 Power is given at TT, as sign-off computes it, and at SS. Both use the switching activity of the
 sign-off workloads, which run the clock at 1,040 ps: at the top, the top bench's workload of 11
-clusters in 13,434 cycles (top-09 sign-off), and in each tile, back-to-back fits of 1,448 cycles
-(tile-08 sign-off). Each tile is
-counted with the power of its own run, so the tiles are taken as fully busy. Glitch power is left
-out, because the activity comes from a simulation without cell delays.
+clusters in 13,434 cycles (top-13 sign-off), and in each tile, back-to-back fits of 1,448 cycles
+(tile-10 sign-off). Each tile is counted with the power of its own run, so the tiles are taken as
+fully busy. Glitch power is left out, because the activity comes from a simulation without cell
+delays.
 
 .. list-table:: Power by part
    :header-rows: 1
@@ -394,11 +393,11 @@ out, because the activity comes from a simulation without cell delays.
      - TT (mW)
      - SS (mW)
    * - the top's own cells
-     - 5.1
-     - 5.6
+     - 5.3
+     - 5.4
    * - 14 tiles
-     - 87.3 (6.24 each)
-     - 77.8 (5.56 each)
+     - 87.9 (6.28 each)
+     - 78.0 (5.57 each)
    * - 8 memories by their Liberty (estimate)
      - 21.7
      - 21.7
@@ -406,12 +405,12 @@ out, because the activity comes from a simulation without cell delays.
      - 32.0
      - 32.0
    * - block
-     - 146.2
+     - 146.9
      - 137.1
 
-The TT figures are those of the top-09 and tile-08 sign-off runs. The SS figures come from make
+The TT figures are those of the top-13 and tile-10 sign-off runs. The SS figures come from make
 views-power on the same netlists, parasitics and activity, whose TT figures agree with sign-off's
-within 2% (5.2 mW for the top's own cells and 6.27 mW for a tile). SS gives less dynamic power at
+within 2% (5.3 mW for the top's own cells and 6.32 mW for a tile). SS gives less dynamic power at
 its 0.63 V supply and about seven times the leakage.
 
 Supply grid and static drop
@@ -455,28 +454,28 @@ tile, because the drops of the two levels add.
      - Run
    * - VDD
      - top
-     - 7.36
+     - 7.34
      - 1.05
      - 1.5
-     - top-09 sign-off
+     - top-13 sign-off
    * - VSS
      - top
      - 7.25
      - 1.04
      - 1.5
-     - top-09 sign-off
+     - top-13 sign-off
    * - VDD
      - tile
-     - 0.98
-     - 0.14
+     - 0.90
+     - 0.13
      - 0.5
-     - tile-08 sign-off
+     - tile-10 sign-off
    * - VSS
      - tile
-     - 1.03
-     - 0.15
+     - 1.17
+     - 0.17
      - 0.5
-     - tile-08 sign-off
+     - tile-10 sign-off
 
 The worst drop at the top lies at the memories (u_mem[1] on VDD, u_mem[3] on VSS), so it rests on
 their estimated power.
@@ -502,11 +501,11 @@ Test
 Every flip-flop of the block is a scan flip-flop. There are 258 chains at the ports, scan_in[i]
 to scan_out[i]: 17 in each of the 14 tiles and 20 through the top's own registers. They hold 333
 to 339 flip-flops each, and a chain inverts its data when it holds an odd number of them, because
-the scan cells have only an inverting output (134 of the 258, in the top-09 final netlist, as make
+the scan cells have only an inverting output (134 of the 258, in the top-13 final netlist, as make
 checks-scan lists them).
 
 Scan shifts with scan_en high at up to 100 MHz, which is the shift mode of the constraints (10 ns,
-with 4 ns outside the block on every port). scan_en needs up to 2.5 ns of setup at SS, so the
+with 4 ns outside the block on every port). scan_en needs about 2.0 ns of setup at SS, so the
 capture cycle runs at the shift clock too, and the block is not timed for capture at speed. In
 functional operation scan_en must be held low and scan_in is ignored. scan_out then toggles with
 the last flip-flop of each chain and must not be used.
