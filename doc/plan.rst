@@ -502,8 +502,8 @@ clock pin gets a copy of the nearest leaf buffer of the register tree, driven fr
 input and placed beside the pin.
 
 Skew across tiles and top is at most 100 ps, measured flat over both levels. The insertion
-budget at the slow corner is about 550 ps to the farthest tile's flip-flops. Run top-12 gave the
-figures below after routing, flat over both levels. The insertion is 140 ps over the budget. The
+budget at the slow corner is about 550 ps to the farthest tile's flip-flops. The release run top-13,
+whose layout is that of top-12, gave the figures below after routing, flat over both levels. The insertion is 140 ps over the budget. The
 tile's own latency takes 232 to 287 ps of it (its slow view).
 
 .. list-table::
@@ -517,7 +517,7 @@ tile's own latency takes 232 to 287 ps of it (its slow view).
      - 52.8
    * - Insertion to the farthest tile flip-flop (ps)
      - 690.4
-     - 408
+     - 408.3
 
 TOP_CLOCK_TRUNK = 1 builds a clock trunk in its place. A trunk of BUFx16f buffers runs down the
 column's axis to the centre channel, where a spine starts east and another west along the

@@ -8,6 +8,13 @@ the configuration and format rules, fits every layer with the tile model and for
 word with collect's operation order. The benches compare every result beat and word with the
 model's, and check the protocols at the ports in every cycle.
 
+Every fit of every tile is also held to the frame. A simulation-only check in fit_tile, armed by
+the reset, fails a run when a job's header at the tile's pins is not followed by the program's end
+within 1,536 cycles, and prints each tile's longest fit. It runs in every run of both benches, so
+the top's sustained workload judges all fits of all 14 tiles. In the release run each tile's
+longest fit was 1,448 cycles, in the tile bench and in the top's workload. A copy with the limit set
+to 1,400 cycles failed the tile's workload run at its first fit.
+
 What is run
 -----------
 
@@ -29,7 +36,7 @@ What is run
      - CI
    * - unit bench of dispatch's order queue and collect's return-bus grants
      - tests/unit/run_collect.sh
-     - by hand, not yet in CI
+     - CI
    * - tile bench (11 runs) and top bench (11 runs), coverage and mutants of both levels
      - signoff run --only lock,design,bench,coverage,mutants
      - CI
