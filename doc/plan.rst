@@ -553,8 +553,13 @@ Test
 ----
 
 Every flip-flop is a scan flip-flop. SDFH cells replace the plain flip-flops after the
-floorplan, and the chains are stitched by location after global placement. A chain holds at most
-400 flip-flops, and 360 are planned, leaving room for repairs. Chains do not cross a tile's
+floorplan, and the chains are stitched by location after global placement, so that placement and
+the first repairs see them. Once the clock tree is built they are stitched again, leaf by leaf, in
+the same number and at equal length, so that a chain passes from one clock leaf to the next only
+about once per leaf (338 such links in a tile, against 3,846 when stitched by location alone, run
+tile-09). A shift path between two leaves needs hold buffers wherever the second leaf is clocked
+later, so this takes most of them out. A chain holds at most 400 flip-flops, and 360 are planned,
+leaving room for repairs. Chains do not cross a tile's
 boundary except through its scan ports. scan_en is held low in the functional mode and timed as
 an input in the shift mode, where its fall before the capture edge is checked at 10 ns. It is
 buffered as a tree.
