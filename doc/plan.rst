@@ -193,7 +193,7 @@ channel between tiles, the centre channel included, is at most 10 um wide. The c
 carries the dispatch and return buses, the reset and scan wires, the clock trunk, and their
 repeaters and pipeline registers. Top-level wires also cross the tiles on M6 and M7.
 
-In the centre column, ingress sits under the cs_ pins at the north edge, collect above the res_
+In the centre column, ingress sits under the cs\_ pins at the north edge, collect above the res\_
 pins at the south edge, and dispatch in the middle where the centre channel meets the column. The
 eight memories stand in two rows of four. Each pair faces its pins (all on one edge of the
 fakeram) towards a shared channel of routing and logic. frame_marker, frame_error, rst_n and the

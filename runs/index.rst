@@ -23,6 +23,7 @@ The records below give the cause and the fix of each run that decided something.
 * top-10-trunk.rst: the clock trunk against the tree builder's tree from the port (top-10a, top-10b)
 * tile-09.rst: scan chains stitched again by clock leaf, at both levels (tile-09, top-11)
 * top-12.rst: the top's skew bound of 40 ps, against the bound of 100 and the trunk
+* top-13.rst: the release runs, make signoff from a clean checkout and the release check (tile-10, top-13)
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs: the routed layouts of
 the release runs tile-10 (M2 to M5) and top-13 (every layer), and the placements of tile-08 and top-09 with

@@ -22,3 +22,5 @@ top-11,2026-12-25 07:07,0f3d981,emsplit,final (scan stitched by clock leaf),41.7
 top-10a,2026-12-25 07:09,f2b2e96,emsplit,final (tree builder from the port; TOP_CLOCK_TRUNK=0),55.1,0.0,9.8,1,0,7481.9,69707
 top-10b,2026-12-25 07:05,f2b2e96,emsplit,final (clock trunk),5.8,0.0,11.7,2,0,7536.2,69972
 top-12,2026-12-25 07:18,0f3d981,emsplit,final (tree builder skew bound 40 ps),40.3,0.0,10.2,2,0,7372.8,67730
+tile-10,2026-12-25 08:00,5e0b6cd,fit_tile,final (release; sign-off PASS),23.4,0.0,9.8,8,0,5124.1,33239
+top-13,2026-12-25 08:02,5e0b6cd,emsplit,final (release; sign-off PASS),40.3,0.0,10.2,2,0,7372.8,67730

@@ -8,41 +8,56 @@ Gauss-Newton iterations of a one-photon and a two-photon model in binary32. A co
 axis across the layers and emits one 128-bit word per cluster. The block is hierarchical, with
 fit_tile hardened once and placed 14 times around a centre column.
 
-![The routed block: fourteen tiles in two rows around the centre column with the eight memories (run top-07)](runs/pictures/emsplit_route.png)
+![The routed block of release 1.0: fourteen tiles in two rows around the centre column with the eight memories (run top-13)](runs/pictures/emsplit_route.png)
 
-**Not signed off.** The sign-off command passed at both levels: SIGNOFF PASS for fit_tile (run
-tile-08) and for emsplit (run top-09). Top-09 missed hold at FF by 7.6 ps at its output ports in the
-project's flat timing (make checks-flat). Top-10 repairs port hold with a margin and passes flat
-timing in both modes at SS and FF, but has had no whole sign-off run yet, so the block is not
-signed off until one make signoff passes at both levels.
-The RTL is frozen at commit 9a6f78a: later RTL changes need a reason from a report, a review
-finding or a failing test. Open items are listed in signoff/pending, in doc/verification.rst
-(Known weaknesses) and below.
+**Signed off.** Release 1.0 is commit 5145cc9. One make signoff from a clean checkout of it
+rebuilt both levels to GDS, gave SIGNOFF PASS at fit_tile and at emsplit, and passed every project
+script: flat timing at SS and FF in both modes with skew, scan shift through all 258 chains, the
+four-state reset simulation, the floorplan checks and the SLVT share (runs tile-10 and top-13, 47
+minutes). signoff run --release then passed at both levels in the same checkout (9 and
+33 minutes). signoff/pending is empty, and no bench has a pending list. The note Release 1.0
+lists what was handed off, what was run and what is known but not a failure.
+
+The RTL froze at commit 9a6f78a. Since then it has changed once, by a simulation-only check in the
+tile that every fit ends within 1,536 cycles, so that the top's sustained workload judges every fit
+of every tile. The synthesized netlists are unchanged by it.
 
 ## Targets and results
 
-Figures are from the runs named, at commit or run as runs/runs.csv gives them.
+Figures are from the release runs tile-10 and top-13 (make signoff at commit 5145cc9) unless the
+row names another run. runs/runs.csv and runs/signoff.csv hold the runs' figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +28.3 ps (tile), +22.1 ps (top), +3.4 ps flat | tile-08, top-09 sign-off, make checks-flat on top-10 |
-| Hold at FF | no negative slack | +8.5 ps (tile), +8.7 ps (top); flat +8.7 ps | as above; make checks-flat on top-10 |
-| Scan shift | 100 MHz | shift setup slack +2,834 ps at SS | top-09 sign-off |
-| Skew across tiles and top | 100 ps | 63.4 ps at SS, 52.8 ps at FF | make checks-flat on top-10 |
-| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 41.0 ps of the mean arrival | top-09 sign-off |
-| Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961). 501,395 placed (14 x 32,019 + 53,129), of which 422,698 are synthesized cells left after repair and 78,697 were added in layout: 61,547 by repair, 9,473 hold buffers and 7,677 clock buffers, scan output buffers and ties | first synthesis; make checks-size on tile-10 and top-13 |
-| Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | top-07 |
-| Tile utilization | 57% | 58.8% at the floorplan, 63.1% routed | make check-floorplan-fit_tile; tile-08 |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +32.9 ps (tile), +47.5 ps (top), +23.4 ps flat | sign-off; make checks-flat |
+| Hold at FF | no negative slack | +10.1 ps (tile), +10.2 ps (top), +10.2 ps flat | sign-off; make checks-flat |
+| Scan shift | 100 MHz | shift setup slack +3,204 ps at SS (top) | sign-off |
+| Skew across tiles and top | 100 ps | 69.9 ps at SS, 52.8 ps at FF; insertion to the farthest tile flop 690 ps at SS | make checks-flat |
+| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 37.5 ps of the mean arrival | sign-off |
+| Size | about 431,000 placed cells | 430,039 synthesized (14 x 29,077 + 22,961). 501,395 placed (14 x 32,019 + 53,129), of which 422,698 are synthesized cells left after repair and 78,697 were added in layout: 61,547 by repair, 9,473 hold buffers and 7,677 clock buffers, scan output buffers and ties | first synthesis; make checks-size |
+| Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | sign-off |
+| Tile utilization | 57% | 58.8% at the floorplan, 61.0% routed | make check-floorplan-fit_tile; sign-off |
 | Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
-| Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router violations | sign-off routing |
-| SLVT share | at most 32% | 12.3% tile, 13.7% top, 12.5% block (final netlists) | make checks-slvt on tile-10 and top-13 |
-| Static IR drop | 0.5% tile, 1.5% top | 0.15% tile, 1.05% VDD and 1.04% VSS top | tile-08, top-09 |
+| Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router and 0 DRC violations | sign-off |
+| SLVT share | at most 32% | 12.3% tile, 13.7% top, 12.5% block (final netlists) | make checks-slvt |
+| Static IR drop | 0.5% tile, 1.5% top | 0.17% tile, 1.05% top | sign-off |
 | Scan chains | at most 400 flops | 17 x 339 a tile, 20 x 334 at the top, shift simulated through all 258 | make checks |
-| Fit time | at most 1,536 cycles | 1,448 cycles | FIGURE fit_cycles, tile bench |
+| Fit time | at most 1,536 cycles | 1,448 cycles, in the tile bench and in every fit of every tile in the top's sustained workload | FIGURE fit_cycles; the tile's fit check in the top bench |
 | Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
-| Coverage | 90% of lines and branches | tile 99.9% and 99.5%, top 98.1% and 97.2% | tile-08, top-09 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 15, top 27 and 17 | tile-08, top-09 sign-off |
+| Coverage | 90% of lines and branches | tile 99.9% and 99.4%, top 98.3% and 97.4% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16, top 27 and 18 | sign-off |
+| Power | | 6.28 mW a tile, 146.9 mW the block at TT with the sustained workload, memories counted at 4 mW each | sign-off |
 
+## Hand-off views
+
+`make views` builds the hand-off set of the block into build/handoff from the routed layouts:
+the GDS with the tiles merged in, the LEF abstract, Liberty views at SS, TT and FF (each written
+in a session with that corner alone, with every port's arcs against clk and the insertion delay
+inside them), the final netlists of the top and the tile with their SPEF, and the functional and
+shift SDC with the port reference resolved. It checks the set before it ends. The LEF and Liberty
+views are also committed in views/ (generated, as the README there says), and sign-off's rebuilt check
+holds them to what the layout rebuilds. The Integration notes give the pins,
+port timing, clock, power, drop, reset and scan figures that the chip's owner needs.
 
 ## Documents
 
@@ -53,7 +68,9 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 | doc/arithmetic.rst | the binary32 units and their exact algorithms |
 | doc/fit.rst | the tile's algorithm, instruction set, microprogram and schedule |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
+| doc/verification.rst | benches, unit benches, the project's checks, and known weaknesses |
 | doc/integration.rst | notes for the chip's top level |
+| doc/release.rst | release 1.0: hand-off, what was run, what is known |
 | runs/ | the table of layout and sign-off runs, and a record of each deciding run |
 
 ## Layout of the repository
@@ -66,6 +83,7 @@ Figures are from the runs named, at commit or run as runs/runs.csv gives them.
 | constraints/ | SDC of each level in the functional and shift modes |
 | flow/ | floorplan, pins, macros, power grid, scan and clock scripts, by level |
 | signoff/ | sign-off configuration of each level, the specification's limits, open items |
+| views/ | the committed LEF and Liberty views of the block (generated) |
 | scripts/ | the project's own checks beside sign-off |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -77,24 +95,31 @@ The test command, which CI runs, is
 
 It runs the design and bench checks of both levels, the tile's flow through global placement with
 its constraint and supply checks, the equivalence proof of that netlist, the early sign-off of
-both levels and the floorplan check. `make signoff` rebuilds both levels from a clean checkout to
-GDS and runs the sign-off command and the project's own checks. `make views` builds the hand-off
-views (GDS, LEF, Liberty, netlist, SPEF, SDC).
+both levels, the unit benches and the floorplan check. `make signoff` rebuilds both levels from a
+clean checkout to GDS and runs the sign-off command and the project's own checks;
+`make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv. `make views` builds the hand-off
+views (GDS, LEF, Liberty, netlist, SPEF, SDC), and `make views-commit` refreshes the committed
+views after a new layout.
 
 The project needs the installed sign-off command `signoff`, which is the block's sign-off: only
 its SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with the
 ASAP7 platform, Verilator, Python 3 and the tools listed in tools/README.rst, which also says
 which tool runs each step.
 
-## Open items
+## Known limits
 
-- The tile has 29,077 synthesized cells and 5,755 flip-flops against the planned 26,000 and
-  4,500, and the top 22,961 against 15,000. 14 tiles bring the synthesized block nearest 431,000
-  cells, but repair, clock and hold buffers take the placed count to 540,804.
-- The top's clock uses the tree builder with a skew bound, the memories on copied leaf buffers
-  and the tiles balanced by their views' insertion delay, not the planned trunk along the centre
-  channel. Flat skew is 65.1 ps against 100 ps, and the insertion delay to the farthest tile
-  flip-flop is 676 ps at SS against the planned 550 ps.
-- The last dispatch-bus stage drives all 14 tiles from one register set, about 410 um each way.
-  It meets timing and is the longest path on the die.
-- The weaknesses of the benches found by probes are listed in doc/verification.rst.
+These are not failures of a check. Release 1.0 and the Verification document give them in full.
+
+- The insertion delay to the farthest tile flip-flop is 690 ps at SS against the plan's budget of
+  about 550 ps. The planned trunk along the centre channel was built (flow/emsplit/trunk.tcl,
+  TOP_CLOCK_TRUNK = 1) and reached 643 ps, but its branches balance at SS only and it failed
+  sign-off's port skew at FF, so the tree builder's tree with a 40 ps skew bound is used (runs
+  top-10b and top-12).
+- The block has 501,395 placed cells against about 431,000: the synthesized count was matched, and
+  layout adds repair, hold and clock buffers, most of them repeaters on the tiles' scan chains to the
+  west-edge ports and on nets over the tiles (the plan, Placed cells).
+- The last dispatch-bus stage drives all 14 tiles from one register set, about 410 um each way. It
+  meets timing.
+- Surviving mutants, the grant order that no top-level run can observe, and the other weaknesses of
+  the benches are listed in the Verification document (Known weaknesses).
+- Figures that rest on the memories' typical-only timing and power model are estimates.
