@@ -187,7 +187,7 @@ on a 12 um pitch for each rail, running north to south over the full height.
 Clock
 -----
 
-clk enters at the centre of the north edge and drives the top's tree, which reaches the top's own
+clk enters on the north edge over the centre column (x = 522.0 um) and drives the top's tree, which reaches the top's own
 registers, the memories and the clock pins of the 14 tiles. Every register of the block, the
 port registers included, is clocked well after the edge at the clk pin. The Liberty views give
 this insertion delay as the earliest and latest clock arrival at any register of the block, with
