@@ -187,11 +187,11 @@ on a 12 um pitch for each rail, running north to south over the full height.
 Clock
 -----
 
-clk enters on the north edge over the centre column (x = 522.0 um) and drives the top's tree, which reaches the top's own
-registers, the memories and the clock pins of the 14 tiles. Every register of the block, the
-port registers included, is clocked well after the edge at the clk pin. The Liberty views give
-this insertion delay as the earliest and latest clock arrival at any register of the block, with
-the 5% derates (layout top-13, at a transition of 20 ps at clk).
+clk enters on the north edge over the centre column (x = 522.0 um) and drives the top's tree, which
+reaches the top's own registers, the memories and the clock pins of the 14 tiles. Every register of
+the block, the port registers included, is clocked well after the edge at the clk pin. The Liberty
+views give this insertion delay as the earliest and latest clock arrival at any register of the
+block, with the 5% derates (layout top-13, at a transition of 20 ps at clk).
 
 .. list-table:: Insertion delay from the clk pin
    :header-rows: 1
