@@ -10,6 +10,7 @@ TOOL_THREADS ?= 4
 PNR_SETTINGS_emsplit := tools/layout.tcl
 PNR_REPAIR := tools/repair.tcl
 PNR_NET_ROUTING := tools/net_routing.tcl
+PNR_ECO_CHECKS := tools/eco_checks.tcl
 KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # $(call synthesize,LEVEL,MACRO_LIBS,BLACKBOXES)
