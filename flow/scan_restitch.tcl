@@ -66,7 +66,7 @@ if {!$count} { error "scan: no stitched chain to stitch again" }
 set flops {}
 set freed {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set si [$inst findITerm SI]
     set net [$si getNet]
     if {$net ne "NULL"} {

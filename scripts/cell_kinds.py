@@ -23,6 +23,7 @@ RULES = [
     ("decap", r"FILLER_\d+_\d+", r"DECAP"),
     ("tiles", r"u_tile\[\d+\]\.u_fit", r"fit_tile$"),
     ("memories", r"u_mem\[\d+\]\.u_layer\.u_ram", r"fakeram_"),
+    ("spares", r"spare_\d+_(\d+|tie)", r"."),
     ("tie cells", r".*", r"TIE(HI|LO)"),
     ("clock gates", r".*", r"ICG"),
     ("clock buffers", r"clkbuf_.*", REPEATER),
@@ -43,7 +44,7 @@ PHYSICAL = ["taps", "row ends", "fill", "decap"]
 MACROS = ["tiles", "memories"]
 ORDER = ["synthesized flip-flops", "synthesized logic", "clock buffers", "clock gates"] + \
     [f"repair: {prefix}" for prefix in REPAIR_PREFIXES] + \
-    ["hold buffers", "planned repeaters", "scan output buffers", "tie cells"] + MACROS + PHYSICAL
+    ["hold buffers", "planned repeaters", "scan output buffers", "tie cells", "spares"] + MACROS + PHYSICAL
 
 
 class Fault(Exception):
@@ -367,8 +368,9 @@ def scan_links(design, masters):
     return links
 
 
+# spares count apart from the placed cells
 def placed(counts):
-    return sum(count for kind, count in counts.items() if kind not in PHYSICAL + MACROS)
+    return sum(count for kind, count in counts.items() if kind not in PHYSICAL + MACROS + ["spares"])
 
 
 def main():

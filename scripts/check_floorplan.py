@@ -27,6 +27,7 @@ CHAIN_LIMIT = 400
 OUTLINE_KINDS = ["synthesized flip-flops", "synthesized logic", "clock gates"]
 TAP_KINDS = ["taps", "row ends"]
 FILLERS = re.compile(r"(FILLER|DECAP)")
+SPARE = re.compile(r"spare_\d+_(\d+|tie)$")
 
 
 def read_config(path):
@@ -166,7 +167,8 @@ def tile_shares(design, sizes, core, faults):
         except Fault as fault:
             faults.append(str(fault))
             return None
-        group = "outline" if kind in OUTLINE_KINDS else "taps" if kind in TAP_KINDS else "added"
+        group = ("outline" if kind in OUTLINE_KINDS else "taps" if kind in TAP_KINDS
+                 else "spares" if kind == "spares" else "added")
         shares[group] += 100 * sizes[master][0] * sizes[master][1] / core
     return shares
 
@@ -186,7 +188,7 @@ def hold_tile_utilization(design, settings, sizes, core_height, core, faults, no
     held = shares["outline"] + shares["taps"]
     notes.append(f"synthesized cells {shares['outline']:.2f}% and taps {shares['taps']:.2f}%, "
                  f"together {held:.2f}% against {low:.2f}% to {high:.2f}%")
-    notes.append(f"cells added in layout {shares['added']:.2f}%, not judged")
+    notes.append(f"cells added in layout {shares['added']:.2f}% and spares {shares['spares']:.2f}%, not judged")
     if not low <= held <= high:
         faults.append(f"synthesized cells and taps take {held:.2f}% of the core, outside "
                       f"{low:.2f}% to {high:.2f}% for the tile's {target:g}%")
@@ -327,7 +329,7 @@ def check(level, design, settings, sizes, legal, faults, notes):
             if pin == "A" and inst in buffer_out:
                 ports = [p for i, p in design["nets"][buffer_out[inst]]["pins"] if i == "PIN" and p.startswith("scan_out")]
                 loads[name].extend(("PIN", port) for port in ports)
-    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not SPARE.match(unescape(n))}
     plain = [n for n, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     if plain:
         faults.append(f"{len(plain)} flops or latches without scan, such as {unescape(plain[0])}")

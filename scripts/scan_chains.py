@@ -11,6 +11,8 @@ PATTERN_BITS = 64
 # pins that drive a net, on the kit's cells and the memory
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(L|R|SL)$")
+# spare flops stay off the chains until a metal change takes one
+SPARE = re.compile(r"^spare_\d+_\d+$")
 PLAIN_SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_(L|R|SL)$")
@@ -270,7 +272,7 @@ class Chains:
                     for index, net in enumerate(pin_bits(pins, pin, width)):
                         self.drive(net, ("block", name, pin, index))
                 continue
-            if SCAN_FLOP.match(cell):
+            if SCAN_FLOP.match(cell) and not SPARE.match(name):
                 self.scan_flops.add(name)
             elif PLAIN_SEQUENTIAL.match(cell):
                 self.plain_sequential.append(name)
