@@ -89,6 +89,37 @@ view_settings = SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_TREE=$(if $(filter place 
   FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_$(view_mode_$(1)).sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
   $(if $(filter final,$(TILE_VIEW_STAGE)),FLOW_SPEF=$(FLOW_BUILD)/$(1)/final.spef)
 
+# the ECO stage: flow/LEVEL/eco.edits applied to the routed layout, whose report and figures come again
+# from the flow's last steps; without an edit list the routed layout is the final one
+config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+ECO_CUT_OHMS := V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+eco_settings = ECO_THREADS=$(TOOL_THREADS) ECO_LIBS_SLOW="$(call view_libs,$(1),SS)" ECO_LIBS_FAST="$(call view_libs,$(1),FF)" \
+  ECO_DB=$(FLOW_BUILD)/$(1)/routed.odb ECO_SDC=constraints/$(1)_func.sdc ECO_EDITS=flow/$(1)/eco.edits \
+  ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
+  ECO_FASTROUTE=flow/$(1)/fastroute.tcl ECO_DIR=$(FLOW_BUILD)/$(1)/eco ECO_REPORT=$(FLOW_BUILD)/$(1)/eco/changes.txt \
+  ECO_OUT=$(FLOW_BUILD)/$(1)/eco/eco.odb MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call config_value,$(1),MIN_CLK_ROUTING_LAYER) \
+  NET_ROUTING_TCL=$(PNR_NET_ROUTING) ECO_CHECKS_TCL=$(PNR_ECO_CHECKS)
+
+define eco_apply
+	rm -rf $(FLOW_BUILD)/$(1)/eco && mkdir -p $(FLOW_BUILD)/$(1)/eco
+	$(call pnr_script,flow/eco.tcl,$(call eco_settings,$(1)),$(FLOW_BUILD)/$(1)/eco/eco.log)
+	$(call restore,$(1),5_route,route)
+	cp $(FLOW_BUILD)/$(1)/eco/eco.odb $(call ORFS_RESULTS,$(1))/6_1_fill.odb
+	cp $(FLOW_BUILD)/$(1)/routed.sdc $(call ORFS_RESULTS,$(1))/6_1_fill.sdc
+	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds)
+	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/final.spef
+	$(call save,$(1),6_final,final)
+	@grep -E '^(before|after|cells added)' $(FLOW_BUILD)/$(1)/eco/changes.txt
+endef
+
+define eco_none
+	rm -rf $(FLOW_BUILD)/$(1)/eco && mkdir -p $(FLOW_BUILD)/$(1)/eco
+	echo "no edit list in flow/$(1), so the routed layout is the final one" > $(FLOW_BUILD)/$(1)/eco/changes.txt
+	for kind in odb sdc def v gds spef; do cp $(FLOW_BUILD)/$(1)/routed.$$kind $(FLOW_BUILD)/$(1)/final.$$kind; done
+endef
+
 define level
 $(FLOW_BUILD)/$(1)/files.f: $(design_json_$(1)) FORCE
 	@mkdir -p $$(@D)
@@ -113,7 +144,7 @@ $(1)-global-run:
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$$(call save,$(1),3_3_place_gp,global)
 
-$(call stamped,$(1),place,global,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/place.def)
+$(call stamped,$(1),place,global,flow/$(1)/config.mk flow/spares.tcl,$(FLOW_BUILD)/$(1)/place.def)
 $(1)-place-run:
 	$$(call restore,$(1),3_3_place_gp,global)
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -131,13 +162,17 @@ $(1)-route-run:
 	$$(call orfs,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$$(call save,$(1),5_route,route)
 
-$(call stamped,$(1),final,route,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/final.def)
-$(1)-final-run:
+$(call stamped,$(1),routed,route,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/routed.def)
+$(1)-routed-run:
 	$$(call restore,$(1),5_route,route)
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
-	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
-	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/final.spef
-	$$(call save,$(1),6_final,final)
+	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/routed.gds
+	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/routed.spef
+	$$(call save,$(1),6_final,routed)
+
+$(call stamped,$(1),final,routed,flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco.edits) flow/$(1)/fastroute.tcl $(PNR_NET_ROUTING) $(PNR_ECO_CHECKS),$(FLOW_BUILD)/$(1)/final.def)
+$(1)-final-run:
+	$$(if $$(wildcard flow/$(1)/eco.edits),$$(call eco_apply,$(1)),$$(call eco_none,$(1)))
 
 $(call stamped,$(1),views,$(TILE_VIEW_STAGE),flow/write_views.tcl constraints/$(1)_$(view_mode_$(1)).sdc,$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib)
 $(1)-views-run:
@@ -166,8 +201,8 @@ KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 FLOORPLAN_LEFS := $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_LEF_DIR)/fakeram_256x64.lef
 
 .PHONY: check-floorplan-%
-check-floorplan-%: $(FLOW_BUILD)/%/stamps/global.done
-	python3 scripts/check_floorplan.py --level $* --def $(FLOW_BUILD)/$*/global.def --config flow/$*/config.mk \
+check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
+	python3 scripts/check_floorplan.py --level $* --def $(FLOW_BUILD)/$*/place.def --config flow/$*/config.mk \
 	  --lef $(FLOORPLAN_LEFS) $(wildcard $(TILE_VIEWS)/fit_tile.lef)
 
 # the test command: sign-off's quick groups on both levels, the tile through global placement with
@@ -187,6 +222,7 @@ CI_STEPS := \
   tile-equiv:"$(MAKE) --no-print-directory fit_tile-equiv" \
   tile-floorplan:"$(MAKE) --no-print-directory check-floorplan-fit_tile" \
   floorplan-faults:"python3 tests/floorplan_faults.py --def $(FLOW_BUILD)/fit_tile/global.def --config flow/fit_tile/config.mk --lef $(FLOORPLAN_LEFS)" \
+  spare-faults:"python3 tests/spare_faults.py --level fit_tile --def $(FLOW_BUILD)/fit_tile/place.def --config flow/fit_tile/config.mk --lef $(FLOORPLAN_LEFS)" \
   early-tile:"signoff run signoff/fit_tile.toml --early $(FLOW_BUILD)/fit_tile/global.def" \
   top-synth:"$(MAKE) --no-print-directory emsplit-synth" \
   early-top:"signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v"
@@ -243,7 +279,7 @@ signoff:
 	for level in fit_tile emsplit; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan-fit_tile check-floorplan-emsplit checks checks-flat || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan-fit_tile check-floorplan-emsplit check-spares checks checks-flat || failed=1; \
 	test $$failed -eq 0
 
 # the hand-off views of the block: GDS, LEF, Liberty at each corner, netlists, parasitics, constraints
@@ -304,6 +340,85 @@ views-commit:
 	python3 scripts/check_views.py --dir $(FLOW_BUILD)/emsplit/views --top emsplit
 	cp $(FLOW_BUILD)/emsplit/views/emsplit.lef $(FLOW_BUILD)/emsplit/views/emsplit_slow.lib \
 	  $(FLOW_BUILD)/emsplit/views/emsplit_typical.lib $(FLOW_BUILD)/emsplit/views/emsplit_fast.lib views/
+
+# spare cells of each level on its final layout, against the plan's figures in its flow settings
+SPARE_DEF_fit_tile ?= $(FLOW_BUILD)/fit_tile/final.def
+SPARE_DEF_emsplit ?= $(FLOW_BUILD)/emsplit/final.def
+
+.PHONY: check-spares check-spares-fit_tile check-spares-emsplit
+check-spares:
+	@failed=0; for level in fit_tile emsplit; do \
+	  $(MAKE) --no-print-directory check-spares-$$level || failed=$$((failed + 1)); done; \
+	echo "spares: $$failed of 2 levels failed"; test $$failed -eq 0
+
+check-spares-fit_tile check-spares-emsplit: check-spares-%:
+	python3 scripts/spare_report.py --level $* --def $(SPARE_DEF_$*) --config flow/$*/config.mk \
+	  --lef $(FLOORPLAN_LEFS) $(if $(filter emsplit,$*),$(TILE_VIEWS)/fit_tile.lef) --json $(FLOW_BUILD)/$*/spares.json
+
+# the edit list of the top's ECO stage, from its routed layout on parasitics extracted as sign-off does:
+# a delay buffer on each leaf of the clock distribution (and a pad on the centre branch) picked from
+# probe layouts, hold buffers on the ends under the hold target at FF, then threshold swaps to the
+# setup margin at SS. the list is committed as flow/emsplit/eco.edits
+EDIT_DIR := $(FLOW_BUILD)/emsplit/edits
+EDIT_SETUP_MARGIN ?= 55
+EDIT_HOLD_TARGET ?= 8
+EDIT_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+TRIM_CELLS_MIXED := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+TRIM_CELLS_STRONG := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_L
+TRIM_PAD := clknet_branch_centre $(call config_value,emsplit,TOP_PAD_BUFFER)
+TRIM_LIMITS := --skew 75 --spread 10 --latest 548 --slew 58 --port-skew 46
+edit_eco = $(call eco_settings,emsplit) ECO_EDITS=$(2) ECO_DIR=$(1) ECO_REPORT=$(1)/changes.txt ECO_OUT=$(1)/eco.odb
+
+# $(call clock_tables,DB,SPEF,PREFIX): arrivals at SS and FF as rows for the trim
+define clock_tables
+	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=SS CLOCK_LIBS="$(call view_libs,emsplit,SS)" CLOCK_DB=$(1) \
+	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(TILE_VIEWS)/fit_tile_slow.lib \
+	  CLOCK_TABLE=$(3)-SS.table,$(3)-SS.log)
+	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=FF CLOCK_LIBS="$(call view_libs,emsplit,FF)" CLOCK_DB=$(1) \
+	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(TILE_VIEWS)/fit_tile_fast.lib \
+	  CLOCK_TABLE=$(3)-FF.table,$(3)-FF.log)
+endef
+
+.PHONY: eco-edits
+eco-edits: $(FLOW_BUILD)/emsplit/stamps/routed.done
+	rm -rf $(EDIT_DIR) && mkdir -p $(EDIT_DIR)/trim
+	$(call pnr_script,scripts/extract_routed.tcl,ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
+	  EXTRACT_DB=$(FLOW_BUILD)/emsplit/routed.odb EXTRACT_SPEF=$(EDIT_DIR)/routed.spef,$(EDIT_DIR)/extract.log)
+	$(call clock_tables,$(FLOW_BUILD)/emsplit/routed.odb,$(EDIT_DIR)/routed.spef,$(EDIT_DIR)/base)
+	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table --write-probes $(EDIT_DIR) \
+	  --cells $(TRIM_CELLS_MIXED) --cells $(TRIM_CELLS_STRONG) --pad $(TRIM_PAD) > $(EDIT_DIR)/probes.txt
+	for probe in $$(cat $(EDIT_DIR)/probes.txt); do \
+	  name=$$(basename $$probe .edits); mkdir -p $(EDIT_DIR)/$$name; \
+	  $(MAKE) --no-print-directory eco-probe PROBE_EDITS=$$probe PROBE_DIR=$(EDIT_DIR)/$$name || exit 1; \
+	done
+	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table \
+	  $$(for probe in $$(cat $(EDIT_DIR)/probes.txt); do name=$$(basename $$probe .edits); \
+	    echo "--probe $$probe $(EDIT_DIR)/$$name/clock-SS.table $(EDIT_DIR)/$$name/clock-FF.table"; done) \
+	  --pad $(TRIM_PAD) $(TRIM_LIMITS) --out $(EDIT_DIR)/trim.edits > $(EDIT_DIR)/trim.log
+	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(EDIT_DIR)/trim,$(EDIT_DIR)/trim.edits),$(EDIT_DIR)/trim/eco.log)
+	$(call pnr_script,flow/write_def.tcl,FLOW_DB=$(EDIT_DIR)/trim/eco.odb FLOW_DEF=$(EDIT_DIR)/trim/eco.def FLOW_VERILOG=$(EDIT_DIR)/trim/eco.v,$(EDIT_DIR)/trim/save.log)
+	for mode in shift func; do \
+	  $(MAKE) --no-print-directory eco-hold EDIT_MODE=$$mode || exit 1; \
+	done
+	$(call pnr_script,scripts/setup_edits.tcl,EDIT_LIBS="$(call view_libs,emsplit,SS)" EDIT_DB=$(EDIT_DIR)/trim/eco.odb \
+	  EDIT_SDC=constraints/emsplit_func.sdc EDIT_SPEF=$(EDIT_DIR)/trim/eco.spef EDIT_MARGIN=$(EDIT_SETUP_MARGIN) \
+	  EDIT_OUT=$(EDIT_DIR)/setup.edits,$(EDIT_DIR)/setup.log)
+	@grep -h -E '^(clock trim [SF]|setup edits|hold edits)' $(EDIT_DIR)/trim.log $(EDIT_DIR)/hold-*.log $(EDIT_DIR)/setup.log
+	{ echo "# generated by make eco-edits from the routed top"; cat $(EDIT_DIR)/trim.edits; \
+	  cat $(EDIT_DIR)/hold-shift.edits $(EDIT_DIR)/hold-func.edits | awk '/^#/ { note = note $$0 "\n"; next } !seen[$$0]++ { printf "%s", note; print } { note = "" }'; \
+	  cat $(EDIT_DIR)/setup.edits; } > flow/emsplit/eco.edits
+
+.PHONY: eco-probe eco-hold
+eco-probe:
+	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(PROBE_DIR),$(PROBE_EDITS)),$(PROBE_DIR)/eco.log)
+	$(call clock_tables,$(PROBE_DIR)/eco.odb,$(PROBE_DIR)/eco.spef,$(PROBE_DIR)/clock)
+
+eco-hold:
+	$(call pnr_script,scripts/hold_edits.tcl,FLAT_LIBS="$(call flat_libs,FF)" FLAT_CORNER=fast FLAT_MODE=$(EDIT_MODE) \
+	  FLAT_SDC=constraints/emsplit_$(EDIT_MODE).sdc FLAT_TOP_NETLIST=$(EDIT_DIR)/trim/eco.v \
+	  FLAT_TILE_NETLIST=$(FLOW_BUILD)/fit_tile/final.v FLAT_TOP_SPEF=$(EDIT_DIR)/trim/eco.spef \
+	  FLAT_TILE_SPEF=$(FLOW_BUILD)/fit_tile/final.spef EDIT_TARGET=$(EDIT_HOLD_TARGET) EDIT_CELL=$(EDIT_HOLD_CELL) \
+	  EDIT_OUT=$(EDIT_DIR)/hold-$(EDIT_MODE).edits,$(EDIT_DIR)/hold-$(EDIT_MODE).log)
 
 # the project's own checks beside sign-off
 include tools/checks.mk

@@ -43,6 +43,18 @@ proc view_table {kind slew} {
     expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
 }
 
+# rows of a table for the clock trim, with the distribution's leaf net of each tile and branch
+set table {}
+proc leaf_net {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {[string match clkbuf_dist_* [[$driver getInst] getName]]} { return [$net getName] }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return none
+}
+
 # tiles
 set pins {}
 set tile_low {}
@@ -56,6 +68,7 @@ foreach inst [$block getInsts] {
     lappend slews $slew
     lappend tile_low [expr {$time + 1.05 / 0.95 * [view_table min $slew]}]
     lappend tile_high [expr {$time + [view_table max $slew]}]
+    lappend table [list tile [$inst getName] $time [lindex $tile_low end] [lindex $tile_high end] [leaf_net [[$inst findITerm clk] getNet]] $slew]
 }
 lassign [stats $pins] low high
 lassign [stats $slews] slew_low slew_high
@@ -66,6 +79,7 @@ puts [format "clock %s: tile flip-flops by the view %.1f to %.1f ps" $corner $fi
 
 # top registers by the net at the head of their branch
 set branches {}
+set branch_of {}
 set all {}
 foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [all_clocks]] {
     set inst [$pin instance]
@@ -84,10 +98,13 @@ foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [all_clocks]]
         set net [[lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]} }] 0] getNet]
     }
     dict lappend branches $branch $time
+    dict set branch_of [get_full_name $inst] $branch
 }
 dict for {branch times} $branches {
     lassign [stats $times] low high mean
     puts [format "clock %s: branch %s, %d registers at %.1f to %.1f ps, mean %.1f" $corner $branch [llength $times] $low $high $mean]
+    set head [$block findNet clknet_branch_$branch]
+    lappend table [list branch $branch $mean $low $high [expr {$head eq "NULL" ? "none" : [leaf_net $head]}]]
 }
 lassign [stats $all] top_low top_high top_mean
 puts [format "clock %s: top registers %.1f to %.1f ps, mean %.1f" $corner $top_low $top_high $top_mean]
@@ -142,6 +159,8 @@ set port_registers {}
 foreach inst [lsort -unique $::found] {
     if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
     dict set port_registers [$inst getName] [arrival [$inst getName]/CLK]
+    set name [get_full_name [get_cells -quiet [$inst getName]]]
+    lappend table [list port [$inst getName] [arrival [$inst getName]/CLK] [expr {[dict exists $branch_of $name] ? [dict get $branch_of $name] : "other"}]]
 }
 lassign [stats [dict values $port_registers]] low high mean
 set worst ""
@@ -175,4 +194,10 @@ foreach inst [$block getInsts] {
     } else {
         puts [format "clock %s: memory %s at %.1f ps, no writer found" $corner $name $clock]
     }
+}
+
+if {[info exists ::env(CLOCK_TABLE)] && $::env(CLOCK_TABLE) ne ""} {
+    set handle [open $::env(CLOCK_TABLE) w]
+    foreach row $table { puts $handle $row }
+    close $handle
 }

@@ -38,11 +38,24 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# nets without parasitics mean a file that does not match its netlist
-with_output_to_variable text { report_parasitic_annotation }
-puts $text
+# nets without parasitics mean a file that does not match its netlist. spare cells drive no net, so
+# their outputs are left out of the count
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set nets [llength [get_nets -hierarchical *]]
-if {[regexp {Found (\d+) unannotated} $text -> unannotated] && $unannotated > max(20, $nets / 1000)} {
+if {![regexp {Found (\d+) unannotated} $text -> listed]} { fail "no parasitic annotation report" }
+set unannotated 0
+set spares 0
+foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^(\S+/)?spare_\d+_\d+/\w+$} $line]} {
+        incr spares
+    } elseif {[regexp {^\S+/\w+$} $line]} {
+        incr unannotated
+    }
+}
+puts "parasitics: $listed drivers without parasitics, $spares of them spare outputs"
+if {$unannotated + $spares != $listed} { fail "the list of drivers without parasitics holds [expr {$unannotated + $spares}] pins, not $listed" }
+if {$unannotated > max(20, $nets / 1000)} {
     fail "$unannotated of $nets nets have no parasitics"
 }
 
