@@ -28,6 +28,7 @@ RULES = [
     ("clock gates", r".*", r"ICG"),
     ("clock buffers", r"clkbuf_.*", REPEATER),
     ("hold buffers", r"hold\d+", BUFFER),
+    ("ECO buffers", r"eco_buffer_\d+", BUFFER),
     ("scan output buffers", r"scan_out_buffer_\d+", BUFFER),
     ("planned repeaters", r"long_wire_\d+_\d+", BUFFER),
 ] + [
@@ -44,7 +45,7 @@ PHYSICAL = ["taps", "row ends", "fill", "decap"]
 MACROS = ["tiles", "memories"]
 ORDER = ["synthesized flip-flops", "synthesized logic", "clock buffers", "clock gates"] + \
     [f"repair: {prefix}" for prefix in REPAIR_PREFIXES] + \
-    ["hold buffers", "planned repeaters", "scan output buffers", "tie cells", "spares"] + MACROS + PHYSICAL
+    ["hold buffers", "ECO buffers", "planned repeaters", "scan output buffers", "tie cells", "spares"] + MACROS + PHYSICAL
 
 
 class Fault(Exception):
