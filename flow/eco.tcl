@@ -73,6 +73,19 @@ proc outline {master} {
     return $shapes
 }
 
+# spares, their tie nets and the clock distribution are dont_touch: an edit that names one lifts
+# the mark for itself only and puts it back
+proc held_off {objects body} {
+    set marks {}
+    foreach object $objects {
+        if {$object eq "NULL"} continue
+        lappend marks $object [$object isDoNotTouch]
+        $object setDoNotTouch 0
+    }
+    uplevel 1 $body
+    foreach {object mark} $marks { $object setDoNotTouch $mark }
+}
+
 set moved {}
 set touched {}
 set added 0
@@ -177,23 +190,27 @@ foreach edit $edits {
         }
         connect {
             lassign $words - name pin net_name
-            set iterm [[instance $name] findITerm $pin]
+            set inst [instance $name]
+            set iterm [$inst findITerm $pin]
             set net [$block findNet $net_name]
             if {$iterm eq "NULL" || $net eq "NULL"} { error "eco: cannot connect $name/$pin to $net_name" }
-            if {[$iterm getNet] ne "NULL"} {
-                lappend touched [$iterm getNet]
-                $iterm disconnect
+            set old [$iterm getNet]
+            held_off [list $inst $net $old] {
+                if {$old ne "NULL"} { $iterm disconnect }
+                $iterm connect $net
             }
-            $iterm connect $net
+            if {$old ne "NULL"} { lappend touched $old }
             lappend touched $net
             note "connected $name/$pin to $net_name"
         }
         disconnect {
             lassign $words - name pin
-            set iterm [[instance $name] findITerm $pin]
+            set inst [instance $name]
+            set iterm [$inst findITerm $pin]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $name/$pin is on no net" }
-            lappend touched [$iterm getNet]
-            $iterm disconnect
+            set old [$iterm getNet]
+            held_off [list $inst $old] { $iterm disconnect }
+            lappend touched $old
             note "disconnected $name/$pin"
         }
         default { error "eco: cannot read the edit '$edit'" }
@@ -226,13 +243,24 @@ if {[info exists ::env(NET_ROUTING_TCL)] && $::env(NET_ROUTING_TCL) ne ""} {
     distribution_routing [lmap name $rerouted { expr {[string match clknet_dist_* $name] ? [list [$block findNet $name]] : [continue]} }]
 }
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1
+set drc [file join $::env(ECO_DIR) drc.rpt]
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
-    detailed_route -droute_end_iter 64 -verbose 1
+    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc
     incr antenna_rounds
 }
+
+# shorts, spacing and antennas left by the routing stop the stage
+set violations 0
+if {[file exists $drc]} {
+    set handle [open $drc]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+note "routing violations $violations, antenna violations [check_antennas]"
+if {$violations || [check_antennas]} { error "eco: the routing left violations, see $drc" }
 
 # fill with the masters that the routed layout used, and the supplies joined again
 filler_placement $fillers

@@ -324,6 +324,11 @@ def check(level, design, settings, sizes, legal, faults, notes):
         for inst, pin in net["pins"]:
             if pin == "Y" and components.get(inst, {}).get("master", "").startswith("BUF"):
                 buffer_out[inst] = name
+    buffer_in = defaultdict(list)
+    for name, net in design["nets"].items():
+        for inst, pin in net["pins"]:
+            if pin == "A" and inst in buffer_out:
+                buffer_in[name].append(inst)
     for name, net in design["nets"].items():
         for inst, pin in net["pins"]:
             if pin == "A" and inst in buffer_out:
@@ -350,7 +355,18 @@ def check(level, design, settings, sizes, legal, faults, notes):
         length = 0
         ends = None
         while net is not None:
-            nexts = [l for l in loads.get(net, []) if l[0] == "PIN" or l[0] in flops]
+            # through the buffers that placement puts behind ports
+            reached = []
+            pending = list(loads.get(net, [])) + [(inst, "A") for inst in buffer_in.get(net, [])]
+            while pending:
+                load = pending.pop()
+                if load[0] in buffer_out and load[1] == "A":
+                    output = buffer_out[load[0]]
+                    pending.extend(loads.get(output, []))
+                    pending.extend((inst, "A") for inst in buffer_in.get(output, []))
+                else:
+                    reached.append(load)
+            nexts = [l for l in reached if l[0] == "PIN" or l[0] in flops]
             flop_loads = [l for l in nexts if l[0] != "PIN"]
             if flop_loads:
                 inst = flop_loads[0][0]

@@ -7,6 +7,7 @@ cell gives on a leaf is fitted as the leaf's part plus the cell's part, over eve
 """
 import argparse
 import itertools
+import json
 import sys
 
 
@@ -68,6 +69,10 @@ def main():
     parser.add_argument("--write-probes", metavar="DIR", help="write the probes' edit lists and stop")
     parser.add_argument("--cells", nargs="+", action="append", help="a set of cells that the probes put on the leaves")
     parser.add_argument("--rotations", nargs="+", type=int, default=[0, 2, 4])
+    parser.add_argument("--verify", nargs=3, metavar=("PREDICTED", "SS", "FF"),
+                        help="hold the trimmed layout's tables to the figures that the pick predicted")
+    parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--aim", type=float, default=0.0, help="share of the limits under which fewer cells win")
     parser.add_argument("--skew", type=float, default=75.0)
     parser.add_argument("--spread", type=float, default=10.0)
     parser.add_argument("--latest", type=float, default=550.0)
@@ -79,6 +84,24 @@ def main():
 
     corners = ("SS", "FF")
     base = dict(zip(corners, (read_table(path) for path in args.base)))
+
+    # the trimmed layout against the prediction: flat skew and the leaves' spread at each corner
+    if args.verify:
+        with open(args.verify[0]) as handle:
+            predicted = json.load(handle)
+        faults = 0
+        for corner, path in zip(corners, args.verify[1:]):
+            rows = read_table(path)
+            lows = [row["low"] for key, row in rows.items() if key[0] != "port"]
+            highs = [row["high"] for key, row in rows.items() if key[0] != "port"]
+            pins = [row["pin"] for key, row in rows.items() if key[0] == "tile"]
+            measured = {"skew": max(highs) - min(lows), "spread": max(pins) - min(pins)}
+            for name, value in measured.items():
+                miss = abs(value - predicted[corner][name])
+                faults += miss > args.tolerance
+                print(f"clock trim check {corner}: {name} {value:.1f} ps against {predicted[corner][name]:.1f} predicted"
+                      f"{'' if miss <= args.tolerance else ', FAIL'}")
+        return 1 if faults else 0
 
     # probes: each leaf with tiles gets a cell of a set, rotated from probe to probe, and the first
     # probe of each set puts the pad on its branch too
@@ -181,7 +204,9 @@ def main():
                 max(figures[c][4] for c in corners) > args.port_skew:
             return None, figures
         score = max(max(figures[c][0] / args.skew, figures[c][1] / args.spread) for c in corners)
-        return (round(score, 4), sum(cell is not None for cell in choice.values()) + pad), figures
+        count = sum(cell is not None for cell in choice.values()) + pad
+        # within a tenth of the limits, fewer cells come first: every buffer moves hold and setup
+        return (max(round(score, 4), args.aim), count, round(score, 4)), figures
 
     options = [None] + cells
     best = None
@@ -219,7 +244,7 @@ def main():
     if best is None:
         sys.exit("clock trim: no choice keeps the latest register in its limit")
 
-    (score, cost), choice, pad, figures = best
+    (aimed, cost, score), choice, pad, figures = best
     before = evaluate({}, False)
     with open(args.out, "w") as handle:
         handle.write("# clock trim (scripts/clock_trim.py): " + ", ".join(
@@ -230,6 +255,8 @@ def main():
                 handle.write(f"buffer {leaf} {choice[leaf]}\n")
         if pad:
             handle.write(f"buffer {args.pad[0]} {args.pad[1]}\n")
+    with open(args.out + ".json", "w") as handle:
+        json.dump({corner: {"skew": figures[corner][0], "spread": figures[corner][1]} for corner in corners}, handle)
     for corner in corners:
         print(f"clock trim {corner}: flat skew {before[corner][0]:.1f} to {figures[corner][0]:.1f} ps, leaves "
               f"{before[corner][1]:.1f} to {figures[corner][1]:.1f} ps apart, latest {before[corner][2]:.1f} to "

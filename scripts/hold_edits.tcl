@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# ends of the top's own flops; a tile's inner ends are the tile's to mend
+# ends of the top's own flops and its output ports; a tile's inner ends are the tile's to mend
 set target $::env(EDIT_TARGET)
 set cell $::env(EDIT_CELL)
 set edits {}
@@ -31,6 +31,14 @@ foreach pin [all_registers -data_pins] {
     if {[string first / $name] != [string last / $name]} continue
     set path [find_timing_paths -path_delay min -to $pin]
     lappend edits [list $name $slack [get_full_name [get_property $path startpoint]]]
+}
+
+# output ports: a buffer behind the driver of the port's net
+foreach port [all_outputs] {
+    set slack [get_property $port slack_min]
+    if {$slack eq "" || $slack >= $target} continue
+    set path [find_timing_paths -path_delay min -to $port]
+    lappend edits [list [get_full_name [get_nets -of_objects $port]] $slack [get_full_name [get_property $path startpoint]]]
 }
 
 set handle [open $::env(EDIT_OUT) w]

@@ -37,13 +37,13 @@ export REMOVE_ABC_BUFFERS = 0
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# spares for metal-only changes on free sites of the legal placement, each unit within 30 um of
-# every logic cell
+# spares for metal-only changes on free sites of the legal placement, a spare of each kind within
+# 25 um of every logic cell
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export SPARE_CELLS = SDFHx1_ASAP7_75t_L INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
 export SPARE_TIE = TIELOx1_ASAP7_75t_R
 export SPARE_UNITS = 64
-export SPARE_REACH = 30
+export SPARE_REACH = 25
 export SPARE_AREA_SHARE = 2
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/emsplit/repeaters.tcl
