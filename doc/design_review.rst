@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements alone, by working concrete cases through it:
 ordinary traffic, limits, errors and mode changes, and the timing, area and power budgets. Each
 row gives the failing case, its severity, the fix now in the specification, and the test or run
-that covers it. Rows S1 to S4 come from a second review of the plan, and rows C1 to C9 from the
-review of the clock distribution that replaced the tree builder's tree at the top in release 1.2.
+that covers it. Rows S1 to S4 come from a second review of the plan, rows C1 to C9 from the
+review of the clock distribution that replaced the tree builder's tree at the top in release 1.2,
+and rows E1 to E11 from the review of the spare cells, the trim of the clock after routing and the
+ECO stage of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,80 @@ review of the clock distribution that replaced the tree builder's tree at the to
      - Corrected: about 930 x 186 um with four tile columns west and three east, the
        specification's 52 ps, and nodes on the centre channel's axis.
      - none needed (text)
+   * - E1
+     - A spare flip-flop joined to the nearest leaf net can land below a clock gate (the register
+       file, the cell buffer, the arithmetic pipelines), and then captures only when that gate is on.
+       30 um of wire is about 6.6 fF with the pin, not 1 fF.
+     - serious
+     - It joins a leaf of an ungated branch, and a chain link of the same leaf, since the block is
+       full scan. The wire figure is corrected.
+     - none needed (text); the change's own sign-off run
+   * - E2
+     - The spare edits move pins off dont_touch tie nets, and the trim cuts dont_touch nets of the
+       distribution, which the database refuses. The plan also said that detailed placement moves
+       spares, which are fixed.
+     - serious
+     - An edit lifts the mark of the objects that it names only and puts it back. The spares are
+       fixed on their sites, and the text says so.
+     - the ECO stage of runs top-30 (trim buffers on the distribution's nets)
+   * - E3
+     - The 30 um reach took one 96 ps stage for the whole detour. With two legs, a gate and an x1
+       driver it is 111 to 147 ps, and the slack census counted scan inputs: on D inputs alone 5%
+       and 17% of the tile's have under 100 and 150 ps.
+     - serious
+     - The reach is derived from the two-leg detour, 39 + 2.4d to 39 + 3.6d ps, and the D-input
+       census: 20 um in the tile (40 units) and 25 um at the top.
+     - make check-spares (18.4 um in the tile, 20.2 um at the top, run top-30)
+   * - E4
+     - A NAND2 and a NOR2 give an AND of three literals, not four.
+     - minor
+     - Corrected: NOR2(NAND2(a, b), INV(AND2(c, d))), with the OA21 standing in for a second AND2.
+     - none needed (text)
+   * - E5
+     - A unit every 50 to 60 um along a channel leaves a cell midway 25 to 30 um from it, which
+       contradicts 21.1 um.
+     - minor
+     - The repeaters on the tile scan wires, which fill the channels, are not logic in the count,
+       and the units stand 40 to 50 um apart along the channels. Both figures are measured.
+     - make check-spares
+   * - E6
+     - The trim moves leaves against each other and the centre branch against the gate branch. A
+       pad of 10 ps at FF takes release 1.2's worst flat hold link (+3.5 ps) to about -7 ps.
+     - serious
+     - The hold buffers are derived after the trim and the swaps, on the trimmed layout, in two
+       rounds, and cover output ports. A miss at a tile's input from the top is not mended by the
+       top's list and fails flat timing.
+     - make checks-flat (flat hold +8.1 ps at FF in run top-30)
+   * - E7
+     - The fitted shifts were only checked against the probes that they came from, and the model
+       has no term for a cell on a particular leaf.
+     - minor
+     - The trimmed layout is timed again and must meet the prediction within 2 ps of flat skew and
+       of the leaves' spread.
+     - make eco-edits (run top-30: within 0.3 ps)
+   * - E8
+     - A functional change's edits would go into the frozen design's own list, and the plan gave no
+       patch, no proof of the patched netlist and no configuration of its own.
+     - serious
+     - A functional change goes in eco/NAME with its patch, its list and a sign-off configuration
+       with the same limits, a [frozen] table and its own targets, on the frozen final layout.
+     - the next functional change (not yet made)
+   * - E9
+     - Routing from what is left of the wires can keep the old stub of a moved pin and short two
+       nets, and the stage checked only for opens.
+     - serious
+     - The stage stops on any routing violation or antenna fault as well as on an open.
+     - the ECO stage of runs tile-20 and top-30 (0 violations)
+   * - E10
+     - The margin of 55 ps is 4.2 ps over the target, not 7, and a swap after the hold buffers
+       can take a path under the hold target.
+     - serious
+     - The text gives the margin as it is. The swaps come before the hold buffers.
+     - make eco-edits
+   * - E11
+     - Two identical runs do not show that a committed list still fits a layout rebuilt from a
+       clean checkout, and the list names cells and nets that the flow makes.
+     - minor
+     - The list carries the checksum of the routed DEF that it was derived from, and the stage
+       refuses any other.
+     - the release run top-31 (make signoff from a clean checkout)

@@ -908,6 +908,39 @@ tiles, as scripts/flat_timing.tcl reads it, and the layout aims at 75 ps of the 
 100 ps at SS and FF. The distribution's own leaf spread comes into it in full, so it is read on
 the routed parasitics and held to 10 ps.
 
+Trim after routing
+~~~~~~~~~~~~~~~~~~
+
+The branches are balanced on the tree stage's estimated parasitics, and two things move after
+that. The router lays the distribution's level wires off their planned tracks where the channel
+is crowded, so the leaves part by 12 to 16 ps on the routed layout at both corners, against the 10
+ps above. And a tile's own clock latency moves by up to 40 ps between tile layouts, while the
+gate branch cannot come earlier than its own tree allows, so flat skew rises when a tile comes out
+fast. Both are trimmed on the routed layout by the ECO stage (Late changes), from the arrivals
+extracted as sign-off extracts them.
+
+The trim puts at most one buffer on each leaf net, behind the distribution's leaf buffer, and may
+put one more pad at the head of the centre branch. A buffer on a leaf moves its two tiles and the
+branches on that leaf together, so the bus stages keep their timing against the tiles. The
+buffer's cell is picked from eleven BUFx6f to BUFx16f cells of three threshold voltages. Its
+shift depends on the leaf's load and wire as well as on the cell, so six probe layouts put a cell
+on every leaf, rotated from probe to probe, and every shift is fitted as a part of the row (tile
+pin, tile flip-flops, branch) and a part of the cell. The fit holds the measurements within about
+1 ps. The pick then minimizes the worse of flat skew against 75 ps and the leaf spread against 10
+ps, at SS and at FF together, and keeps the latest register under 548 ps, the tile pin slew under
+58 ps at SS and every port register within 46 ps of their mean.
+
+The trim holds at FF as well as at SS because it is picked from both corners' measured shifts. A
+buffer's delay shrinks from SS to FF by about a third (0.69 of it on the probes of run top-28), and
+by more for a higher threshold voltage, while the leaves' spread comes from wire and is the same at
+both corners. A trim set at SS alone would leave most of the spread at FF, and the pick does not.
+Once the trim is in, the trimmed layout is timed again and must meet the prediction within 2 ps.
+The trim moves the tiles and the centre branch against the gate branch and against other leaves,
+so the hold buffers of the ECO stage are derived after it, on the trimmed layout (Late changes).
+In run top-30 the trim took the leaves from 11.0 to 4.7 ps apart at SS and from 9.8 to 5.0 ps at
+FF, and the estimated flat skew from 59.5 to 40.3 ps and from 44.5 to 36.7 ps (make clock-report
+CLOCK_STAGE=final).
+
 Scan shift runs the same tree at 100 MHz. Its setup has 10 ns, and its hold is that of the
 functional mode, since the chains are stitched again by clock leaf after the tree is built.
 
@@ -950,3 +983,192 @@ most 32% of cells at each level and for the whole block. RVT may replace LVT whe
 make checks-slvt counts the threshold voltages on the final netlists. Fill, decap, taps and row
 ends are left out, because they carry no logic. In runs tile-12 and top-21, SLVT is 12.3% of the
 tile's 32,019 cells, 8.6% of the top's 32,767 and 12.1% of the block's 481,033.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change after the base layers are fixed can be made in
+metal alone. A spare unit is one tie cell and twelve spare cells next to it. Every input of the
+unit's cells is tied to the tie cell's output and every output is left open. The tile holds 16
+units and the top 64. A tile's spares are in its own layout, so all 14 copies have them and a
+change in the tile is made once.
+
+Mix
+~~~
+
+The mix follows from the changes that a block like this takes late, each built from spares and
+metal alone.
+
+* A changed constant or comparison in control logic. A comparison against a constant (the frame
+  counter's last count, a loop bound in the tile's sequencer) is an AND of the register bits or
+  their complements. A new constant inverts some of these literals. Where synthesis kept the
+  literal on its own, an inverter is inserted or taken out (INVx1). Where it merged the literal
+  into a wider gate, the term is rebuilt from spares: NOR2(NAND2(a, b), INV(AND2(c, d))) is the
+  AND of four literals in four cells, and the OA21 with one input left tied stands in for a second
+  AND2. A comparison of one bit against another signal needs an XNOR2.
+* An added gating term on a valid or an enable (a valid held back by a new condition, or a clock
+  gate's enable). The new term goes in with an AND2, or with an INVx1 and the AND2 when it is
+  active low.
+* A new status bit with its own flip-flop. The flip-flop (SDFHx1) has only an inverted output, so
+  an INVx1 gives the bit. The next state is set, held until cleared, and reset synchronously:
+  next = rst_n & ~clear & (set | status). This is an INVx1 on clear, an AND2 with rst_n and an
+  OA21 of set and status against that term. The bit joins a status word through an AO22 (one
+  more input of a select) or an OR2, and a BUFx2 drives it where the word is far.
+
+The unit is the union of these, with an AO21 for a set term of two inputs: SDFHx1, two INVx1,
+NAND2x1, NOR2x1, AND2x2, OR2x2, AO21x1, OA21x2, XNOR2x1, AO22x1 and BUFx2, with a TIELOx1. The
+largest of the three changes, the status bit, takes seven of the twelve cells of one unit, so one
+unit absorbs any one of them and the first two together.
+
+Reach, count and pitch
+~~~~~~~~~~~~~~~~~~~~~~
+
+A spare is useful only where the path that it joins still meets the clock at SS. The path gains
+a detour with two legs, from the logic to the spare and back, and the spare's own gate. A repeated
+line of BUFx2_ASAP7_75t_R stages at SS, on the placement's wire estimate for M2 to M5 (32 ohm and
+0.2 fF a micron), takes 48 ps a stage at 20 um, 72 ps at 40 um and 96 ps at 60 um (make
+clock-line), about 24 ps and 1.2 ps a micron. At 20 ohm a micron, as on the top's M6 and M7, 60 um
+takes 93 ps, because the wire's capacitance and not its resistance sets the delay at these
+lengths. For a spare at distance d, the driver's extra load costs 1.2 ps a micron (2.4 for an x1
+driver), an x1 gate about 15 ps, and the spare driving its way back 24 ps and 1.2 ps a micron:
+39 + 2.4d ps, or 39 + 3.6d ps behind an x1 driver. At 20 um that is 87 to 111 ps, and at 25 um 99
+to 129 ps.
+
+The data inputs of the registers set what a change can spend. In the tile's layout of run
+tile-18, 95% of the 5,745 D inputs have at least 100 ps of setup
+slack at SS and 83% at least 150 ps. At the top (run top-28) 99.3% of the 6,640 have 100 ps and 96%
+have 150 ps. The reach is therefore 20 um in the tile, where a change on a path with 140 ps keeps
+the tile's margin, and 25 um at the top, where one on a path with 160 ps keeps it: no logic cell
+may stand further than that, measured in x plus y, from the nearest spare of each kind. A change
+on a path with less slack takes a spare nearer to it, or is made in the layout.
+
+A unit covers the cells within its reach, a square turned by 45 degrees. The units are put where
+the logic is, once detailed placement has made it legal: they start at the logic cell farthest
+from every unit placed so far, and each is then moved to the middle of the cells nearest it. A unit
+that falls on a macro is moved to the nearest edge outside it. Its cells take the free sites
+nearest its point, within eight rows, so that no placed cell moves. The spares' own sites and the
+last rows of legalisation add about 5 um, so the units are counted for a cover of about 15 um in the
+tile: 40 units leave no logic cell further than 13.3 um from its unit in the tile's 102 by 82 um
+core, and the final layout has every logic cell within 18.4 um of a spare of each kind (run
+tile-20). The top's logic stands in the centre column (about 118 by 186 um), in the centre channel
+along the strip with the bus stages, in the channels between tile columns with the scan and
+reset stages, and along the west edge with the port registers. 64 units cover all of these, with
+a unit at every 40 to 50 um along the channels, and leave every logic cell within 20.2 um of a
+spare of each kind (run top-30). The planned repeaters on the tile scan wires are not logic in
+this count, because a metal change does not rewire a repeater. The tile's 40 units take 1.1% of
+its standard-cell area and the top's 64 take 1.6%.
+
+Cells
+~~~~~
+
+The gates are RVT at drive x1 or x2, and no spare is SLVT, for leakage. RVT still meets the reach
+above, which was timed in RVT. The flip-flop is LVT like every other flip-flop, so a metal change's
+flip-flop times like its neighbours. It is a scan flip-flop, so that a metal change can also link
+it into a chain.
+
+The spare flip-flop stays out of the scan chains and off the clock tree. Its clock, data, scan
+input and scan enable are tied low. The chains are stitched before the spares are placed, and the
+stitching again by clock leaf leaves the spares out, so the scan checks count them apart. The tree
+builder sees no clock on it. To join the tree, a metal change cuts its clock input from the tie
+net and connects it to the nearest leaf net of an ungated branch (clknet_leaf_* below no clock
+gate), since a leaf below a gate clocks only when the gate's enable is on. At 20 um that adds about
+6.6 fF of wire and pin to the leaf, some 3 ps at its other flip-flops at SS, which the change's
+sign-off run times like any other. The block is full scan, so the same change links the flip-flop
+into a chain of the same leaf: it cuts one link between two flip-flops of that leaf and puts the
+spare's scan input and output into it, with its scan enable on the chain's scan_en net. A link
+within one leaf needs no hold buffer (plan, Test).
+
+Spares draw only leakage, because their inputs are constant. On the layouts of runs tile-18 and
+top-28 (report_power on the spare instances), a unit leaks 4.0 nW at TT and 40.5 nW at SS. A
+tile's 40 units leak 0.16 uW at TT, 0.3% of the tile's leakage, and the block's 624 units (40 in
+each of the 14 tiles and 64 at the top) 2.5 uW at TT and 25 uW at SS.
+
+What the tools leave alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare gates, the tie cells and the tie nets are marked dont_touch, so repair, hold repair and
+the tree builder leave them as they are. The spare flip-flops are not, because the tree builder
+stops on a dont_touch flip-flop. Nothing acts on them all the same. They are on no timing path,
+since their clock is constant, so repair and hold repair find nothing to mend, and the tree
+builder finds no clock pin on a clock net. The spares are fixed on their sites, so detailed
+placement and repair place other cells around them, and fill takes only the sites that are left.
+The ECO stage lifts the dont_touch mark of a spare, or of its tie net, only for the edit that names
+it, and puts it back.
+
+The synthesized cells and taps keep 57% of the tile's core. The floorplan check counts the spares
+apart, as it counts the other cells that layout adds, and so do the size figures.
+
+make check-spares measures the spares on the final layout of each level: the count of each kind,
+their share of the level's cells and area, and the largest distance from a logic cell to the
+nearest spare of each kind. Logic cells here are the synthesized cells, the clock gates and the
+logic that repair rebuilt, and not the buffers that repair and the tree builder put on wires, because a
+metal change rewires logic. It fails when a count differs from the plan, a unit is not wired as
+above, the spares take over 2% of the level's standard-cell area, or a distance is over the level's
+reach.
+
+Late changes
+------------
+
+A change after routing is made by the ECO stage of the level, on the routed layout, and never by a
+new layout. Its input is a list of edits (flow/LEVEL/eco.edits), one a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Effect
+   * - size INSTANCE CELL
+     - a new cell for an instance; a threshold-voltage swap keeps the footprint and every wire
+   * - buffer INSTANCE/PIN CELL
+     - a new buffer in front of one load pin, placed beside it; a second line for the same pin
+       puts another one in front of the first
+   * - buffer NET CELL
+     - a new buffer behind the net's driver, placed beside it, which then drives the net's wire
+   * - remove INSTANCE
+     - a buffer taken out, its output's loads joined to its input
+   * - connect INSTANCE PIN NET, disconnect INSTANCE PIN
+     - a pin moved between nets, such as a spare's input or output
+
+The stage extracts the routed layout as sign-off does and times it at SS and FF, applies the
+edits, and legalizes the new and changed cells while every other cell is locked. An edit lifts the
+dont_touch mark of the objects that it names (a spare, a tie net, a net of the distribution) and
+puts it back. The touched nets are routed again from what is left of their wires: the incremental
+global route takes off the parts that no longer fit their pins, and the distribution's nets keep
+their layers (M6 and M7). Rerouting a whole leaf net of the distribution instead raised the tile
+pins' slew from 49 to 79 ps at SS (run record top-24). Fill and the supply connections are then
+put back. The stage stops if the router leaves a violation (a short or a spacing fault) or an
+antenna fault, or if the wiring has an open or a dead end by metal alone. The new layout is
+extracted and timed again, and the report (build/flow/LEVEL/eco/changes.txt) lists every edit, the
+cells added, removed and resized, the rerouted nets and the slack before and after. The final
+report, views and GDS are made from the new layout. Without an edit list the routed layout is the
+final one.
+
+A list names the routed layout that it was derived from by the checksum of its DEF, and the stage
+refuses a layout with another. Cell and net names that the flow makes (repair buffers, the tree's
+leaf nets) then always mean what they meant when the list was made. At the pinned thread count the
+stage repeats exactly: two runs of the top's stage gave the same DEF.
+
+In this release the lists close the layouts, and make eco-edits derives them. The tile's list is
+the threshold swaps that setup repair finds at SS for a 36 ps margin, then a BUFx2_ASAP7_75t_R in
+front of every end whose hold slack at FF, in either mode, is under 8 ps. The top's list has three
+parts, in this order.
+
+* The clock trim (Clock, Trim after routing), which is then timed on the trimmed layout and must
+  meet its prediction within 2 ps of flat skew and of the leaves' spread.
+* The threshold swaps that setup repair finds at SS for a 55 ps margin on the trimmed layout, with
+  flip-flops kept LVT. The router's timer reads the collect paths up to 7 ps below sign-off's, so
+  55 ps there is at least 55 ps at sign-off, 4.2 ps over the 50.8 ps target.
+* Hold buffers on every end of the top's own registers and every output port whose hold slack in
+  flat timing at FF, in either mode, is under 8 ps, timed with the swaps in, since a swap speeds
+  its path. A buffer changes its net's load and wire for the net's other pins, so a second round
+  is timed with the first round's buffers in and adds buffers where ends are still under 8 ps.
+
+Hold inside a tile is the tile's own list. A miss at a tile's input register from the top would
+need a buffer at the tile's pin, which the top's list does not yet make. Flat timing in make
+signoff fails on such a miss.
+
+A functional change goes in its own folder, eco/NAME: its RTL or test change as a patch, which
+make applies to a copy of the frozen design for its netlist and proof, its edit list with connect
+and disconnect lines on the spares, and its own sign-off configuration with the same limits, a
+[frozen] table and its own targets. It runs the same stage on the frozen final layout, and the
+frozen design's scripts and lists stay as they are.
