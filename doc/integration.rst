@@ -80,7 +80,7 @@ The chip therefore routes nothing over the block. It connects to the signal pins
 to the supply at the M9 straps only.
 
 The signal pins are 24 nm wide and 84 nm deep on the block's edge. Positions are those of the pin
-centres along the edge, from the block's lower left corner (layout top-20).
+centres along the edge, from the block's lower left corner (layout top-30).
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -96,55 +96,55 @@ centres along the edge, from the block's lower left corner (layout top-20).
      - 64
      - north
      - M5
-     - x = 516.8 to 526.1
-   * - cs_valid
-     - input
-     - 1
-     - north
-     - M5
-     - x = 521.8
+     - x = 516.7 to 528.2
    * - clk
      - input
      - 1
      - north
      - M5
-     - x = 522.6
+     - x = 522.1
+   * - cs_valid
+     - input
+     - 1
+     - north
+     - M5
+     - x = 524.0
    * - cs_ready
      - output
      - 1
      - north
      - M5
-     - x = 523.1
-   * - cs_first
-     - input
-     - 1
-     - north
-     - M5
-     - x = 524.1
+     - x = 525.1
    * - cs_last
      - input
      - 1
      - north
      - M5
-     - x = 524.7
+     - x = 525.9
+   * - cs_first
+     - input
+     - 1
+     - north
+     - M5
+     - x = 526.4
    * - res_data
      - output
      - 128
      - south
      - M5
-     - x = 454.8 to 528.5
+     - x = 456.6 to 533.8
    * - res_valid
      - output
      - 1
      - south
      - M5
-     - x = 525.4
+     - x = 522.3
    * - res_ready
      - input
      - 1
      - south
      - M5
-     - x = 525.6
+     - x = 522.6
    * - scan_in
      - input
      - 258
@@ -168,20 +168,19 @@ centres along the edge, from the block's lower left corner (layout top-20).
      - 1
      - west
      - M4
-     - y = 93.2
-   * - frame_error
-     - output
-     - 1
-     - west
-     - M4
-     - y = 94.6
+     - y = 92.5
    * - frame_marker
      - input
      - 1
      - west
      - M4
+     - y = 94.8
+   * - frame_error
+     - output
+     - 1
+     - west
+     - M4
      - y = 94.9
-
 The scan ports of the north tiles' chains lie above the centre channel (y over 99 um) and those of
 the south tiles below it (y under 87 um). The top's own 20 chains and scan_en may lie anywhere on
 the west edge. No pin lies on the east edge. The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide
@@ -190,7 +189,7 @@ on a 12 um pitch for each rail, running north to south over the full height.
 Clock
 -----
 
-clk enters on the north edge over the centre column (x = 522.0 um) and drives the block's clock
+clk enters on the north edge over the centre column (x = 522.1 um) and drives the block's clock
 distribution: a binary tree of 17 buffers to eight leaves on the centre channel's axis, seven at
 the tile columns and one in the centre column, with the top's registers and memories on branches
 at the leaves. Every register of the block, the port registers included, is clocked well after
@@ -199,29 +198,29 @@ clock arrival at any register of the block, with the 5% derates and both edges, 
 of 20 ps at clk. The earliest are the memories, which are clocked before the registers that write
 them, and the latest the falling edge at a tile's or collect's flip-flops.
 
-.. list-table:: Insertion delay from the clk pin (views of layout top-22a, rebuilt by top-23)
+.. list-table:: Insertion delay from the clk pin (views of layout top-30)
    :header-rows: 1
 
    * - Corner
      - Earliest (ps)
      - Latest (ps)
      - Spread (ps)
-     - Release 1.1 (ps)
+     - Release 1.2 (ps)
    * - SS
-     - 368
-     - 538
-     - 170
-     - 515 to 705, 191
+     - 393
+     - 552
+     - 159
+     - 368 to 538, 170
    * - TT
-     - 281
-     - 417
-     - 136
-     - 377 to 501, 123
+     - 301
+     - 421
+     - 120
+     - 281 to 417, 136
    * - FF
-     - 235
+     - 250
      - 351
-     - 116
-     - 297 to 391, 94
+     - 100
+     - 235 to 351, 116
 
 .. list-table:: Clock figures of the signed-off block
    :header-rows: 1
@@ -291,7 +290,7 @@ keep only their hold checks.
 
 The Liberty views express the same paths at the clk pin. The tables below give the worst value of
 each port group, read at 20 ps of transition at clk and at the data pin, and at a load of 5 fF
-(layout top-22a). A negative setup time means that data may arrive after the clock edge at the pin.
+(layout top-30). A negative setup time means that data may arrive after the clock edge at the pin.
 Clock-to-output runs from the earliest to the latest value of the group.
 
 .. list-table:: Input ports
@@ -305,58 +304,58 @@ Clock-to-output runs from the earliest to the latest value of the group.
      - Hold FF (ps)
    * - cs_data
      - 64
-     - -193
-     - 329
-     - -159
-     - 234
+     - -202
+     - 346
+     - -168
+     - 246
    * - cs_first
      - 1
-     - -200
-     - 321
-     - -163
-     - 231
+     - -224
+     - 350
+     - -176
+     - 244
    * - cs_last
      - 1
-     - -196
-     - 324
-     - -161
-     - 228
+     - -218
+     - 342
+     - -174
+     - 244
    * - cs_valid
      - 1
-     - -206
-     - 323
-     - -166
-     - 236
+     - -241
+     - 356
+     - -181
+     - 252
    * - frame_marker
      - 1
-     - -290
-     - 405
-     - -193
-     - 259
+     - -276
+     - 392
+     - -187
+     - 255
    * - res_ready
      - 1
      - -226
-     - 355
-     - -165
-     - 246
+     - 356
+     - -168
+     - 247
    * - rst_n
      - 1
-     - -195
-     - 320
-     - -129
-     - 204
+     - -275
+     - 393
+     - -196
+     - 264
    * - scan_en
      - 1
-     - 1708
-     - 140
-     - 771
-     - 125
+     - 1766
+     - 190
+     - 858
+     - 160
    * - scan_in
      - 258
-     - 602
-     - 373
-     - 288
-     - 246
+     - 521
+     - 367
+     - 237
+     - 247
 
 .. list-table:: Output ports
    :header-rows: 1
@@ -367,24 +366,25 @@ Clock-to-output runs from the earliest to the latest value of the group.
      - Clock to output FF (ps)
    * - cs_ready
      - 1
-     - 603 to 640
-     - 369 to 388
+     - 627 to 661
+     - 377 to 397
    * - frame_error
      - 1
-     - 720 to 752
-     - 428 to 444
+     - 626 to 648
+     - 364 to 377
    * - res_data
      - 128
-     - 587 to 689
-     - 356 to 401
+     - 604 to 722
+     - 364 to 418
    * - res_valid
      - 1
-     - 652 to 689
-     - 391 to 408
+     - 720 to 757
+     - 413 to 431
    * - scan_out
      - 258
-     - 17 to 1515
-     - -201 to 878
+     - 258 to 1507
+     - 4 to 866
+
 
 The hold time of a functional input is about the clock's arrival at its port register less the
 path from the pin to that register, which a chip tree balanced to the insertion delay meets by
@@ -527,6 +527,63 @@ with 4 ns outside the block on every port). scan_en needs about 1.6 ns of setup 
 capture cycle runs at the shift clock too, and the block is not timed for capture at speed. In
 functional operation scan_en must be held low and scan_in is ignored. scan_out then toggles with
 the last flip-flop of each chain and must not be used.
+
+Spare cells and metal changes
+-----------------------------
+
+Both levels hold spare cells for changes in metal alone. A unit is a tie cell and twelve spare
+cells within a few microns of it, named spare_U_tie and spare_U_I, where U counts the units from
+0 and I is the position in the table below. Every input of a unit is on its tie net
+(spare_U_tie_net), held low, and every output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - I
+     - Cell
+     - I
+     - Cell
+   * - 0
+     - SDFHx1_ASAP7_75t_L (scan flip-flop)
+     - 6
+     - OR2x2_ASAP7_75t_R
+   * - 1, 2
+     - INVx1_ASAP7_75t_R
+     - 7
+     - AO21x1_ASAP7_75t_R
+   * - 3
+     - NAND2x1_ASAP7_75t_R
+     - 8
+     - OA21x2_ASAP7_75t_R
+   * - 4
+     - NOR2x1_ASAP7_75t_R
+     - 9
+     - XNOR2x1_ASAP7_75t_R
+   * - 5
+     - AND2x2_ASAP7_75t_R
+     - 10, 11
+     - AO22x1_ASAP7_75t_R, BUFx2_ASAP7_75t_R
+
+Each tile has 40 units spread over its core, the same in all 14 copies, and the top has 64 over the
+centre column, the centre channel and the channels between the tile columns. No logic cell is
+further than 20 um in a tile, or 25 um at the top, in x plus y, from a spare of each kind (make
+check-spares prints the figures and writes them to build/flow/LEVEL/spares.json). A change on a
+path with at least 140 ps of setup slack at SS in a tile, or 160 ps at the top, meets the clock
+with the spares at that reach (the plan, Spare cells). The hand-off netlists name
+every spare, and the final DEF of each level (build/flow/LEVEL/final.def) gives its place.
+
+A metal change is made by the ECO stage of the level on the frozen final layout, with an edit list
+of connect and disconnect lines in the change's own folder (eco/NAME, with its patch and its
+sign-off configuration). A change that only connects and disconnects pins leaves every cell
+where it is, so the base layers stay as they are and only the routing layers change: M1 to M5 in
+a tile and M1 to M7 at the top. The size, buffer and remove edits move or add cells, and serve the
+layout's own closure only. A change in the tile is made once in the tile's layout. Its views and
+GDS are then built again and every copy takes it, so the top is timed again with the new views.
+
+A spare flip-flop joins the clock tree by a disconnect of its clock input from the tie net and a
+connect to the nearest leaf net of an ungated branch (clknet_leaf_* below no clock gate). Its scan
+input, output and scan enable join a chain of the same leaf in the same way, by cutting one link of
+the chain, so that the block stays full scan and the new links need no hold buffer.
 
 Estimates
 ---------

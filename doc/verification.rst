@@ -174,8 +174,8 @@ collect that grants by tile number failed it at its first grant.
 Floorplan check
 ---------------
 
-make check-floorplan-fit_tile and make check-floorplan-emsplit hold each level's globally placed
-DEF to the floorplan rules: utilization, pin edges and layers, macro orientations and keep-outs,
+make check-floorplan-fit_tile and make check-floorplan-emsplit hold each level's placed DEF (after
+detailed placement, with the spares) to the floorplan rules: utilization, pin edges and layers, macro orientations and keep-outs,
 channels and scan chains. The tile's check runs in CI and both run in make signoff. Utilization
 counts cells, macros and taps over the core, as the sign-off does, and leaves out fill and decap.
 Given a routed DEF (--routed-def), the check also prints that layout's utilization, which is not
@@ -184,8 +184,9 @@ judged.
 The tile's outline is sized from its synthesized cells at the TILE_UTILIZATION of its configuration
 (57%), with every flop counted at the area of the scan flop that replaces it after the floorplan.
 The check therefore judges the synthesized cells and the taps, and only prints the cells added in
-layout (ties, port buffers, repair buffers and scan output buffers), which the outline cannot
-foresee. Three things move that figure away from 57%. The outline rounds its height up to an even
+layout (ties, port buffers, repair buffers and scan output buffers) and the spares apart from them,
+which the outline cannot foresee. It follows scan chains through the buffers that placement puts
+behind the ports. Three things move that figure away from 57%. The outline rounds its height up to an even
 number of rows, which adds at most two rows of 0.27 um across the core. On the release core of
 102.38 x 82.08 um this lowers the figure by at most 0.38 points, and never raises it. In the
 release run the outline's 4,776.1 um2 of cells took 56.83% of its core. The taps and row ends are
@@ -226,10 +227,44 @@ area. On the release run's DEF the check passed its inputs and failed both copie
 against 55.06% to 55.42% and at 60.01% against 57.05% to 57.44%. CI runs the test after the
 tile's floorplan check.
 
+Spare and ECO checks
+--------------------
+
+make check-spares runs scripts/spare_report.py on each level's final DEF (make signoff runs it). It
+counts the spares of each kind against SPARE_UNITS and the unit's mix in the level's flow settings,
+checks that every spare input is on its unit's tie net and every output open, and measures their
+share of the level's standard cells and area and the largest distance, in x plus y, from a logic
+cell to the nearest spare of each kind. It fails on a count, a unit's wiring, a share over
+SPARE_AREA_SHARE or a distance over SPARE_REACH, and when it cannot read its inputs.
+python3 tests/spare_faults.py runs it on the tile's placed DEF, which must pass, and on four
+doctored copies that must fail, each for its own reason: a spare removed (count), one kind moved
+to a corner (reach), the area share lowered under the measured one (area share) and a spare's
+output put on a net (wiring). CI runs the test after the tile's floorplan check. On the release
+inputs all four copies failed as expected.
+
+The ECO stage checks its own result: it stops on a routing or antenna violation, on an open or a
+dead end in the wiring, and when its edit list was derived from another routed layout than the one
+it is given (shown on a list with a changed checksum, run record top-24). make eco-edits times the
+clock trim on the trimmed layout and stops when flat skew or the leaves' spread is more than 2 ps
+from the prediction (shown on a prediction lowered by 5 ps). A stop on a routing violation has not
+been seen, because no run left one.
+
 Known weaknesses
 ----------------
 
 These were found by probes and by reasoning, and are not closed.
+
+* make check-spares measures the reach of every spare kind but not the distance from a spare
+  flip-flop to a leaf net of an ungated branch, which a metal change needs (the plan, Spare
+  cells). Found by the review of the plan (row E1).
+* The top's ECO list mends hold at the top's own register inputs and output ports only. A miss at
+  a tile's input register from a top path would need a buffer at the tile's pin, which the list
+  does not make; flat timing in make signoff fails on such a miss (row E6).
+* The clock trim rests on a fitted model of each cell's shift on each leaf, over six probe layouts.
+  Its prediction is checked on the trimmed layout within 2 ps, but a leaf and cell that no probe
+  tried can still be off by more before that check (row E7).
+* The ECO stage's stop on a routing violation has not fired in any run, and the stage's GDS did not
+  repeat byte for byte across two runs, while its DEF did.
 
 * The return-bus grant order cannot be observed at the top's ports. Jobs leave at least 33
   cycles apart and collect answers a request within 17 cycles, so two requests never meet, and a
