@@ -37,6 +37,10 @@ The records below give the cause and the fix of each run that decided something.
   setup margins (top-22a to top-22f)
 * top-23.rst: the release runs of 1.2, make signoff from a clean checkout and the release check
   (tile-13, top-23)
+* top-24.rst: spare cells at both levels and the ECO stage, with the top's setup, flat hold and the
+  leaves' spread closed by it (tile-14 to tile-20, top-24 to top-30)
+* top-31.rst: the release runs of 1.3, make signoff from a clean checkout and the release check
+  (tile-21, top-31)
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs: the routed layouts of
 the release runs tile-12 (M2 to M5) and top-23 (every layer), and the placements of tile-08 and top-09 with

@@ -42,3 +42,18 @@ top-22e,2026-12-25 19:14,87807e7,emsplit,final (trial: as top-22d with the branc
 top-22f,2026-12-25 19:18,87807e7,emsplit,cts (trial: clock gates on the branches of their place; stopped at the clock-tree stage),,,,,,,
 tile-13,2026-12-25 19:05,463b929,fit_tile,final (release 1.2; tile-10 rebuilt byte for byte; sign-off PASS),23.4,0.0,9.8,8,0,5124.1,33239
 top-23,2026-12-25 19:08,463b929,emsplit,final (release 1.2; top-22a rebuilt byte for byte; sign-off PASS),35.4,0.0,3.5,2,0,5579.7,46779
+tile-14,2026-12-25 22:20,8cda5f6,fit_tile,final (trial: 12 spare units after global placement; detailed placement legalized them),24.0,0.0,9.8,,,5114.1,33309
+top-24,2026-12-25 22:25,8cda5f6,emsplit,final (trial: 64 spare units after global placement; spares' reach failed at 94 um),24.8,0.0,5.4,,,5660.3,47859
+tile-15,2026-12-25 22:37,8cda5f6,fit_tile,final (trial: each unit in one column off the macros; one unit legalized 29 um away),14.0,0.0,10.0,,,5157.6,33580
+top-25,2026-12-25 22:41,8cda5f6,emsplit,final (trial: as tile-15; spares' reach failed at 49.7 um in the west margin),22.5,0.0,4.8,,,5679.5,47807
+tile-16,2026-12-25 22:50,8cda5f6,fit_tile,final (trial: spares fixed on free sites at global placement; reach 30.3 um),19.8,0.0,8.0,,,5131.0,33331
+top-26,2026-12-25 22:55,8cda5f6,emsplit,final (trial: as tile-16; spares passed at 21.0 um; estimated flat skew 93.3 ps),60.0,0.0,8.7,,,5673.1,47620
+tile-17,2026-12-25 23:02,8cda5f6,fit_tile,final (trial: 16 units; sign-off setup +26.4 ps and 6.42 mW with 566 clock buffers),19.6,0.0,10.5,,,5167.2,33765
+top-27,2026-12-25 23:08,8cda5f6,emsplit,final (trial: as tile-17; estimated flat skew 91.7 ps; the first clock trims),27.8,0.0,6.3,,,5665.0,48043
+tile-18,2026-12-25 23:20,598c4de,fit_tile,final (spares on free sites after detailed placement; placement of release 1.2 kept; no ECO edits),28.6,0.0,10.1,3,0,5128.3,33351
+top-28,2026-12-25 23:25,598c4de,emsplit,route (spares on free sites after detailed placement; before the ECO stage),35.1,0.0,8.3,1,0,5685.1,47660
+top-28,2026-12-25 23:45,598c4de,emsplit,final (ECO stage: 8 trim buffers on the clock leaves and the centre branch, 7 hold buffers, 6 threshold swaps),56.8,0.0,8.1,1,0,5687.5,47675
+tile-19,2026-12-26 00:35,9e21774,fit_tile,route (40 spare units for a reach of 20 um; before the ECO stage),14.0,0.0,5.9,2,0,5173.4,33770
+tile-20,2026-12-26 00:45,9e21774,fit_tile,final (ECO stage: 60 threshold swaps and one hold buffer),36.3,0.0,9.6,2,0,5173.5,33771
+top-29,2026-12-26 00:55,9e21774,emsplit,final (trial: the ECO list without hold buffers on output ports; flat hold -5.7 ps at res_data),53.0,0.0,4.8,1,0,,47879
+top-30,2026-12-26 01:10,9e21774,emsplit,final (ECO stage: seven leaf buffers and the centre pad; 59 swaps; hold buffers in two rounds),53.0,0.0,8.1,1,0,5650.1,47898
