@@ -57,3 +57,5 @@ tile-19,2026-12-26 00:35,9e21774,fit_tile,route (40 spare units for a reach of 2
 tile-20,2026-12-26 00:45,9e21774,fit_tile,final (ECO stage: 60 threshold swaps and one hold buffer),36.3,0.0,9.6,2,0,5173.5,33771
 top-29,2026-12-26 00:55,9e21774,emsplit,final (trial: the ECO list without hold buffers on output ports; flat hold -5.7 ps at res_data),53.0,0.0,4.8,1,0,,47879
 top-30,2026-12-26 01:10,9e21774,emsplit,final (ECO stage: seven leaf buffers and the centre pad; 59 swaps; hold buffers in two rounds),53.0,0.0,8.1,1,0,5650.1,47898
+tile-21,2026-12-26 02:05,59bd3fc,fit_tile,final (release 1.3; tile-20 rebuilt byte for byte; sign-off PASS),36.3,0.0,9.6,2,0,5173.5,33771
+top-31,2026-12-26 02:08,59bd3fc,emsplit,final (release 1.3; top-30 rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898

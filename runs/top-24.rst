@@ -20,7 +20,7 @@ the cells' places there.
   check-spares failed the top: repair buffers at the die's north-west corner were 94 um from the
   nearest spare. Repair's buffers sit on wires, not in logic that a metal change rewires, so the
   check was changed to measure from the synthesized cells, the clock gates and logic that repair
-  rebuilt. The top then failed at 49.7 um, because the units placed in the 4 um margin west of the
+  rebuilt. The top then failed at 49.2 um, because the units placed in the 4 um margin west of the
   tiles were legalized 30 um along it: its rows there are 14 sites long.
 * tile-15, top-25: each unit in one column, moved off the macros. The tile failed at 35.8 um, one
   unit having been legalized 29 um from its point.
@@ -50,7 +50,7 @@ ps, hold +9.8 ps and 6.23 mW (full run, before --record). make check-spares pass
 
 tests/spare_faults.py runs the check on the tile's placed DEF and on four doctored copies (a spare
 removed, one kind moved to a corner, the area share lowered below the measured one, a spare's
-output put on a net), and each copy fails for its own reason. Flat timing first failed on top-24
+output put on a net), and each copy fails for its own reason. Flat timing first failed on top-27
 with 3,716 drivers without parasitics, 3,456 of them the spares' open outputs. The check now
 leaves spare outputs out of the count and still fails on any other driver without parasitics.
 
@@ -111,7 +111,7 @@ shrinks at FF while the spread, from wire, does not. Drive changes reached 8.0 a
 shared level buffers above the centre leaf and changed their footprints.
 
 The trim in use puts a buffer behind each leaf buffer and picks its cell from measured arrivals
-(plan, Trim after routing). The trials on top-27 found three faults of the stage itself:
+(plan, Trim after routing). The trials on top-27 and top-28 found three faults of the stage itself:
 
 * Destroying the wires of a touched leaf net rerouted its whole 60 um and raised the tile pins'
   slew from 49 to 66 to 79 ps at SS. The stage now routes touched nets from what is left of their
@@ -141,16 +141,15 @@ After the review
 
 The review of the plan (the Design review, rows E1 to E11) found the 30 um reach too long: the
 detour has two legs and a gate, 39 + 2.4d to 39 + 3.6d ps, and the slack census had counted scan
-inputs. The reach became 20 um in the tile, with 40 units, and 25 um at the top. The 40 units, on
-free sites as before, took free sites that repair had used beside critical logic, and the tile's
-setup at SS fell to +14.0 ps in the router's timer (tile-19). The tile got its own ECO list: 60
+inputs. The reach became 20 um in the tile, with 40 units, and 25 um at the top. With 40 units on
+free sites, 520 fixed cells where tile-18 had 208, the tile's setup at SS fell to +14.0 ps in the
+router's timer (tile-19), against +28.6 ps. The tile got its own ECO list: 60
 threshold swaps to a 36 ps margin and one hold buffer, which gave +36.3 ps and +9.6 ps (tile-20) and
 +42.6 ps and +9.3 ps at sign-off.
 
-The tile's new views changed the top's synthesis, so the top was laid out again and its list
-derived again. The first list (top-29) left flat hold at FF at -5.7 ps, on output ports res_data:
-the centre pad moved collect's port registers 10.7 ps later at FF, and the mean that the output
-budgets count from moved less, while the hold step looked at register inputs only. Output ports
+The tile's ECO stage changed its views, and with them the top's synthesis, so the top was laid
+out again and its list derived again. The first list (top-29) left flat hold at FF at -5.7 ps, on
+the output ports res_data, which the hold step did not look at, since it took register inputs only. Output ports
 were added to the hold step, the swaps were put before it, and a second round of hold buffers
 followed the first, because a buffer at one RAM pin moved the arrival at the other RAM pins of
 the same net. top-30's list has seven leaf buffers and the pad, 59 swaps and hold buffers on 100
@@ -166,45 +165,51 @@ stops:
 Before and after
 ----------------
 
+top-30's routed layout before its ECO stage is read by make clock-report and by the ECO stage's own
+timing; the last column is sign-off's and flat timing's on release run top-31, which repeats top-30.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - release 1.2
-     - top-28 routed
-     - top-28 after the ECO stage
-   * - the top's setup at SS, sign-off (ps)
+     - top-30 before the ECO stage
+     - release 1.3
+   * - the top's setup at SS (ps)
      - +48.9
-     -
-     - +64.0
-   * - the top's hold at FF, sign-off (ps)
+     - +41.3 (router's timer)
+     - +58.4
+   * - the top's hold at FF (ps)
      - +4.5
-     -
-     - +5.7
+     - +10.7 (router's timer)
+     - +6.1
    * - flat hold at FF (ps)
      - +3.5
      -
-     - +6.5
+     - +8.1
    * - leaves apart at SS / FF (ps)
      - 14.3 / 14.5
-     - 16.2 / 16.1
-     - 3.5 / 7.4
+     - 11.0 / 9.8
+     - 4.7 / 5.0
    * - flat skew at SS / FF (ps)
      - 71.1 / 57.9
-     - 77.9 / 49.6
-     - 56.9 / 38.0
+     - 59.5 / 44.5 (estimated)
+     - 54.0 / 44.0
    * - latest register at SS (ps)
      - 542.0
-     - 541.5
-     - 541.5
-   * - block power at TT, sign-off (mW)
+     - 531.9 (estimated)
+     - 545.6
+   * - block power at TT (mW)
      - 146.58
      -
-     - 145.94
+     - 146.38
    * - the top's clock power (mW)
      - 2.12
      -
-     - 2.20
+     - 2.18
+
+The estimate of make clock-report takes the tile flip-flops from the tile view's shortest and
+longest clock paths, and flat timing reads every flip-flop, so the two differ by up to 14 ps.
 
 On top-28 the ECO stage added 15 cells, resized 6 and rerouted 30 nets in 34 s, with no routing
 violation and no wiring fault. Run twice, it gave the same DEF. Its GDS was not the same byte for
