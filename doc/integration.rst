@@ -7,10 +7,10 @@ fit_tile partitions and eight 256 x 64 memories, and it carries its own supply g
 These notes give what the chip's owner needs to place, connect, time, power and test it. The ports
 and their behaviour are specified in the Interface document.
 
-Every figure below names the run that gave it, as the run records name them: tile-13 and top-23,
-the layouts of release 1.2. Both were built from a clean checkout of commit 463b929 and passed
-sign-off in one make signoff. tile-13 is tile-10 of release 1.0 byte for byte, and the views were
-written from top-22a, whose layout top-23 repeats byte for byte.
+Every figure below names the run that gave it, as the run records name them: tile-21 and top-31,
+the layouts of release 1.3. Both were built from a clean checkout of commit 59bd3fc and passed
+sign-off in one make signoff. They repeat tile-20 and top-30 byte for byte, and the committed views
+were written from top-30.
 
 Views
 -----
@@ -229,23 +229,23 @@ them, and the latest the falling edge at a tile's or collect's flip-flops.
      - Value
      - Run
    * - tile clock pins, SS / FF
-     - 207.6 to 221.8 / 158.3 to 172.9 ps
-     - top-22a, make clock-report
+     - 222.3 to 227.0 / 165.9 to 170.9 ps
+     - top-31, make clock-report CLOCK_STAGE=final
    * - mean arrival at the port registers, SS / TT / FF
-     - 486 / 371 / 309 ps
-     - top-23 sign-off (port skew)
+     - 489 / 375 / 313 ps
+     - top-31 sign-off (port skew)
    * - port registers from their mean, SS / TT / FF
-     - 13.3 / 9.3 / 7.6 ps
-     - top-23 sign-off
+     - 14.3 / 13.8 / 11.8 ps
+     - top-31 sign-off
    * - skew over the top and every tile flop, SS / FF
-     - 71.1 / 57.9 ps
-     - top-23, make checks-flat
+     - 54.0 / 44.0 ps
+     - top-31, make checks-flat
    * - latest register of the block, SS / FF
-     - 542.0 / 346.2 ps
-     - top-23, make checks-flat
-   * - arrival at the farthest tile flop, SS / FF
-     - 541.6 / 346.2 ps
-     - top-23, make checks-flat
+     - 545.6 / 346.1 ps
+     - top-31, make checks-flat
+
+The leaves of the distribution carry the delay buffers of the clock trim (the plan, Clock), so a
+tile's clock pin is driven by a buffer of the ECO stage (eco_buffer_N) behind the leaf buffer.
 
 The chip's clock tree must treat the block's clk pin as a sink with this insertion delay, and
 deliver the edge there early by that much against the registers that exchange data with the
@@ -397,8 +397,8 @@ Power
 
 Power is given at TT, as sign-off computes it, and at SS. Both use the switching activity of the
 sign-off workloads, which run the clock at 1,040 ps: at the top, the top bench's workload of 11
-clusters in 13,434 cycles (top-23 sign-off), and in each tile, back-to-back fits of 1,448 cycles
-(tile-13 sign-off). Each tile is counted with the power of its own run, so the tiles are taken as
+clusters in 13,434 cycles (top-31 sign-off), and in each tile, back-to-back fits of 1,448 cycles
+(tile-21 sign-off). Each tile is counted with the power of its own run, so the tiles are taken as
 fully busy. Glitch power is left out, because the activity comes from a simulation without cell
 delays.
 
@@ -409,11 +409,11 @@ delays.
      - TT (mW)
      - SS (mW)
    * - the top's own cells
-     - 4.9
-     - 4.5
+     - 5.0
+     - 4.4
    * - 14 tiles
-     - 87.9 (6.28 each)
-     - 78.0 (5.57 each)
+     - 87.7 (6.26 each)
+     - 77.6 (5.54 each)
    * - 8 memories by their Liberty (estimate)
      - 21.7
      - 21.7
@@ -421,15 +421,15 @@ delays.
      - 32.0
      - 32.0
    * - block
-     - 146.6
-     - 136.2
+     - 146.4
+     - 135.7
 
-The TT figures are those of the top-23 and tile-13 sign-off runs, where the top's clock takes
-2.12 mW of its own cells' 4.9 mW (2.26 mW in release 1.1). The SS figures come from make
+The TT figures are those of the top-31 and tile-21 sign-off runs, where the top's clock takes
+2.18 mW of its own cells' 5.0 mW (2.12 mW in release 1.2). The SS figures come from make
 views-power on the same netlists, parasitics and activity, whose TT figures agree with sign-off's
-within 3% (5.0 mW for the top's own cells and 6.32 mW for a tile). Release 1.1's block took
-146.7 mW at TT, and its top's own cells 5.1 mW. SS gives less dynamic power at
-its 0.63 V supply and about seven times the leakage.
+within 1% (5.0 mW for the top's own cells and 6.30 mW for a tile). Release 1.2's block took
+146.6 mW at TT. The spares draw leakage only, 2.5 uW at TT for the block's 624 units. SS gives less
+dynamic power at its 0.63 V supply and about seven times the leakage.
 
 Supply grid and static drop
 ---------------------------
@@ -472,28 +472,28 @@ tile, because the drops of the two levels add.
      - Run
    * - VDD
      - top
-     - 7.35
+     - 7.33
      - 1.05
      - 1.5
-     - top-23 sign-off
+     - top-31 sign-off
    * - VSS
      - top
-     - 7.21
+     - 7.20
      - 1.03
      - 1.5
-     - top-23 sign-off
+     - top-31 sign-off
    * - VDD
      - tile
-     - 0.90
-     - 0.13
+     - 0.83
+     - 0.12
      - 0.5
-     - tile-13 sign-off
+     - tile-21 sign-off
    * - VSS
      - tile
-     - 1.17
-     - 0.17
+     - 0.81
+     - 0.12
      - 0.5
-     - tile-13 sign-off
+     - tile-21 sign-off
 
 The worst drop at the top lies at the memories (u_mem[1] on VDD, u_mem[3] on VSS), so it rests on
 their estimated power.

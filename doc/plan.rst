@@ -982,7 +982,9 @@ most 32% of cells at each level and for the whole block. RVT may replace LVT whe
 
 make checks-slvt counts the threshold voltages on the final netlists. Fill, decap, taps and row
 ends are left out, because they carry no logic. In runs tile-12 and top-21, SLVT is 12.3% of the
-tile's 32,019 cells, 8.6% of the top's 32,767 and 12.1% of the block's 481,033.
+tile's 32,019 cells, 8.6% of the top's 32,767 and 12.1% of the block's 481,033. In the release runs
+of 1.3 (tile-21, top-31), with the ECO stages' threshold swaps, it is 11.4% of the tile's 32,551,
+7.4% of the top's 33,297 and 11.2% of the block's 489,011, spares included. No spare is SLVT.
 
 Spare cells
 -----------
