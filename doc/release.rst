@@ -1,6 +1,151 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of emsplit is commit 59bd3fc. One make signoff from a clean checkout of that commit
+rebuilt both levels from the RTL to GDS, their ECO stages included, gave SIGNOFF PASS at fit_tile
+and at emsplit, and passed every project script, the spare check among them. signoff run --release
+then passed at both levels in the same checkout. The release runs are tile-21 and top-31 (runs
+table, run record top-31), which rebuilt tile-20 and top-30 byte for byte. Every target that this
+release set is met, and signoff/pending is empty. Release 1.2 stays commit 463b929, release 1.1
+commit 3e582c9 and release 1.0 commit 5145cc9, and all three still build.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL, the interface, the pin sides, the outline, the clock distribution's design, the benches
+and the specification's limits are those of release 1.2. The top's synthesized netlist changed
+(22,918 cells against 22,856), because synthesis reads the tile's timing views, and so did the
+pins' places along their edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Where
+   * - spare cells at both levels, units of a tie cell and twelve cells on free sites of the legal
+       placement, 40 in each tile and 64 at the top, with make check-spares in make signoff and its
+       fault test in CI
+     - a change after the base layers are fixed could only be made by a new layout
+     - the plan, Spare cells; the Integration notes, Spare cells and metal changes
+   * - an ECO stage at each level on the routed database, with an edit list for each level and
+       make eco-edits, which derives the lists from the routed layouts
+     - the requirements list ECO scripts, and the last violations were to be closed on the routed
+       database
+     - the plan, Late changes; run record top-24
+   * - the top's clock distribution trimmed after routing: a buffer behind each leaf buffer and a
+       pad at the head of the centre branch, picked from probe layouts at SS and FF together
+     - the router lays the level wires off their tracks, so the leaves parted by 11 to 16 ps, and
+       a tile's own latency moves with each tile layout
+     - the plan, Clock (Trim after routing)
+   * - threshold swaps at SS for a setup margin, at both levels, with flip-flops kept LVT
+     - the global-route step's repair gives away every picosecond over zero, which took release
+       1.2's top to +48.9 ps
+     - run record top-24
+   * - hold buffers on the top's ends and output ports under 8 ps in flat timing at FF, after the
+       trim and the swaps, in two rounds
+     - release 1.2's flat hold miss was one scan link between branches, and a wider margin in the
+       flow padded every such link
+     - run record top-24
+   * - flat timing leaves the spares' open outputs out of its count of drivers without
+       parasitics; the floorplan check runs on the placed DEF and follows chains through port
+       buffers; cell kinds count spares and ECO buffers apart
+     - the checks met cells that were new to them
+     - the Verification document
+   * - design review rows E1 to E11 of the spares, the trim and the ECO stage
+     - the release changed the clock and the flow, and added the spares
+     - the Design review
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (tile-13, top-23)
+     - Release 1.3 (tile-21, top-31)
+   * - setup slack at SS: tile, top, flat
+     - +32.9, +48.9, +23.4 ps
+     - +42.6, +58.4, +36.3 ps
+   * - hold slack at FF: tile, top, flat
+     - +10.1, +4.5, +3.5 ps
+     - +9.3, +6.1, +8.1 ps
+   * - the distribution's leaves apart, SS / FF
+     - 14.3 / 14.5 ps
+     - 4.7 / 5.0 ps
+   * - flat skew, SS / FF
+     - 71.1 / 57.9 ps
+     - 54.0 / 44.0 ps
+   * - latest clock arrival at any register, SS, flat
+     - 542.0 ps
+     - 545.6 ps (a tile flip-flop)
+   * - sign-off's port skew, SS / FF (limit 52 ps)
+     - 13.3 / 7.6 ps
+     - 14.3 / 11.8 ps
+   * - the views' insertion, earliest to latest, SS / FF
+     - 368 to 538 / 235 to 351 ps
+     - 393 to 552 / 250 to 351 ps
+   * - the block's power at TT, sustained workload
+     - 146.58 mW
+     - 146.38 mW
+   * - a tile's power at TT
+     - 6.28 mW
+     - 6.26 mW
+   * - the top's clock power at TT
+     - 2.12 mW
+     - 2.18 mW
+   * - the top's hold buffers and layout-added cells
+     - 1,313 and 9,322
+     - 1,814 and 9,547
+   * - the block's placed cells and their area, spares apart
+     - 480,444, 76,393.8 um2
+     - 480,899, 76,272.1 um2, and 8,112 spares of 882.5 um2
+   * - SLVT share: tile, top, block
+     - 12.3%, 9.6%, 12.1%
+     - 11.4%, 7.4%, 11.2%
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - make signoff SIGNOFF_ARGS=--record, clean checkout of 59bd3fc, empty build folder (52 min)
+     - SIGNOFF PASS at fit_tile (27 checks passed) and at emsplit (30 passed)
+   * - the same run's own scripts
+     - floorplan checks of both levels, the spare check of both levels, reset from X at both levels
+       on RTL and netlist, scan shift through all 258 chains, SLVT share, and flat timing in both
+       modes at SS and FF: all pass
+   * - signoff run --release on both levels, the same checkout
+     - SIGNOFF PASS at fit_tile (28 passed, 8 min) and at emsplit (31 passed, 33 min). The top's
+       first call stopped at once with SIGNOFF ERROR, because its folder held files of a stopped
+       earlier run; the folder was cleared and the call run again
+   * - make ci, clean clone of 59bd3fc (21 min, beside the release run)
+     - 13 steps passed, 0 failed
+   * - make views and make views-power, in the checkout of the release run
+     - the hand-off set written and checked, its LEF and Liberty equal to the committed views; the
+       top's own cells at 5.00 mW at TT and 4.40 mW at SS, a tile at 6.30 and 5.54 mW
+
+The spare and ECO runs on the way, failed ones included, are in the run record top-24 and the runs
+table. The ECO stage's stop on a routing violation was not seen to fire, because no run left one.
+
+What was not run: a timing or power analysis of the memories beyond their typical-only views (the
+figures that rest on them are estimates), any check of the block inside a chip, and a functional
+change through the spares.
+
+What is known
+~~~~~~~~~~~~~
+
+signoff/pending is empty. The weaknesses that the review of the plan and the runs found are listed
+in the Verification document (Known weaknesses): the spare check does not measure the distance from
+a spare flip-flop to an ungated leaf, the top's hold list does not mend a tile's input pin, and the
+clock trim rests on a fitted model that is checked on the trimmed layout. An edit list applies only
+to the routed layout it was derived from, so any change that moves a routed layout needs make
+eco-edits before make signoff passes again.
+
 Release 1.2
 -----------
 

@@ -8,25 +8,28 @@ Gauss-Newton iterations of a one-photon and a two-photon model in binary32. A co
 axis across the layers and emits one 128-bit word per cluster. The block is hierarchical, with
 fit_tile hardened once and placed 14 times around a centre column.
 
-![The routed block of release 1.2: fourteen tiles in two rows around the centre column with the eight memories (run top-23)](runs/pictures/emsplit_route.png)
+![The routed block of release 1.3: fourteen tiles in two rows around the centre column with the eight memories (run top-31)](runs/pictures/emsplit_route.png)
 
-**Signed off, with two margin targets of release 1.2 open.** Release 1.2 is commit 463b929. One
-make signoff from a clean checkout of it rebuilt both levels to GDS, gave SIGNOFF PASS at fit_tile
-and at emsplit, and passed every project script: flat timing at SS and FF in both modes with skew,
-scan shift through all 258 chains, the four-state reset simulation, the floorplan checks and the
-SLVT share (runs tile-13 and top-23, 60 minutes). signoff run --release then passed at both
-levels in the same checkout. Two targets that release 1.2 set itself are missed by under 2 ps and
-stand in signoff/pending: the top's setup slack at SS (+48.9 ps against +50.8) and hold flat at FF
-(+3.5 ps against +5.2). The note Release 1.2 says what changed from release 1.1 (commit 3e582c9,
-which still builds, as does release 1.0 at 5145cc9), what was run and what is known.
+**Signed off.** Release 1.3 is commit 59bd3fc. One make signoff from a clean checkout of it
+rebuilt both levels to GDS, their ECO stages included, gave SIGNOFF PASS at fit_tile and at
+emsplit, and passed every project script: flat timing at SS and FF in both modes with skew, scan
+shift through all 258 chains, the four-state reset simulation, the floorplan checks, the spare
+check and the SLVT share (runs tile-21 and top-31, 52 minutes). signoff run --release
+then passed at both levels in the same checkout. Every target of the release is met. The note
+Release 1.3 says what changed from release 1.2 (commit 463b929, which still builds, as do release
+1.1 at 3e582c9 and release 1.0 at 5145cc9), what was run and what is known.
 
-Release 1.2 gives the top a clock distribution designed from the floorplan: a binary tree of 17
-buffers from the clk pin to eight leaves on the centre channel's axis, every leaf behind the same
-cells and wire lengths, with the top's registers on branches at the leaves (the plan, Clock). The
-latest register of the block is clocked at 542.0 ps at SS, against 718.9 ps in release 1.1, flat
-skew is 71.1 ps at SS and 57.9 ps at FF, and the top's clock power fell from 2.26 to 2.12 mW. The
-tile bench has a run that carries the layers meeting the fma mutant 99's condition to the tile's
-pins, and the mutant check now catches 99. The tile and the RTL are those of release 1.0.
+Release 1.3 prepares the block for changes in metal alone and closes what release 1.2 left open.
+Both levels carry spare cells, units of a tie cell and twelve cells spread over the logic (40 in
+each tile, 64 at the top), and each level has an ECO stage that edits the routed database,
+legalizes only new and changed cells and routes only the touched nets (the plan, Spare cells and
+Late changes). The top's stage trims the clock distribution's leaves from the extracted arrivals,
+mends hold on the ends that miss and swaps threshold voltages for setup. The leaves now part by
+4.7 ps at SS and 5.0 ps at FF, the top's setup slack at SS is +58.4 ps and
+flat hold at FF +8.1 ps. The RTL, the interface, the pin sides, the outline and the clock
+distribution's design are those of release 1.2. The top's synthesized netlist is not: synthesis
+reads the tile's timing views, which changed with the tile's spares and ECO stage, and gave 22,918
+cells against 22,856.
 
 The RTL froze at commit 9a6f78a. Since then it has changed once, by a simulation-only check in the
 tile that every fit ends within 1,536 cycles, so that the top's sustained workload judges every fit
@@ -34,31 +37,32 @@ of every tile. The synthesized netlists are unchanged by it.
 
 ## Targets and results
 
-Figures are from the release runs tile-13 and top-23 (make signoff at commit 463b929) unless the
-row names another run. tile-13 rebuilt tile-10 of release 1.0 byte for byte, and top-23 rebuilt
-top-22a. runs/runs.csv and
-runs/signoff.csv hold the runs' figures.
+Figures are from the release runs tile-21 and top-31 (make signoff at commit 59bd3fc) unless the
+row names another run. tile-21 rebuilt tile-20 byte for byte, and top-31 rebuilt top-30.
+runs/runs.csv and runs/signoff.csv hold the runs' figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +32.9 ps (tile), +48.9 ps (top, under release 1.2's target of +50.8, pending), +23.4 ps flat | sign-off; make checks-flat |
-| Hold at FF | no negative slack | +10.1 ps (tile), +4.5 ps (top), +3.5 ps flat (under release 1.2's target of +5.2, pending) | sign-off; make checks-flat |
-| Scan shift | 100 MHz | shift setup slack +3,789 ps at SS (top) | sign-off |
-| Skew across tiles and top | 100 ps | 71.1 ps at SS, 57.9 ps at FF; latest register 542.0 ps at SS, farthest tile flop 541.6 ps | make checks-flat |
-| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 13.3 ps of the mean arrival | sign-off |
-| Size | about 431,000 placed cells | 429,934 synthesized (14 x 29,077 + 22,856). 480,444 placed (14 x 32,019 + 32,178) of 76,393.8 um2, against 481,033 of 76,418.2 um2 in release 1.1. The top holds 9,322 cells more than its synthesized netlist (9,911 in release 1.1): 4,611 repair buffers, 2,645 planned repeaters on the tile scan wires, 1,313 hold buffers (2,007), 665 clock buffers (637, now with the distribution's 17 buffers and 33 branch pads) and 625 cells of rebuilt logic, scan output buffers and ties, less 537 synthesized cells that repair rebuilt or removed | make checks-size |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +42.6 ps (tile), +58.4 ps (top), +36.3 ps flat; release 1.3's own targets +27.9, +50.8 and +18.4 | sign-off; make checks-flat |
+| Hold at FF | no negative slack | +9.3 ps (tile), +6.1 ps (top), +8.1 ps flat; targets +5.1, +3.2 and +5.2 | sign-off; make checks-flat |
+| Scan shift | 100 MHz | shift setup slack +3,686 ps at SS (top) | sign-off |
+| Skew across tiles and top | 100 ps | 54.0 ps at SS, 44.0 ps at FF (target 75); latest register 545.6 ps at SS, a tile flip-flop (target 550) | make checks-flat |
+| Clock distribution's leaves | 10 ps apart (the plan) | 4.7 ps at SS, 5.0 ps at FF on the routed layout | make clock-report CLOCK_STAGE=final |
+| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 14.3 / 13.8 / 11.8 ps of their mean arrival at SS / TT / FF | sign-off |
+| Size | about 431,000 placed cells | 429,996 synthesized (14 x 29,077 + 22,918). 480,899 placed (14 x 32,031 + 32,465) of 76,272.1 um2, and 8,112 spare cells (14 x 520 + 832) of 882.5 um2 apart. The top holds 9,547 cells more than its synthesized netlist (9,911 in release 1.1): 4,718 repair buffers, 2,645 planned repeaters on the tile scan wires, 1,814 hold buffers (2,007), 100 of them from the ECO stage, 474 clock buffers with the ECO stage's 8 trim buffers, and 51 scan output buffers and ties, less 155 synthesized cells that repair rebuilt or removed | make checks-size |
+| Spare cells | the plan: 40 units a tile and 64 at the top, a spare of each kind within 20 um (tile) and 25 um (top), at most 2% of the area | 18.4 um and 20.2 um; 1.09% and 1.60% of the standard-cell area | make check-spares |
 | Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | sign-off |
-| Tile utilization | 57% | 57.24% of synthesized cells and taps at the floorplan (57.05% to 57.42% allowed), 58.8% with the cells added in placement, 61.0% routed | make check-floorplan-fit_tile; sign-off |
+| Tile utilization | 57% | 57.24% of synthesized cells and taps at placement (57.05% to 57.42% allowed), spares 0.67% apart, 61.6% routed | make check-floorplan-fit_tile; sign-off |
 | Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
 | Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router and 0 DRC violations | sign-off |
-| SLVT share | at most 32% | 12.3% tile, 9.6% top, 12.1% block (final netlists) | make checks-slvt |
-| Static IR drop | 0.5% tile, 1.5% top | 0.17% tile, 1.05% top | sign-off |
-| Scan chains | at most 400 flops | 17 x 339 a tile, 20 x 334 at the top, shift simulated through all 258 | make checks |
+| SLVT share | at most 32% | 11.4% tile, 7.4% top, 11.2% block (final netlists) | make checks-slvt |
+| Static IR drop | 0.5% tile, 1.5% top | 0.12% tile, 1.05% top | sign-off |
+| Scan chains | at most 400 flops | 17 x 338 to 339 a tile, 20 x 333 to 334 at the top, shift simulated through all 258 | make checks |
 | Fit time | at most 1,536 cycles | 1,448 cycles, in the tile bench and in every fit of every tile in the top's sustained workload | FIGURE fit_cycles; the tile's fit check in the top bench |
 | Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
 | Coverage | 90% of lines and branches | tile 99.9% and 99.4%, top 98.3% and 97.4% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16 (mutant 99 now caught), top 27 and 18 | sign-off |
-| Power | | 6.28 mW a tile, 146.58 mW the block at TT with the sustained workload (146.72 in release 1.1), the top's clock 2.12 mW (2.26), memories counted at 4 mW each | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16, top 27 and 18 | sign-off |
+| Power | | 6.26 mW a tile, 146.38 mW the block at TT with the sustained workload (target 146.72), the top's clock 2.18 mW (target 2.26), memories counted at 4 mW each | sign-off |
 
 ## Hand-off views
 
@@ -75,14 +79,14 @@ port timing, clock, power, drop, reset and scan figures that the chip's owner ne
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes |
+| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes, spare cells, late changes |
 | doc/interface.rst | ports, packet formats, buses, admission, result word, frame timer, reset |
 | doc/arithmetic.rst | the binary32 units and their exact algorithms |
 | doc/fit.rst | the tile's algorithm, instruction set, microprogram and schedule |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/verification.rst | benches, unit benches, the project's checks, and known weaknesses |
 | doc/integration.rst | notes for the chip's top level |
-| doc/release.rst | releases 1.0, 1.1 and 1.2: hand-off, what changed, what was run, what is known |
+| doc/release.rst | releases 1.0 to 1.3: hand-off, what changed, what was run, what is known |
 | runs/ | the table of layout and sign-off runs, and a record of each deciding run |
 
 ## Layout of the repository
@@ -93,7 +97,7 @@ port timing, clock, power, drop, reset and scan figures that the chip's owner ne
 | model/ | the bit-exact reference model, the microprogram and its assembler |
 | tests/ | the testbenches of both levels, unit benches, and generated vectors in tests/cases/ |
 | constraints/ | SDC of each level in the functional and shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan and clock scripts, by level |
+| flow/ | floorplan, pins, macros, power grid, scan, clock, spare-cell and ECO scripts, and each level's ECO edit list (generated) |
 | signoff/ | sign-off configuration of each level, the specification's limits, open items |
 | views/ | the committed LEF and Liberty views of the block (generated) |
 | scripts/ | the project's own checks beside sign-off, and the scripts behind the run records' figures |
@@ -111,7 +115,9 @@ both levels, the unit benches and the floorplan check. `make signoff` rebuilds b
 clean checkout to GDS and runs the sign-off command and the project's own checks;
 `make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv. `make views` builds the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC), and `make views-commit` refreshes the committed
-views after a new layout.
+views after a new layout. `make eco-edits` derives each level's ECO edit list again from its routed
+layout, which a new layout needs, since a list is applied only to the layout it was derived from,
+and `make check-spares` measures the spare cells.
 
 The project needs the installed sign-off command `signoff`, which is the block's sign-off: only
 its SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with the
@@ -120,26 +126,25 @@ which tool runs each step.
 
 ## Known limits
 
-These are not failures of a sign-off check. Release 1.2 and the Verification document give them in full.
+These are not failures of a sign-off check. Release 1.3 and the Verification document give them in full.
 
-- Two targets that release 1.2 set for itself are missed and stand in signoff/pending: the top's
-  setup slack at SS is +48.9 ps against +50.8 ps, on collect's reciprocal logic, and hold flat at FF
-  is +3.5 ps against +5.2 ps, on one scan link between two branches of the top's clock. A wider
-  hold margin met the second but took the top over 2,007 hold buffers and moved flat skew over
-  75 ps (run record top-22).
-- The clock distribution's leaves part by 14.3 ps at SS, over the 10 ps that the plan allows them,
-  because the router takes the west level-1 wire off the channel's axis, where the bus wires fill
-  the M6 tracks, and did not match the lengths that it was asked to. The latest register is still
-  under 550 ps and flat skew under 75 ps.
-- The block has 480,444 placed cells against about 431,000: the synthesized count was matched, and
-  layout adds repair, hold and clock buffers. The tile scan wires from the west-edge ports now carry
-  2,645 planned repeaters, one at every channel between tile columns, which M6's extracted RC and
-  the cells' 320 ps slew limit call for (the plan, Scan wires). Most of the top's other repair
-  buffers come from timing-driven placement's repair on the placement estimate, and chains whose
-  slews stay far under the limit are listed in the plan (Repeater chains).
-- The block's power of 146.58 mW is 0.14 mW under release 1.1's, so there is little room for
-  upsizing at the top. A tile with its scan pins moved west drew 0.05 mW more through a larger
-  clock tree, so the tile was kept as released (run record top-20).
+- The ECO edit lists are generated from the routed layouts and committed, with the checksum of the
+  routed DEF that each came from. A change that moves the routed layout needs make eco-edits
+  before make signoff passes again.
+- The top's list mends hold at the top's own register inputs and output ports. A miss at a tile's
+  input register from the top would need a buffer at the tile's pin, which the list does not make;
+  flat timing fails on it. The clock trim rests on a model fitted to six probe layouts and is held
+  to its prediction within 2 ps.
+- A spare flip-flop must join a leaf of an ungated branch and a chain of that leaf in a metal
+  change. The spare check measures the reach of every kind of spare, not the distance to such a
+  leaf.
+- The block has 480,899 placed cells against about 431,000, and 8,112 spares apart: the
+  synthesized count was matched, and layout adds repair, hold and clock buffers. The tile scan
+  wires from the west-edge ports carry 2,645 planned repeaters, one at every channel between tile
+  columns, which M6's extracted RC and the cells' 320 ps slew limit call for (the plan, Scan wires).
+- The block's power of 146.38 mW is 0.34 mW under release 1.1's, so there is little room for
+  upsizing. A tile's power moved by up to 0.19 mW between layouts of the same netlist, with the size
+  of its clock tree (run record top-24).
 - The last dispatch-bus stage drives all 14 tiles from one register set, about 410 um each way. It
   meets timing.
 - Surviving mutants, the grant order that no top-level run can observe, and the other weaknesses of
