@@ -227,7 +227,8 @@ ECO stage of release 1.3.
        and 17% of the tile's have under 100 and 150 ps.
      - serious
      - The reach is derived from the two-leg detour, 39 + 2.4d to 39 + 3.6d ps, and the D-input
-       census: 20 um in the tile (40 units) and 25 um at the top.
+       census (make slack-census-LEVEL): 20 um in the tile (40 units) and 25 um at the top, for
+       changes on paths with 140 and 180 ps of slack.
      - make check-spares (18.4 um in the tile, 20.2 um at the top, run top-30)
    * - E4
      - A NAND2 and a NOR2 give an AND of three literals, not four.

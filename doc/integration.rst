@@ -568,8 +568,8 @@ Each tile has 40 units spread over its core, the same in all 14 copies, and the 
 centre column, the centre channel and the channels between the tile columns. No logic cell is
 further than 20 um in a tile, or 25 um at the top, in x plus y, from a spare of each kind (make
 check-spares prints the figures and writes them to build/flow/LEVEL/spares.json). A change on a
-path with at least 140 ps of setup slack at SS in a tile, or 160 ps at the top, meets the clock
-with the spares at that reach (the plan, Spare cells). The hand-off netlists name
+path with at least 140 ps of setup slack at SS in a tile, or 180 ps at the top, meets the clock
+and keeps the level's margin with the spares at that reach (the plan, Spare cells). The hand-off netlists name
 every spare, and the final DEF of each level (build/flow/LEVEL/final.def) gives its place.
 
 A metal change is made by the ECO stage of the level on the frozen final layout, with an edit list

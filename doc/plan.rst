@@ -1028,21 +1028,22 @@ Reach, count and pitch
 A spare is useful only where the path that it joins still meets the clock at SS. The path gains
 a detour with two legs, from the logic to the spare and back, and the spare's own gate. A repeated
 line of BUFx2_ASAP7_75t_R stages at SS, on the placement's wire estimate for M2 to M5 (32 ohm and
-0.2 fF a micron), takes 48 ps a stage at 20 um, 72 ps at 40 um and 96 ps at 60 um (make
-clock-line), about 24 ps and 1.2 ps a micron. At 20 ohm a micron, as on the top's M6 and M7, 60 um
+0.2 fF a micron), takes 48 ps a stage at 20 um, 72 ps at 40 um and 96 ps at 60 um (make clock-line
+LINE_CELLS=BUFx2_ASAP7_75t_R LINE_OHM_PER_UM=32 LINE_FF_PER_UM=0.2), about 24 ps and 1.2 ps a
+micron. At 20 ohm a micron, as on the top's M6 and M7, 60 um
 takes 93 ps, because the wire's capacitance and not its resistance sets the delay at these
 lengths. For a spare at distance d, the driver's extra load costs 1.2 ps a micron (2.4 for an x1
 driver), an x1 gate about 15 ps, and the spare driving its way back 24 ps and 1.2 ps a micron:
 39 + 2.4d ps, or 39 + 3.6d ps behind an x1 driver. At 20 um that is 87 to 111 ps, and at 25 um 99
 to 129 ps.
 
-The data inputs of the registers set what a change can spend. In the tile's layout of run
-tile-18, 95% of the 5,745 D inputs have at least 100 ps of setup
-slack at SS and 83% at least 150 ps. At the top (run top-28) 99.3% of the 6,640 have 100 ps and 96%
-have 150 ps. The reach is therefore 20 um in the tile, where a change on a path with 140 ps keeps
-the tile's margin, and 25 um at the top, where one on a path with 160 ps keeps it: no logic cell
-may stand further than that, measured in x plus y, from the nearest spare of each kind. A change
-on a path with less slack takes a spare nearer to it, or is made in the layout.
+The data inputs of the registers set what a change can spend. In the release layouts (runs
+tile-21 and top-31, make slack-census-LEVEL), 94% of the tile's 5,745 D inputs have at least 100 ps
+of setup slack at SS and 81% at least 150 ps, and 97% of the top's 6,640 have 100 ps and 91% have
+150 ps. The reach is 20 um in the tile, where a change on a path with 140 ps keeps the tile's
+27.9 ps margin, and 25 um at the top, where one on a path with 180 ps keeps the top's 50.8 ps: no
+logic cell may stand further than that, measured in x plus y, from the nearest spare of each
+kind. A change on a path with less slack takes a spare nearer to it, or is made in the layout.
 
 A unit covers the cells within its reach, a square turned by 45 degrees. The units are put where
 the logic is, once detailed placement has made it legal: they start at the logic cell farthest
