@@ -134,7 +134,7 @@ LINE_CELLS ?= BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_A
 LINE_LENGTHS ?= 60 120 150 180 240
 LINE_OHM_PER_UM ?= 13
 LINE_FF_PER_UM ?= 0.15
-line_libs = $(foreach vt,L SL,$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz)
+line_libs = $(foreach vt,L R SL,$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz)
 
 .PHONY: clock-line
 clock-line:
@@ -168,3 +168,13 @@ clock-report:
 	    || { tail -20 $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log; exit 1; }; \
 	  grep '^clock ' $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log || { echo "clock-report: nothing at $$corner"; exit 1; }; \
 	done
+
+# setup slack at the registers' data inputs of a level's final layout at SS, in bins
+.PHONY: slack-census-fit_tile slack-census-emsplit
+slack-census-fit_tile slack-census-emsplit: slack-census-%:
+	@mkdir -p $(CHECKS_BUILD)/census
+	@env CENSUS_LIBS="$(call view_libs,$*,SS)" CENSUS_DB=$(FLOW_BUILD)/$*/final.odb CENSUS_SDC=constraints/$*_func.sdc \
+	  CENSUS_SPEF=$(FLOW_BUILD)/$*/final.spef $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_splash scripts/slack_census.tcl \
+	  > $(CHECKS_BUILD)/census/$*.log 2>&1 || { tail -20 $(CHECKS_BUILD)/census/$*.log; exit 1; }
+	@grep '^census' $(CHECKS_BUILD)/census/$*.log
+
