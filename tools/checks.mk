@@ -48,8 +48,9 @@ checks-reset-x-rtl-emsplit: checks-models
 	$(call checks_sim,reset_x/rtl_emsplit,reset_x_emsplit_tb,-f $(CHECKS_MODELS) $(call rtl_files,emsplit) tests/reset_x_emsplit_tb.sv,reset_x emsplit)
 checks-reset-x-synth-fit_tile: checks-models
 	$(call checks_sim,reset_x/synth_fit_tile,reset_x_fit_tile_tb,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/synth.v tests/reset_x_fit_tile_tb.sv,reset_x fit_tile)
+RESET_TOP_SYNTH ?= $(FLOW_BUILD)/emsplit/synth.v
 checks-reset-x-synth-emsplit: checks-models
-	$(call checks_sim,reset_x/synth_emsplit,reset_x_emsplit_tb,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/synth.v $(FLOW_BUILD)/emsplit/synth.v tests/reset_x_emsplit_tb.sv,reset_x emsplit)
+	$(call checks_sim,reset_x/synth_emsplit,reset_x_emsplit_tb,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/synth.v $(RESET_TOP_SYNTH) tests/reset_x_emsplit_tb.sv,reset_x emsplit)
 
 # scan shift through every chain of the stitched netlist, the latest saved stage unless given
 SCAN_STAGE_fit_tile ?= $(call checks_latest,fit_tile,.v)
@@ -178,3 +179,35 @@ slack-census-fit_tile slack-census-emsplit: slack-census-%:
 	  > $(CHECKS_BUILD)/census/$*.log 2>&1 || { tail -20 $(CHECKS_BUILD)/census/$*.log; exit 1; }
 	@grep '^census' $(CHECKS_BUILD)/census/$*.log
 
+# the ECO stage's stop on routing violations: the same edit list on the routed tile, where the stage
+# must pass, and on a copy with an M2 blockage over the connected pin, where it must stop
+STOP_HOME := tests/eco_stop
+STOP_DIR ?= $(CHECKS_BUILD)/eco_stop
+STOP_DB ?= $(FLOW_BUILD)/fit_tile/routed.odb
+STOP_EDITS ?= $(STOP_HOME)/stop.edits
+STOP_TIMEOUT ?= 600
+STOP_ERROR := eco: the routing left violations
+
+# $(call stop_eco,CASE,DB): the stage as the Makefile runs it, into STOP_DIR/CASE
+stop_eco = timeout $(STOP_TIMEOUT) env $(call edit_eco,$(STOP_DIR)/$(1),$(STOP_EDITS),fit_tile) ECO_DB=$(2) \
+  $(PNR_EXE) -exit -no_splash flow/eco.tcl > $(STOP_DIR)/$(1)/eco.log 2>&1
+
+.PHONY: eco-stop
+eco-stop:
+	@rm -rf $(STOP_DIR)/clean $(STOP_DIR)/fault && mkdir -p $(STOP_DIR)/clean $(STOP_DIR)/fault
+	@derived=$$(sed -n 's/^# routed layout //p' $(STOP_EDITS)); actual=$$(sha256sum $(STOP_DB:.odb=.def) | cut -d' ' -f1); \
+	  if [ "$$derived" != "$$actual" ]; then \
+	    echo "eco stop: $(STOP_EDITS) was derived from a routed layout $$derived, and this one is $$actual"; exit 1; fi
+	@env FAULT_DB=$(STOP_DB) FAULT_EDITS=$(STOP_EDITS) FAULT_OUT=$(STOP_DIR)/fault/fault.odb \
+	  $(PNR_EXE) -exit -no_splash $(STOP_HOME)/plant_fault.tcl > $(STOP_DIR)/fault/plant.log 2>&1 \
+	  || { tail -20 $(STOP_DIR)/fault/plant.log; exit 1; }
+	@grep '^fault:' $(STOP_DIR)/fault/plant.log || { echo "eco stop: $(STOP_EDITS) connects no pin, so no fault was planted"; exit 1; }
+	@passed=0; failed=0; \
+	start=$$(date +%s); $(call stop_eco,clean,$(STOP_DB)); status=$$?; \
+	echo "clean: exit $$status in $$(( $$(date +%s) - start )) s"; grep -E '^eco: routing violations' $(STOP_DIR)/clean/eco.log; \
+	if [ $$status -eq 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); tail -5 $(STOP_DIR)/clean/eco.log; fi; \
+	start=$$(date +%s); $(call stop_eco,fault,$(STOP_DIR)/fault/fault.odb); status=$$?; \
+	echo "fault: exit $$status in $$(( $$(date +%s) - start )) s"; grep -E '^eco: routing violations|$(STOP_ERROR)' $(STOP_DIR)/fault/eco.log; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '$(STOP_ERROR)' $(STOP_DIR)/fault/eco.log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); tail -5 $(STOP_DIR)/fault/eco.log; fi; \
+	echo "eco stop: $$passed passed, $$failed failed"; test $$failed -eq 0

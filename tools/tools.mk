@@ -15,16 +15,22 @@ KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # $(call synthesize,LEVEL,MACRO_LIBS,BLACKBOXES)
 define synthesize
-	rm -rf $(FLOW_BUILD)/$(1)/synth && mkdir -p $(FLOW_BUILD)/$(1)/synth/stages $(FLOW_BUILD)/$(1)/synth/reports
-	@echo "gatesyn tools/synth.tcl for $(1)"
-	@SYNTH_TOP=$(1) SYNTH_LIB_DIR=$(KIT_LIB_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MACRO_LIBS="$(2)" \
-	SYNTH_BLACKBOXES="$(3)" SYNTH_FILES=$(FLOW_BUILD)/$(1)/files.f SYNTH_SDC=constraints/$(1)_func.sdc \
-	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_STAGES=$(FLOW_BUILD)/$(1)/synth/stages \
-	SYNTH_REPORT_DIR=$(FLOW_BUILD)/$(1)/synth/reports SYNTH_OUT=$(FLOW_BUILD)/$(1)/synth/synth.v \
-	$(SYNTH_EXE) tools/synth.tcl > $(FLOW_BUILD)/$(1)/synth/synth.log 2>&1 \
-	  || { tail -30 $(FLOW_BUILD)/$(1)/synth/synth.log; exit 1; }
-	@grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(FLOW_BUILD)/$(1)/synth/synth.log
+$(call synthesize_in,$(FLOW_BUILD)/$(1),$(1),$(2),$(3),$(FLOW_BUILD)/$(1)/files.f,constraints/$(1)_func.sdc)
 	cp $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/synth.v
+endef
+
+# $(call synthesize_in,FOLDER,TOP,MACRO_LIBS,BLACKBOXES,FILE_LIST,SDC): the same script on any file list,
+# such as a patched copy of the RTL, into FOLDER/synth
+define synthesize_in
+	rm -rf $(1)/synth && mkdir -p $(1)/synth/stages $(1)/synth/reports
+	@echo "gatesyn tools/synth.tcl for $(2) in $(1)"
+	@SYNTH_TOP=$(2) SYNTH_LIB_DIR=$(KIT_LIB_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MACRO_LIBS="$(3)" \
+	SYNTH_BLACKBOXES="$(4)" SYNTH_FILES=$(5) SYNTH_SDC=$(6) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_STAGES=$(1)/synth/stages \
+	SYNTH_REPORT_DIR=$(1)/synth/reports SYNTH_OUT=$(1)/synth/synth.v \
+	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(1)/synth/synth.log
 endef
 
 # $(call orfs,LEVEL,TARGETS,EXTRA_VARIABLES): steps of the ORFS makefile with laypnr in place of openroad
@@ -74,3 +80,10 @@ tools-present:
 	  command -v $$tool >/dev/null || { echo "missing: $$tool"; exit 1; }; \
 	  echo "$$tool: $$($$tool --version 2>&1 | grep -v generated-by | head -1)"; \
 	done
+
+# $(call spare_map,FOLDER): FOLDER/patch.v mapped onto the spare kinds, those in FOLDER/dont_use.txt left out
+SPARE_MAP_LIBS = $(foreach group,AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz OA_RVT_SS_nldm_211120.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))
+define spare_map
+SPARE_LIBS="$(SPARE_MAP_LIBS)" SPARE_DONT_USE=$(1)/dont_use.txt SPARE_TOP=patch SPARE_RTL=$(1)/patch.v \
+	  SPARE_OUT=$(1)/mapped.v $(SYNTH_EXE) tools/spare_map.tcl > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; exit 1; }
+endef
