@@ -112,7 +112,7 @@ define eco_apply
 	cp $(FLOW_BUILD)/$(1)/eco/eco.odb $(call ORFS_RESULTS,$(1))/6_1_fill.odb
 	cp $(FLOW_BUILD)/$(1)/routed.sdc $(call ORFS_RESULTS,$(1))/6_1_fill.sdc
 	$(call orfs,$(1),do-6_final.sdc do-6_report do-gds)
-	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
+	python3 scripts/gds_dates.py $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds
 	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/final.spef
 	$(call save,$(1),6_final,final)
 	@grep -E '^(before|after|cells added)' $(FLOW_BUILD)/$(1)/eco/changes.txt
@@ -166,15 +166,15 @@ $(1)-route-run:
 	$$(call orfs,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$$(call save,$(1),5_route,route)
 
-$(call stamped,$(1),routed,route,flow/$(1)/config.mk,$(FLOW_BUILD)/$(1)/routed.def)
+$(call stamped,$(1),routed,route,flow/$(1)/config.mk scripts/gds_dates.py,$(FLOW_BUILD)/$(1)/routed.def)
 $(1)-routed-run:
 	$$(call restore,$(1),5_route,route)
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
-	cp $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/routed.gds
+	python3 scripts/gds_dates.py $(call ORFS_RESULTS,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/routed.gds
 	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/routed.spef
 	$$(call save,$(1),6_final,routed)
 
-$(call stamped,$(1),final,routed,flow/eco.tcl flow/extract.tcl $(wildcard flow/$(1)/eco.edits) flow/$(1)/fastroute.tcl $(PNR_NET_ROUTING) $(PNR_ECO_CHECKS),$(FLOW_BUILD)/$(1)/final.def)
+$(call stamped,$(1),final,routed,flow/eco.tcl flow/extract.tcl scripts/gds_dates.py $(wildcard flow/$(1)/eco.edits) flow/$(1)/fastroute.tcl $(PNR_NET_ROUTING) $(PNR_ECO_CHECKS),$(FLOW_BUILD)/$(1)/final.def)
 $(1)-final-run:
 	$$(if $$(wildcard flow/$(1)/eco.edits),$$(call eco_apply,$(1)),$$(call eco_none,$(1)))
 
@@ -474,6 +474,115 @@ eco-hold:
 	  FLAT_TILE_NETLIST=$(FLOW_BUILD)/fit_tile/final.v FLAT_TOP_SPEF=$(EDIT_DIR)/$(EDIT_ROUND)/eco.spef \
 	  FLAT_TILE_SPEF=$(FLOW_BUILD)/fit_tile/final.spef EDIT_TARGET=$(EDIT_HOLD_TARGET) EDIT_CELL=$(EDIT_HOLD_CELL) \
 	  EDIT_OUT=$(EDIT_DIR)/hold-$(EDIT_MODE)$(EDIT_SUFFIX).edits,$(EDIT_DIR)/hold-$(EDIT_MODE)$(EDIT_SUFFIX).log)
+
+# a functional change after release, made in metal on the final top: eco/CHANGE/change.patch on a
+# copy of the sources in build/eco/CHANGE, the copy's vectors and netlist, and the edit list that
+# scripts/spare_patch.py derives from the two netlists, applied by the ECO stage in a second round
+ECO_CHANGE := adjacent_split
+ECO_COPY := build/eco/$(ECO_CHANGE)
+ECO_PATCH := eco/$(ECO_CHANGE)/change.patch
+ECO_EDITS := eco/$(ECO_CHANGE)/eco.edits
+CHANGED := emsplit_$(ECO_CHANGE)
+CHANGE_BUILD := $(FLOW_BUILD)/$(CHANGED)
+
+$(eval $(call stamped,$(CHANGED),copy,,$(ECO_PATCH) design.json $(call rtl_files,emsplit) $(wildcard model/*.py model/*.txt) tests/gen_emsplit.py tests/emsplit_tb.sv scripts/eco_copy.py,$(ECO_COPY)/design.json $(ECO_COPY)/files.f))
+$(CHANGED)-copy-run:
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	cp -r rtl model tests design.json $(ECO_COPY)/
+	patch -p1 -s -d $(ECO_COPY) < $(ECO_PATCH)
+	python3 $(ECO_COPY)/tests/gen_emsplit.py
+	python3 $(ECO_COPY)/tests/gen_emsplit.py --check-release
+	python3 scripts/eco_copy.py --copy $(ECO_COPY) --out $(ECO_COPY)/design.json.out
+	mv $(ECO_COPY)/design.json.out $(ECO_COPY)/design.json
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/design.json > $(ECO_COPY)/files.f
+
+$(eval $(call stamped,$(CHANGED),synth,copy,tools/synth.tcl constraints/emsplit_func.sdc $(SYNTH_LIBS_emsplit),$(CHANGE_BUILD)/synth.v))
+$(CHANGED)-synth-run:
+	$(call synthesize_in,$(ECO_COPY),emsplit,$(SYNTH_LIBS_emsplit),$(SYNTH_BOXES_emsplit),$(ECO_COPY)/files.f,constraints/emsplit_func.sdc)
+	mkdir -p $(CHANGE_BUILD) && cp $(ECO_COPY)/synth/synth.v $(CHANGE_BUILD)/synth.v
+
+# the change's edit list, from the released top's netlist and final layout and the copy's netlist:
+# the logic that differs, mapped onto the spare kinds, again without a kind of which too few spares
+# lie within reach of the changed registers, and placed on free spares
+PATCH_DIR := $(CHANGE_BUILD)/patch
+patch_layout = --layout $(FLOW_BUILD)/emsplit/final.v --def $(FLOW_BUILD)/emsplit/final.def --config flow/emsplit/config.mk \
+  --lef $(FLOORPLAN_LEFS) $(TILE_VIEWS)/fit_tile.lef --liberty $(call view_libs,emsplit,SS) --work $(PATCH_DIR)
+
+.PHONY: eco-patch
+eco-patch: $(FLOW_BUILD)/$(CHANGED)/stamps/synth.done $(FLOW_BUILD)/emsplit/stamps/final.done
+	rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)
+	python3 scripts/spare_patch.py cone --old $(FLOW_BUILD)/emsplit/synth.v --new $(CHANGE_BUILD)/synth.v \
+	  --liberty $(call view_libs,emsplit,SS) --work $(PATCH_DIR) --spare-cells $(call config_value,emsplit,SPARE_CELLS) \
+	  | tee $(PATCH_DIR)/cone.log
+	for round in 1 2 3 4 5 6; do \
+	  $(call spare_map,$(PATCH_DIR)); \
+	  python3 scripts/spare_patch.py budget --old $(FLOW_BUILD)/emsplit/synth.v --mapped $(PATCH_DIR)/mapped.v $(patch_layout) \
+	    > $(PATCH_DIR)/short.txt; status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -eq 6 ]; then echo "eco-patch: no mapping fits the spares"; exit 1; fi; \
+	  echo "eco-patch: mapped again without $$(cat $(PATCH_DIR)/short.txt)"; cat $(PATCH_DIR)/short.txt >> $(PATCH_DIR)/dont_use.txt; \
+	done
+	python3 scripts/spare_patch.py place --old $(FLOW_BUILD)/emsplit/synth.v --mapped $(PATCH_DIR)/mapped.v $(patch_layout) \
+	  --change $(ECO_CHANGE) --out $(ECO_EDITS) | tee $(PATCH_DIR)/place.log
+
+# the second round of the ECO stage: the change's list on the final top, with its closure edits
+$(eval $(call stamped,$(CHANGED),final,synth,$(ECO_EDITS) $(FLOW_BUILD)/emsplit/final.def flow/eco.tcl flow/extract.tcl scripts/gds_dates.py flow/emsplit/fastroute.tcl $(PNR_NET_ROUTING) $(PNR_ECO_CHECKS),$(CHANGE_BUILD)/final.def))
+$(FLOW_BUILD)/$(CHANGED)/stamps/final.in: $(FLOW_BUILD)/emsplit/stamps/final.done
+$(CHANGED)-final-run:
+	rm -rf $(CHANGE_BUILD)/eco && mkdir -p $(CHANGE_BUILD)/eco
+	@derived=$$(sed -n 's/^# final layout //p' $(ECO_EDITS)); actual=$$(sha256sum $(FLOW_BUILD)/emsplit/final.def | cut -d' ' -f1); \
+	  if [ "$$derived" != "$$actual" ]; then \
+	    echo "eco: $(ECO_EDITS) was derived from a final layout $$derived, and this one is $$actual"; exit 1; fi
+	$(call pnr_script,flow/eco.tcl,$(call eco_settings,emsplit) ECO_DB=$(FLOW_BUILD)/emsplit/final.odb ECO_EDITS=$(ECO_EDITS) \
+	  ECO_DIR=$(CHANGE_BUILD)/eco ECO_REPORT=$(CHANGE_BUILD)/eco/changes.txt ECO_OUT=$(CHANGE_BUILD)/eco/eco.odb,$(CHANGE_BUILD)/eco/eco.log)
+	rm -rf $(CHANGE_BUILD)/orfs && mkdir -p $(call CHANGE_RESULTS)
+	cp $(FLOW_BUILD)/emsplit/route.odb $(call CHANGE_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/emsplit/route.sdc $(call CHANGE_RESULTS)/5_route.sdc
+	cp $(CHANGE_BUILD)/eco/eco.odb $(call CHANGE_RESULTS)/6_1_fill.odb
+	cp $(FLOW_BUILD)/emsplit/final.sdc $(call CHANGE_RESULTS)/6_1_fill.sdc
+	$(call orfs,emsplit,do-6_final.sdc do-6_report do-gds,WORK_HOME=$(CURDIR)/$(CHANGE_BUILD)/orfs)
+	python3 scripts/gds_dates.py $(call CHANGE_RESULTS)/6_final.gds $(CHANGE_BUILD)/final.gds
+	cp $(call CHANGE_RESULTS)/6_final.spef $(CHANGE_BUILD)/final.spef
+	cp $(call CHANGE_RESULTS)/6_final.odb $(CHANGE_BUILD)/final.odb
+	cp $(call CHANGE_RESULTS)/6_final.sdc $(CHANGE_BUILD)/final.sdc
+	$(call pnr_script,flow/write_def.tcl,FLOW_DB=$(CHANGE_BUILD)/final.odb FLOW_DEF=$(CHANGE_BUILD)/final.def FLOW_VERILOG=$(CHANGE_BUILD)/final.v,$(CHANGE_BUILD)/final.save.log)
+	@grep -E '^(before|after|cells added)' $(CHANGE_BUILD)/eco/changes.txt
+
+CHANGE_RESULTS = $(CHANGE_BUILD)/orfs/results/asap7/emsplit/base
+
+# the changed top's abstract and timing views, one corner a session as for the released top
+change_views = $(call view_settings,emsplit,$(1)) FLOW_DB=$(CHANGE_BUILD)/final.odb FLOW_SPEF=$(CHANGE_BUILD)/final.spef
+$(eval $(call stamped,$(CHANGED),views,final,flow/write_views.tcl constraints/emsplit_$(view_mode_emsplit).sdc,$(CHANGE_BUILD)/views/emsplit.lef $(CHANGE_BUILD)/views/emsplit_slow.lib $(CHANGE_BUILD)/views/emsplit_fast.lib $(CHANGE_BUILD)/views/emsplit_typical.lib))
+$(FLOW_BUILD)/$(CHANGED)/stamps/views.in: $(FLOW_BUILD)/fit_tile/stamps/views.done
+$(CHANGED)-views-run:
+	mkdir -p $(CHANGE_BUILD)/views
+	$(call pnr_script,flow/write_views.tcl,$(call change_views,SS) FLOW_LIBRARY=emsplit_slow FLOW_LIB=$(CHANGE_BUILD)/views/emsplit_slow.lib FLOW_LEF=$(CHANGE_BUILD)/views/emsplit.lef,$(CHANGE_BUILD)/views/slow.log)
+	$(call pnr_script,flow/write_views.tcl,$(call change_views,FF) FLOW_LIBRARY=emsplit_fast FLOW_LIB=$(CHANGE_BUILD)/views/emsplit_fast.lib,$(CHANGE_BUILD)/views/fast.log)
+	$(call pnr_script,flow/write_views.tcl,$(call change_views,TT) FLOW_LIBRARY=emsplit_typical FLOW_LIB=$(CHANGE_BUILD)/views/emsplit_typical.lib,$(CHANGE_BUILD)/views/typical.log)
+	sed -i '/generated-by: /d' $(CHANGE_BUILD)/views/emsplit.lef $(CHANGE_BUILD)/views/emsplit_*.lib
+	cp $(CHANGE_BUILD)/final.gds $(CHANGE_BUILD)/views/emsplit.gds
+
+# the project's checks on the changed top: reset from X on the copy's RTL and netlist, scan shift
+# through its chains, SLVT share, flat timing, its floorplan and its spares with the used ones apart
+CHANGE_CHECKS_BUILD := build/checks/$(CHANGED)
+change_checks = CHECKS_BUILD=$(CHANGE_CHECKS_BUILD) design_json_emsplit=$(ECO_COPY)/design.json RESET_TOP_SYNTH=$(CHANGE_BUILD)/synth.v \
+  SCAN_NETLIST_emsplit=$(CHANGE_BUILD)/final.v SCAN_STAGE_emsplit=final SLVT_TOP_NETLIST=$(CHANGE_BUILD)/final.v \
+  FLAT_TOP_NETLIST=$(CHANGE_BUILD)/final.v FLAT_TOP_SPEF=$(CHANGE_BUILD)/final.spef
+
+.PHONY: checks-changed check-floorplan-changed check-spares-changed
+checks-changed:
+	@failed=0; for check in checks-reset-x-rtl-emsplit checks-reset-x-synth-emsplit checks-scan-emsplit checks-slvt checks-flat; do \
+	  $(MAKE) --no-print-directory $(change_checks) $$check || failed=$$((failed + 1)); done; \
+	$(MAKE) --no-print-directory check-floorplan-changed check-spares-changed || failed=$$((failed + 1)); \
+	echo "checks of $(CHANGED): $$failed failed"; test $$failed -eq 0
+
+check-floorplan-changed: $(FLOW_BUILD)/$(CHANGED)/stamps/final.done
+	python3 scripts/check_floorplan.py --level emsplit --def $(CHANGE_BUILD)/final.def --config flow/emsplit/config.mk \
+	  --lef $(FLOORPLAN_LEFS) $(TILE_VIEWS)/fit_tile.lef
+
+check-spares-changed: $(FLOW_BUILD)/$(CHANGED)/stamps/final.done
+	python3 scripts/spare_report.py --level emsplit --def $(CHANGE_BUILD)/final.def --config flow/emsplit/config.mk \
+	  --lef $(FLOORPLAN_LEFS) $(TILE_VIEWS)/fit_tile.lef --used $(ECO_EDITS) --json $(CHANGE_BUILD)/spares.json
 
 # the project's own checks beside sign-off
 include tools/checks.mk

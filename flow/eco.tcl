@@ -193,7 +193,12 @@ foreach edit $edits {
             set inst [instance $name]
             set iterm [$inst findITerm $pin]
             set net [$block findNet $net_name]
-            if {$iterm eq "NULL" || $net eq "NULL"} { error "eco: cannot connect $name/$pin to $net_name" }
+            if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
+            # a net that no cell drives yet is the output of a spare that the list puts to use
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+                note "new net $net_name"
+            }
             set old [$iterm getNet]
             held_off [list $inst $net $old] {
                 if {$old ne "NULL"} { $iterm disconnect }

@@ -148,8 +148,20 @@ def farthest(cells, spares):
     return worst, where
 
 
-def survey(level, def_path, config_path, lefs):
+def read_used(path):
+    try:
+        with open(path) as handle:
+            lines = [line.split()[2:] for line in handle if line.startswith("# spares ")]
+    except OSError as error:
+        raise Fault(f"cannot read {path}: {error}")
+    if len(lines) != 1 or not lines[0]:
+        raise Fault(f"{path} has no single '# spares' line naming the spares that it takes")
+    return set(lines[0])
+
+
+def survey(level, def_path, config_path, lefs, used_path=None):
     plan = read_plan(config_path)
+    used = read_used(used_path) if used_path else set()
     masters = read_lef(lefs)
     shapes = read_shapes(lefs)
     for master in plan["cells"] + [plan["tie"]]:
@@ -246,6 +258,13 @@ def survey(level, def_path, config_path, lefs):
             if member == "tie":
                 continue
             master = design["instances"][name][0]
+            if name in used:
+                tied = [pin for pin in shapes[master]["pins"] if connections[name].get(pin) == tie_net]
+                if not any(connections[name].get(pin) for pin in masters[master]["outputs"]) \
+                        and len(tied) == len(shapes[master]["pins"] - masters[master]["outputs"]):
+                    faults["wiring"].append(f"{name} is named as used but is still wired as a spare")
+                expected.update((name, pin) for pin in tied)
+                continue
             for pin in sorted(shapes[master]["pins"]):
                 net = connections[name].get(pin)
                 if pin in masters[master]["outputs"]:
@@ -262,6 +281,10 @@ def survey(level, def_path, config_path, lefs):
             if others:
                 faults["wiring"].append(f"{tie}'s net {tie_net} also reaches {', '.join(others[:4])}"
                                         + (f" and {len(others) - 4} more" if len(others) > 4 else ""))
+
+    spare_names = {name for names in units.values() for name in names.values()}
+    for name in sorted(used - spare_names):
+        faults["wiring"].append(f"{name} is named as used but is no spare of this layout")
 
     # shares
     count_share = 100.0 * spare_cells / cells
@@ -282,7 +305,18 @@ def survey(level, def_path, config_path, lefs):
             faults["reach"].append(f"{cell[2]} is {distance:.1f} um from the nearest {master}, "
                                    f"SPARE_REACH is {plan['reach']:g} um")
 
+    # after a change: the reach that the free spares still give, as a figure for the next change;
+    # the spares stand where they were placed, so the reach above is the release's
+    free_reach = {}
+    if used:
+        for master in kinds:
+            free = [point for point in spares[master] if point[2] not in used]
+            if free and len(free) != len(spares[master]):
+                distance, cell = farthest(logic, free)
+                free_reach[master] = {"um": round(distance, 3), "cell": cell[2], "used": len(spares[master]) - len(free)}
+
     return {"level": level, "def": def_path, "config": config_path, "plan": plan,
+            "used": sorted(used), "free_reach": free_reach,
             "units": len(units), "logic_cells": len(logic),
             "kinds": {master: {"placed": placed[master], "planned": planned[master],
                                "area_um2": round(placed[master] * masters[master]["area"], 3),
@@ -312,6 +346,11 @@ def show(figures):
     print(f"{prefix} farthest of {figures['logic_cells']} logic cells: {worst['cell']} at "
           f"({worst['at'][0]:.1f}, {worst['at'][1]:.1f}), {worst['um']:.1f} um from the nearest {master} "
           f"(SPARE_REACH {plan['reach']:g} um)")
+    if figures.get("used"):
+        print(f"{prefix} {len(figures['used'])} spares used by a change, counted apart: {' '.join(figures['used'])}")
+        for master, free in figures["free_reach"].items():
+            print(f"{prefix}   {master:<24} {free['used']} used, farthest logic cell {free['um']:.1f} um "
+                  f"from a free one ({free['cell']})")
     for category, messages in figures["faults"].items():
         for message in messages[:SHOWN]:
             print(f"{prefix} {category} fault: {message}")
@@ -326,10 +365,11 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--json")
+    parser.add_argument("--used", help="a change's edit list, whose '# spares' line names the spares that it took")
     args = parser.parse_args()
 
     try:
-        figures = survey(args.level, args.def_file, args.config, args.lef)
+        figures = survey(args.level, args.def_file, args.config, args.lef, args.used)
     except (Fault, OSError, ValueError, IndexError) as fault:
         print(f"spares {args.level}: FAIL (cannot run: {fault})")
         figures = {"level": args.level, "def": args.def_file, "config": args.config,
