@@ -40,10 +40,15 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -stages $::env(SYNTH_STAGES)
+# a patched copy is built as the released netlist was, operator by operator, so that its netlist
+# can be proved against the released layout with the change in
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} { set like [list -like $::env(SYNTH_LIKE)] }
+synthesize -stages $::env(SYNTH_STAGES) {*}$like
 
 report_results
 report_cell_usage > $::env(SYNTH_REPORT_DIR)/cells.txt
 report_estimate > $::env(SYNTH_REPORT_DIR)/estimate.txt
 write_register_record $::env(SYNTH_REPORT_DIR)/registers.tsv
+report_choices > $::env(SYNTH_REPORT_DIR)/choices.txt
 write_netlist $::env(SYNTH_OUT)

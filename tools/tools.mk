@@ -19,15 +19,16 @@ $(call synthesize_in,$(FLOW_BUILD)/$(1),$(1),$(2),$(3),$(FLOW_BUILD)/$(1)/files.
 	cp $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/synth.v
 endef
 
-# $(call synthesize_in,FOLDER,TOP,MACRO_LIBS,BLACKBOXES,FILE_LIST,SDC): the same script on any file list,
-# such as a patched copy of the RTL, into FOLDER/synth
+# $(call synthesize_in,FOLDER,TOP,MACRO_LIBS,BLACKBOXES,FILE_LIST,SDC[,CHOICES]): the same script on any file
+# list, such as a patched copy of the RTL, into FOLDER/synth; with CHOICES, the operators are built as the
+# run that wrote that report built them
 define synthesize_in
 	rm -rf $(1)/synth && mkdir -p $(1)/synth/stages $(1)/synth/reports
 	@echo "gatesyn tools/synth.tcl for $(2) in $(1)"
 	@SYNTH_TOP=$(2) SYNTH_LIB_DIR=$(KIT_LIB_DIR) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_MACRO_LIBS="$(3)" \
 	SYNTH_BLACKBOXES="$(4)" SYNTH_FILES=$(5) SYNTH_SDC=$(6) \
 	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_STAGES=$(1)/synth/stages \
-	SYNTH_REPORT_DIR=$(1)/synth/reports SYNTH_OUT=$(1)/synth/synth.v \
+	SYNTH_REPORT_DIR=$(1)/synth/reports SYNTH_OUT=$(1)/synth/synth.v SYNTH_LIKE=$(7) \
 	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^(cells|registers|area|worst slack)' $(1)/synth/synth.log
