@@ -216,7 +216,8 @@ check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_BACKGROUND := \
   function-tile:"signoff run signoff/fit_tile.toml --only $(CI_FUNCTION) --out build/signoff/fit_tile.ci" \
-  function-top:"signoff run signoff/emsplit.toml --only $(CI_FUNCTION) --out build/signoff/emsplit.ci"
+  function-top:"signoff run signoff/emsplit.toml --only $(CI_FUNCTION) --out build/signoff/emsplit.ci" \
+  function-change:"$(MAKE) --no-print-directory $(CHANGED)-copy && signoff run signoff/$(CHANGED).toml --only lock,design,bench --out build/signoff/$(CHANGED).ci"
 
 CI_STEPS := \
   tools:"$(MAKE) --no-print-directory tools-present" \
@@ -273,38 +274,44 @@ ci:
 	test $$failed -eq 0
 
 # every level from the checkout to GDS, the sign-off command on each, then the project's own checks;
-# the top is made in a second make call so that it reads the tile's views that the first one wrote
-# (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)
+# the top is made in a second make call so that it reads the tile's views that the first one wrote,
+# and the changed top in a third, from the released top's final layout. the delivered block is the
+# changed top (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)
+SIGNOFF_CONFIGS := fit_tile emsplit $(CHANGED)
+
 .PHONY: signoff views
 signoff:
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory emsplit-views
+	$(MAKE) --no-print-directory $(CHANGED)-views
 	@failed=0; \
-	for level in fit_tile emsplit; do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan-fit_tile check-floorplan-emsplit check-spares checks checks-flat || failed=1; \
+	$(MAKE) --no-print-directory checks-changed eco-stop || failed=1; \
 	test $$failed -eq 0
 
 # the hand-off views of the block: GDS, LEF, Liberty at each corner, netlists, parasitics, constraints
 HANDOFF ?= build/handoff
 handoff_sdc = FLOW_CORNERS="slow typical fast" FLOW_LIBS_SLOW="$(call view_libs,emsplit,SS)" FLOW_LIBS_TYPICAL="$(call view_libs,emsplit,TT)" \
-  FLOW_LIBS_FAST="$(call view_libs,emsplit,FF)" FLOW_DB=$(FLOW_BUILD)/emsplit/final.odb FLOW_SPEF=$(FLOW_BUILD)/emsplit/final.spef \
+  FLOW_LIBS_FAST="$(call view_libs,emsplit,FF)" FLOW_DB=$(CHANGE_BUILD)/final.odb FLOW_SPEF=$(CHANGE_BUILD)/final.spef \
   FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_SDC=constraints/emsplit_$(1).sdc FLOW_OUT=$(HANDOFF)/emsplit_$(1).sdc
 
 .PHONY: views-handoff views-commit
 views:
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory emsplit-views
+	$(MAKE) --no-print-directory $(CHANGED)-views
 	$(MAKE) --no-print-directory views-handoff
 
 views-handoff:
 	rm -rf $(HANDOFF) $(HANDOFF).logs && mkdir -p $(HANDOFF) $(HANDOFF).logs
-	cp $(FLOW_BUILD)/emsplit/final.gds $(HANDOFF)/emsplit.gds
-	cp $(FLOW_BUILD)/emsplit/views/emsplit.lef $(FLOW_BUILD)/emsplit/views/emsplit_*.lib $(HANDOFF)/
-	cp $(FLOW_BUILD)/emsplit/final.v $(HANDOFF)/emsplit.v
+	cp $(CHANGE_BUILD)/final.gds $(HANDOFF)/emsplit.gds
+	cp $(CHANGE_BUILD)/views/emsplit.lef $(CHANGE_BUILD)/views/emsplit_*.lib $(HANDOFF)/
+	cp $(CHANGE_BUILD)/final.v $(HANDOFF)/emsplit.v
 	cp $(FLOW_BUILD)/fit_tile/final.v $(HANDOFF)/fit_tile.v
-	cp $(FLOW_BUILD)/emsplit/final.spef $(HANDOFF)/emsplit.spef
+	cp $(CHANGE_BUILD)/final.spef $(HANDOFF)/emsplit.spef
 	cp $(FLOW_BUILD)/fit_tile/final.spef $(HANDOFF)/fit_tile.spef
 	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,func),$(HANDOFF).logs/sdc_func.log)
 	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_sdc,shift),$(HANDOFF).logs/sdc_shift.log)
@@ -322,7 +329,7 @@ views-handoff:
 
 # power of a tile and of the top's own cells at TT and SS, with the workload's switching activity
 # from the sign-off run of each level; the tiles and memories count at the top by their Liberty only
-SIGNOFF_RUN_emsplit ?= build/signoff/emsplit
+SIGNOFF_RUN_emsplit ?= build/signoff/$(CHANGED)
 SIGNOFF_RUN_fit_tile ?= build/signoff/fit_tile
 power_settings = POWER_LIBS="$(call view_libs,$(1),$(2))" POWER_NETLIST=$(SIGNOFF_RUN_$(1))/layout/final.v POWER_TOP=$(1) \
   POWER_CORNER=$(2) POWER_SPEF=$(SIGNOFF_RUN_$(1))/parasitics/$(2).spef POWER_SDC=constraints/$(1)_func.sdc \
@@ -340,10 +347,10 @@ views-power:
 # the committed abstract and timing views, refreshed from the layout in the flow's build; sign-off's
 # rebuilt check then holds them to what that layout gives
 views-commit:
-	$(MAKE) --no-print-directory emsplit-views
-	python3 scripts/check_views.py --dir $(FLOW_BUILD)/emsplit/views --top emsplit
-	cp $(FLOW_BUILD)/emsplit/views/emsplit.lef $(FLOW_BUILD)/emsplit/views/emsplit_slow.lib \
-	  $(FLOW_BUILD)/emsplit/views/emsplit_typical.lib $(FLOW_BUILD)/emsplit/views/emsplit_fast.lib views/
+	$(MAKE) --no-print-directory $(CHANGED)-views
+	python3 scripts/check_views.py --dir $(CHANGE_BUILD)/views --top emsplit
+	cp $(CHANGE_BUILD)/views/emsplit.lef $(CHANGE_BUILD)/views/emsplit_slow.lib \
+	  $(CHANGE_BUILD)/views/emsplit_typical.lib $(CHANGE_BUILD)/views/emsplit_fast.lib views/
 
 # spare cells of each level on its final layout, against the plan's figures in its flow settings
 SPARE_DEF_fit_tile ?= $(FLOW_BUILD)/fit_tile/final.def
@@ -491,14 +498,18 @@ $(CHANGED)-copy-run:
 	cp -r rtl model tests design.json $(ECO_COPY)/
 	patch -p1 -s -d $(ECO_COPY) < $(ECO_PATCH)
 	python3 $(ECO_COPY)/tests/gen_emsplit.py
-	python3 $(ECO_COPY)/tests/gen_emsplit.py --check-release
+	for name in beats packets expected sections; do \
+	  cmp tests/cases/emsplit/$$name.hex $(ECO_COPY)/tests/cases/emsplit/$$name.hex || exit 1; done
+	python3 $(ECO_COPY)/tests/gen_emsplit.py --check-release tests/cases/emsplit
 	python3 scripts/eco_copy.py --copy $(ECO_COPY) --out $(ECO_COPY)/design.json.out
 	mv $(ECO_COPY)/design.json.out $(ECO_COPY)/design.json
 	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_COPY)/design.json > $(ECO_COPY)/files.f
 
-$(eval $(call stamped,$(CHANGED),synth,copy,tools/synth.tcl constraints/emsplit_func.sdc $(SYNTH_LIBS_emsplit),$(CHANGE_BUILD)/synth.v))
+# the copy is synthesized by the same script, with its operators built as in the released netlist
+$(eval $(call stamped,$(CHANGED),synth,copy,tools/synth.tcl constraints/emsplit_func.sdc $(SYNTH_LIBS_emsplit) $(FLOW_BUILD)/emsplit/synth/reports/choices.txt,$(CHANGE_BUILD)/synth.v))
+$(FLOW_BUILD)/$(CHANGED)/stamps/synth.in: $(FLOW_BUILD)/emsplit/stamps/synth.done
 $(CHANGED)-synth-run:
-	$(call synthesize_in,$(ECO_COPY),emsplit,$(SYNTH_LIBS_emsplit),$(SYNTH_BOXES_emsplit),$(ECO_COPY)/files.f,constraints/emsplit_func.sdc)
+	$(call synthesize_in,$(ECO_COPY),emsplit,$(SYNTH_LIBS_emsplit),$(SYNTH_BOXES_emsplit),$(ECO_COPY)/files.f,constraints/emsplit_func.sdc,$(FLOW_BUILD)/emsplit/synth/reports/choices.txt)
 	mkdir -p $(CHANGE_BUILD) && cp $(ECO_COPY)/synth/synth.v $(CHANGE_BUILD)/synth.v
 
 # the change's edit list, from the released top's netlist and final layout and the copy's netlist:
@@ -561,6 +572,21 @@ $(CHANGED)-views-run:
 	$(call pnr_script,flow/write_views.tcl,$(call change_views,TT) FLOW_LIBRARY=emsplit_typical FLOW_LIB=$(CHANGE_BUILD)/views/emsplit_typical.lib,$(CHANGE_BUILD)/views/typical.log)
 	sed -i '/generated-by: /d' $(CHANGE_BUILD)/views/emsplit.lef $(CHANGE_BUILD)/views/emsplit_*.lib
 	cp $(CHANGE_BUILD)/final.gds $(CHANGE_BUILD)/views/emsplit.gds
+
+# setup at SS and hold at FF of the paths that the change rewires, on the released top and on the
+# changed one (the extraction of each one's ECO round): the next state of the split bit, the new
+# flip-flop's data and scan input, and the scan input behind it
+CHANGE_PINS := u_collect.res_data[7]$$_DFF_P_/D spare_0_0/D spare_0_0/SI u_config.threshold_value[5]$$_DFF_P_/SI
+change_paths = PATHS_LIBS_SLOW="$(call view_libs,emsplit,SS)" PATHS_LIBS_FAST="$(call view_libs,emsplit,FF)" \
+  PATHS_SDC=constraints/emsplit_func.sdc PATHS_PINS='$(CHANGE_PINS)'
+
+.PHONY: change-paths
+change-paths: $(FLOW_BUILD)/$(CHANGED)/stamps/final.done
+	$(call pnr_script,scripts/change_paths.tcl,$(change_paths) PATHS_DB=$(FLOW_BUILD)/emsplit/final.odb \
+	  PATHS_SPEF=$(FLOW_BUILD)/emsplit/eco/eco.spef PATHS_REPORT=$(CHANGE_BUILD)/paths-released.txt,$(CHANGE_BUILD)/paths-released.log)
+	$(call pnr_script,scripts/change_paths.tcl,$(change_paths) PATHS_DB=$(CHANGE_BUILD)/final.odb \
+	  PATHS_SPEF=$(CHANGE_BUILD)/eco/eco.spef PATHS_REPORT=$(CHANGE_BUILD)/paths-changed.txt,$(CHANGE_BUILD)/paths-changed.log)
+	@sed 's/^/released /' $(CHANGE_BUILD)/paths-released.txt; sed 's/^/changed /' $(CHANGE_BUILD)/paths-changed.txt
 
 # the project's checks on the changed top: reset from X on the copy's RTL and netlist, scan shift
 # through its chains, SLVT share, flat timing, its floorplan and its spares with the used ones apart

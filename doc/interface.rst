@@ -203,8 +203,24 @@ A layer of count n therefore takes 1 + ceil(n / 2) beats, and a cluster packet t
 
 A configuration packet has nine payload beats. Beat l (0 to 7) holds the Gaussian width of layer l
 in bits 31:0 and the layer's position along the shower direction in bits 63:32, both binary32.
-The ninth beat holds the split threshold, binary32, in bits 31:0. The values take effect for every
-cluster admitted after the configuration packet's last beat.
+The ninth beat holds the split threshold, binary32, in bits 31:0, and the split rule in bit 32.
+Bits 63:33 of the ninth beat are unused. The values take effect for every cluster admitted after
+the configuration packet's last beat.
+
+.. list-table:: Split rule
+   :header-rows: 1
+
+   * - Bit 32
+     - A cluster is split when
+   * - 0
+     - at least two layers favour two photons (any two bits of the two-photon layer mask)
+   * - 1
+     - two adjacent layers l and l + 1 both favour two photons (two neighbouring bits of the mask)
+
+Configuration written for the block before the rule existed sends 0 in bit 32, because unused
+fields are sent as zero, and so keeps the first rule. The split rule was added as a metal change
+of release 1.3, whose RTL is the base. The change stands as a patch in eco/adjacent_split, which
+make applies to a copy of the sources (Plan, Late changes).
 
 .. list-table:: Configuration after reset
    :header-rows: 1
@@ -217,6 +233,8 @@ cluster admitted after the configuration packet's last beat.
      - l as binary32 (0.0, 1.0, ... 7.0)
    * - threshold, split threshold
      - 0.6 (0x3F19999A)
+   * - split rule
+     - 0, at least two layers
 
 A configuration header waits at the head of the input queue until every cluster slot is free, so that every
 cluster is processed under one configuration. The configuration is never changed while a cluster
@@ -239,7 +257,8 @@ and sets format_error in that cluster's result word.
   is taken as the header of a new packet.
 
 A malformed configuration packet (cs_last early or missing, or cs_first inside it) writes the
-beats that arrived, in order, and ends as a cluster packet would. Beats after reset are discarded
+beats that arrived, in order, and ends as a cluster packet would. A packet that ends before its
+ninth beat therefore leaves the threshold and the split rule as they were. Beats after reset are discarded
 until a beat with cs_first, because the clusterizer may be in the middle of a packet.
 
 Admission and slots
@@ -461,8 +480,11 @@ Otherwise the straight line x = x0 + tx z, y = y0 + ty z is fitted by weighted l
    x0  = fma(b2, r, +0)
 
 ty and y0 follow with Swy and Swzy in place of Swx and Swzx. A zero determinant (every layer at
-one position) gives r = 0 and therefore a zero axis. The cluster is split when at least two
-layers that are not degenerate favour two photons.
+one position) gives r = 0 and therefore a zero axis. Under split rule 0 the cluster is split when
+at least two layers that are not degenerate favour two photons. Under rule 1 it is split when two
+adjacent layers l and l + 1, neither of them degenerate, favour two photons. A degenerate layer
+never favours two photons, so two layers on either side of one are not adjacent. The rule changes
+only the split bit, and the two-photon layer mask is the same under both.
 
 Result word
 -----------
@@ -487,7 +509,7 @@ Result word
    * - 15:8
      - two-photon layer mask, bit l set when layer l favours two photons
    * - 7
-     - split
+     - split, under the split rule of the configuration
    * - 6
      - few_layers, fewer than two layers entered the axis fit
    * - 5

@@ -318,11 +318,12 @@ def check(level, design, settings, sizes, legal, faults, notes):
                 driver[name] = inst
             if pin == "SI":
                 loads[name].append((inst, pin))
-    # a chain may reach its scan output through one buffer
+    # a chain may pass buffers and inverters: those behind ports, and on a routed layout the hold
+    # buffers and the inverter pairs of repair
     buffer_out = {}
     for name, net in design["nets"].items():
         for inst, pin in net["pins"]:
-            if pin == "Y" and components.get(inst, {}).get("master", "").startswith("BUF"):
+            if pin == "Y" and re.match(r"(BUF|INV|CKINV|HB)", components.get(inst, {}).get("master", "")):
                 buffer_out[inst] = name
     buffer_in = defaultdict(list)
     for name, net in design["nets"].items():
@@ -334,7 +335,8 @@ def check(level, design, settings, sizes, legal, faults, notes):
             if pin == "A" and inst in buffer_out:
                 ports = [p for i, p in design["nets"][buffer_out[inst]]["pins"] if i == "PIN" and p.startswith("scan_out")]
                 loads[name].extend(("PIN", port) for port in ports)
-    flops = {n for n, c in components.items() if c["master"].startswith("SDFH") and not SPARE.match(unescape(n))}
+    flops = {n for n, c in components.items() if c["master"].startswith("SDFH")}
+    spare_flops = {n for n in flops if SPARE.match(unescape(n))}
     plain = [n for n, c in components.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     if plain:
         faults.append(f"{len(plain)} flops or latches without scan, such as {unescape(plain[0])}")
@@ -392,7 +394,10 @@ def check(level, design, settings, sizes, legal, faults, notes):
         notes.append(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
         if max(lengths) > CHAIN_PLANNED:
             notes.append(f"the longest chain is over the planned {CHAIN_PLANNED}")
-    missing = flops - chained
+    linked = sorted(unescape(n) for n in spare_flops & chained)
+    if linked:
+        notes.append(f"spare flip-flops linked into chains by a change: {', '.join(linked)}")
+    missing = flops - chained - spare_flops
     if lengths and missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {unescape(sorted(missing)[0])}")
 

@@ -2,8 +2,10 @@
 """Design file of a patched copy of the sources, with its paths taken from the project's root.
 
 The copy's own design.json names its files relative to the copy. The sign-off command and the
-bench run from the project's root, so every file and data folder, and every bench argument of the
-form +NAME=tests/..., is prefixed with the copy's folder.
+bench run from the project's root, so the sources, the bench and the model are taken from the
+copy. A data folder or a bench argument of the form +NAME=tests/... names the project's own folder
+where the project holds one (the release's vectors, which the bench reads as they stand), and the
+copy's where only the copy has it.
 """
 
 import argparse
@@ -31,10 +33,13 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [moved(path) for path in bench["files"]]
-    bench["data"] = [moved(path) for path in bench["data"]]
+    def data(path):
+        return path if os.path.exists(path) else moved(path)
+
+    bench["data"] = [data(path) for path in bench["data"]]
     pattern = re.compile(r"(\+\w+=)(tests/\S*)")
     for name, arguments_line in bench["plusargs"].items():
-        bench["plusargs"][name] = pattern.sub(lambda match: match.group(1) + moved(match.group(2)), arguments_line)
+        bench["plusargs"][name] = pattern.sub(lambda match: match.group(1) + data(match.group(2)), arguments_line)
     design["model"] = moved(design["model"])
 
     with open(arguments.out, "w") as handle:
