@@ -211,3 +211,31 @@ eco-stop:
 	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '$(STOP_ERROR)' $(STOP_DIR)/fault/eco.log; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); tail -5 $(STOP_DIR)/fault/eco.log; fi; \
 	echo "eco stop: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# release 1.3's testbench and vectors as they stand, every run of it, on the changed top's patched RTL
+# and on its final netlist; then the change's own run on the released netlist, where it must fail
+RELEASE_BENCH_RUNS := workload config backpressure frame reset degenerate admission random1 random2 random3 order
+RELEASE_BENCH_BUILD := $(CHECKS_BUILD)/release_bench
+release_bench_files_rtl = -f $(CHECKS_MODELS) $$(cat $(ECO_COPY)/files.f)
+release_bench_files_netlist = -f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/final.v $(CHANGE_BUILD)/final.v
+
+# $(call bench_sim,LOG,FILES,ARGUMENTS): one run; exit 0 and BENCH PASS are both needed
+bench_sim = timeout $(CHECKS_TIMEOUT) $(SIM_EXE) sim --top emsplit_tb --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+  --seed $(CHECKS_SEED) -nospecify $(2) $(3) > $(1) 2>&1 && grep -q '^BENCH PASS' $(1)
+
+.PHONY: checks-release-bench
+checks-release-bench: checks-models
+	@mkdir -p $(RELEASE_BENCH_BUILD)
+	@failed=0; for form in rtl netlist; do for run in $(RELEASE_BENCH_RUNS); do \
+	  arguments=$$(python3 -c 'import json,sys; print(json.load(open("design.json"))["bench"]["plusargs"][sys.argv[1]])' $$run); \
+	  files="$$(if [ $$form = rtl ]; then echo $(release_bench_files_rtl); else echo $(release_bench_files_netlist); fi)"; \
+	  log=$(RELEASE_BENCH_BUILD)/$$form-$$run.log; \
+	  if $(call bench_sim,$$log,$$files tests/emsplit_tb.sv,$$arguments); then echo "release bench $$form $$run: pass"; \
+	  else echo "release bench $$form $$run: FAIL, log $$log"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	log=$(RELEASE_BENCH_BUILD)/released-split.log; \
+	if $(call bench_sim,$$log,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/final.v $(FLOW_BUILD)/emsplit/final.v $(ECO_COPY)/tests/emsplit_tb.sv,+test=split +split_vectors=$(ECO_COPY)/tests/cases/emsplit_split); then \
+	  echo "change's split run on the released netlist: passed, so it cannot tell the rules apart"; failed=$$((failed + 1)); \
+	elif grep -q 'BENCH FAIL' $$log; then echo "change's split run on the released netlist: fails, as it must ($$(grep -c -i error $$log) error lines)"; \
+	else echo "change's split run on the released netlist: ended without a verdict, log $$log"; failed=$$((failed + 1)); fi; \
+	echo "release bench: $$failed failed"; test $$failed -eq 0
