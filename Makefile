@@ -589,7 +589,8 @@ change-paths: $(FLOW_BUILD)/$(CHANGED)/stamps/final.done
 	@sed 's/^/released /' $(CHANGE_BUILD)/paths-released.txt; sed 's/^/changed /' $(CHANGE_BUILD)/paths-changed.txt
 
 # the project's checks on the changed top: reset from X on the copy's RTL and netlist, scan shift
-# through its chains, SLVT share, flat timing, its floorplan and its spares with the used ones apart
+# through its chains, SLVT share, flat timing, release 1.3's bench on the changed RTL and netlist, its
+# floorplan and its spares with the used ones apart
 CHANGE_CHECKS_BUILD := build/checks/$(CHANGED)
 change_checks = CHECKS_BUILD=$(CHANGE_CHECKS_BUILD) design_json_emsplit=$(ECO_COPY)/design.json RESET_TOP_SYNTH=$(CHANGE_BUILD)/synth.v \
   SCAN_NETLIST_emsplit=$(CHANGE_BUILD)/final.v SCAN_STAGE_emsplit=final SLVT_TOP_NETLIST=$(CHANGE_BUILD)/final.v \
@@ -597,7 +598,7 @@ change_checks = CHECKS_BUILD=$(CHANGE_CHECKS_BUILD) design_json_emsplit=$(ECO_CO
 
 .PHONY: checks-changed check-floorplan-changed check-spares-changed
 checks-changed:
-	@failed=0; for check in checks-reset-x-rtl-emsplit checks-reset-x-synth-emsplit checks-scan-emsplit checks-slvt checks-flat; do \
+	@failed=0; for check in checks-reset-x-rtl-emsplit checks-reset-x-synth-emsplit checks-scan-emsplit checks-slvt checks-flat checks-release-bench; do \
 	  $(MAKE) --no-print-directory $(change_checks) $$check || failed=$$((failed + 1)); done; \
 	$(MAKE) --no-print-directory check-floorplan-changed check-spares-changed || failed=$$((failed + 1)); \
 	echo "checks of $(CHANGED): $$failed failed"; test $$failed -eq 0

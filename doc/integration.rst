@@ -510,7 +510,11 @@ beat. Beats are discarded until one with cs_first.
 
 Reset restores the configuration given in the Interface document (Configuration after reset). A
 configuration packet must follow every reset whose use needs other values, and it takes effect for
-every cluster admitted after its last beat. frame_error is cleared by the reset, and the first
+every cluster admitted after its last beat. Bit 32 of its ninth beat selects the split rule: 0
+splits a cluster when any two layers favour two photons, as before release 1.4, and 1 only when two
+adjacent layers do. The rule is 0 after reset, and configuration software written for release 1.3
+sends 0 there, since it sends unused fields as zero. Only the split bit (bit 7) of the result word
+depends on the rule. frame_error is cleared by the reset, and the first
 frame marker after it only loads the frame count.
 
 Test
@@ -519,8 +523,8 @@ Test
 Every flip-flop of the block is a scan flip-flop. There are 258 chains at the ports, scan_in[i]
 to scan_out[i]: 17 in each of the 14 tiles and 20 through the top's own registers. They hold 333
 to 339 flip-flops each, and a chain inverts its data when it holds an odd number of them, because
-the scan cells have only an inverting output (134 of the 258, in the top-21 final netlist, as make
-checks-scan lists them).
+the scan cells have only an inverting output (make checks-scan lists them). The split rule's
+flip-flop joined chain 249, which now holds 335 flip-flops and inverts.
 
 Scan shifts with scan_en high at up to 100 MHz, which is the shift mode of the constraints (10 ns,
 with 4 ns outside the block on every port). scan_en needs about 1.6 ns of setup at SS, so the
@@ -581,9 +585,20 @@ layout's own closure only. A change in the tile is made once in the tile's layou
 GDS are then built again and every copy takes it, so the top is timed again with the new views.
 
 A spare flip-flop joins the clock tree by a disconnect of its clock input from the tie net and a
-connect to the nearest leaf net of an ungated branch (clknet_leaf_* below no clock gate). Its scan
-input, output and scan enable join a chain of the same leaf in the same way, by cutting one link of
-the chain, so that the block stays full scan and the new links need no hold buffer.
+connect to a leaf net: of an ungated branch (clknet_leaf_* below no clock gate) for a register that
+loads in every cycle, or of the clock gate under which the new register must load, as the split
+rule's does. Its scan input, output and scan enable join a chain of the same leaf in the same way,
+by cutting one link of the chain, so that the block stays full scan and the new links need no hold
+buffer.
+
+Release 1.4 is the first such change, the split rule (eco/adjacent_split). It takes eight spares of
+the top: the flip-flop spare_0_0, which holds the rule under the threshold's clock gate and sits in
+chain 249, and seven gates (spare_0_6, spare_16_6, spare_16_8, spare_16_10, spare_40_6,
+spare_40_8 and spare_60_8) in front of the split bit's register. No cell was added, removed, moved
+or resized, so the base layers are those of release 1.3. The wiring of 25 nets changed on M1 to M7
+and the cuts V1 to V6, and M8, M9, V7 and V8 are unchanged, so a chip that holds release 1.3 takes
+release 1.4 with new masks for M1 to M7 and V1 to V6 only. The tiles are unchanged. The block's
+ports, pins, outline and supply grid are those of release 1.3.
 
 Estimates
 ---------

@@ -1175,3 +1175,143 @@ make applies to a copy of the frozen design for its netlist and proof, its edit 
 and disconnect lines on the spares, and its own sign-off configuration with the same limits, a
 [frozen] table and its own targets. It runs the same stage on the frozen final layout, and the
 frozen design's scripts and lists stay as they are.
+
+Functional changes
+~~~~~~~~~~~~~~~~~~
+
+make emsplit_adjacent_split-copy applies the patch to a copy of the sources in build/eco/NAME and
+makes the copy's vectors, and make emsplit_adjacent_split-synth synthesizes the copy with the same
+script as the frozen design. The copy's operators are built as the frozen netlist built them (the
+synthesis report of its choices), so the two netlists differ only where the RTL does, and the
+changed netlist can be proved against the changed layout. That netlist is the change's files.synth.
+
+make eco-patch derives the edit list (scripts/spare_patch.py). The two netlists share the names of
+their registers, ports and blocks, and few gate or net names, so nets are matched by function: both
+are simulated on the same 1,024 random values of every register, port and block output, and a net
+of the changed netlist whose values equal those of a frozen net already exists in the layout. A
+register whose next state differs, and any new register, is part of the change. A changed next
+state that reads a new register is taken apart on it. With the new register at its reset value the
+next state must equal the frozen one, which stays as it is, and the logic to build is the next
+state with the register at 1 (the extension). The two are joined by one spare gate on the
+register's QN. The extension's fan-in is followed back to existing nets, mapped onto the spare
+kinds by synthesis, and mapped again without a kind of which fewer spares lie within the reach of
+the changed register than the mapping takes. Each gate goes on the free spare of its kind that is
+nearest to all the existing nets that it joins, gates that join only new nets go beside the gates
+that they feed, and the script stops if a spare stands further than the reach from a net that it
+joins. A new register goes on the free spare flip-flop nearest to the flip-flops of its clock gate,
+on the leaf net that drives them, and into their chain. The list carries the checksum of the
+frozen final DEF, and make emsplit_adjacent_split-final runs the stage on the frozen final layout
+with that list.
+
+Split rule
+~~~~~~~~~~
+
+The split rule (Interface, Configuration) is the first such change, eco/adjacent_split. Its RTL
+change is one register beside the threshold, loaded under the threshold's clock gate and reset to
+0, and a select of the split bit between the frozen rule and the adjacent rule. make eco-patch
+finds three changed register inputs: the next state of u_collect.res_data[7] (the split bit) and
+the data and clock of the new register.
+
+* The new register's next state, the configuration's bit 32 under reset, exists already: it is the
+  next state of bit 0 of every layer position (z[l] is reset to a whole number, whose bit 0 is 0),
+  net _20666_. The register goes on spare_0_0, 10.0 um from that net, and its clock on
+  clknet_0__08191_, the leaf below the threshold's clock gate, 1.6 um away. It loads exactly when
+  the threshold does and is reset with it. Its chain is the threshold's: the link from
+  threshold_value[21] to threshold_value[5] is cut and the new flip-flop put into it, with its scan
+  enable on that leaf's scan_en net. That chain (scan_in[249]) grows from 334 to 335 flip-flops,
+  and since every stage inverts it now inverts end to end. The scan check names the chain, its
+  length and its inversion, and shifts through it (Test).
+* The split bit's extension, the adjacent rule, is seven gates in the changed netlist between nine
+  existing nets, which are terms of the frozen rule's count of mask bits. Mapped onto the spares it
+  took four AO21, and three lie within 25 um of the split bit's register, so it was mapped again
+  without AO21: one AO22, two OA21 and three OR2. An adjacent pair is two mask bits, so the
+  extension implies the frozen rule, and the join is an OA21 (split = frozen and (QN or extension)).
+
+.. list-table:: Spares taken by the split rule (run top-32, make eco-patch)
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Joins
+     - Farthest existing net
+   * - spare_0_0
+     - SDFHx1, the rule
+     - clknet_0__08191_, _20666_, the chain
+     - 10.0 um
+   * - spare_16_6
+     - OR2x2
+     - two terms
+     - 7.7 um
+   * - spare_16_10
+     - AO22x1
+     - three terms and the OR2
+     - 5.6 um
+   * - spare_16_8
+     - OA21x2
+     - three terms
+     - 5.0 um
+   * - spare_40_8
+     - OA21x2
+     - three terms
+     - 12.1 um
+   * - spare_0_6, spare_40_6
+     - OR2x2
+     - new nets only
+     - 
+   * - spare_60_8
+     - OA21x2, the join
+     - the frozen next state _13320_, the rule's QN
+     - 22.0 um
+
+.. list-table:: Slack of the changed paths (make change-paths, on each layout's ECO extraction)
+   :header-rows: 1
+
+   * - End
+     - Setup at SS, frozen
+     - Setup at SS, changed
+     - Hold at FF, frozen
+     - Hold at FF, changed
+   * - u_collect.res_data[7] D
+     - +284.8 ps
+     - +200.5 ps
+     - +41.4 ps
+     - +60.7 ps
+   * - spare_0_0 D
+     - 
+     - +565.1 ps
+     - 
+     - +57.8 ps
+   * - spare_0_0 SI
+     - 
+     - +865.3 ps
+     - 
+     - +34.5 ps
+   * - u_config.threshold_value[5] SI
+     - +866.3 ps
+     - +860.7 ps
+     - +34.2 ps
+     - +36.1 ps
+
+The split bit's setup falls by 84 ps and stays far above the top's margin, and its earliest path is
+now from the rule's register. The new paths are timed at full speed with no exception.
+
+The stage routes the 25 touched nets again: the nine tapped terms, _13320_, _20666_, the leaf, the
+cut link's nets, the four units' tie nets and the eight new nets. Every other net keeps its wiring
+and every cell, fill included, its place. The router puts the new wire on M1 to M7, and M8, M9 and
+the cuts V7 and V8 are unchanged, so these are the masks that the change leaves. Keeping the new
+wire on M2 and M3, which the change needs, did not succeed in the router's incremental mode: a limit
+on the touched nets' layers, taking M4 to M7 out of the global router's capacity, and detailed
+routing without timing or with the nets first all left new wire on M4 to M7, and a top routing
+layer of M3 reroutes every net that has wire above it (run record top-32). The layers that the
+change rewires are therefore M1 to M7 and V1 to V6.
+
+After a change the spare check (make check-spares-changed) takes the change's list, whose first
+lines name the spares that it took, and counts those apart. It still holds the placed units, the
+counts and the area share, since these are base layers. It holds every spare that the list does
+not name to the tie wiring of the plan, and fails on a spare rewired without being named, or named
+while still tied. The reach is measured on all spares, used or not, because no spare has moved, and
+is the release's. The reach that the free spares still give is reported for each kind that the
+change used, for the next change: near the split bit's register the nearest free OA21 and OR2 are
+now up to 39.1 and 36.4 um away, so a later change there takes spares from farther units or is made
+in the layout. On a layout without a list the check is as strict as before, and it fails on the
+changed layout when the list is not given.

@@ -537,6 +537,13 @@ def main():
         if chain["length"] > LIMIT:
             faults.append(f"{chain['out']} holds {chain['length']} flops, over {LIMIT}")
 
+    # a spare flip-flop that a metal change linked into a chain, and what it did to that chain
+    for number, chain in enumerate(chains):
+        for flop in chain["flops"]:
+            if SPARE.match(flop):
+                print(f"scan chains: chain {number} ({chain['in']} to {chain['out']}) holds the spare {flop}, "
+                      f"linked in by a change: {chain['length']} flops, {'inverting' if chain['invert'] else 'not inverting'}")
+
     sources = [chain["in"] for chain in chains]
     for source in sorted(set(sources)):
         if sources.count(source) > 1:
