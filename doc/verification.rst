@@ -56,6 +56,19 @@ What is run
    * - SLVT share of the final netlists of both levels and the block
      - make checks-slvt
      - make signoff
+   * - the change's bench (12 runs, the release's 11 and the split run) on the patched copy
+     - signoff run signoff/emsplit_adjacent_split.toml --only lock,design,bench
+     - CI
+   * - the change's coverage, mutants and gate-level runs, and every check above on the changed top
+     - signoff run signoff/emsplit_adjacent_split.toml, make checks-changed
+     - make signoff
+   * - release 1.3's bench and vectors, as they stand, on the changed RTL and final netlist, and
+       the split run on the released netlist, which must fail
+     - make checks-release-bench
+     - make signoff
+   * - the ECO stage's stop on a routing violation, on a tile with a planted blockage
+     - make eco-stop
+     - make signoff
 
 Tile unit benches
 -----------------
@@ -171,6 +184,36 @@ the tiles then request in one cycle, in reverse order or at random, through two 
 each way as at the top. 35 of its 80 grants pass over a lower-numbered tile's request. A copy of
 collect that grants by tile number failed it at its first grant.
 
+Split rule
+----------
+
+The split rule (Interface, Configuration) is a change of release 1.3 made in metal, and its bench,
+model and generator change with it in the patch eco/adjacent_split/change.patch. The copy's
+generator writes release 1.3's vectors again, which make compares byte for byte with the committed
+ones, and a split section of its own into tests/cases/emsplit_split. The patched bench reads the
+release's vectors for its 11 runs as before, and the split run reads the split section from the
+folder given by +split_vectors. gen_emsplit.py --check-release lists every configuration packet of
+a vector set whose ninth beat sets bit 32. No case of release 1.3 does (12 configuration packets,
+nine of them with a ninth beat), so the release's runs see rule 0 throughout.
+
+The split section holds 24 packets and 19 clusters, all under the default width, position and
+threshold, so that a cluster's two-photon layer mask is the same under both rules and only the
+split bit differs. Each cluster's layers are drawn again until the model gives the mask that the
+case needs. The section covers both rules, a rule change sent behind two clusters still in the
+block with more queued behind it, the pairs 0-1 to 6-7 each alone, two layers that are not
+adjacent, a degenerate layer between two that favour two photons, two malformed configurations
+that end before their ninth beat and leave the rule at 1, a reset in traffic with the rule at 1
+(the rule is 0 after it), and ninth beats with random bits 63:33 and one extra beat after the
+ninth that sets bit 32. Eight of the clusters split under one rule and not under the other.
+
+The split run failed on the RTL of release 1.3 and on 14 copies of the changed RTL, each with one
+fault in the new logic: the rule stuck at 0 or at 1, not reset, loaded on every configuration
+beat, taken from bit 33, only ever set, pairs taken two layers apart, and each of the seven pairs
+dropped in turn. It passed on the changed RTL, and the 11 runs of release 1.3 gave the same results
+as before. make checks-release-bench runs release 1.3's bench file and vectors as they stand, all
+11 runs, on the changed RTL and on the changed top's final netlist in the simulator, and the split
+run on the released final netlist, where it fails (5 errors).
+
 Floorplan check
 ---------------
 
@@ -246,8 +289,18 @@ The ECO stage checks its own result: it stops on a routing or antenna violation,
 dead end in the wiring, and when its edit list was derived from another routed layout than the one
 it is given (shown on a list with a changed checksum, run record top-24). make eco-edits times the
 clock trim on the trimmed layout and stops when flat skew or the leaves' spread is more than 2 ps
-from the prediction (shown on a prediction lowered by 5 ps). A stop on a routing violation has not
-been seen, because no run left one.
+from the prediction (shown on a prediction lowered by 5 ps). make eco-stop shows the stop on a
+routing violation: it runs the stage on the routed tile with a one-line list that connects a spare
+buffer's input to a nearby flip-flop's output, where it passes, and on a copy of that tile with an
+M2 blockage planted over the spare (tests/eco_stop/plant_fault.tcl), where every way into the
+input pin lands on the blockage. The router ends with one short against the blockage, and the
+stage stops (about 10 s a case). The antenna half of the stop cannot fire on this kit, because
+ASAP7's LEF has no antenna rules, so check_antennas finds nothing on any layout.
+
+After a metal change, make check-spares-changed gives the spare check the change's edit list. The
+spares that its first lines name are counted apart and the others held to the plan's wiring (Plan,
+Split rule). On the changed top without the list the check fails on the rewired spares (21
+wiring faults), and a spare named by the list but still tied fails it too.
 
 Known weaknesses
 ----------------
@@ -263,8 +316,18 @@ These were found by probes and by reasoning, and are not closed.
 * The clock trim rests on a fitted model of each cell's shift on each leaf, over six probe layouts.
   Its prediction is checked on the trimmed layout within 2 ps, but a leaf and cell that no probe
   tried can still be off by more before that check (row E7).
-* The ECO stage's stop on a routing violation has not fired in any run, and the stage's GDS did not
-  repeat byte for byte across two runs, while its DEF did.
+* The router keeps no layer limit for the nets that a metal change touches in its incremental
+  mode, so the split rule rewired M1 to M7 where M2 and M3 would have served (Plan, Split rule).
+* scripts/spare_patch.py matches nets by simulation on 1,024 random values. A net that differs
+  from a released one on few states could be taken for it; the change's equivalence proof against
+  its own netlist would then fail, so no wrong list passes sign-off, but the script itself proves
+  nothing. Its mapping is repeated without a kind of which too few spares lie near the changed
+  register, which is a rule of thumb and may find no mapping for a larger change.
+* collect reads the split rule when it forms the result word, not when the cluster is admitted, as
+  it reads the threshold and the layer positions. This is right only because a configuration
+  waits until every slot is free (Interface, Configuration).
+* Release 1.3's own vectors hold only four clusters whose split bit differs between the rules, so
+  the split run alone tells the rules apart, and each dropped pair is caught by one cluster of it.
 
 * The return-bus grant order cannot be observed at the top's ports. Jobs leave at least 33
   cycles apart and collect answers a request within 17 cycles, so two requests never meet, and a
