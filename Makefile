@@ -214,7 +214,7 @@ check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
 # fails counts as pending only where tb/pending lists its key (flow:STEP) with the reason
 # the function checks of both levels run beside the flow steps, each in its own sign-off folder
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_BACKGROUND := \
+CI_BACKGROUND = \
   function-tile:"signoff run signoff/fit_tile.toml --only $(CI_FUNCTION) --out build/signoff/fit_tile.ci" \
   function-top:"signoff run signoff/emsplit.toml --only $(CI_FUNCTION) --out build/signoff/emsplit.ci" \
   function-change:"$(MAKE) --no-print-directory $(CHANGED)-copy && signoff run signoff/$(CHANGED).toml --only lock,design,bench --out build/signoff/$(CHANGED).ci"
