@@ -228,6 +228,7 @@ CI_STEPS := \
   tile-floorplan:"$(MAKE) --no-print-directory check-floorplan-fit_tile" \
   floorplan-faults:"python3 tests/floorplan_faults.py --def $(FLOW_BUILD)/fit_tile/global.def --config flow/fit_tile/config.mk --lef $(FLOORPLAN_LEFS)" \
   spare-faults:"python3 tests/spare_faults.py --level fit_tile --def $(FLOW_BUILD)/fit_tile/place.def --config flow/fit_tile/config.mk --lef $(FLOORPLAN_LEFS)" \
+  spare-patch-faults:"python3 tests/spare_patch_faults.py --liberty $(call kit_libs,SS)" \
   early-tile:"signoff run signoff/fit_tile.toml --early $(FLOW_BUILD)/fit_tile/global.def" \
   top-synth:"$(MAKE) --no-print-directory emsplit-synth" \
   early-top:"signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v"

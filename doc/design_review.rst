@@ -6,8 +6,12 @@ ordinary traffic, limits, errors and mode changes, and the timing, area and powe
 row gives the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. Rows S1 to S4 come from a second review of the plan, rows C1 to C9 from the
 review of the clock distribution that replaced the tree builder's tree at the top in release 1.2,
-and rows E1 to E11 from the review of the spare cells, the trim of the clock after routing and the
-ECO stage of release 1.3.
+rows E1 to E11 from the review of the spare cells, the trim of the clock after routing and the
+ECO stage of release 1.3, and rows A1 to A6 from the review of the split rule, the first change made
+in metal, with its patch, its edit list and the stage's second round (release 1.4). That review had
+the requirements, the plan and the change, worked ordinary traffic, a configuration between
+clusters, a reset in traffic, malformed configurations and scan shift through the RTL patch and
+the edited netlist, and timed the changed paths.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +287,48 @@ ECO stage of release 1.3.
      - The list carries the checksum of the routed DEF that it was derived from, and the stage
        refuses any other.
      - the release run top-31 (make signoff from a clean checkout)
+   * - A1
+     - The patch as reviewed changed the RTL alone: the model read only bits 31:0 of the ninth beat
+       and no vector set bit 32, so the bench, the gate-level runs and CI ran rule 0 only, and a
+       wrong adjacent rule would pass them all.
+     - serious
+     - The patch carries the model, the generator and the bench: a split section of its own
+       vectors with both rules, every pair alone, a rule change in traffic, malformed
+       configurations and a reset with the rule at 1.
+     - the split run (sign-off bench and gatesim of the change, and CI); make checks-release-bench
+       (the split run fails on the released netlist)
+   * - A2
+     - scripts/spare_patch.py took a net that is 0 on all its random values for a constant. A
+       16-input AND in an extension was written as 0 with no warning.
+     - minor
+     - The script refuses a constant that the new register does not make.
+     - python3 tests/spare_patch_faults.py (CI), on that case and on one that it must take
+   * - A3
+     - Gates were placed beside their load alone: an OR2 went beside the configuration registers,
+       new nets ran to 62.7 um and the extension's path to about 136 um of wire, and the new nets'
+       lengths were not reported.
+     - minor
+     - Each gate is placed nearest to the existing nets that it joins and then to the gates and
+       registers on its new nets, and every new net's span is reported (at most 53.1 um, the rule's
+       QN, and 35.5 um in the extension).
+     - make eco-patch; make change-paths (the split bit's setup +208.7 ps at SS, run top-32i)
+   * - A4
+     - After the change the nearest free OR2, OA21, AO22 and spare flip-flop are 29 to 39 um from
+       some logic near collect, over the 25 um reach, and the spare check still passes.
+     - minor
+     - The check holds the release's reach, since no spare moved, and reports the free spares'
+       reach for each kind used. The plan says that a later change near collect takes farther
+       spares or is made in the layout.
+     - make check-spares-changed
+   * - A5
+     - The plan sends a spare flip-flop to an ungated leaf, and the change took the leaf below the
+       threshold's clock gate. Chain 249 grew to 335 flip-flops and now inverts.
+     - minor
+     - The plan and the Integration notes give the gated case and chain 249 as it is.
+     - make checks-scan on the changed top (chain 249 named, with its length and inversion)
+   * - A6
+     - The new register is spare_0_0 in the layout and u_config.split_rule_value in the netlist, and
+       a proof without the synthesis hints does not pair them (no answer).
+     - minor
+     - None needed: sign-off's proof pairs all 6,673 registers and passes.
+     - sign-off equiv and rtl of the change

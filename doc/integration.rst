@@ -593,8 +593,8 @@ buffer.
 
 Release 1.4 is the first such change, the split rule (eco/adjacent_split). It takes eight spares of
 the top: the flip-flop spare_0_0, which holds the rule under the threshold's clock gate and sits in
-chain 249, and seven gates (spare_0_6, spare_16_6, spare_16_8, spare_16_10, spare_40_6,
-spare_40_8 and spare_60_8) in front of the split bit's register. No cell was added, removed, moved
+chain 249, and seven gates (spare_16_6, spare_16_8, spare_16_10, spare_40_6, spare_40_8,
+spare_60_6 and spare_60_8) in front of the split bit's register. No cell was added, removed, moved
 or resized, so the base layers are those of release 1.3. The wiring of 25 nets changed on M1 to M7
 and the cuts V1 to V6, and M8, M9, V7 and V8 are unchanged, so a chip that holds release 1.3 takes
 release 1.4 with new masks for M1 to M7 and V1 to V6 only. The tiles are unchanged. The block's

@@ -1074,7 +1074,9 @@ input and scan enable are tied low. The chains are stitched before the spares ar
 stitching again by clock leaf leaves the spares out, so the scan checks count them apart. The tree
 builder sees no clock on it. To join the tree, a metal change cuts its clock input from the tie
 net and connects it to the nearest leaf net of an ungated branch (clknet_leaf_* below no clock
-gate), since a leaf below a gate clocks only when the gate's enable is on. At 20 um that adds about
+gate), since a leaf below a gate clocks only when the gate's enable is on. A register that must
+load exactly when others do takes the leaf below their clock gate instead, as the split rule's
+does (Late changes, Split rule). At 20 um that adds about
 6.6 fF of wire and pin to the leaf, some 3 ps at its other flip-flops at SS, which the change's
 sign-off run times like any other. The block is full scan, so the same change links the flip-flop
 into a chain of the same leaf: it cuts one link between two flip-flops of that leaf and puts the
@@ -1227,7 +1229,7 @@ the data and clock of the new register.
   without AO21: one AO22, two OA21 and three OR2. An adjacent pair is two mask bits, so the
   extension implies the frozen rule, and the join is an OA21 (split = frozen and (QN or extension)).
 
-.. list-table:: Spares taken by the split rule (run top-32, make eco-patch)
+.. list-table:: Spares taken by the split rule (run top-32i, make eco-patch)
    :header-rows: 1
 
    * - Spare
@@ -1246,22 +1248,27 @@ the data and clock of the new register.
      - AO22x1
      - three terms and the OR2
      - 5.6 um
-   * - spare_16_8
+   * - spare_60_8
      - OA21x2
      - three terms
-     - 5.0 um
+     - 19.9 um
    * - spare_40_8
      - OA21x2
      - three terms
      - 12.1 um
-   * - spare_0_6, spare_40_6
+   * - spare_40_6, spare_60_6
      - OR2x2
      - new nets only
      - 
-   * - spare_60_8
+   * - spare_16_8
      - OA21x2, the join
      - the frozen next state _13320_, the rule's QN
-     - 22.0 um
+     - 5.9 um
+
+The new nets span up to 53.1 um, the rule's QN from spare_0_0 beside the threshold to the join and
+the chain, and 35.5 um between the gates of the extension. Each gate that joins existing nets is
+placed nearest to them, and then to the gates and registers on its new nets, so that the new wire
+stays short.
 
 .. list-table:: Slack of the changed paths (make change-paths, on each layout's ECO extraction)
    :header-rows: 1
@@ -1273,9 +1280,9 @@ the data and clock of the new register.
      - Hold at FF, changed
    * - u_collect.res_data[7] D
      - +284.8 ps
-     - +200.5 ps
+     - +208.7 ps
      - +41.4 ps
-     - +60.7 ps
+     - +49.6 ps
    * - spare_0_0 D
      - 
      - +565.1 ps
@@ -1283,16 +1290,16 @@ the data and clock of the new register.
      - +57.8 ps
    * - spare_0_0 SI
      - 
-     - +865.3 ps
+     - +865.2 ps
      - 
      - +34.5 ps
    * - u_config.threshold_value[5] SI
      - +866.3 ps
-     - +860.7 ps
+     - +870.8 ps
      - +34.2 ps
-     - +36.1 ps
+     - +32.4 ps
 
-The split bit's setup falls by 84 ps and stays far above the top's margin, and its earliest path is
+The split bit's setup falls by 76 ps and stays far above the top's margin, and its earliest path is
 now from the rule's register. The new paths are timed at full speed with no exception.
 
 The stage routes the 25 touched nets again: the nine tapped terms, _13320_, _20666_, the leaf, the
@@ -1312,6 +1319,6 @@ not name to the tie wiring of the plan, and fails on a spare rewired without bei
 while still tied. The reach is measured on all spares, used or not, because no spare has moved, and
 is the release's. The reach that the free spares still give is reported for each kind that the
 change used, for the next change: near the split bit's register the nearest free OA21 and OR2 are
-now up to 39.1 and 36.4 um away, so a later change there takes spares from farther units or is made
+now up to 39.1 and 36.6 um away, so a later change there takes spares from farther units or is made
 in the layout. On a layout without a list the check is as strict as before, and it fails on the
 changed layout when the list is not given.

@@ -299,7 +299,7 @@ ASAP7's LEF has no antenna rules, so check_antennas finds nothing on any layout.
 
 After a metal change, make check-spares-changed gives the spare check the change's edit list. The
 spares that its first lines name are counted apart and the others held to the plan's wiring (Plan,
-Split rule). On the changed top without the list the check fails on the rewired spares (21
+Split rule). On the changed top without the list the check fails on the rewired spares (31
 wiring faults), and a spare named by the list but still tied fails it too.
 
 Known weaknesses

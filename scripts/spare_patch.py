@@ -327,7 +327,13 @@ def cone(arguments):
             if value in known:
                 inputs[net] = {"existing": sorted(known[value])}
                 continue
+            # a constant is taken only where it comes from the new register held at 1; a net that
+            # is constant on every random value anyway may be a rare term, which simulation
+            # cannot tell from a constant
             if value in (0, MASK):
+                if new_simulation.value(net) in (0, MASK):
+                    raise SystemExit("spare_patch: %s is %d on every simulated value; a constant that "
+                                     "the new register does not make is refused" % (net, value & 1))
                 inputs[net] = {"constant": 1 if value == MASK else 0}
                 continue
             if driver is None or driver[0] in ("<port>", "<assign>"):
@@ -609,14 +615,6 @@ def place(arguments):
                     raise SystemExit("spare_patch: %s is read from %s, and the spare has only QN" % (register, entry["pin"]))
                 layout_net[names[net]] = scan_net
 
-    # the mapped gates, each on the free spare of its kind nearest the register that it feeds
-    anchors = {}
-    for key, net in record["outputs"].items():
-        instance, pin = key.split("/")
-        target = spare_of.get(instance, instance)
-        anchors.setdefault(names[net], centre(target))
-    for port_name, net in list(layout_net.items()):
-        pass
     gates = sorted(mapped["instances"].items())
     for cell, pins in [gate for _, gate in gates]:
         if cell not in spare_masters:
@@ -625,40 +623,65 @@ def place(arguments):
     for left, right in mapped["assigns"]:
         if right in layout_net:
             layout_net[left] = layout_net[right]
-    # the gates that join most existing nets go first, each on the free spare of its kind that
-    # stands nearest to all of them, and the others beside the gates that they feed
-    def joined(pins, cell):
-        return [layout_net[net] for pin, net in pins.items()
-                if net in layout_net and not layout_net[net].startswith("eco_")]
-    def cost(spare, nets, anchor):
-        far = max([min(distance(centre(spare), p) for p in net_points(net)) for net in nets] or [0.0])
-        return (far > reach, far + (distance(centre(spare), anchor) if anchor else 0.0))
+
+    def farthest_join(spare, nets):
+        return max([min(distance(centre(spare), p) for p in net_points(net)) for net in nets] or [0.0])
+
+    # the join of each changed register, on the spare of its kind nearest to the released next
+    # state's net and to the register
+    joiners = {}
+    anchors = {}
+    for key, join in sorted(record["joins"].items()):
+        instance, pin = key.split("/")
+        cell = JOINS[join["form"]][0]
+        base = layout["instances"][instance][1][pin]
+        options = [spare for spare in free.get(cell, []) if spare not in taken]
+        if not options:
+            raise SystemExit("spare_patch: no free %s left" % cell)
+        joiner = min(options, key=lambda spare: max(farthest_join(spare, [base]), distance(centre(spare), centre(instance))))
+        taken.add(joiner)
+        joiners[key] = joiner
+        anchors[names[join["extension"]]] = [centre(joiner)]
+    for key, net in record["outputs"].items():
+        if key not in record["joins"]:
+            instance = key.split("/")[0]
+            anchors.setdefault(names[net], []).append(centre(spare_of.get(instance, instance)))
+
+    # the gates, the most tied first: each on the free spare of its kind that is nearest to the
+    # existing nets that it joins, within the reach, and then to the gates and registers on its new
+    # nets, so that the new wire is short
+    def joined(pins):
+        return [layout_net[net] for net in pins.values() if net in layout_net and not layout_net[net].startswith("eco_")]
+
+    def neighbours(name):
+        cell, pins = mapped["instances"][name]
+        points = []
+        for pin, net in pins.items():
+            if pin_direction(cells, cell, pin) == "output":
+                points += anchors.get(net, [])
+                points += [placed[load] for load, _ in mapped_loads.get(net, []) if load in placed]
+            else:
+                driver = mapped_drivers.get(net)
+                if driver and driver[0] in placed:
+                    points.append(placed[driver[0]])
+        return points
+
     placed = {}
-    remaining = sorted((name for name, _ in gates),
-                       key=lambda name: -len(joined(mapped["instances"][name][1], mapped["instances"][name][0])))
+    remaining = [name for name, _ in gates]
     while remaining:
-        progress = False
-        for name in list(remaining):
-            cell, pins = mapped["instances"][name]
-            output = next(net for pin, net in pins.items() if pin_direction(cells, cell, pin) == "output")
-            nets = joined(pins, cell)
-            anchor = anchors.get(output)
-            if anchor is None:
-                loads = [placed[instance] for instance, _ in mapped_loads.get(output, []) if instance in placed]
-                anchor = loads[0] if loads else None
-            if anchor is None and not nets:
-                continue
-            options = [instance for instance in free.get(cell, []) if instance not in taken]
-            if not options:
-                raise SystemExit("spare_patch: no free %s left" % cell)
-            spare = min(options, key=lambda instance: cost(instance, nets, anchor))
-            taken.add(spare)
-            placed[name] = centre(spare)
-            spare_of[name] = spare
-            remaining.remove(name)
-            progress = True
-        if not progress:
-            raise SystemExit("spare_patch: gates %s feed nothing placed" % ", ".join(remaining))
+        name = max(remaining, key=lambda name: (len(joined(mapped["instances"][name][1])), len(neighbours(name)), name))
+        cell, pins = mapped["instances"][name]
+        nets = joined(pins)
+        points = neighbours(name)
+        options = [instance for instance in free.get(cell, []) if instance not in taken]
+        if not options:
+            raise SystemExit("spare_patch: no free %s left" % cell)
+        spare = min(options, key=lambda instance: (farthest_join(instance, nets) > reach, farthest_join(instance, nets)
+                                                   + sum(distance(centre(instance), p) for p in points)))
+        taken.add(spare)
+        placed[name] = centre(spare)
+        spare_of[name] = spare
+        remaining.remove(name)
 
     for name, (cell, pins) in gates:
         spare = spare_of[name]
@@ -667,41 +690,33 @@ def place(arguments):
             if net not in layout_net:
                 layout_net[net] = new_net()
             edits.append("connect %s %s %s" % (spare, pin, layout_net[net]))
-            if net in names.values() and any(entry for key, entry in record["inputs"].items() if names[key] == net and "existing" in entry):
-                points = net_points(layout_net[net])
-                report.append(("input", spare, layout_net[net], min(distance(centre(spare), p) for p in points)))
+            if not layout_net[net].startswith("eco_"):
+                report.append(("input", spare, layout_net[net], farthest_join(spare, [layout_net[net]])))
 
     # the released logic and the extension joined on the new register
     for key, join in sorted(record["joins"].items()):
         instance, pin = key.split("/")
         cell, roles, inverted = JOINS[join["form"]]
-        select = layout_net[next(names[net] for net, entry in record["inputs"].items()
-                                 if entry.get("register") == join["register"])] \
-            if any(entry.get("register") == join["register"] for entry in record["inputs"].values()) else None
-        if select is None:
-            select = next(line.split()[3] for line in edits if line.startswith("connect %s QN" % spare_of[join["register"]]))
+        joiner = joiners[key]
+        select = next(line.split()[3] for line in edits if line.startswith("connect %s QN" % spare_of[join["register"]]))
         nets = {"select": select, "extension": layout_net[names[join["extension"]]],
                 "base": layout["instances"][instance][1][pin]}
         if inverted:
             options = [spare for spare in free.get("INVx1_ASAP7_75t_R", []) if spare not in taken]
-            inverter = min(options, key=lambda spare: distance(centre(spare), centre(instance)))
+            inverter = min(options, key=lambda spare: distance(centre(spare), centre(joiner)))
             taken.add(inverter)
+            spare_of["inverter:" + key] = inverter
             nets["register"] = new_net()
             edits.append("# %s from its QN" % join["register"])
             edits.append("connect %s A %s" % (inverter, select))
             edits.append("connect %s Y %s" % (inverter, nets["register"]))
-        options = [spare for spare in free.get(cell, []) if spare not in taken]
-        if not options:
-            raise SystemExit("spare_patch: no free %s left" % cell)
-        joiner = min(options, key=lambda spare: distance(centre(spare), centre(instance)))
-        taken.add(joiner)
         spare_of["join:" + key] = joiner
         output = new_net()
         edits.append("# %s: the released next state %s the extension on %s" % (instance, join["form"], join["register"]))
         for join_pin, role in sorted(roles.items()):
             edits.append("connect %s %s %s" % (joiner, join_pin, nets[role]))
         edits.append("connect %s Y %s" % (joiner, output))
-        report.append(("input", joiner, nets["base"], min(distance(centre(joiner), p) for p in net_points(nets["base"]))))
+        report.append(("input", joiner, nets["base"], farthest_join(joiner, [nets["base"]])))
         edits.append("# next state of %s" % instance)
         edits.append("connect %s %s %s" % (instance, pin, output))
 
@@ -719,6 +734,16 @@ def place(arguments):
         points = [p for p in net_points(layout_net[port_name])] if not layout_net[port_name].startswith("eco_") else []
         if points:
             report.append(("input", target, layout_net[port_name], min(distance(centre(target), p) for p in points)))
+
+    # the new nets' spans, from their pins' places, as a figure beside the joins
+    members = {}
+    for line in edits:
+        words = line.split()
+        if words[:1] == ["connect"] and words[3].startswith("eco_"):
+            members.setdefault(words[3], []).append(centre(words[1]))
+    for net, points in sorted(members.items(), key=lambda item: int(item[0].rsplit("_", 1)[1])):
+        span = max(distance(first, second) for first in points for second in points)
+        print("spare patch: new net %s spans %.1f um over %d pins" % (net, span, len(points)))
 
     farthest = max(entry[3] for entry in report) if report else 0.0
     with open(arguments.def_file, "rb") as handle:

@@ -16,7 +16,7 @@ gds = "$flow/emsplit_adjacent_split/final.gds"
 [frozen]
 start = "$flow/emsplit/final.def"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 except = ["spare_0_0"]
 reason = "spare_0_0 is the spare flip-flop that holds the split rule: its clock input moves from its unit's tie net to the leaf below the threshold's clock gate, so that it loads exactly when the threshold does, and that adds one sink to the clock tree"
 
