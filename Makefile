@@ -2,6 +2,14 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_DIR ?= /opt/signoff
 FLOW_BUILD ?= build/flow
 LEVELS := fit_tile emsplit
+
+# the functional change made in metal on the released top, its copy of the sources and its layout
+ECO_CHANGE := adjacent_split
+ECO_COPY := build/eco/$(ECO_CHANGE)
+ECO_PATCH := eco/$(ECO_CHANGE)/change.patch
+ECO_EDITS := eco/$(ECO_CHANGE)/eco.edits
+CHANGED := emsplit_$(ECO_CHANGE)
+CHANGE_BUILD := $(FLOW_BUILD)/$(CHANGED)
 comma := ,
 
 # cells without a scan twin, latches, and the platform's own bars
@@ -486,12 +494,6 @@ eco-hold:
 # a functional change after release, made in metal on the final top: eco/CHANGE/change.patch on a
 # copy of the sources in build/eco/CHANGE, the copy's vectors and netlist, and the edit list that
 # scripts/spare_patch.py derives from the two netlists, applied by the ECO stage in a second round
-ECO_CHANGE := adjacent_split
-ECO_COPY := build/eco/$(ECO_CHANGE)
-ECO_PATCH := eco/$(ECO_CHANGE)/change.patch
-ECO_EDITS := eco/$(ECO_CHANGE)/eco.edits
-CHANGED := emsplit_$(ECO_CHANGE)
-CHANGE_BUILD := $(FLOW_BUILD)/$(CHANGED)
 
 $(eval $(call stamped,$(CHANGED),copy,,$(ECO_PATCH) design.json $(call rtl_files,emsplit) $(wildcard model/*.py model/*.txt) tests/gen_emsplit.py tests/emsplit_tb.sv scripts/eco_copy.py,$(ECO_COPY)/design.json $(ECO_COPY)/files.f))
 $(CHANGED)-copy-run:

@@ -7,15 +7,22 @@ fit_tile partitions and eight 256 x 64 memories, and it carries its own supply g
 These notes give what the chip's owner needs to place, connect, time, power and test it. The ports
 and their behaviour are specified in the Interface document.
 
-Every figure below names the run that gave it, as the run records name them: tile-21 and top-31,
-the layouts of release 1.3. Both were built from a clean checkout of commit 59bd3fc and passed
-sign-off in one make signoff. They repeat tile-20 and top-30 byte for byte, and the committed views
-were written from top-30.
+Every figure below names the run that gave it, as the run records name them. tile-21 and top-31
+are the layouts of release 1.3, built from a clean checkout of commit 59bd3fc. Release 1.4 delivers
+the changed top, top-34, which is top-31 with the split rule made in metal (Spare cells and metal
+changes): the same cells in the same places, 25 nets rewired. Its sign-off figures are in run
+record top-33 beside those of the released top, and the figures below that name top-31 hold for
+top-34 as that record gives them. The committed views were written from top-34.
 
 Views
 -----
 
-make views builds the hand-off views into build/handoff from the routed layouts of both levels.
+make views builds the hand-off views into build/handoff from the final layouts of the tile and of the
+changed top. Release 1.4 brings no new kind of view: every file is rebuilt from the changed top.
+Its LEF is byte for byte release 1.3's, since the pins, outline and obstructions did not change,
+and its Liberty views differ from release 1.3's by under 0.01% in a few arcs, through the clock
+leaf that the split rule's flip-flop joined. The GDS, the netlist and the SPEF of the top are new,
+and the tile's are release 1.3's.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,67 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of emsplit is commit RELEASE_COMMIT. It adds the split rule (Interface, Configuration),
+made as a metal change of release 1.3's routed top: the RTL, model, generator and bench change is a
+patch in eco/adjacent_split, the logic that differs is built from the top's spare cells by connect
+and disconnect edits alone, and the ECO stage runs a second round on release 1.3's final top. The
+delivered block is the changed top. One make signoff from a clean checkout of that commit rebuilt
+fit_tile, the released top and the changed top to GDS, gave SIGNOFF PASS at all three
+configurations, and passed every project script on both tops. signoff run --release then passed on
+all three (run record top-33). Release 1.3 stays commit 59bd3fc, release 1.2 commit 463b929,
+release 1.1 commit 3e582c9 and release 1.0 commit 5145cc9, and all four still build.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL, the scripts and the edit lists of release 1.3 are as they were, and a clean build lays the
+released top out byte for byte as top-31 did. The tile, its views and the specification's limits
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Where
+   * - the split rule: bit 32 of the ninth configuration beat selects whether any two layers, or
+       only two adjacent layers, that favour two photons split a cluster
+     - a layer can favour two photons through noise alone, while a real pair of photons separates
+       in consecutive layers
+     - the Interface document, Configuration; eco/adjacent_split/change.patch
+   * - the change's copy of the sources, its vectors and its netlist, synthesized with the released
+       netlist's operator choices, and its own sign-off configuration with a [frozen] table
+       (keep ports, base_layers, pins, pin_order, outline, clock_tree; layers M8, M9, V7, V8) and
+       goals of no added, removed, moved or resized cell
+     - a functional change after release is a script on the frozen database with its own sign-off
+     - the plan, Late changes; signoff/emsplit_adjacent_split.toml
+   * - scripts/spare_patch.py and make eco-patch, which find the changed registers' logic by
+       simulation and build it from free spares within the reach
+     - no tool computes a functional patch
+     - the plan, Functional changes and Split rule
+   * - the ECO stage's connect makes a net that does not exist yet
+     - a spare's output had no net to go on, the one fault that the change found in the stage
+     - run record top-32
+   * - the spare check counts a change's spares apart; the floorplan check follows chains through
+       inverters; the scan check names a chain that holds a spare flip-flop; release 1.3's bench
+       runs on the changed design (make checks-release-bench); the stage's stop is shown on a
+       planted fault (make eco-stop)
+     - the checks met a changed layout, and the stage's stop had never fired
+     - the Verification document
+   * - GDS dates set to zero when a GDS is copied out of the flow
+     - the GDS merge writes the time of the run into the library and every cell, so two runs of one
+       layout differed in those records alone
+     - scripts/gds_dates.py
+   * - the committed views are the changed top's
+     - the delivered block is the changed top
+     - views/; the Integration notes, Views
+   * - design review rows A1 to A6
+     - the change was reviewed by working cases through the patch and the edited netlist
+     - the Design review
+
 Release 1.3
 -----------
 

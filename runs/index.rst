@@ -41,7 +41,12 @@ The records below give the cause and the fix of each run that decided something.
   leaves' spread closed by it (tile-14 to tile-20, top-24 to top-30)
 * top-31.rst: the release runs of 1.3, make signoff from a clean checkout and the release check
   (tile-21, top-31)
+* top-32.rst: the split rule made in metal on top-31's final layout: the edit list, the attempts to
+  keep the change's wire on M2 and M3, and the equivalence of the copy's netlist (top-32a to
+  top-32i)
+* top-33.rst: the release runs of 1.4, make signoff from a clean checkout on three configurations
+  and the release checks (tile-22, top-33, top-34)
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs: the routed layouts of
-the release runs tile-12 (M2 to M5) and top-23 (every layer), and the placements of tile-08 and top-09 with
-the cells' threshold-voltage layers.
+the release runs tile-12 (M2 to M5) and top-34 (every layer, release 1.4's changed top), and the
+placements of tile-08 and top-09 with the cells' threshold-voltage layers.

@@ -59,3 +59,12 @@ top-29,2026-12-26 00:55,9e21774,emsplit,final (trial: the ECO list without hold 
 top-30,2026-12-26 01:10,9e21774,emsplit,final (ECO stage: seven leaf buffers and the centre pad; 59 swaps; hold buffers in two rounds),53.0,0.0,8.1,1,0,5650.1,47898
 tile-21,2026-12-26 02:05,59bd3fc,fit_tile,final (release 1.3; tile-20 rebuilt byte for byte; sign-off PASS),36.3,0.0,9.6,2,0,5173.5,33771
 top-31,2026-12-26 02:08,59bd3fc,emsplit,final (release 1.3; top-30 rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898
+top-32a,2026-12-26 04:23,b3a04a8,emsplit,final (change adjacent_split: the ECO stage's second round on top-31's final layout),53.0,0.0,7.8,,0,5650.1,47898
+top-32b,2026-12-26 04:27,b3a04a8,emsplit,final (trial: the stage's routing layers M2 to M3; the stage stopped),,,,,232550,,
+top-32c,2026-12-26 04:29,b3a04a8,emsplit,final (trial: layer range M2 to M3 on the touched nets after the edits),53.0,0.0,7.8,,0,5650.1,47898
+top-32d,2026-12-26 04:31,b3a04a8,emsplit,final (trial: layer range M2 to M3 on the touched nets before the incremental session),53.0,0.0,7.8,,0,5650.1,47898
+top-32e,2026-12-26 04:33,b3a04a8,emsplit,final (trial: M4 to M7 without global-route capacity),53.0,0.0,7.8,,0,5650.1,47898
+top-32f,2026-12-26 04:35,b3a04a8,emsplit,final (trial: detailed routing with top layer M3; the stage stopped),,,,,232347,,
+top-32g,2026-12-26 04:37,b3a04a8,emsplit,final (trial: full global route and detailed routing without timing),53.0,0.0,7.8,,0,5650.1,47898
+top-32h,2026-12-26 04:39,b3a04a8,emsplit,final (trial: the touched nets routed first without timing),53.0,0.0,7.8,,0,5650.1,47898
+top-32i,2026-12-26 05:30,7e66f51,emsplit,final (change adjacent_split: gates placed by the nets that they join; the copy synthesized like the released netlist),53.0,0.0,7.8,,0,5650.1,47898

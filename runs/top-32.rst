@@ -17,11 +17,17 @@ state is the released one. They mapped onto four AO21, one OA21 and one OR2, and
 onto one AO22, two OA21 and three OR2, which fit the three units within reach. The first placement
 took for each gate the spare nearest the split bit's register and left an OA21 37.3 um from a net
 that it joins. Placing each gate on the spare nearest to all the existing nets that it joins
-brought the farthest join to 22.0 um (the join gate to the released next state)::
+brought the farthest join to 22.0 um (top-32a to top-32h), but the gates that join only new nets
+still went beside their load alone, and one OR2 landed beside the configuration registers, with
+new nets of up to 62.7 um (review row A3). For top-32i the join gate is placed first, beside the
+split bit's register, and each other gate nearest to its existing nets and then to the gates and
+registers on its new nets::
 
    spare patch: 3 register inputs changed, 1 new registers (u_config.split_rule_value$_DFF_P_), 7 gates between 9 existing nets and the changed inputs
    eco-patch: mapped again without AO21x1_ASAP7_75t_R
-   spare patch: 8 spares, 33 edits, farthest join 22.0 um against a reach of 25 um
+   spare patch: new net eco_adjacent_split_1 spans 53.1 um over 3 pins
+   spare patch: new net eco_adjacent_split_4 spans 35.5 um over 2 pins
+   spare patch: 8 spares, 33 edits, farthest join 19.9 um against a reach of 25 um
 
 The stage's connect refused a net that did not exist yet, so a spare's output could not be given a
 net. This was the one fault that the change found in the stage's code: connect now makes the net,
@@ -80,9 +86,10 @@ Timing and checks
 -----------------
 
 The stage's extraction gave setup +53.0 ps at SS and hold +7.8 ps at FF before and after the
-change. make change-paths gave the split bit's setup at SS as +284.8 ps before and +200.5 ps after,
-and every new path over +34 ps of hold at FF (Plan, Split rule). make checks-changed passed on the
-changed top: reset from X on the copy's RTL and netlist, the scan shift through 258 chains with
+change, in every run that finished. make change-paths gave the split bit's setup at SS as
++284.8 ps before, +200.5 ps in top-32a and +208.7 ps in top-32i, and every new path over +32 ps of
+hold at FF (Plan, Split rule). top-32i rewired the same layers as top-32a. On top-32a the checks
+of make checks-changed passed: reset from X on the copy's RTL and netlist, the scan shift through 258 chains with
 chain 249 at 335 flip-flops and inverting, the SLVT share, flat timing in both modes at SS and FF
 (setup +36.3 ps, hold +8.1 ps, skew 54.0 and 44.0 ps over 6,673 top flip-flops), release 1.3's
 bench on the changed RTL and netlist, the floorplan check and the spare check with eight spares

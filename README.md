@@ -8,28 +8,28 @@ Gauss-Newton iterations of a one-photon and a two-photon model in binary32. A co
 axis across the layers and emits one 128-bit word per cluster. The block is hierarchical, with
 fit_tile hardened once and placed 14 times around a centre column.
 
-![The routed block of release 1.3: fourteen tiles in two rows around the centre column with the eight memories (run top-31)](runs/pictures/emsplit_route.png)
+![The routed block of release 1.4: fourteen tiles in two rows around the centre column with the eight memories (run top-34)](runs/pictures/emsplit_route.png)
 
-**Signed off.** Release 1.3 is commit 59bd3fc. One make signoff from a clean checkout of it
-rebuilt both levels to GDS, their ECO stages included, gave SIGNOFF PASS at fit_tile and at
-emsplit, and passed every project script: flat timing at SS and FF in both modes with skew, scan
-shift through all 258 chains, the four-state reset simulation, the floorplan checks, the spare
-check and the SLVT share (runs tile-21 and top-31, 52 minutes). signoff run --release
-then passed at both levels in the same checkout. Every target of the release is met. The note
-Release 1.3 says what changed from release 1.2 (commit 463b929, which still builds, as do release
-1.1 at 3e582c9 and release 1.0 at 5145cc9), what was run and what is known.
+**Signed off.** Release 1.4 is commit RELEASE_COMMIT. One make signoff from a clean checkout of it
+rebuilt the tile, release 1.3's top and the changed top to GDS, gave SIGNOFF PASS at fit_tile,
+emsplit and emsplit_adjacent_split, and passed every project script on both tops (runs tile-22,
+top-33 and top-34, SIGNOFF_MINUTES minutes). signoff run --release then passed on all three
+configurations. Every target of the release is met. The note Release 1.4 says what changed, what
+was run and what is known. Release 1.3 (commit 59bd3fc), release 1.2 (463b929), release 1.1
+(3e582c9) and release 1.0 (5145cc9) still build.
 
-Release 1.3 prepares the block for changes in metal alone and closes what release 1.2 left open.
-Both levels carry spare cells, units of a tie cell and twelve cells spread over the logic (40 in
-each tile, 64 at the top), and each level has an ECO stage that edits the routed database,
-legalizes only new and changed cells and routes only the touched nets (the plan, Spare cells and
-Late changes). The top's stage trims the clock distribution's leaves from the extracted arrivals,
-mends hold on the ends that miss and swaps threshold voltages for setup. The leaves now part by
-4.7 ps at SS and 5.0 ps at FF, the top's setup slack at SS is +58.4 ps and
-flat hold at FF +8.1 ps. The RTL, the interface, the pin sides, the outline and the clock
-distribution's design are those of release 1.2. The top's synthesized netlist is not: synthesis
-reads the tile's timing views, which changed with the tile's spares and ECO stage, and gave 22,918
-cells against 22,856.
+Release 1.4 adds the split rule: bit 32 of the ninth configuration beat selects whether any two
+layers, or only two adjacent layers, that favour two photons split a cluster (Interface,
+Configuration). It is made as a metal change of release 1.3's routed top, the delivered block. The
+base RTL is release 1.3's, and the change's RTL, model, generator and bench stand as a patch in
+eco/adjacent_split, which make applies to a copy. make eco-patch finds the logic that differs
+between the released and the changed netlists and builds it from the top's spare cells by connect
+and disconnect edits alone, and the ECO stage runs a second round on release 1.3's final top: eight
+spares, 25 nets rewired on M1 to M7, no cell added, removed, moved or resized. The change has its
+own sign-off configuration, with the same limits and a [frozen] table that holds the ports, the
+base layers, the pins, the outline, the clock tree but for the new flip-flop's clock pin, and M8,
+M9, V7 and V8 (the plan, Late changes). A clean build still lays release 1.3's top out byte for
+byte as top-31 did.
 
 The RTL froze at commit 9a6f78a. Since then it has changed once, by a simulation-only check in the
 tile that every fit ends within 1,536 cycles, so that the top's sustained workload judges every fit
