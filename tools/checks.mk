@@ -157,13 +157,14 @@ clock_view_SS := slow
 clock_view_FF := fast
 
 .PHONY: clock-report
+CLOCK_TOP ?= $(FLOW_BUILD)/emsplit
 clock-report:
 	@mkdir -p $(CHECKS_BUILD)/clock
 	@for corner in SS FF; do \
 	  case $$corner in SS) libs="$(call view_libs,emsplit,SS)"; view=slow;; FF) libs="$(call view_libs,emsplit,FF)"; view=fast;; esac; \
-	  env CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(FLOW_BUILD)/emsplit/$(CLOCK_STAGE).odb \
+	  env CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_TOP)/$(CLOCK_STAGE).odb \
 	    CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-	    CLOCK_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(FLOW_BUILD)/emsplit/final.spef) \
+	    CLOCK_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(CLOCK_TOP)/final.spef) \
 	    CLOCK_TILE_VIEW=$(TILE_VIEWS)/fit_tile_$$view.lib \
 	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_splash scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log 2>&1 \
 	    || { tail -20 $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log; exit 1; }; \
