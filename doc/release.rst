@@ -62,6 +62,62 @@ are unchanged.
      - the change was reviewed by working cases through the patch and the edited netlist
      - the Design review
 
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (top-31)
+     - Release 1.4, changed top (top-34)
+   * - setup slack at SS: top, flat
+     - +58.4, +36.3 ps
+     - {SETUP_CHANGED}, {SETUP_FLAT}
+   * - hold slack at FF: top, flat
+     - +6.1, +8.1 ps
+     - {HOLD_CHANGED}, {HOLD_FLAT}
+   * - flat skew SS / FF, latest register at SS
+     - 54.0 / 44.0 ps, 545.6 ps
+     - {SKEW_SHORT}, {LATEST}
+   * - block power at TT, the top's clock
+     - 146.38 mW, 2.18 mW
+     - {POWER_BOTH}
+   * - static drop at the top
+     - 1.05%
+     - {IR_TOP}
+   * - line and branch coverage of the top
+     - 98.3 / 97.4%
+     - {COVERAGE}
+   * - the split bit's setup at SS
+     - +284.8 ps
+     - +208.7 ps
+   * - top flip-flops on chains, chain 249
+     - 6,672; 334, not inverting
+     - 6,673; 335, inverting
+   * - cells of the top, spares in use
+     - 33,297 placed, 0 of 832 spares
+     - 33,297 placed, 8 of 832 spares
+
+What was run
+~~~~~~~~~~~~
+
+{WHAT_WAS_RUN}
+
+What is known
+~~~~~~~~~~~~~
+
+* The router kept no layer limit for the touched nets in its incremental mode, so the change
+  rewired M1 to M7 and V1 to V6. Five attempts (a layer range on the nets, global-route capacity,
+  detailed routing without timing or with the nets first, a top routing layer) are in run record
+  top-32.
+* The split rule's edit list rests on matching by simulation and on a mapping repeated without the
+  kinds that are short near the changed register. Its equivalence proof against the copy's
+  netlist is what shows it right.
+* Near collect the free spares of the kinds that the change used are now up to 39 um from some
+  logic, so a later change there needs farther spares or a layout change.
+* The sign-off's mutant draw fell outside the new logic; its 14 hand-made mutants are caught by
+  the split run.
+* The weaknesses of release 1.3 that this release did not touch stand as the Verification
+  document lists them.
+
 Release 1.3
 -----------
 

@@ -210,7 +210,9 @@ The split run failed on the RTL of release 1.3 and on 14 copies of the changed R
 fault in the new logic: the rule stuck at 0 or at 1, not reset, loaded on every configuration
 beat, taken from bit 33, only ever set, pairs taken two layers apart, and each of the seven pairs
 dropped in turn. It passed on the changed RTL, and the 11 runs of release 1.3 gave the same results
-as before. make checks-release-bench runs release 1.3's bench file and vectors as they stand, all
+as before. Those 14 copies are the mutants of the new logic: sign-off's own draw of 50 mutants over
+the changed design, which the change's configuration runs, fell outside it, and caught 27 of 30
+and 18 of 20 as on release 1.3. make checks-release-bench runs release 1.3's bench file and vectors as they stand, all
 11 runs, on the changed RTL and on the changed top's final netlist in the simulator, and the split
 run on the released final netlist, where it fails (5 errors).
 

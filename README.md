@@ -37,36 +37,43 @@ of every tile. The synthesized netlists are unchanged by it.
 
 ## Targets and results
 
-Figures are from the release runs tile-21 and top-31 (make signoff at commit 59bd3fc) unless the
-row names another run. tile-21 rebuilt tile-20 byte for byte, and top-31 rebuilt top-30.
-runs/runs.csv and runs/signoff.csv hold the runs' figures.
+Figures are from the release runs tile-22, top-33 and top-34 (make signoff at commit
+RELEASE_COMMIT) unless the row names another run. tile-22 rebuilt tile-21 byte for byte and top-33
+rebuilt top-31, and top-34 is the changed top, the delivered block. runs/runs.csv and
+runs/signoff.csv hold the runs' figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +42.6 ps (tile), +58.4 ps (top), +36.3 ps flat; release 1.3's own targets +27.9, +50.8 and +18.4 | sign-off; make checks-flat |
-| Hold at FF | no negative slack | +9.3 ps (tile), +6.1 ps (top), +8.1 ps flat; targets +5.1, +3.2 and +5.2 | sign-off; make checks-flat |
-| Scan shift | 100 MHz | shift setup slack +3,686 ps at SS (top) | sign-off |
-| Skew across tiles and top | 100 ps | 54.0 ps at SS, 44.0 ps at FF (target 75); latest register 545.6 ps at SS, a tile flip-flop (target 550) | make checks-flat |
-| Clock distribution's leaves | 10 ps apart (the plan) | 4.7 ps at SS, 5.0 ps at FF on the routed layout | make clock-report CLOCK_STAGE=final |
-| Port budgets | 416 ps in and out, 572 ps on frame_marker | met; port registers within 14.3 / 13.8 / 11.8 ps of their mean arrival at SS / TT / FF | sign-off |
-| Size | about 431,000 placed cells | 429,996 synthesized (14 x 29,077 + 22,918). 480,899 placed (14 x 32,031 + 32,465) of 76,272.1 um2, and 8,112 spare cells (14 x 520 + 832) of 882.5 um2 apart. The top holds 9,547 cells more than its synthesized netlist (9,911 in release 1.1): 4,718 repair buffers, 2,645 planned repeaters on the tile scan wires, 1,814 hold buffers (2,007), 100 of them from the ECO stage, 474 clock buffers with the ECO stage's 8 trim buffers, and 51 scan output buffers and ties, less 155 synthesized cells that repair rebuilt or removed | make checks-size |
-| Spare cells | the plan: 40 units a tile and 64 at the top, a spare of each kind within 20 um (tile) and 25 um (top), at most 2% of the area | 18.4 um and 20.2 um; 1.09% and 1.60% of the standard-cell area | make check-spares |
+| Sign-off | SIGNOFF PASS at every configuration | fit_tile, emsplit and emsplit_adjacent_split pass, and every project script on both tops | make signoff |
+| Frozen design | the change's goals: no cell added, removed, moved or resized; ports, base layers, pins, pin order, outline and clock tree kept | {FROZEN}; 25 nets rerouted, M8, M9, V7 and V8 unchanged | sign-off frozen and goals |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack {SETUP_TILE} (tile), {SETUP_CHANGED} (changed top), {SETUP_FLAT} flat; targets +42.6 (tile unchanged), +53.4 and +31.3 | sign-off; make checks-changed |
+| Hold at FF | no negative slack | {HOLD_TILE} (tile), {HOLD_CHANGED} (changed top), {HOLD_FLAT} flat; targets +9.3 (tile unchanged), +3.2 and +5.2 | sign-off; make checks-changed |
+| The change's paths | at full speed, no exception | the split bit's setup +208.7 ps at SS (+284.8 before), every new path over +32 ps of hold at FF | make change-paths |
+| Scan shift | 100 MHz | shift setup slack {SHIFT} at SS (changed top) | sign-off |
+| Skew across tiles and top | 100 ps | {SKEW} (target 75); latest register {LATEST} at SS (target 550) | make checks-changed (flat timing) |
+| Clock distribution's leaves | 10 ps apart | 4.7 ps at SS, 5.0 ps at FF on the changed layout, as on top-31 | make clock-report CLOCK_STAGE=final CLOCK_TOP=build/flow/emsplit_adjacent_split (top-32i, whose DEF top-34 repeats) |
+| Port budgets | 416 ps in and out, 572 ps on frame_marker | met, port skew passes at every corner | sign-off |
+| Size | about 431,000 placed cells | 429,996 synthesized in release 1.3 (14 x 29,077 + 22,918), 430,030 for the changed RTL (22,952 at the top). 480,899 placed and 8,112 spares, as in release 1.3, of which the change uses eight | make checks-size |
+| Spare cells | the plan: 40 units a tile and 64 at the top, a spare of each kind within 20 um (tile) and 25 um (top), at most 2% of the area | 18.4 um and 20.2 um; 1.09% and 1.60% of the standard-cell area; eight used by the change, counted apart | make check-spares, make check-spares-changed |
 | Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | sign-off |
-| Tile utilization | 57% | 57.24% of synthesized cells and taps at placement (57.05% to 57.42% allowed), spares 0.67% apart, 61.6% routed | make check-floorplan-fit_tile; sign-off |
+| Tile utilization | 57% | 57.24% of synthesized cells and taps at placement, 61.6% routed | make check-floorplan-fit_tile |
 | Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
 | Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router and 0 DRC violations | sign-off |
-| SLVT share | at most 32% | 11.4% tile, 7.4% top, 11.2% block (final netlists) | make checks-slvt |
-| Static IR drop | 0.5% tile, 1.5% top | 0.12% tile, 1.05% top | sign-off |
-| Scan chains | at most 400 flops | 17 x 338 to 339 a tile, 20 x 333 to 334 at the top, shift simulated through all 258 | make checks |
-| Fit time | at most 1,536 cycles | 1,448 cycles, in the tile bench and in every fit of every tile in the top's sustained workload | FIGURE fit_cycles; the tile's fit check in the top bench |
-| Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
-| Coverage | 90% of lines and branches | tile 99.9% and 99.4%, top 98.3% and 97.4% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16, top 27 and 18 | sign-off |
-| Power | | 6.26 mW a tile, 146.38 mW the block at TT with the sustained workload (target 146.72), the top's clock 2.18 mW (target 2.26), memories counted at 4 mW each | sign-off |
+| SLVT share | at most 32% | 11.4% tile, 7.4% top, 11.2% block | make checks-slvt |
+| Static IR drop | 0.5% tile, 1.5% top | {IR} | sign-off |
+| Scan chains | 258, at most 400 flops, the new flip-flop in one | 17 x 338 to 339 a tile, 20 x 333 to 335 at the top; chain 249 holds the new flip-flop, 335 flops, inverting; shift simulated through all 258 | make checks-changed |
+| Fit time | at most 1,536 cycles | 1,448 cycles, in the tile bench and in every fit of every tile in the top's sustained workload | FIGURE fit_cycles |
+| Latency | within 3,072 cycles | {LATENCY} cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
+| Function | the change's bench on its RTL and netlist, release 1.3's bench on both | pass; the split run fails on the released netlist and on 14 mutants of the new logic | sign-off bench and gatesim; make checks-release-bench |
+| Coverage | 90% of lines and branches | tile 99.9% and 99.4%, changed top {COVERAGE} | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16, changed top {MUTANTS} | sign-off |
+| Power | block at most 146.72 mW, the top's clock at most 2.26 mW | {POWER} at TT with the sustained workload, memories counted at 4 mW each | sign-off |
+| Repeatability | the same changed DEF twice; the GDS byte for byte | two builds (top-32i and top-34) gave the same DEF and GDS; the released top's GDS equal in two builds | cmp |
 
 ## Hand-off views
 
-`make views` builds the hand-off set of the block into build/handoff from the routed layouts:
+`make views` builds the hand-off set of the block into build/handoff from the changed top's final
+layout and the tile's:
 the GDS with the tiles merged in, the LEF abstract, Liberty views at SS, TT and FF (each written
 in a session with that corner alone, with every port's arcs against clk and the insertion delay
 inside them), the final netlists of the top and the tile with their SPEF, and the functional and
@@ -79,14 +86,14 @@ port timing, clock, power, drop, reset and scan figures that the chip's owner ne
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes, spare cells, late changes |
+| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes, spare cells, late changes and the split rule's metal change |
 | doc/interface.rst | ports, packet formats, buses, admission, result word, frame timer, reset |
 | doc/arithmetic.rst | the binary32 units and their exact algorithms |
 | doc/fit.rst | the tile's algorithm, instruction set, microprogram and schedule |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/verification.rst | benches, unit benches, the project's checks, and known weaknesses |
 | doc/integration.rst | notes for the chip's top level |
-| doc/release.rst | releases 1.0 to 1.3: hand-off, what changed, what was run, what is known |
+| doc/release.rst | releases 1.0 to 1.4: hand-off, what changed, what was run, what is known |
 | runs/ | the table of layout and sign-off runs, and a record of each deciding run |
 
 ## Layout of the repository
@@ -98,6 +105,7 @@ port timing, clock, power, drop, reset and scan figures that the chip's owner ne
 | tests/ | the testbenches of both levels, unit benches, and generated vectors in tests/cases/ |
 | constraints/ | SDC of each level in the functional and shift modes |
 | flow/ | floorplan, pins, macros, power grid, scan, clock, spare-cell and ECO scripts, and each level's ECO edit list (generated) |
+| eco/ | the metal change adjacent_split: its RTL, model and bench patch, and its edit list (generated by make eco-patch) |
 | signoff/ | sign-off configuration of each level, the specification's limits, open items |
 | views/ | the committed LEF and Liberty views of the block (generated) |
 | scripts/ | the project's own checks beside sign-off, and the scripts behind the run records' figures |
@@ -109,7 +117,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the design and bench checks of both levels, the tile's flow through global placement with
+It runs the design and bench checks of both levels and of the change, the tile's flow through global placement with
 its constraint and supply checks, the equivalence proof of that netlist, the early sign-off of
 both levels, the unit benches and the floorplan check. `make signoff` rebuilds both levels from a
 clean checkout to GDS and runs the sign-off command and the project's own checks;
@@ -117,7 +125,10 @@ clean checkout to GDS and runs the sign-off command and the project's own checks
 views (GDS, LEF, Liberty, netlist, SPEF, SDC), and `make views-commit` refreshes the committed
 views after a new layout. `make eco-edits` derives each level's ECO edit list again from its routed
 layout, which a new layout needs, since a list is applied only to the layout it was derived from,
-and `make check-spares` measures the spare cells.
+and `make check-spares` measures the spare cells. `make emsplit_adjacent_split-final` applies the
+change's patch to a copy, synthesizes it and runs the ECO stage's second round on the released
+top; `make eco-patch` derives its edit list again, `make checks-changed` runs the project's checks
+on the changed top, and `make eco-stop` shows the ECO stage stopping on a planted routing fault.
 
 The project needs the installed sign-off command `signoff`, which is the block's sign-off: only
 its SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with the
@@ -126,23 +137,32 @@ which tool runs each step.
 
 ## Known limits
 
-These are not failures of a sign-off check. Release 1.3 and the Verification document give them in full.
+These are not failures of a sign-off check. Release 1.4 and the Verification document give them in full.
+
+- The router's incremental mode keeps no layer limit for the nets that a metal change touches, so
+  the split rule rewired M1 to M7 and V1 to V6 where M2 and M3 would have served; M8, M9, V7 and V8
+  are unchanged (the plan, Split rule; run record top-32).
+- After the split rule the nearest free OR2, OA21, AO22 and spare flip-flop near collect are 29 to
+  39 um from some of its logic, over the top's 25 um reach, so a later change there takes spares
+  from farther units or is made in the layout.
+- scripts/spare_patch.py matches nets by simulation and maps by a rule of thumb; the change's
+  equivalence proof against its own netlist is what shows a list right.
 
 - The ECO edit lists are generated from the routed layouts and committed, with the checksum of the
-  routed DEF that each came from. A change that moves the routed layout needs make eco-edits
-  before make signoff passes again.
+  routed DEF that each came from, and the change's list with that of the released final DEF. A
+  change that moves a layout needs make eco-edits, and then make eco-patch, before make signoff
+  passes again.
 - The top's list mends hold at the top's own register inputs and output ports. A miss at a tile's
   input register from the top would need a buffer at the tile's pin, which the list does not make;
   flat timing fails on it. The clock trim rests on a model fitted to six probe layouts and is held
   to its prediction within 2 ps.
-- A spare flip-flop must join a leaf of an ungated branch and a chain of that leaf in a metal
-  change. The spare check measures the reach of every kind of spare, not the distance to such a
-  leaf.
+- A spare flip-flop joins a leaf and a chain of that leaf in a metal change. The spare check
+  measures the reach of every kind of spare, not the distance to such a leaf.
 - The block has 480,899 placed cells against about 431,000, and 8,112 spares apart: the
   synthesized count was matched, and layout adds repair, hold and clock buffers. The tile scan
   wires from the west-edge ports carry 2,645 planned repeaters, one at every channel between tile
   columns, which M6's extracted RC and the cells' 320 ps slew limit call for (the plan, Scan wires).
-- The block's power of 146.38 mW is 0.34 mW under release 1.1's, so there is little room for
+- The block's power of {POWER_SHORT} is close to release 1.1's 146.72 mW, so there is little room for
   upsizing. A tile's power moved by up to 0.19 mW between layouts of the same netlist, with the size
   of its clock tree (run record top-24).
 - The last dispatch-bus stage drives all 14 tiles from one register set, about 410 um each way. It
