@@ -1197,10 +1197,12 @@ next state must equal the frozen one, which stays as it is, and the logic to bui
 state with the register at 1 (the extension). The two are joined by one spare gate on the
 register's QN. The extension's fan-in is followed back to existing nets, mapped onto the spare
 kinds by synthesis, and mapped again without a kind of which fewer spares lie within the reach of
-the changed register than the mapping takes. Each gate goes on the free spare of its kind that is
-nearest to all the existing nets that it joins, gates that join only new nets go beside the gates
-that they feed, and the script stops if a spare stands further than the reach from a net that it
-joins. A new register goes on the free spare flip-flop nearest to the flip-flops of its clock gate,
+the changed register than the mapping takes. The join goes on the free spare of its kind nearest
+to the changed register and its frozen next state. Each other gate goes on the free spare of its
+kind that is nearest to the existing nets that it joins, and then to the gates and registers on its
+new nets, and the script stops if a spare stands further than the reach from a net that it joins.
+A constant that the new register does not make is refused, since a rare term (a wide AND) looks
+constant on random values. A new register goes on the free spare flip-flop nearest to the flip-flops of its clock gate,
 on the leaf net that drives them, and into their chain. The list carries the checksum of the
 frozen final DEF, and make emsplit_adjacent_split-final runs the stage on the frozen final layout
 with that list.
@@ -1223,8 +1225,9 @@ the data and clock of the new register.
   enable on that leaf's scan_en net. That chain (scan_in[249]) grows from 334 to 335 flip-flops,
   and since every stage inverts it now inverts end to end. The scan check names the chain, its
   length and its inversion, and shifts through it (Test).
-* The split bit's extension, the adjacent rule, is seven gates in the changed netlist between nine
-  existing nets, which are terms of the frozen rule's count of mask bits. Mapped onto the spares it
+* The split bit's extension, the adjacent rule, is seven gates in the changed netlist on eight
+  existing nets, the bits of the two-photon layer mask as the frozen logic selects them for the
+  result word. Mapped onto the spares it
   took four AO21, and three lie within 25 um of the split bit's register, so it was mapped again
   without AO21: one AO22, two OA21 and three OR2. An adjacent pair is two mask bits, so the
   extension implies the frozen rule, and the join is an OA21 (split = frozen and (QN or extension)).
@@ -1242,19 +1245,19 @@ the data and clock of the new register.
      - 10.0 um
    * - spare_16_6
      - OR2x2
-     - two terms
+     - two mask bits
      - 7.7 um
    * - spare_16_10
      - AO22x1
-     - three terms and the OR2
+     - three mask bits and the OR2
      - 5.6 um
    * - spare_60_8
      - OA21x2
-     - three terms
+     - three mask bits
      - 19.9 um
    * - spare_40_8
      - OA21x2
-     - three terms
+     - three mask bits
      - 12.1 um
    * - spare_40_6, spare_60_6
      - OR2x2
@@ -1302,7 +1305,7 @@ stays short.
 The split bit's setup falls by 76 ps and stays far above the top's margin, and its earliest path is
 now from the rule's register. The new paths are timed at full speed with no exception.
 
-The stage routes the 25 touched nets again: the nine tapped terms, _13320_, _20666_, the leaf, the
+The stage routes the 25 touched nets again: the eight mask bits, _13320_, _20666_, the leaf, the
 cut link's nets, the four units' tie nets and the eight new nets. Every other net keeps its wiring
 and every cell, fill included, its place. The router puts the new wire on M1 to M7, and M8, M9 and
 the cuts V7 and V8 are unchanged, so these are the masks that the change leaves. Keeping the new

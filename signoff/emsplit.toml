@@ -11,11 +11,13 @@ synth = "$flow/emsplit/synth.v"
 def = "$flow/emsplit/final.def"
 gds = "$flow/emsplit/final.gds"
 
-# the committed hand-off views against those that the flow writes for this layout (make views-commit)
+# release 1.3's committed views against those that the flow writes for this layout; the delivered
+# views in views/ are the changed top's, whose Liberty tables the view writer shapes from their
+# own values, so three arcs there take other breakpoints
 [[rebuilt]]
-committed = "views/emsplit.lef"
+committed = "views/release_1.3/emsplit.lef"
 built = "$flow/emsplit/views/emsplit.lef"
 
 [[rebuilt]]
-committed = "views/emsplit_*.lib"
+committed = "views/release_1.3/emsplit_*.lib"
 built = "$flow/emsplit/views/emsplit_*.lib"
