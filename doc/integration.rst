@@ -20,9 +20,10 @@ Views
 make views builds the hand-off views into build/handoff from the final layouts of the tile and of the
 changed top. Release 1.4 brings no new kind of view: every file is rebuilt from the changed top.
 Its LEF is byte for byte release 1.3's, since the pins, outline and obstructions did not change,
-and its Liberty figures differ from release 1.3's by under 0.05% in a few arcs, through the clock
-leaf that the split rule's flip-flop joined, while three arcs have tables of another shape, since
-the view writer picks a table's breakpoints from its values. The GDS, the netlist and the SPEF of the top are new,
+and its Liberty figures differ from release 1.3's in a few arcs, by up to 0.2 ps where a
+difference was looked at (res_data[49], scan_in[251]), through the clock leaf that the split rule's
+flip-flop joined. Three arcs have tables of another shape, since the view writer picks a table's
+breakpoints from its values, so the released top keeps its own copy (views/release_1.3). The GDS, the netlist and the SPEF of the top are new,
 and the tile's are release 1.3's.
 
 .. list-table::

@@ -55,8 +55,10 @@ are unchanged.
      - the GDS merge writes the time of the run into the library and every cell, so two runs of one
        layout differed in those records alone
      - scripts/gds_dates.py
-   * - the committed views are the changed top's
-     - the delivered block is the changed top
+   * - the committed views are the changed top's, and release 1.3's stay in views/release_1.3 for
+       the released top's configuration
+     - the delivered block is the changed top, and the view writer shapes three arcs' tables
+       otherwise for it, so one set cannot pass both rebuilt checks
      - views/; the Integration notes, Views
    * - design review rows A1 to A6
      - the change was reviewed by working cases through the patch and the edited netlist
