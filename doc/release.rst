@@ -4,7 +4,7 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of emsplit is commit RELEASE_COMMIT. It adds the split rule (Interface, Configuration),
+Release 1.4 of emsplit is commit 475a811. It adds the split rule (Interface, Configuration),
 made as a metal change of release 1.3's routed top: the RTL, model, generator and bench change is a
 patch in eco/adjacent_split, the logic that differs is built from the top's spare cells by connect
 and disconnect edits alone, and the ECO stage runs a second round on release 1.3's final top. The
@@ -72,22 +72,22 @@ are unchanged.
      - Release 1.4, changed top (top-34)
    * - setup slack at SS: top, flat
      - +58.4, +36.3 ps
-     - {SETUP_CHANGED}, {SETUP_FLAT}
+     - +58.4 ps, +36.3 ps
    * - hold slack at FF: top, flat
      - +6.1, +8.1 ps
-     - {HOLD_CHANGED}, {HOLD_FLAT}
+     - +6.1 ps, +8.1 ps
    * - flat skew SS / FF, latest register at SS
      - 54.0 / 44.0 ps, 545.6 ps
-     - {SKEW_SHORT}, {LATEST}
+     - 54.0 / 44.0 ps, 545.6 ps
    * - block power at TT, the top's clock
      - 146.38 mW, 2.18 mW
-     - {POWER_BOTH}
+     - 146.38 mW, 2.18 mW
    * - static drop at the top
      - 1.05%
-     - {IR_TOP}
+     - 1.05%
    * - line and branch coverage of the top
      - 98.3 / 97.4%
-     - {COVERAGE}
+     - 98.6 / 97.9%
    * - the split bit's setup at SS
      - +284.8 ps
      - +208.7 ps
@@ -101,7 +101,21 @@ are unchanged.
 What was run
 ~~~~~~~~~~~~
 
-{WHAT_WAS_RUN}
+make signoff SIGNOFF_ARGS=--record ran from a clean checkout of commit 475a811, with an empty build
+folder, and ended with exit 0 after 4,968 s (83 min). It rebuilt the tile, release 1.3's top and
+the changed top with its copy, netlist and ECO round (13 min with the views), gave SIGNOFF PASS
+at fit_tile (27 passed), emsplit (30 passed) and emsplit_adjacent_split (31 passed), and passed
+the project's scripts on both tops: the floorplan and spare checks, reset from X, scan shift,
+SLVT share, flat timing in both modes at SS and FF, release 1.3's bench on the changed RTL and
+netlist with the split run failing on the released netlist, and the ECO stage's stop on a planted
+fault. signoff run --release then passed on all three configurations in the same checkout
+(run record top-33). make ci passed in a clean clone (run record top-33).
+
+Two earlier release attempts were stopped. In the first (commit 7e66f51), make signoff ran two of
+the three configurations, because a list in the Makefile was expanded before the change's names
+were set. In the second (commit 689b8ea), the released top's rebuilt check failed: the committed
+views were those of an earlier edit list's layout, and one set of views could not serve both tops
+(see the table above). Both were fixed before commit 475a811.
 
 What is known
 ~~~~~~~~~~~~~

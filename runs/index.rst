@@ -8,7 +8,9 @@ Overflow counts the gcell edges over the global router's reduced capacity after 
 and DRC the detailed router's violations. top-14 and top-14b have no row, because later runs
 overwrote their databases before their figures were taken, and top-16's overflow and DRC columns
 are empty for the same reason with its step logs. A trial's commit is the one whose flow it ran,
-with the change that its stage column names. Sign-off's own figures are in signoff.csv, which
+with the change that its stage column names. The rows of top-32 give the ECO stage's own figures
+(its extraction at SS and FF, before the final report), and its trials that stopped have only the
+router's violation count. Sign-off's own figures are in signoff.csv, which
 ``signoff run ... --record`` writes.
 
 The records below give the cause and the fix of each run that decided something.

@@ -68,3 +68,6 @@ top-32f,2026-12-26 04:35,b3a04a8,emsplit,final (trial: detailed routing with top
 top-32g,2026-12-26 04:37,b3a04a8,emsplit,final (trial: full global route and detailed routing without timing),53.0,0.0,7.8,,0,5650.1,47898
 top-32h,2026-12-26 04:39,b3a04a8,emsplit,final (trial: the touched nets routed first without timing),53.0,0.0,7.8,,0,5650.1,47898
 top-32i,2026-12-26 05:30,7e66f51,emsplit,final (change adjacent_split: gates placed by the nets that they join; the copy synthesized like the released netlist),53.0,0.0,7.8,,0,5650.1,47898
+tile-22,2026-12-26 07:25,475a811,fit_tile,final (release 1.4; tile-21 rebuilt byte for byte; sign-off PASS),36.3,0.0,9.6,2,0,5173.5,33771
+top-33,2026-12-26 07:30,475a811,emsplit,final (release 1.4; top-31 rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898
+top-34,2026-12-26 07:33,475a811,emsplit,final (release 1.4; the change adjacent_split on top-33's final layout; top-32i rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898

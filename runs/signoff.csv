@@ -12,6 +12,19 @@ emsplit,setup_slack_ns,0.058411
 emsplit,synth_cells,22918
 emsplit,timed_endpoints,37446
 emsplit,wire_length_um,710023
+emsplit_adjacent_split,bench_latency_cycles,2763
+emsplit_adjacent_split,cell_area_um2,5224.36
+emsplit_adjacent_split,core_area_um2,171188
+emsplit_adjacent_split,die_area_um2,173599
+emsplit_adjacent_split,excepted_endpoints,516
+emsplit_adjacent_split,exceptions,3
+emsplit_adjacent_split,hold_slack_ns,0.006107
+emsplit_adjacent_split,period_ns,1.04
+emsplit_adjacent_split,power_mw,146.384
+emsplit_adjacent_split,setup_slack_ns,0.058411
+emsplit_adjacent_split,synth_cells,22930
+emsplit_adjacent_split,timed_endpoints,37451
+emsplit_adjacent_split,wire_length_um,710332
 fit_tile,bench_fit_cycles,1448
 fit_tile,cell_area_um2,5137.88
 fit_tile,core_area_um2,8403.68

@@ -10,10 +10,10 @@ fit_tile hardened once and placed 14 times around a centre column.
 
 ![The routed block of release 1.4: fourteen tiles in two rows around the centre column with the eight memories (run top-34)](runs/pictures/emsplit_route.png)
 
-**Signed off.** Release 1.4 is commit RELEASE_COMMIT. One make signoff from a clean checkout of it
+**Signed off.** Release 1.4 is commit 475a811. One make signoff from a clean checkout of it
 rebuilt the tile, release 1.3's top and the changed top to GDS, gave SIGNOFF PASS at fit_tile,
 emsplit and emsplit_adjacent_split, and passed every project script on both tops (runs tile-22,
-top-33 and top-34, SIGNOFF_MINUTES minutes). signoff run --release then passed on all three
+top-33 and top-34, 83 minutes). signoff run --release then passed on all three
 configurations. Every target of the release is met. The note Release 1.4 says what changed, what
 was run and what is known. Release 1.3 (commit 59bd3fc), release 1.2 (463b929), release 1.1
 (3e582c9) and release 1.0 (5145cc9) still build.
@@ -38,36 +38,36 @@ of every tile. The synthesized netlists are unchanged by it.
 ## Targets and results
 
 Figures are from the release runs tile-22, top-33 and top-34 (make signoff at commit
-RELEASE_COMMIT) unless the row names another run. tile-22 rebuilt tile-21 byte for byte and top-33
+475a811) unless the row names another run. tile-22 rebuilt tile-21 byte for byte and top-33
 rebuilt top-31, and top-34 is the changed top, the delivered block. runs/runs.csv and
 runs/signoff.csv hold the runs' figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every configuration | fit_tile, emsplit and emsplit_adjacent_split pass, and every project script on both tops | make signoff |
-| Frozen design | the change's goals: no cell added, removed, moved or resized; ports, base layers, pins, pin order, outline and clock tree kept | {FROZEN}; 25 nets rerouted, M8, M9, V7 and V8 unchanged | sign-off frozen and goals |
-| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack {SETUP_TILE} (tile), {SETUP_CHANGED} (changed top), {SETUP_FLAT} flat; targets +42.6 (tile unchanged), +53.4 and +31.3 | sign-off; make checks-changed |
-| Hold at FF | no negative slack | {HOLD_TILE} (tile), {HOLD_CHANGED} (changed top), {HOLD_FLAT} flat; targets +9.3 (tile unchanged), +3.2 and +5.2 | sign-off; make checks-changed |
+| Frozen design | the change's goals: no cell added, removed, moved or resized; ports, base layers, pins, pin order, outline and clock tree kept | 0 added, 0 removed, 0 moved, 0 resized; the frozen check passes with that keep list; 25 nets rerouted, M8, M9, V7 and V8 unchanged | sign-off frozen and goals |
+| Clock at SS, 0.63 V, 100 C, 5% OCV | 1,040 ps | setup slack +42.6 ps (tile), +58.4 ps (changed top), +36.3 ps flat; targets +42.6 (tile unchanged), +53.4 and +31.3 | sign-off; make checks-changed |
+| Hold at FF | no negative slack | +9.3 ps (tile), +6.1 ps (changed top), +8.1 ps flat; targets +9.3 (tile unchanged), +3.2 and +5.2 | sign-off; make checks-changed |
 | The change's paths | at full speed, no exception | the split bit's setup +208.7 ps at SS (+284.8 before), every new path over +32 ps of hold at FF | make change-paths |
-| Scan shift | 100 MHz | shift setup slack {SHIFT} at SS (changed top) | sign-off |
-| Skew across tiles and top | 100 ps | {SKEW} (target 75); latest register {LATEST} at SS (target 550) | make checks-changed (flat timing) |
+| Scan shift | 100 MHz | shift setup slack +3,686 ps at SS (changed top) | sign-off |
+| Skew across tiles and top | 100 ps | 54.0 ps at SS, 44.0 ps at FF over 6,673 top and 80,570 tile flip-flops (target 75); latest register 545.6 ps, a tile flip-flop at SS (target 550) | make checks-changed (flat timing) |
 | Clock distribution's leaves | 10 ps apart | 4.7 ps at SS, 5.0 ps at FF on the changed layout, as on top-31 | make clock-report CLOCK_STAGE=final CLOCK_TOP=build/flow/emsplit_adjacent_split (top-32i, whose DEF top-34 repeats) |
 | Port budgets | 416 ps in and out, 572 ps on frame_marker | met, port skew passes at every corner | sign-off |
-| Size | about 431,000 placed cells | 429,996 synthesized in release 1.3 (14 x 29,077 + 22,918), 430,030 for the changed RTL (22,952 at the top). 480,899 placed and 8,112 spares, as in release 1.3, of which the change uses eight | make checks-size |
+| Size | about 431,000 placed cells | 429,996 synthesized in release 1.3 (14 x 29,077 + 22,918) and 430,008 with the change (22,930 at the top). 480,899 placed and 8,112 spares, as in release 1.3, of which the change uses eight | make checks-size |
 | Spare cells | the plan: 40 units a tile and 64 at the top, a spare of each kind within 20 um (tile) and 25 um (top), at most 2% of the area | 18.4 um and 20.2 um; 1.09% and 1.60% of the standard-cell area; eight used by the change, counted apart | make check-spares, make check-spares-changed |
 | Outline | 5:1 | 931.8 x 186.3 um (5.00:1) | sign-off |
 | Tile utilization | 57% | 57.24% of synthesized cells and taps at placement, 61.6% routed | make check-floorplan-fit_tile |
 | Channels between tiles | at most 10 um | 9.50 um, centre channel 9.72 um | make check-floorplan-emsplit |
 | Routing layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 router and 0 DRC violations | sign-off |
 | SLVT share | at most 32% | 11.4% tile, 7.4% top, 11.2% block | make checks-slvt |
-| Static IR drop | 0.5% tile, 1.5% top | {IR} | sign-off |
+| Static IR drop | 0.5% tile, 1.5% top | 0.12% tile, 1.05% changed top | sign-off |
 | Scan chains | 258, at most 400 flops, the new flip-flop in one | 17 x 338 to 339 a tile, 20 x 333 to 335 at the top; chain 249 holds the new flip-flop, 335 flops, inverting; shift simulated through all 258 | make checks-changed |
 | Fit time | at most 1,536 cycles | 1,448 cycles, in the tile bench and in every fit of every tile in the top's sustained workload | FIGURE fit_cycles |
-| Latency | within 3,072 cycles | {LATENCY} cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
+| Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
 | Function | the change's bench on its RTL and netlist, release 1.3's bench on both | pass; the split run fails on the released netlist and on 14 mutants of the new logic | sign-off bench and gatesim; make checks-release-bench |
-| Coverage | 90% of lines and branches | tile 99.9% and 99.4%, changed top {COVERAGE} | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16, changed top {MUTANTS} | sign-off |
-| Power | block at most 146.72 mW, the top's clock at most 2.26 mW | {POWER} at TT with the sustained workload, memories counted at 4 mW each | sign-off |
+| Coverage | 90% of lines and branches | tile 99.9% and 99.4%, changed top 98.6% and 97.9% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16, changed top 27 and 18 | sign-off |
+| Power | block at most 146.72 mW, the top's clock at most 2.26 mW | 6.26 mW a tile, 146.38 mW the block (target 146.72), the top's clock 2.18 mW (target 2.26) at TT with the sustained workload, memories counted at 4 mW each | sign-off |
 | Repeatability | the same changed DEF twice; the GDS byte for byte | two builds (top-32i and top-34) gave the same DEF and GDS; the released top's GDS equal in two builds | cmp |
 
 ## Hand-off views
@@ -162,7 +162,7 @@ These are not failures of a sign-off check. Release 1.4 and the Verification doc
   synthesized count was matched, and layout adds repair, hold and clock buffers. The tile scan
   wires from the west-edge ports carry 2,645 planned repeaters, one at every channel between tile
   columns, which M6's extracted RC and the cells' 320 ps slew limit call for (the plan, Scan wires).
-- The block's power of {POWER_SHORT} is close to release 1.1's 146.72 mW, so there is little room for
+- The block's power of 146.38 mW is close to release 1.1's 146.72 mW, so there is little room for
   upsizing. A tile's power moved by up to 0.19 mW between layouts of the same netlist, with the size
   of its clock tree (run record top-24).
 - The last dispatch-bus stage drives all 14 tiles from one register set, about 410 um each way. It
