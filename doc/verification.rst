@@ -69,6 +69,10 @@ What is run
    * - the ECO stage's stop on a routing violation, on a tile with a planted blockage
      - make eco-stop
      - make signoff
+   * - scripts/spare_patch.py on a small change that it must take and one with a rare term that it
+       must refuse
+     - python3 tests/spare_patch_faults.py
+     - CI
 
 Tile unit benches
 -----------------

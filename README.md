@@ -79,7 +79,8 @@ in a session with that corner alone, with every port's arcs against clk and the 
 inside them), the final netlists of the top and the tile with their SPEF, and the functional and
 shift SDC with the port reference resolved. It checks the set before it ends. The LEF and Liberty
 views are also committed in views/ (generated, as the README there says), and sign-off's rebuilt check
-holds them to what the layout rebuilds. The Integration notes give the pins,
+holds them to what the changed layout rebuilds; release 1.3's views stay in views/release_1.3 for
+the released top's configuration. The Integration notes give the pins,
 port timing, clock, power, drop, reset and scan figures that the chip's owner needs.
 
 ## Documents
