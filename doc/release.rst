@@ -17,9 +17,12 @@ release 1.1 commit 3e582c9 and release 1.0 commit 5145cc9, and all four still bu
 What changed
 ~~~~~~~~~~~~
 
-The RTL, the scripts and the edit lists of release 1.3 are as they were, and a clean build lays the
-released top out byte for byte as top-31 did. The tile, its views and the specification's limits
-are unchanged.
+The RTL and the edit lists of release 1.3 are as they were. Its scripts changed only where its
+database stays as it was: synthesis also writes its operator choices, the ECO stage's connect
+makes a net that does not exist yet, and a GDS is copied out of the flow with zero dates. A clean
+build lays the released top out byte for byte as top-31 did, with the same netlists, and its GDS
+differs from top-31's in the date records alone. The tile, its views and the specification's
+limits are unchanged.
 
 .. list-table::
    :header-rows: 1

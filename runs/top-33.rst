@@ -80,7 +80,14 @@ The change moved no figure of the block by more than its rounding: the split bit
 setup fell by 76 ps, is not the worst at any corner, and the clock leaf that gained the flip-flop
 moved by a fraction of a picosecond. The coverage of the changed top rose with the split run.
 
-RELEASE_LINES
+signoff run --release then ran on each configuration in the same checkout, each with its own --out
+folder, the three started a minute apart::
+
+RELEASE_RESULTS
+
+make views then built the hand-off set from the changed top in 63 s and checked it. Its LEF and
+Liberty views equal the committed ones byte for byte, and its constraints, read back, give the same
+slacks (func at SS: setup +53.03 ps and hold +18.28 ps on the flow's parasitics).
 
 make ci ran in a clean clone of commit 1b43577, whose flow and checks are those of 475a811, and
 passed 15 steps with none failing in 1,083 s (18 min), the change's copy and its design and bench
