@@ -111,8 +111,12 @@ at fit_tile (27 passed), emsplit (30 passed) and emsplit_adjacent_split (31 pass
 the project's scripts on both tops: the floorplan and spare checks, reset from X, scan shift,
 SLVT share, flat timing in both modes at SS and FF, release 1.3's bench on the changed RTL and
 netlist with the split run failing on the released netlist, and the ECO stage's stop on a planted
-fault. signoff run --release then passed on all three configurations in the same checkout
-(run record top-33). make ci passed in a clean clone (run record top-33).
+fault. signoff run --release then passed on all three configurations in the same checkout, each
+with its own --out: fit_tile (28 passed) in 946 s, the changed top (32 passed) in 3,529 s, and the
+released top (31 passed) in 3,017 s, in a second call after the kernel had killed the first, run
+beside the other two, for want of memory (run record top-33). make views then built and checked
+the hand-off set from the changed top in 63 s, and its LEF and Liberty equal the committed views.
+make ci passed in a clean clone in 18 min (run record top-33).
 
 Two earlier release attempts were stopped. In the first (commit 7e66f51), make signoff ran two of
 the three configurations, because a list in the Makefile was expanded before the change's names

@@ -85,12 +85,12 @@ folder, the three started a minute apart::
 
    SIGNOFF PASS fit_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS emsplit_adjacent_split: 32 passed; not applicable: antenna, faults
-   EMSPLIT_RELEASE_LINE
+   SIGNOFF PASS emsplit: 31 passed; not applicable: frozen, antenna, faults
 
 The fit_tile call took 946 s and the changed top's 3,529 s. The first call on the released top was
 killed by the kernel for want of memory after 388 s, with the three calls side by side (the
 machine has 47 GB), and was run again alone beside the changed top's, from an emptied folder:
-EMSPLIT_RELEASE_TIME.
+it passed in 3,017 s.
 
 make views then built the hand-off set from the changed top in 63 s and checked it. Its LEF and
 Liberty views equal the committed ones byte for byte, and its constraints, read back, give the same
