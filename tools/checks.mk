@@ -6,6 +6,12 @@ CHECKS_KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 CHECKS_MODELS := $(CHECKS_BUILD)/models/models.f
 CHECKS_STAGES := global place cts route final
 
+# the block that the checks judge: the release's by default, the derivative's by these names and the
+# paths of its netlists and benches
+CHECK_TOP ?= emsplit
+CHECK_TILE ?= fit_tile
+CHECK_BENCHES ?= tests
+
 # the latest saved stage of a level that has FILE ($(call checks_latest,LEVEL,SUFFIX))
 checks_latest = $(lastword $(foreach stage,$(CHECKS_STAGES),$(if $(wildcard $(FLOW_BUILD)/$(1)/$(stage)$(2)),$(stage))))
 
@@ -43,14 +49,15 @@ checks-reset-x:
 	echo "reset_x: $$failed of 4 runs failed"; test $$failed -eq 0
 
 checks-reset-x-rtl-fit_tile: checks-models
-	$(call checks_sim,reset_x/rtl_fit_tile,reset_x_fit_tile_tb,-f $(CHECKS_MODELS) $(call rtl_files,fit_tile) tests/reset_x_fit_tile_tb.sv,reset_x fit_tile)
+	$(call checks_sim,reset_x/rtl_fit_tile,reset_x_$(CHECK_TILE)_tb,-f $(CHECKS_MODELS) $(call rtl_files,fit_tile) $(CHECK_BENCHES)/reset_x_$(CHECK_TILE)_tb.sv,reset_x $(CHECK_TILE))
 checks-reset-x-rtl-emsplit: checks-models
-	$(call checks_sim,reset_x/rtl_emsplit,reset_x_emsplit_tb,-f $(CHECKS_MODELS) $(call rtl_files,emsplit) tests/reset_x_emsplit_tb.sv,reset_x emsplit)
+	$(call checks_sim,reset_x/rtl_emsplit,reset_x_$(CHECK_TOP)_tb,-f $(CHECKS_MODELS) $(call rtl_files,emsplit) $(CHECK_BENCHES)/reset_x_$(CHECK_TOP)_tb.sv,reset_x $(CHECK_TOP))
+RESET_TILE_SYNTH ?= $(FLOW_BUILD)/fit_tile/synth.v
 checks-reset-x-synth-fit_tile: checks-models
-	$(call checks_sim,reset_x/synth_fit_tile,reset_x_fit_tile_tb,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/synth.v tests/reset_x_fit_tile_tb.sv,reset_x fit_tile)
+	$(call checks_sim,reset_x/synth_fit_tile,reset_x_$(CHECK_TILE)_tb,-f $(CHECKS_MODELS) $(RESET_TILE_SYNTH) $(CHECK_BENCHES)/reset_x_$(CHECK_TILE)_tb.sv,reset_x $(CHECK_TILE))
 RESET_TOP_SYNTH ?= $(FLOW_BUILD)/emsplit/synth.v
 checks-reset-x-synth-emsplit: checks-models
-	$(call checks_sim,reset_x/synth_emsplit,reset_x_emsplit_tb,-f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/synth.v $(RESET_TOP_SYNTH) tests/reset_x_emsplit_tb.sv,reset_x emsplit)
+	$(call checks_sim,reset_x/synth_emsplit,reset_x_$(CHECK_TOP)_tb,-f $(CHECKS_MODELS) $(RESET_TILE_SYNTH) $(RESET_TOP_SYNTH) $(CHECK_BENCHES)/reset_x_$(CHECK_TOP)_tb.sv,reset_x $(CHECK_TOP))
 
 # scan shift through every chain of the stitched netlist, the latest saved stage unless given
 SCAN_STAGE_fit_tile ?= $(call checks_latest,fit_tile,.v)
@@ -58,7 +65,7 @@ SCAN_STAGE_emsplit ?= $(call checks_latest,emsplit,.v)
 SCAN_NETLIST_fit_tile = $(FLOW_BUILD)/fit_tile/$(SCAN_STAGE_fit_tile).v
 SCAN_NETLIST_emsplit = $(FLOW_BUILD)/emsplit/$(SCAN_STAGE_emsplit).v
 SCAN_BLOCKS_fit_tile :=
-SCAN_BLOCKS_emsplit = --block fit_tile=$(SCAN_NETLIST_fit_tile)
+SCAN_BLOCKS_emsplit = --block $(CHECK_TILE)=$(SCAN_NETLIST_fit_tile)
 SCAN_FILES_fit_tile = $(SCAN_NETLIST_fit_tile)
 SCAN_FILES_emsplit = $(SCAN_NETLIST_fit_tile) $(SCAN_NETLIST_emsplit)
 
@@ -118,7 +125,7 @@ $(CHECKS_FLAT): checks-flat-%:
 	@echo "laypnr scripts/flat_timing.tcl -> $(CHECKS_BUILD)/flat/$*.log"
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	case $$corner in slow) libs="$(call flat_libs,SS)";; fast) libs="$(call flat_libs,FF)";; esac; \
-	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/emsplit_$$mode.sdc \
+	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/emsplit_$$mode.sdc FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	  FLAT_REPORT=$(CHECKS_BUILD)/flat/$*.txt \
@@ -161,11 +168,11 @@ CLOCK_TOP ?= $(FLOW_BUILD)/emsplit
 clock-report:
 	@mkdir -p $(CHECKS_BUILD)/clock
 	@for corner in SS FF; do \
-	  case $$corner in SS) libs="$(call view_libs,emsplit,SS)"; view=slow;; FF) libs="$(call view_libs,emsplit,FF)"; view=fast;; esac; \
+	  case $$corner in SS) libs="$(call view_libs,$(CHECK_TOP),SS)"; view=slow;; FF) libs="$(call view_libs,$(CHECK_TOP),FF)"; view=fast;; esac; \
 	  env CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_TOP)/$(CLOCK_STAGE).odb \
 	    CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	    CLOCK_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(CLOCK_TOP)/final.spef) \
-	    CLOCK_TILE_VIEW=$(TILE_VIEWS)/fit_tile_$$view.lib \
+	    CLOCK_TILE_VIEW=$(call tile_views,$(CHECK_TOP))/$(CHECK_TILE)_$$view.lib CLOCK_TILE=$(CHECK_TILE) \
 	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_splash scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log 2>&1 \
 	    || { tail -20 $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log; exit 1; }; \
 	  grep '^clock ' $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log || { echo "clock-report: nothing at $$corner"; exit 1; }; \

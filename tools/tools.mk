@@ -8,6 +8,7 @@ TOOL_THREADS ?= 4
 # the router's own settings of a level, kept in the database from the first step on; the tile has
 # none and keeps the layout of its release
 PNR_SETTINGS_emsplit := tools/layout.tcl
+PNR_SETTINGS_$(DERIVED) := tools/layout.tcl
 PNR_REPAIR := tools/repair.tcl
 PNR_NET_ROUTING := tools/net_routing.tcl
 PNR_ECO_CHECKS := tools/eco_checks.tcl
@@ -15,7 +16,7 @@ KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # $(call synthesize,LEVEL,MACRO_LIBS,BLACKBOXES)
 define synthesize
-$(call synthesize_in,$(FLOW_BUILD)/$(1),$(1),$(2),$(3),$(FLOW_BUILD)/$(1)/files.f,constraints/$(1)_func.sdc)
+$(call synthesize_in,$(FLOW_BUILD)/$(1),$(1),$(2),$(3),$(FLOW_BUILD)/$(1)/files.f,$(call sdc_of,$(1),func))
 	cp $(FLOW_BUILD)/$(1)/synth/synth.v $(FLOW_BUILD)/$(1)/synth.v
 endef
 
@@ -41,7 +42,7 @@ define orfs
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs \
 	  OPENROAD_EXE=$$(command -v $(PNR_EXE)) NUM_CORES=$(TOOL_THREADS) \
 	  FLOW_DIR=$(CURDIR)/flow FLOW_NETLIST=$(CURDIR)/$(FLOW_BUILD)/$(1)/synth.v \
-	  FLOW_SDC=$(CURDIR)/constraints/$(1)_func.sdc TILE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/fit_tile/views \
+	  FLOW_SDC=$(CURDIR)/$(call sdc_of,$(1),func) TILE_VIEWS=$(CURDIR)/$(call tile_views,$(1)) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(if $(PNR_SETTINGS_$(1)),POST_SYNTH_TCL=$(CURDIR)/$(PNR_SETTINGS_$(1))) \
 	  REPAIR_TCL=$(CURDIR)/$(PNR_REPAIR) NET_ROUTING_TCL=$(CURDIR)/$(PNR_NET_ROUTING) $(3) $(2) > $(FLOW_BUILD)/$(1)/orfs.log 2>&1 \
 	  || { tail -40 $(FLOW_BUILD)/$(1)/orfs.log; exit 1; }
