@@ -12,6 +12,25 @@ CHANGED := emsplit_$(ECO_CHANGE)
 CHANGE_BUILD := $(FLOW_BUILD)/$(CHANGED)
 comma := ,
 
+# the derivative with sixteen tiles: the change's patched sources in a copy whose modules take the
+# derivative's level names, with the tile count and bench of the derivative patched in
+DERIVED := emsplit16
+DERIVED_TILE := fit_tile16
+DERIVED_COPY := build/derivative/$(DERIVED)
+DERIVED_PATCHES := $(wildcard derivative/$(DERIVED)/rtl.patch derivative/$(DERIVED)/bench.patch)
+LEVELS += $(DERIVED_TILE) $(DERIVED)
+
+# tops and their tiles; the derivative's levels take the release's constraints and layout scripts
+TOPS := emsplit $(DERIVED)
+tile_of_emsplit := fit_tile
+tile_of_$(DERIVED) := $(DERIVED_TILE)
+base_of_$(DERIVED) := emsplit
+base_of_$(DERIVED_TILE) := fit_tile
+base_of = $(or $(base_of_$(1)),$(1))
+sdc_of = constraints/$(call base_of,$(1))_$(2).sdc
+tile_views = $(FLOW_BUILD)/$(or $(tile_of_$(1)),$(1))/views
+shared_scripts = $(if $(base_of_$(1)),$(wildcard flow/$(base_of_$(1))/*.tcl))
+
 # cells without a scan twin, latches, and the platform's own bars
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 
@@ -19,7 +38,9 @@ include tools/tools.mk
 
 design_json_fit_tile ?= designs/fit_tile.json
 design_json_emsplit ?= design.json
-rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
+design_json_$(DERIVED_TILE) := $(DERIVED_COPY)/$(DERIVED_TILE).json
+design_json_$(DERIVED) := $(DERIVED_COPY)/$(DERIVED).json
+rtl_files = $(shell test -f $(design_json_$(1)) && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
 
 TILE_VIEWS := $(FLOW_BUILD)/fit_tile/views
 TILE_VIEW_STAGE ?= final
@@ -27,9 +48,17 @@ SYNTH_LIBS_fit_tile :=
 SYNTH_LIBS_emsplit := $(KIT_LIB_DIR)/fakeram_256x64.lib $(wildcard $(TILE_VIEWS)/fit_tile_slow.lib)
 SYNTH_BOXES_fit_tile :=
 SYNTH_BOXES_emsplit := fit_tile
+SYNTH_LIBS_$(DERIVED_TILE) :=
+SYNTH_LIBS_$(DERIVED) := $(KIT_LIB_DIR)/fakeram_256x64.lib $(wildcard $(call tile_views,$(DERIVED))/$(DERIVED_TILE)_slow.lib)
+SYNTH_BOXES_$(DERIVED_TILE) :=
+SYNTH_BOXES_$(DERIVED) := $(DERIVED_TILE)
+SYNTH_INPUTS_$(DERIVED_TILE) := $(FLOW_BUILD)/$(DERIVED)/stamps/copy.out
+SYNTH_INPUTS_$(DERIVED) := $(FLOW_BUILD)/$(DERIVED)/stamps/copy.out
 EQUIV_CELL_LIBS = $(foreach vt,L R SL,$(foreach group,SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
 EQUIV_BOXES_emsplit := fit_tile fakeram_256x64
 EQUIV_LIBS_emsplit := $(KIT_LIB_DIR)/fakeram_256x64.lib
+EQUIV_BOXES_$(DERIVED) := $(DERIVED_TILE) fakeram_256x64
+EQUIV_LIBS_$(DERIVED) := $(KIT_LIB_DIR)/fakeram_256x64.lib
 
 .PHONY: all ci synth floorplan global place cts route final views equiv early lock-design FORCE
 all: place
@@ -73,12 +102,12 @@ endef
 
 # $(call checks,LEVEL,NAME): constraints, supplies and macros of a saved stage, with its timing at SS
 define checks
-	$(call pnr_script,flow/checks.tcl,FLOW_TREE=$(if $(filter global place,$(2)),0,1) FLOW_DB=$(FLOW_BUILD)/$(1)/$(2).odb FLOW_SDC=constraints/$(1)_func.sdc FLOW_LIBS="$(call corner_libs,$(1))" FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_REPORT=$(FLOW_BUILD)/$(1)/$(2).timing.txt,$(FLOW_BUILD)/$(1)/$(2).checks.log)
+	$(call pnr_script,flow/checks.tcl,FLOW_TREE=$(if $(filter global place,$(2)),0,1) FLOW_DB=$(FLOW_BUILD)/$(1)/$(2).odb FLOW_SDC=$(call sdc_of,$(1),func) FLOW_LIBS="$(call corner_libs,$(1))" FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_REPORT=$(FLOW_BUILD)/$(1)/$(2).timing.txt,$(FLOW_BUILD)/$(1)/$(2).checks.log)
 	@grep -E '^(checks|timing):' $(FLOW_BUILD)/$(1)/$(2).checks.log
 endef
 
 kit_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
-corner_libs = $(call kit_libs,SS) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_slow.lib)
+corner_libs = $(call kit_libs,SS) $(if $(filter $(TOPS),$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(call tile_views,$(1))/$(tile_of_$(1))_slow.lib)
 
 # one corner a session, from the constraints without drivers, on the routed parasitics once there are any
 view_corner_SS := slow
@@ -89,22 +118,24 @@ view_corner_TT := typical
 # shift constraints, which give every port its arcs and the functional ports the same ones
 view_mode_fit_tile := func
 view_mode_emsplit := shift
+view_mode_$(DERIVED_TILE) := func
+view_mode_$(DERIVED) := shift
 
 # the top's views are committed, and the copies name no tool, so the writer's stamp line is left out
-views_unstamped := emsplit
-view_libs = $(call kit_libs,$(2)) $(if $(filter emsplit,$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_$(view_corner_$(2)).lib)
+views_unstamped := emsplit $(DERIVED)
+view_libs = $(call kit_libs,$(2)) $(if $(filter $(TOPS),$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(call tile_views,$(1))/$(tile_of_$(1))_$(view_corner_$(2)).lib)
 view_settings = SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call view_libs,$(1),$(2))" \
-  FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=constraints/$(1)_$(view_mode_$(1)).sdc FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=$(call sdc_of,$(1),$(view_mode_$(1))) FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
   $(if $(filter final,$(TILE_VIEW_STAGE)),FLOW_SPEF=$(FLOW_BUILD)/$(1)/final.spef)
 
 # the ECO stage: flow/LEVEL/eco.edits applied to the routed layout, whose report and figures come again
 # from the flow's last steps; without an edit list the routed layout is the final one
-config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+config_value = $(shell cat flow/$(call base_of,$(1))/config.mk flow/$(1)/config.mk | sed -n 's/^export $(2) *= *//p' | tail -1)
 ECO_CUT_OHMS := V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 eco_settings = ECO_THREADS=$(TOOL_THREADS) ECO_LIBS_SLOW="$(call view_libs,$(1),SS)" ECO_LIBS_FAST="$(call view_libs,$(1),FF)" \
-  ECO_DB=$(FLOW_BUILD)/$(1)/routed.odb ECO_SDC=constraints/$(1)_func.sdc ECO_EDITS=flow/$(1)/eco.edits \
+  ECO_DB=$(FLOW_BUILD)/$(1)/routed.odb ECO_SDC=$(call sdc_of,$(1),func) ECO_EDITS=flow/$(1)/eco.edits \
   ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
-  ECO_FASTROUTE=flow/$(1)/fastroute.tcl ECO_DIR=$(FLOW_BUILD)/$(1)/eco ECO_REPORT=$(FLOW_BUILD)/$(1)/eco/changes.txt \
+  ECO_FASTROUTE=flow/$(call base_of,$(1))/fastroute.tcl ECO_DIR=$(FLOW_BUILD)/$(1)/eco ECO_REPORT=$(FLOW_BUILD)/$(1)/eco/changes.txt \
   ECO_OUT=$(FLOW_BUILD)/$(1)/eco/eco.odb MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) MIN_CLK_ROUTING_LAYER=$(call config_value,$(1),MIN_CLK_ROUTING_LAYER) \
   NET_ROUTING_TCL=$(PNR_NET_ROUTING) ECO_CHECKS_TCL=$(PNR_ECO_CHECKS)
@@ -133,25 +164,25 @@ define eco_none
 endef
 
 define level
-$(FLOW_BUILD)/$(1)/files.f: $(design_json_$(1)) FORCE
+$(FLOW_BUILD)/$(1)/files.f: FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $(call rtl_files,$(1)) > $$@.new
+	@python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(call stamped,$(1),synth,,$(FLOW_BUILD)/$(1)/files.f $(call rtl_files,$(1)) tools/synth.tcl constraints/$(1)_func.sdc $(SYNTH_LIBS_$(1)),$(FLOW_BUILD)/$(1)/synth.v)
+$(call stamped,$(1),synth,,$(FLOW_BUILD)/$(1)/files.f $(call rtl_files,$(1)) tools/synth.tcl $(call sdc_of,$(1),func) $(SYNTH_LIBS_$(1)) $(SYNTH_INPUTS_$(1)),$(FLOW_BUILD)/$(1)/synth.v)
 $(FLOW_BUILD)/$(1)/stamps/synth.in: $(FLOW_BUILD)/$(1)/files.f
 $(1)-synth-run:
 	$$(call synthesize,$(1),$(SYNTH_LIBS_$(1)),$(SYNTH_BOXES_$(1)))
 
-$(call stamped,$(1),floorplan,synth,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl constraints/$(1)_func.sdc $(PNR_SETTINGS_$(1)),$(FLOW_BUILD)/$(1)/floorplan.def)
+$(call stamped,$(1),floorplan,synth,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/scan_swap.tcl $(call sdc_of,$(1),func) $(PNR_SETTINGS_$(1)),$(FLOW_BUILD)/$(1)/floorplan.def)
 $(1)-floorplan-run:
 	rm -rf $(FLOW_BUILD)/$(1)/orfs && mkdir -p $(call ORFS_RESULTS,$(1))
 	cp $(FLOW_BUILD)/$(1)/synth.v $(call ORFS_RESULTS,$(1))/1_2_yosys.v
-	cp constraints/$(1)_func.sdc $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
+	cp $(call sdc_of,$(1),func) $(call ORFS_RESULTS,$(1))/1_2_yosys.sdc
 	$$(call orfs,$(1),do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 	$$(call save,$(1),2_floorplan,floorplan)
 
-$(call stamped,$(1),global,floorplan,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_stitch.tcl,$(FLOW_BUILD)/$(1)/global.def)
+$(call stamped,$(1),global,floorplan,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/scan_stitch.tcl,$(FLOW_BUILD)/$(1)/global.def)
 $(1)-global-run:
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$$(call save,$(1),3_3_place_gp,global)
@@ -162,7 +193,7 @@ $(1)-place-run:
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$$(call save,$(1),3_place,place)
 
-$(call stamped,$(1),cts,place,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/post_cts.tcl flow/scan_restitch.tcl constraints/$(1)_func.sdc $(PNR_REPAIR) $(PNR_NET_ROUTING),$(FLOW_BUILD)/$(1)/cts.def)
+$(call stamped,$(1),cts,place,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/post_cts.tcl flow/scan_restitch.tcl $(call sdc_of,$(1),func) $(PNR_REPAIR) $(PNR_NET_ROUTING),$(FLOW_BUILD)/$(1)/cts.def)
 $(1)-cts-run:
 	$$(call restore,$(1),3_place,place)
 	$$(call orfs,$(1),do-4_1_cts do-4_cts)
@@ -182,11 +213,11 @@ $(1)-routed-run:
 	cp $(call ORFS_RESULTS,$(1))/6_final.spef $(FLOW_BUILD)/$(1)/routed.spef
 	$$(call save,$(1),6_final,routed)
 
-$(call stamped,$(1),final,routed,flow/eco.tcl flow/extract.tcl scripts/gds_dates.py $(wildcard flow/$(1)/eco.edits) flow/$(1)/fastroute.tcl $(PNR_NET_ROUTING) $(PNR_ECO_CHECKS),$(FLOW_BUILD)/$(1)/final.def)
+$(call stamped,$(1),final,routed,flow/eco.tcl flow/extract.tcl scripts/gds_dates.py $(wildcard flow/$(1)/eco.edits) flow/$(call base_of,$(1))/fastroute.tcl $(PNR_NET_ROUTING) $(PNR_ECO_CHECKS),$(FLOW_BUILD)/$(1)/final.def)
 $(1)-final-run:
 	$$(if $$(wildcard flow/$(1)/eco.edits),$$(call eco_apply,$(1)),$$(call eco_none,$(1)))
 
-$(call stamped,$(1),views,$(TILE_VIEW_STAGE),flow/write_views.tcl constraints/$(1)_$(view_mode_$(1)).sdc,$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib)
+$(call stamped,$(1),views,$(TILE_VIEW_STAGE),flow/write_views.tcl $(call sdc_of,$(1),$(view_mode_$(1))),$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib)
 $(1)-views-run:
 	mkdir -p $(FLOW_BUILD)/$(1)/views
 	$$(call pnr_script,flow/write_views.tcl,$(call view_settings,$(1),SS) FLOW_LIBRARY=$(1)_slow FLOW_LIB=$(FLOW_BUILD)/$(1)/views/$(1)_slow.lib FLOW_LEF=$(FLOW_BUILD)/$(1)/views/$(1).lef,$(FLOW_BUILD)/$(1)/views/slow.log)
@@ -214,8 +245,9 @@ FLOORPLAN_LEFS := $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
 
 .PHONY: check-floorplan-%
 check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
-	python3 scripts/check_floorplan.py --level $* --def $(FLOW_BUILD)/$*/place.def --config flow/$*/config.mk \
-	  --lef $(FLOORPLAN_LEFS) $(wildcard $(TILE_VIEWS)/fit_tile.lef)
+	python3 scripts/check_floorplan.py --level $* --base $(call base_of,$*) --tile $(or $(tile_of_$*),fit_tile) \
+	  --def $(FLOW_BUILD)/$*/place.def --config flow/$*/config.mk \
+	  --lef $(FLOORPLAN_LEFS) $(wildcard $(call tile_views,$*)/$(or $(tile_of_$*),$*).lef)
 
 # the test command: sign-off's quick groups on both levels, the tile through global placement with
 # its checks and equivalence, early sign-off of both levels, and the floorplan check; a step that
@@ -613,6 +645,20 @@ check-floorplan-changed: $(FLOW_BUILD)/$(CHANGED)/stamps/final.done
 check-spares-changed: $(FLOW_BUILD)/$(CHANGED)/stamps/final.done
 	python3 scripts/spare_report.py --level emsplit --def $(CHANGE_BUILD)/final.def --config flow/emsplit/config.mk \
 	  --lef $(FLOORPLAN_LEFS) $(TILE_VIEWS)/fit_tile.lef --used $(ECO_EDITS) --json $(CHANGE_BUILD)/spares.json
+
+# the derivative's sources: the change's patched copy, its modules renamed to the derivative's levels,
+# then the derivative's own patches; the vectors are the change's, which the tile count does not alter
+DERIVE_RENAME := fit_tile=$(DERIVED_TILE) emsplit=$(DERIVED)
+$(eval $(call stamped,$(DERIVED),copy,,$(DERIVED_PATCHES) scripts/derive_copy.py designs/fit_tile.json $(ECO_PATCH) design.json $(call rtl_files,emsplit) $(wildcard model/*.py model/*.txt) tests/gen_emsplit.py tests/emsplit_tb.sv tests/fit_tile_tb.sv tests/reset_x_emsplit_tb.sv tests/reset_x_fit_tile_tb.sv,$(DERIVED_COPY)/*.json $(DERIVED_COPY)/rtl/*.v $(DERIVED_COPY)/tests/*.sv))
+$(FLOW_BUILD)/$(DERIVED)/stamps/copy.in: $(FLOW_BUILD)/$(CHANGED)/stamps/copy.done
+$(DERIVED)-copy-run:
+	rm -rf $(DERIVED_COPY) && mkdir -p $(dir $(DERIVED_COPY))
+	python3 scripts/derive_copy.py --source $(ECO_COPY) --out $(DERIVED_COPY) --rename $(DERIVE_RENAME) \
+	  --design $(ECO_COPY)/design.json=$(DERIVED) designs/fit_tile.json=$(DERIVED_TILE) \
+	  --flow $(DERIVED)=flow/$(DERIVED)/config.mk $(DERIVED_TILE)=flow/$(DERIVED_TILE)/config.mk
+	for patch in $(DERIVED_PATCHES); do patch -p1 -s -d $(DERIVED_COPY) < $$patch || exit 1; done
+
+$(FLOW_BUILD)/$(DERIVED_TILE)/files.f $(FLOW_BUILD)/$(DERIVED)/files.f: $(FLOW_BUILD)/$(DERIVED)/stamps/copy.done
 
 # the project's own checks beside sign-off
 include tools/checks.mk

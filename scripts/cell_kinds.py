@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -50,6 +51,18 @@ ORDER = ["synthesized flip-flops", "synthesized logic", "clock buffers", "clock 
 
 class Fault(Exception):
     pass
+
+
+def config_lines(path):
+    """Lines of a flow configuration, with the files that it includes from the flow folder in place."""
+    flow = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*include\s+\$\(FLOW_DIR\)/(\S+)\s*$", line)
+            if match:
+                yield from config_lines(os.path.join(flow, match.group(1)))
+            else:
+                yield line
 
 
 def unescape(name):

@@ -9,7 +9,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from cell_kinds import Fault, kind_of
+from cell_kinds import Fault, config_lines, kind_of
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -32,11 +32,10 @@ SPARE = re.compile(r"spare_\d+_(\d+|tie)$")
 
 def read_config(path):
     settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for line in config_lines(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -194,12 +193,12 @@ def hold_tile_utilization(design, settings, sizes, core_height, core, faults, no
                       f"{low:.2f}% to {high:.2f}% for the tile's {target:g}%")
 
 
-def check(level, design, settings, sizes, legal, faults, notes):
+def check(level, tile, design, settings, sizes, legal, faults, notes):
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
     width, height = (x1 - x0) / units, (y1 - y0) / units
     components = design["components"]
-    macros = {name: c for name, c in components.items() if c["master"] in ("fit_tile", "fakeram_256x64")}
+    macros = {name: c for name, c in components.items() if c["master"] in (tile, "fakeram_256x64")}
 
     # utilization over the core, cells and macros, with taps, as sign-off counts it
     core_width, core_height = core_area(design, settings)
@@ -249,7 +248,7 @@ def check(level, design, settings, sizes, legal, faults, notes):
         faults.append(f"{intruders} cells inside a macro or its {halo} um keep-out")
 
     # channels between tiles and the rows' orientation
-    tiles = sorted((b for b in boxes if components[b[0]]["master"] == "fit_tile"), key=lambda b: (b[2], b[1]))
+    tiles = sorted((b for b in boxes if components[b[0]]["master"] == tile), key=lambda b: (b[2], b[1]))
     if tiles:
         channel_limit = 10.0
         rows = defaultdict(list)
@@ -404,7 +403,9 @@ def check(level, design, settings, sizes, legal, faults, notes):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=sorted(PIN_EDGES))
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--base", choices=sorted(PIN_EDGES), help="the level whose rules hold, the level itself by default")
+    parser.add_argument("--tile", default="fit_tile", help="the tile's macro in a top")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -416,7 +417,7 @@ def main():
     settings = read_config(args.config)
     sizes = read_lef_sizes(args.lef)
     faults, notes = [], []
-    check(args.level, design, settings, sizes, args.legal, faults, notes)
+    check(args.base or args.level, args.tile, design, settings, sizes, args.legal, faults, notes)
     if args.routed_def:
         try:
             routed = routed_utilization(args.routed_def, settings, sizes)

@@ -15,6 +15,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 set corner $::env(CLOCK_CORNER)
+set tile_master [expr {[info exists ::env(CLOCK_TILE)] ? $::env(CLOCK_TILE) : "fit_tile"}]
 set block [ord::get_db_block]
 
 proc arrival {name} { get_property [get_pins $name] arrival_max_rise }
@@ -60,7 +61,7 @@ set pins {}
 set tile_low {}
 set tile_high {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fit_tile"} continue
+    if {[[$inst getMaster] getName] ne $tile_master} continue
     set name [$inst getName]/clk
     set time [arrival $name]
     set slew [get_property [get_pins $name] slew_max_rise]

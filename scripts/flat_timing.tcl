@@ -20,15 +20,17 @@ foreach lib $::env(FLAT_LIBS) {
 
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design emsplit
+set top [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "emsplit"}]
+set tile_master [expr {[info exists ::env(FLAT_TILE)] ? $::env(FLAT_TILE) : "fit_tile"}]
+link_design $top
 
 # parasitics: the top's own nets, then each tile from its own file
 read_spef $::env(FLAT_TOP_SPEF)
 set tiles {}
 foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] eq "fit_tile"} { lappend tiles [get_full_name $cell] }
+    if {[get_property $cell ref_name] eq $tile_master} { lappend tiles [get_full_name $cell] }
 }
-if {![llength $tiles]} { fail "no fit_tile instance in the top netlist" }
+if {![llength $tiles]} { fail "no $tile_master instance in the top netlist" }
 foreach tile $tiles {
     read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }

@@ -10,10 +10,10 @@ if {[info exists ::env(EDIT_DB)] && $::env(EDIT_DB) ne ""} {
 } else {
     read_verilog $::env(FLAT_TILE_NETLIST)
     read_verilog $::env(FLAT_TOP_NETLIST)
-    link_design emsplit
+    link_design [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "emsplit"}]
     read_spef $::env(FLAT_TOP_SPEF)
     foreach cell [get_cells *] {
-        if {[get_property $cell ref_name] eq "fit_tile"} { read_spef -path [get_full_name $cell] $::env(FLAT_TILE_SPEF) }
+        if {[get_property $cell ref_name] eq [expr {[info exists ::env(FLAT_TILE)] ? $::env(FLAT_TILE) : "fit_tile"}]} { read_spef -path [get_full_name $cell] $::env(FLAT_TILE_SPEF) }
     }
 }
 set ::clock_tree_built 1

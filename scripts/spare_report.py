@@ -7,10 +7,10 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from cell_kinds import Fault, kind_of, read_def, read_lef, unescape
+from cell_kinds import Fault, config_lines, kind_of, read_def, read_lef, unescape
 
 SPARE = re.compile(r"spare_(\d+)_(tie|\d+)")
-MACROS = re.compile(r"(fit_tile$|fakeram_)")
+MACROS = re.compile(r"(fit_tile\d*$|fakeram_)")
 FILLERS = re.compile(r"(FILLER|DECAP)")
 # cells that a metal change rewires: the synthesized ones and the planned stages, and not the
 # buffers that repair, hold repair and the tree builder put on wires
@@ -26,11 +26,10 @@ SHOWN = 12
 def read_plan(path):
     settings = {}
     try:
-        with open(path) as config:
-            for line in config:
-                match = re.match(r"\s*export\s+(SPARE_\w+)\s*\??=\s*([^#]*?)\s*(#.*)?$", line)
-                if match:
-                    settings[match.group(1)] = match.group(2)
+        for line in config_lines(path):
+            match = re.match(r"\s*export\s+(SPARE_\w+)\s*\??=\s*([^#]*?)\s*(#.*)?$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     except OSError as error:
         raise Fault(f"cannot read {path}: {error}")
     missing = [name for name in SETTINGS if not settings.get(name)]

@@ -64,7 +64,7 @@ proc view_table {text kind slew} {
     expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}
 }
 
-set lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) */fit_tile_slow.lib]
+set lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) */$::env(TOP_TILE)_slow.lib]
 set handle [open $lib]
 set view [read $handle]
 close $handle
@@ -99,7 +99,7 @@ proc add_pad {name pin} {
 estimate_parasitics -placement
 set early_to_late [expr {1.05 / 0.95}]
 set tile_means {}
-foreach tile [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fit_tile" ? $inst : [continue]} }] {
+foreach tile [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $::env(TOP_TILE) ? $inst : [continue]} }] {
     set pin [$tile findITerm clk]
     set name [$tile getName]/clk
     set slew [get_property [get_pins $name] slew_max_rise]

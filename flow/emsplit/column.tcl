@@ -2,8 +2,8 @@
 proc column_edges {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set tile [[ord::get_db] findMaster fit_tile]
-    set count [llength [lsearch -all -inline -exact [lmap inst [$block getInsts] { [$inst getMaster] getName }] fit_tile]]
+    set tile [[ord::get_db] findMaster $::env(TOP_TILE)]
+    set count [llength [lsearch -all -inline -exact [lmap inst [$block getInsts] { [$inst getMaster] getName }] $::env(TOP_TILE)]]
     set width [expr {double([$tile getWidth]) / $dbu}]
     set pitch [expr {floor(($width + $::env(TOP_CHANNEL)) / 0.432) * 0.432}]
     set row [expr {$count / 2}]
@@ -20,7 +20,7 @@ proc column_edges {} {
 proc tile_rows {} {
     set block [ord::get_db_block]
     set names [lsort -dictionary [lmap inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "fit_tile"} continue
+        if {[[$inst getMaster] getName] ne $::env(TOP_TILE)} continue
         $inst getName
     }]]
     set rows {}

@@ -10,10 +10,11 @@ export FLOW_SCAN_FREE = 1
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/fit_tile.lef
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/fit_tile_fast.lib
-export ADDITIONAL_GDS = $(TILE_VIEWS)/fit_tile.gds
+export TOP_TILE = fit_tile
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_VIEWS)/$(TOP_TILE).lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/$(TOP_TILE)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(TILE_VIEWS)/$(TOP_TILE)_fast.lib
+export ADDITIONAL_GDS = $(TILE_VIEWS)/$(TOP_TILE).gds
 
 # floorplan
 export TOP_CHANNEL = 9.72

@@ -79,7 +79,7 @@ proc add_buffer {name master x y input} {
 }
 
 # the channel's axis between the tile rows
-set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fit_tile" ? $inst : [continue]} }]
+set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $::env(TOP_TILE) ? $inst : [continue]} }]
 set die [$block getDieArea]
 set south_top [$die yMin]
 set north_bottom [$die yMax]
@@ -104,10 +104,19 @@ set xs [lsort -real [dict keys $columns]]
 set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
 set first_east [lindex [lmap x $xs { expr {$x > $column_right ? $x : [continue]} }] 0]
 set centre [expr {$first_east - $pitch}]
-if {$centre <= $column_left || $centre >= $column_right} {
+set leaves [lsort -real [concat $xs $centre]]
+
+# with as many tile columns east of the centre column as west, the tile leaves fill the tree, and the
+# centre column's branches hang from the innermost tile leaf, west on a tie. a leaf of its own would
+# stand near the root, and padding it to the tile leaves' delay would not follow them from SS to FF
+set centre_leaf [expr {[llength $xs] & ([llength $xs] - 1)}]
+if {!$centre_leaf} {
+    set middle [expr {($column_left + $column_right) / 2}]
+    set centre [lindex [lsort -real -index 1 [lmap x $xs { list $x [expr {abs($x - $middle)}] }]] 0 0]
+    set leaves $xs
+} elseif {$centre <= $column_left || $centre >= $column_right} {
     error [format "distribution: the centre leaf at %.1f um falls outside the centre column" $centre]
 }
-set leaves [lsort -real [concat $xs $centre]]
 set count [llength $leaves]
 if {$count & ($count - 1)} {
     error "distribution: $count leaves are no power of two"
@@ -188,6 +197,10 @@ foreach x $leaves net $leaf_nets {
         $pin disconnect
         $pin connect $net
     }
+}
+if {!$centre_leaf} {
+    set centre_net [lindex $leaf_nets [lsearch -exact -real $leaves $centre]]
+    puts [format "distribution: the centre column's branches hang from the tile leaf at %.1f um" $centre]
 }
 
 # the top's registers by place: in the centre column to the centre leaf, outside it to the nearest

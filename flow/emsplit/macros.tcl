@@ -9,7 +9,7 @@ set channel $::env(TOP_CHANNEL)
 set margin $::env(TOP_MARGIN)
 
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fit_tile"} continue
+    if {[[$inst getMaster] getName] ne $::env(TOP_TILE)} continue
     $inst getName
 }]]
 set tile [[$block findInst [lindex $tiles 0]] getMaster]

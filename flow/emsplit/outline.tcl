@@ -2,9 +2,9 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set tiles [lsearch -all -inline -exact [lmap inst [$block getInsts] { [$inst getMaster] getName }] fit_tile]
+set tiles [lsearch -all -inline -exact [lmap inst [$block getInsts] { [$inst getMaster] getName }] $::env(TOP_TILE)]
 set count [llength $tiles]
-set tile [$db findMaster fit_tile]
+set tile [$db findMaster $::env(TOP_TILE)]
 set width [expr {double([$tile getWidth]) / $dbu}]
 set height [expr {double([$tile getHeight]) / $dbu}]
 set channel $::env(TOP_CHANNEL)

@@ -17,7 +17,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # via stacks from M8 down to the tiles' M5 straps. a stack holds at most seven rows of cuts, because
 # pads as tall as the M8 strap (1.54 um) break M6's width limit of 0.64 um
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells fit_tile -halo {1 1 1 1}
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $::env(TOP_TILE) -halo {1 1 1 1}
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 # memories: their M4 straps up to the M5 straps that cross them

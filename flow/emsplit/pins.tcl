@@ -14,7 +14,7 @@ set_io_pin_constraint -pin_names [pin_names {res_*}] -region bottom:[expr {$midd
 # frame and reset pins at the mouth of the centre channel, where their registers have room
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tile [[ord::get_db] findMaster fit_tile]
+set tile [[ord::get_db] findMaster $::env(TOP_TILE)]
 set channel_bottom [expr {round($::env(TOP_MARGIN) / 0.27) * 0.27 + double([$tile getHeight]) / $dbu}]
 set_io_pin_constraint -pin_names [pin_names {frame_* rst_n}] -region left:[expr {$channel_bottom + 2}]-[expr {$channel_bottom + $::env(TOP_CHANNEL) - 2}]
 
@@ -29,7 +29,7 @@ foreach bterm [$block getBTerms] {
     if {![string match scan_* [$bterm getName]]} continue
     set sides [lsort -unique [lmap iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne "fit_tile"} continue
+        if {[[$inst getMaster] getName] ne $::env(TOP_TILE)} continue
         dict get $rows [$inst getName]
     }]]
     lappend [expr {[llength $sides] == 1 ? [lindex $sides 0] : "others"}] [$bterm getName]

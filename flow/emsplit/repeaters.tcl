@@ -19,7 +19,7 @@ proc box_center {box} {
 }
 
 # tile columns, the channels between them and the centre channel
-set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "fit_tile" ? $inst : [continue]} }]
+set tiles [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $::env(TOP_TILE) ? $inst : [continue]} }]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set south_top [$die yMin]
