@@ -37,7 +37,6 @@ def read_liberty(paths):
         for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text):
             name = match.group(1)
             start = match.end()
-            following = text.find("\n  cell (", start)
             following = re.search(r"\n\s*cell\s*\(", text[start:])
             body = text[start:start + following.start()] if following else text[start:]
             pins = {}
