@@ -11,7 +11,10 @@ ECO stage of release 1.3, and rows A1 to A6 from the review of the split rule, t
 in metal, with its patch, its edit list and the stage's second round (release 1.4). That review had
 the requirements, the plan and the change, worked ordinary traffic, a configuration between
 clusters, a reset in traffic, malformed configurations and scan shift through the RTL patch and
-the edited netlist, and timed the changed paths.
+the edited netlist, and timed the changed paths. Rows D1 to D6 are faults of the derivative
+emsplit16's first plan (release 1.5), found before its layout and while its bench was written, and
+the rows after them come from a review of the derivative's plan and copy, which had the
+requirements, the plan and the derivative's sources.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +335,94 @@ the edited netlist, and timed the changed paths.
      - minor
      - None needed: sign-off's proof pairs all 6,673 registers and passes.
      - sign-off equiv and rtl of the change
+   * - D1
+     - The derivative's die goals left no room for the outline script's rounding: the exact tile
+       outline at a core aspect of 0.92 is 8,804.5 um2 against a first goal of 8,810, and an aspect
+       of 0.915 or 0.925 rounds to 8,824 or 8,838 um2, which puts the strip at 198,600 um2.
+     - serious
+     - The plan derives the rounded outline (tile die 97.632 x 90.18 um, strip 991.01 x 198.18 um),
+       and the goals allow one more pair of rows in the tile: 8,860 and 198,700 um2.
+     - sign-off's die-area goals on fit_tile16 and emsplit16; make check-floorplan-fit_tile16
+   * - D2
+     - With four tile columns on each side, the release's distribution makes the centre column a
+       ninth leaf 14 um from the root and stops (eight leaves or another power of two are needed).
+       Padding such a leaf with buffers alone scales otherwise from SS to FF and leaves it about
+       23 ps early at FF.
+     - serious
+     - The centre column gets a branch of its own from the port stage, four BUFx12f stages on
+       442.8 um of wire laid west from the root and back, as many stages and as much wire as a tile
+       leaf (Derivative emsplit16, Clock).
+     - make clock-report on emsplit16 at SS and FF; flat timing's skew (make checks-derived)
+   * - D3
+     - At 16 tiles the bench's admission checks go vacuous: NUM_TILES - P is 8, the gap bound
+       (16 - NUM_TILES - 1) F / NUM_TILES is -96 cycles, the upper token bound leaves P out, and the
+       spread case's second cluster lands on tiles 8 to 15, so a tile that never reports idle goes
+       unseen. Release 1.4's bench at 16 tiles passes on a copy whose admission rule leaves P out.
+     - serious
+     - The derivative's bench rewrites the four checks for 16 tiles (Derivative emsplit16, Bench of
+       the derivative).
+     - make check-admission-fault (the admission run fails on that copy and passes on the
+       derivative); the order run with tiles 3, 8 or 15 never idle fails
+   * - D4
+     - The derivative reused the names emsplit and fit_tile at other sizes, so a chip with both
+       blocks would hold two LEF macros, GDS structures and Liberty cells of each name with
+       different outlines and ports.
+     - serious
+     - The derivative's copy names its modules emsplit16 and fit_tile16, which are also its levels'
+       names.
+     - make views-derived (the hand-off check on the derivative's views); Integration notes,
+       Derivative emsplit16
+   * - D5
+     - The power estimate counted the memories' Liberty power as top logic and scaled it by 10%,
+       161.6 mW against a budget of 161.
+     - minor
+     - 100.2 + 21.7 + 32 + 5.5 = 159.4 mW; the budget is 161 mW.
+     - sign-off's power at TT with the two-a-frame workload on emsplit16, reported by part
+   * - D6
+     - The first form of the rewritten admission check required the run's fifth cluster at least
+       672 cycles after the fourth. On a correct block the two are 654 cycles apart, because P falls
+       while the paused payload arrives and the count gains a token before the payload ends.
+     - minor
+     - The check counts from the cycle in which the paused payload resumes, where T is at most 8,
+       and judges the second short cluster: 704 cycles measured against 672.
+     - the derivative's admission run (make check-admission-fault)
+   * - D7
+     - The return-order check does not bite, at 16 tiles or at 14. A collect that grants the
+       lowest-numbered requesting tile passes the order, random1 and workload runs, because fits
+       take equal time, dispatch starts are at least 33 cycles apart and a return takes about
+       9 cycles, so two requests never wait together at collect.
+     - minor
+     - None in the design. The grant order is checked by the unit bench of dispatch and collect,
+       and the Verification document lists the top bench's blindness to it.
+     - tests/unit/run_collect.sh (make ci, units); Verification, Known weaknesses
+   * - D8
+     - The power estimate of the first plan raised the top's cells by 10%, while the cluster rate
+       rises by 14.3% (2 against 1.75 a frame), and did not say how the 4 mW of each memory is
+       counted.
+     - minor
+     - The top's cells are scaled by the cluster rate (5.7 mW) and the memories counted as sign-off
+       counts them, their Liberty power and 4 mW each: about 159.6 mW against 161.
+     - sign-off's power at TT with the two-a-frame workload on emsplit16, reported by part
+   * - D9
+     - The plan compared the derivative's 442.8 um from the root to a tile pin with 466 um in
+       release 1.4, which is the bus reach. The release's distribution has 409.6 um there, so the
+       derivative's leaves have 33 um more wire, and the level-1 stage is 141.1 um against 119.3.
+     - minor
+     - The plan gives both paths from the root and from the port buffer (542.7 against 558.7 um);
+       141.1 um is within the clock line's flat region of 120 to 180 um.
+     - make clock-report on emsplit16 at SS and FF (leaves within 10 ps)
+   * - D10
+     - The admission check's bound assumes that P stays at 8 through the pause. It does, because
+       the pause falls four beats after the paused cluster's first header and its layer 0 holds 8
+       to 12 cells, but a vector set whose layer 0 held 6 cells or fewer would let the count reach
+       9 before the resume and make a correct block fail.
+     - minor
+     - None: the vectors are the release's and fixed. Listed in the Verification document.
+     - the derivative's admission run on the release's vectors
+   * - D11
+     - The order queue of 32 entries is exactly full at 16 tiles (two jobs a tile, one running and
+       one in its output buffer), so it has no spare entry.
+     - minor
+     - None needed: a pop reaches collect one cycle before the same tile can be seen idle again,
+       so a 33rd entry cannot occur, and the queue's overflow assertion runs in every top run.
+     - every run of the derivative's top bench (the overflow assertion)

@@ -1325,3 +1325,209 @@ change used, for the next change: near the split bit's register the nearest free
 now up to 39.1 and 36.6 um away, so a later change there takes spares from farther units or is made
 in the layout. On a layout without a list the check is as strict as before, and it fails on the
 changed layout when the list is not given.
+
+Derivative emsplit16
+--------------------
+
+emsplit16 is the block with sixteen tiles, for sectors that need the full two clusters a frame. It
+has release 1.4's function, the split rule included, and the same clock, modes, corners, port
+budgets, layers, threshold-voltage rule, drop shares, chain limit, tile utilization, channel limit,
+pin sides and 5:1 outline. Release 1.4's block (fit_tile, emsplit and emsplit_adjacent_split)
+stays as it is and is still built byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off configuration
+   * - top
+     - emsplit16, emsplit with 16 as its default NUM_TILES
+     - signoff/emsplit16.toml
+   * - partition
+     - fit_tile16, fit_tile under its own name, in its own outline
+     - signoff/fit_tile16.toml
+
+The modules carry the level names, so that the derivative's LEF macros, GDS structures and Liberty
+cells do not clash with emsplit's when a chip holds both blocks (Integration notes).
+
+Sources
+~~~~~~~
+
+make emsplit16-copy forms the derivative's sources in build/derivative/emsplit16 from the split
+rule's patched copy (Functional changes). scripts/derive_copy.py copies its rtl/, model/ and
+tests/, renames the modules fit_tile and emsplit, and the benches that instantiate them, to
+fit_tile16, emsplit16, fit_tile16_tb and so on, names each renamed file after its module, and
+writes a design file for each level. Paths inside strings (the vectors) keep their names. The
+patches in derivative/emsplit16 are then applied to the renamed files: rtl.patch sets NUM_TILES to
+16 in emsplit16, because the top's default is what the bench and the layout use, and bench.patch
+makes the top bench a 16-tile bench (Bench of the derivative). The vectors are the release's, since
+the model's results do not depend on the tile count: the release's top vectors and the split run's
+are read where the change's copy has them. rtl/, model/, tests/ and the release's flow are not
+changed by the derivative.
+
+fit_tile16's synthesized netlist equals fit_tile's once its module name is replaced (make
+emsplit16-tile-equal compares the two netlists and proves fit_tile16's against fit_tile's RTL),
+so the tile's logic is unchanged.
+
+Bench of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top bench is release 1.4's bench with the split run. It differs from it in the
+following points only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - Reason
+   * - module emsplit16_tb instantiates emsplit16
+     - the level's module name (written by the copy, not by the patch)
+   * - NUM_TILES is 16
+     - the token bounds follow the block's count
+   * - SPREAD_OFFSET is FIT_CYCLES + 8 - 17 - (NUM_TILES - 9) ORDER_STEP, 1,208 cycles (1,274 at 14)
+     - at 16 tiles the spread case's second cluster fits on tiles 8 to 15, so a tile that never
+       reports idle went unseen. The second cluster's last job now leaves 17 cycles before tile 0 is
+       seen to end, and a tile that never reports idle delays its result by 17 cycles
+   * - the upper token bound gains at most up to NUM_TILES less the layers pending at the input
+       pins, plus 8 for each cluster not yet seen admitted
+     - the bound left P out and climbed back to NUM_TILES during a paused payload. At 14 tiles
+       NUM_TILES - 8 is below 8, so the admission run showed P, but at 16 it is exactly 8
+   * - the admission check judges the second short cluster, counted from the cycle in which the
+       paused payload resumes, against (24 - NUM_TILES - 1) F / NUM_TILES = 672 cycles
+     - the release's bound (16 - NUM_TILES - 1) F / NUM_TILES is -96 cycles at 16 tiles
+   * - the admission run records the cycle in which the paused payload resumes
+     - the check above counts from it
+
+The bound of the admission check follows from the token rule. T never exceeds NUM_TILES - P, and
+P is 8 until the paused cluster's first layer is received, so T is at most 8 when the payload
+resumes. The two short clusters take 16 tokens, so 8 are gained after the resume, one every
+F / NUM_TILES = 96 cycles, and the first may come at once, which leaves at least 7 x 96 = 672
+cycles. A bound between the fourth and the fifth cluster of the run (the first form of this
+check) does not hold on a correct block: P falls while the rest of the paused payload arrives, and
+the block gains a token before the payload has ended (654 cycles measured).
+
+The term NUM_TILES - P >= 8 of the admission check is kept as it stands. It cannot fail on its
+own, at 14 tiles or 16, because a header waits only behind a packet that has passed the input
+pins, so the bench sees no pending layers then. The upper token bound carries P instead.
+
+make check-admission-fault runs the admission run on a copy whose admission rule leaves P out
+(tests/cases/emsplit16/admission_without_p.patch). The derivative's bench must fail there, and
+it does (the second short cluster 149 cycles after the resume, and packet 92 admitted with the
+count below 8). Release 1.4's bench at 16 tiles passes on that copy, which is why the checks were
+rewritten.
+
+Outline
+~~~~~~~
+
+Four tile columns stand west of the centre column and four east of it, in two rows, the south row
+mirrored as in the release. The tile's core keeps the release's synthesized area with scan
+flip-flops (4,776.1 um2) at 57% with 1.08 um margins, in a squarer core whose height is 0.92 of
+its width (TILE_ASPECT in flow/fit_tile16/config.mk). Rounded to sites and to pairs of rows, the
+core is 95.472 x 88.02 um and the tile die 97.632 x 90.18 um (8,804.5 um2, goal 8,860). With the
+release's edge margins (4.05 um), channels (9.5 um between tile columns, 9.72 um between the rows)
+and the outline script's rounding, the strip is 991.01 x 198.18 um (196,398 um2, goal 198,700) and
+the centre column 125.9 um wide. One more pair of rows in the tile would add about 53 um2 to it
+and 2,100 um2 to the strip, which the goals allow.
+
+The top's scripts are the release's (flow/emsplit, shared through flow/emsplit16/config.mk), which
+take the tile's master name from TOP_TILE. Their outline and placement arithmetic splits the tile
+columns between the halves as evenly as NUM_TILES allows, so with 16 tiles it gives four and four.
+
+Pins
+~~~~
+
+The tile's clock, bus, reset and scan pins stay on its south edge, which is now 97.6 um long and
+faces the centre channel. The top's west edge, 198.18 um, carries 584 scan pins (292 chains) and
+scan_en, rst_n, frame_marker and frame_error, 588 pins on M4 (0.048 um pitch). The placer puts
+them at least two tracks (0.096 um) apart, from 0.78 to 197.39 um. The release has 520 pins on
+186.3 um of edge.
+
+Clock
+~~~~~
+
+The eight tile columns' clock pins stand 107.13 um apart, at x = 53.6, 160.8, 267.9 and 375.0 um
+west of the centre column and 617.8, 725.0, 832.1 and 939.2 um east of it. They form a binary tree
+of three levels without a centre leaf, 17 BUFx12f SLVT buffers as in the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Wire (um)
+     - Buffers
+   * - port
+     - port buffer under the clk pin (494.5, 197.1)
+     - root (496.4, 99.1)
+     - 99.9
+     - 1
+   * - level 1
+     - root
+     - level-2 nodes at 214.3 and 778.5 um
+     - 2 x 141.1
+     - 2 + 2
+   * - level 2
+     - level-2 node
+     - level-3 nodes at 107.2, 321.5, 671.4 and 885.7 um
+     - 107.1
+     - 4
+   * - level 3
+     - level-3 node
+     - tile clock pins
+     - 53.6
+     - 8
+
+Every tile pin is 442.8 um of wire from the root, 33 um more than in release 1.4 (409.6 um), and
+542.7 um from the port buffer, against 558.7 um, because the port stage is shorter in the wider
+strip. The level-1 stages are 141.1 um long against 119.3 um, still within the clock line's flat
+region of 120 to 180 um (Distribution). In the release the centre column's branch took the place of the missing eighth tile column.
+Here the eight tile leaves fill the tree, and a leaf for the centre would stand 14 um from the
+root. Padded to the tile leaves' delay with buffers alone it would scale otherwise from SS to FF,
+where the wire-heavy tile leaves speed up less than a chain of buffers, about 23 ps early at FF.
+flow/emsplit/distribution.tcl therefore gives the centre column a branch of its own from the port
+stage, matched to a tile leaf in stages and in wire: four BUFx12f SLVT buffers on 442.8 um of M6
+and M7, laid west from the root and back again along the channel (turning at x = 275.0 um, every
+stage 110.7 um). The centre column's registers, clock gates and port registers hang on it through
+the release's pads, and the memories one level above its leaves, as in the release. Registers
+outside the centre column hang on the nearest tile leaf.
+
+Buses
+~~~~~
+
+The dispatch bus and the return bus keep the release's stages (two dispatch stages, return groups
+of four consecutive tiles, a group being two tile columns around its channel stage). The farthest
+tile pin is 442 um from the centre column's middle, against 466 um in the release, so no stage
+spans more wire than it does there. Their repeaters are left to repair, as in the release.
+
+Scan wires
+~~~~~~~~~~
+
+The 544 tile scan wires (272 tile chains, in and out) get the release's repeaters at the channel
+stations (flow/emsplit/repeaters.tcl). The stations are the middles of the 9.5 um channels between
+tile columns, every 107.1 um, so no link is longer than in the release. The top's 20 chains hold
+334 or 335 flip-flops and the tile's 17 chains at most about 340, so all 292 are below the 360
+planned and the 400 allowed.
+
+Power
+~~~~~
+
+The grid is the release's, with the M9 straps fed at points under 16 um bumps on a 40 um grid
+(sources in signoff/emsplit16.common.toml, written by scripts/power_sources.py from the derivative's
+floorplan). The drop shares are 0.5% in the tile and 1.5% at the top. The power estimate at TT
+with the sustained workload at two clusters a frame is 16 tiles at release 1.4's 6.26 mW (100.2 mW),
+the memories' own power by their Liberty (21.7 mW), 4 mW for each memory as the requirements
+count it (32 mW) and the top's cells at release 1.4's 5.0 mW scaled by the cluster rate (2 against
+1.75 a frame, 5.7 mW), about 159.6 mW against the specification's 161 mW. The 4 mW of each memory
+is counted beside its Liberty power, as sign-off's power figure counts it (Integration notes,
+Estimates). The top's clock budget is 2.5 mW.
+
+Spares and the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both derivative levels carry spares by the release's rule (Spare cells), with the release's counts,
+reach and area share: 40 units within 20 um in the tile and 64 within 25 um at the top. The
+spare check holds both. Each level has an ECO edit list made from its own routed layout by make
+eco-edits-fit_tile16 and make eco-edits-emsplit16 (threshold swaps, the clock trim at the top and
+hold buffers), with the checksum of that layout.

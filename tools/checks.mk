@@ -228,7 +228,7 @@ release_bench_files_rtl = -f $(CHECKS_MODELS) $$(cat $(ECO_COPY)/files.f)
 release_bench_files_netlist = -f $(CHECKS_MODELS) $(FLOW_BUILD)/fit_tile/final.v $(CHANGE_BUILD)/final.v
 
 # $(call bench_sim,LOG,FILES,ARGUMENTS): one run; exit 0 and BENCH PASS are both needed
-bench_sim = timeout $(CHECKS_TIMEOUT) $(SIM_EXE) sim --top emsplit_tb --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
+bench_sim = timeout $(CHECKS_TIMEOUT) $(SIM_EXE) sim --top $(or $(4),emsplit_tb) --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) \
   --seed $(CHECKS_SEED) -nospecify $(2) $(3) > $(1) 2>&1 && grep -q '^BENCH PASS' $(1)
 
 .PHONY: checks-release-bench
@@ -247,3 +247,25 @@ checks-release-bench: checks-models
 	elif grep -q 'BENCH FAIL' $$log; then echo "change's split run on the released netlist: fails, as it must ($$(grep -c -i error $$log) error lines)"; \
 	else echo "change's split run on the released netlist: ended without a verdict, log $$log"; failed=$$((failed + 1)); fi; \
 	echo "release bench: $$failed failed"; test $$failed -eq 0
+
+# the derivative's admission run on its own copy, where it must pass, and on a copy whose admission
+# rule leaves the pending limit P out, where it must fail
+FAULT_DIR := $(CHECKS_BUILD)/admission_fault
+design_list = python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]) if sys.argv[2] == "files" else d["bench"]["plusargs"][sys.argv[2]])'
+
+.PHONY: check-admission-fault
+check-admission-fault: checks-models $(FLOW_BUILD)/$(DERIVED)/stamps/copy.done
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@cp -r $(DERIVED_COPY)/rtl $(FAULT_DIR)/rtl
+	@patch -s -p1 -d $(FAULT_DIR) < tests/cases/$(DERIVED)/admission_without_p.patch
+	@files=$$($(design_list) $(design_json_$(DERIVED)) files); arguments=$$($(design_list) $(design_json_$(DERIVED)) admission); \
+	faulty=$$(echo $$files | sed 's|$(DERIVED_COPY)/rtl/|$(FAULT_DIR)/rtl/|g'); bench=$(DERIVED_COPY)/tests/$(DERIVED)_tb.sv; failed=0; \
+	if $(call bench_sim,$(FAULT_DIR)/correct.log,-f $(CHECKS_MODELS) $$files $$bench,$$arguments,$(DERIVED)_tb); then \
+	  echo "admission run on the derivative: pass"; \
+	else echo "admission run on the derivative: FAIL, log $(FAULT_DIR)/correct.log"; failed=1; fi; \
+	if $(call bench_sim,$(FAULT_DIR)/faulty.log,-f $(CHECKS_MODELS) $$faulty $$bench,$$arguments,$(DERIVED)_tb); then \
+	  echo "admission run without P: passed, so the bench cannot see P"; failed=1; \
+	elif grep -q '^BENCH FAIL' $(FAULT_DIR)/faulty.log; then \
+	  echo "admission run without P: fails, as it must"; grep -E 'admitted although|too soon for the count' $(FAULT_DIR)/faulty.log | head -3; \
+	else echo "admission run without P: ended without a verdict, log $(FAULT_DIR)/faulty.log"; failed=1; fi; \
+	test $$failed -eq 0

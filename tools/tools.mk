@@ -54,26 +54,26 @@ define pnr_script
 	@env $(2) $(PNR_EXE) -exit -no_splash $(1) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
-# $(call equivalence,LEVEL,NETLIST): the netlist against the RTL, scan held off
+# $(call equivalence,LEVEL,NETLIST[,FOLDER]): the netlist against the RTL, scan held off, in FOLDER if given
 define equivalence
 	@echo "gatesyn ref and eqcheck for $(1)"
-	@rm -rf $(FLOW_BUILD)/$(1)/equiv && mkdir -p $(FLOW_BUILD)/$(1)/equiv/in
+	@rm -rf $(or $(3),$(FLOW_BUILD)/$(1)/equiv) && mkdir -p $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/in
 	@$(SYNTH_EXE) ref --top $(1) $(foreach box,$(EQUIV_BOXES_$(1)),--blackbox $(box)) \
 	  $(foreach lib,$(EQUIV_CELL_LIBS) $(EQUIV_LIBS_$(1)),--lib $(lib)) --remove-port scan_out \
-	  -o $(FLOW_BUILD)/$(1)/equiv/in/ref.v $$(cat $(FLOW_BUILD)/$(1)/files.f) > $(FLOW_BUILD)/$(1)/equiv/ref.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/$(1)/equiv/ref.log; exit 1; }
-	@python3 scripts/drop_port.py scan_out $(2) > $(FLOW_BUILD)/$(1)/equiv/in/net.v
-	@cp -r $(FLOW_BUILD)/$(1)/synth/stages $(FLOW_BUILD)/$(1)/equiv/in/stages
+	  -o $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/in/ref.v $$(cat $(FLOW_BUILD)/$(1)/files.f) > $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/ref.log 2>&1 \
+	  || { tail -20 $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/ref.log; exit 1; }
+	@python3 scripts/drop_port.py scan_out $(2) > $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/in/net.v
+	@cp -r $(FLOW_BUILD)/$(1)/synth/stages $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$$(echo $(EQUIV_CELL_LIBS) $(EQUIV_LIBS_$(1)) | sed 's/ /, /g')]" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" \
 	  "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 1200" "threads: $(TOOL_THREADS)" \
-	  "report_json: report.json" "log_file: eqcheck.log" > $(FLOW_BUILD)/$(1)/equiv/job.yaml
-	@cd $$(realpath $(FLOW_BUILD)/$(1)/equiv) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/job.yaml
+	@cd $$(realpath $(or $(3),$(FLOW_BUILD)/$(1)/equiv)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 \
 	  || { tail -30 run.log; exit 1; }
-	@grep -i verdict $(FLOW_BUILD)/$(1)/equiv/run.log | tail -1
+	@grep -i verdict $(or $(3),$(FLOW_BUILD)/$(1)/equiv)/run.log | tail -1
 endef
 
 .PHONY: tools-present
