@@ -30,6 +30,8 @@ base_of = $(or $(base_of_$(1)),$(1))
 sdc_of = constraints/$(call base_of,$(1))_$(2).sdc
 tile_views = $(FLOW_BUILD)/$(or $(tile_of_$(1)),$(1))/views
 shared_scripts = $(if $(base_of_$(1)),$(wildcard flow/$(base_of_$(1))/*.tcl))
+# a top's layout reads its tile's abstract and timing views, so it is redone when they change
+tile_view_files = $(if $(tile_of_$(1)),$(foreach view,.lef _slow.lib _fast.lib,$(call tile_views,$(1))/$(tile_of_$(1))$(view)))
 
 # cells without a scan twin, latches, and the platform's own bars
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -174,7 +176,7 @@ $(FLOW_BUILD)/$(1)/stamps/synth.in: $(FLOW_BUILD)/$(1)/files.f
 $(1)-synth-run:
 	$$(call synthesize,$(1),$(SYNTH_LIBS_$(1)),$(SYNTH_BOXES_$(1)))
 
-$(call stamped,$(1),floorplan,synth,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/scan_swap.tcl $(call sdc_of,$(1),func) $(PNR_SETTINGS_$(1)),$(FLOW_BUILD)/$(1)/floorplan.def)
+$(call stamped,$(1),floorplan,synth,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/scan_swap.tcl $(call sdc_of,$(1),func) $(PNR_SETTINGS_$(1)) $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/floorplan.def)
 $(1)-floorplan-run:
 	rm -rf $(FLOW_BUILD)/$(1)/orfs && mkdir -p $(call ORFS_RESULTS,$(1))
 	cp $(FLOW_BUILD)/$(1)/synth.v $(call ORFS_RESULTS,$(1))/1_2_yosys.v
@@ -182,24 +184,24 @@ $(1)-floorplan-run:
 	$$(call orfs,$(1),do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 	$$(call save,$(1),2_floorplan,floorplan)
 
-$(call stamped,$(1),global,floorplan,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/scan_stitch.tcl,$(FLOW_BUILD)/$(1)/global.def)
+$(call stamped,$(1),global,floorplan,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/scan_stitch.tcl $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/global.def)
 $(1)-global-run:
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$$(call save,$(1),3_3_place_gp,global)
 
-$(call stamped,$(1),place,global,flow/$(1)/config.mk flow/spares.tcl,$(FLOW_BUILD)/$(1)/place.def)
+$(call stamped,$(1),place,global,flow/$(1)/config.mk flow/spares.tcl $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/place.def)
 $(1)-place-run:
 	$$(call restore,$(1),3_3_place_gp,global)
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$$(call save,$(1),3_place,place)
 
-$(call stamped,$(1),cts,place,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/post_cts.tcl flow/scan_restitch.tcl $(call sdc_of,$(1),func) $(PNR_REPAIR) $(PNR_NET_ROUTING),$(FLOW_BUILD)/$(1)/cts.def)
+$(call stamped,$(1),cts,place,flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(call shared_scripts,$(1)) flow/post_cts.tcl flow/scan_restitch.tcl $(call sdc_of,$(1),func) $(PNR_REPAIR) $(PNR_NET_ROUTING) $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/cts.def)
 $(1)-cts-run:
 	$$(call restore,$(1),3_place,place)
 	$$(call orfs,$(1),do-4_1_cts do-4_cts)
 	$$(call save,$(1),4_cts,cts)
 
-$(call stamped,$(1),route,cts,flow/$(1)/config.mk flow/repair_options.tcl $(PNR_REPAIR),$(FLOW_BUILD)/$(1)/route.def)
+$(call stamped,$(1),route,cts,flow/$(1)/config.mk flow/repair_options.tcl $(PNR_REPAIR) $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/route.def)
 $(1)-route-run:
 	$$(call restore,$(1),4_cts,cts)
 	$$(call orfs,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -250,14 +252,16 @@ check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
 	  --lef $(FLOORPLAN_LEFS) $(wildcard $(call tile_views,$*)/$(or $(tile_of_$*),$*).lef)
 
 # the test command: sign-off's quick groups on both levels, the tile through global placement with
-# its checks and equivalence, early sign-off of both levels, and the floorplan check; a step that
-# fails counts as pending only where tb/pending lists its key (flow:STEP) with the reason
-# the function checks of both levels run beside the flow steps, each in its own sign-off folder
+# its checks and equivalence, early sign-off of every level (the derivative's on their synthesized
+# netlists), the floorplan check and the derivative's admission fault; a step that fails counts as
+# pending only where signoff/pending lists its key (ci_STEP) with the reason. the function checks
+# run beside the flow steps, each in its own sign-off folder, once the copies are made
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_BACKGROUND = \
   function-tile:"signoff run signoff/fit_tile.toml --only $(CI_FUNCTION) --out build/signoff/fit_tile.ci" \
   function-top:"signoff run signoff/emsplit.toml --only $(CI_FUNCTION) --out build/signoff/emsplit.ci" \
-  function-change:"$(MAKE) --no-print-directory $(CHANGED)-copy && signoff run signoff/$(CHANGED).toml --only lock,design,bench --out build/signoff/$(CHANGED).ci"
+  function-change:"signoff run signoff/$(CHANGED).toml --only lock,design,bench --out build/signoff/$(CHANGED).ci" \
+  function-derived:"signoff run signoff/$(DERIVED_TILE).toml --only lock,design,bench --out build/signoff/$(DERIVED_TILE).ci && signoff run signoff/$(DERIVED).toml --only lock,design,bench --out build/signoff/$(DERIVED).ci"
 
 CI_STEPS := \
   tools:"$(MAKE) --no-print-directory tools-present" \
@@ -271,7 +275,10 @@ CI_STEPS := \
   spare-patch-faults:"python3 tests/spare_patch_faults.py --liberty $(call kit_libs,SS)" \
   early-tile:"signoff run signoff/fit_tile.toml --early $(FLOW_BUILD)/fit_tile/global.def" \
   top-synth:"$(MAKE) --no-print-directory emsplit-synth" \
-  early-top:"signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v"
+  early-top:"signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v" \
+  admission-fault:"$(MAKE) --no-print-directory check-admission-fault" \
+  early-tile16:"$(MAKE) --no-print-directory $(DERIVED_TILE)-synth && signoff run signoff/$(DERIVED_TILE).toml --early $(FLOW_BUILD)/$(DERIVED_TILE)/synth.v" \
+  early-top16:"$(MAKE) --no-print-directory $(DERIVED)-synth && signoff run signoff/$(DERIVED).toml --early $(FLOW_BUILD)/$(DERIVED)/synth.v"
 
 .PHONY: check-model
 check-model:
@@ -286,8 +293,9 @@ check-model:
 	  test $$status -eq 1 && echo "$$out" | grep -q "^99: .*; [1-9][0-9]* meet the condition$$"
 
 ci:
-	@mkdir -p build/ci; \
-	for entry in $(CI_BACKGROUND); do \
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory $(CHANGED)-copy $(DERIVED)-copy > build/ci/copies.log 2>&1 || { tail -20 build/ci/copies.log; exit 1; }
+	@for entry in $(CI_BACKGROUND); do \
 	  key=$${entry%%:*}; step=$${entry#*:}; \
 	  ( start=$$(date +%s); if sh -c "$$step" > build/ci/$$key.log 2>&1; then echo pass; else echo FAIL; fi > build/ci/$$key.result; \
 	    echo "$$(( $$(date +%s) - start ))" > build/ci/$$key.seconds ) & \
@@ -314,23 +322,49 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every level from the checkout to GDS, the sign-off command on each, then the project's own checks;
-# the top is made in a second make call so that it reads the tile's views that the first one wrote,
-# and the changed top in a third, from the released top's final layout. the delivered block is the
-# changed top (SIGNOFF_ARGS=--record renews runs/signoff.csv from the run)
+# every level from the checkout to GDS, the sign-off command on each, then the project's own checks.
+# the release's block and the derivative are independent after the change's copy, so they run side
+# by side, each in its own make call and log (SIGNOFF_LOGS); within each, a top is made in a second
+# make call so that it reads the tile's views that the first one wrote, and the changed top in a
+# third, from the released top's final layout. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_CONFIGS := fit_tile emsplit $(CHANGED)
+DERIVED_CONFIGS := $(DERIVED_TILE) $(DERIVED)
+SIGNOFF_LOGS ?= build/signoff-logs
 
-.PHONY: signoff views
+.PHONY: signoff signoff-release signoff-derived
 signoff:
+	$(MAKE) --no-print-directory $(CHANGED)-copy
+	$(MAKE) --no-print-directory $(DERIVED)-copy
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-derived > $(SIGNOFF_LOGS)/derived.log 2>&1 & derived=$$!; \
+	failed=0; wait $$release || failed=1; wait $$derived || failed=1; \
+	for part in release derived; do echo "== $$part ($(SIGNOFF_LOGS)/$$part.log)"; \
+	  grep -E '^(SIGNOFF |== |checks of |reset_x: |scan shift: |flat timing: |floorplan: [a-z_0-9]+ (passes|fails)|spares [a-z_0-9]+: |eco stop: |admission run|release bench: |slvt|make.*Error)' $(SIGNOFF_LOGS)/$$part.log; done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s after the copies, $$failed of 2 parts failed"; \
+	test $$failed -eq 0
+
+signoff-release:
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory emsplit-views
 	$(MAKE) --no-print-directory $(CHANGED)-views
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || failed=1; \
+	  echo "== signoff $$config"; signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory check-floorplan-fit_tile check-floorplan-emsplit check-spares checks checks-flat || failed=1; \
 	$(MAKE) --no-print-directory checks-changed eco-stop || failed=1; \
+	test $$failed -eq 0
+
+signoff-derived:
+	$(MAKE) --no-print-directory $(DERIVED_TILE)-views
+	$(MAKE) --no-print-directory $(DERIVED)-views
+	@failed=0; \
+	for config in $(DERIVED_CONFIGS); do \
+	  echo "== signoff $$config"; signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory $(DERIVED)-tile-equal checks-derived || failed=1; \
 	test $$failed -eq 0
 
 # the hand-off views of the block: GDS, LEF, Liberty at each corner, netlists, parasitics, constraints
@@ -413,7 +447,8 @@ check-spares-fit_tile check-spares-emsplit: check-spares-%:
 # hold buffers on the ends under the hold target at FF once the swaps are in, and a second round of
 # them on the layout with the first, since a buffer moves its net's other loads. the list is committed
 # as flow/emsplit/eco.edits, with the checksum of the routed DEF that it was derived from
-EDIT_DIR := $(FLOW_BUILD)/emsplit/edits
+EDIT_TOP ?= emsplit
+EDIT_DIR = $(FLOW_BUILD)/$(EDIT_TOP)/edits
 EDIT_SETUP_MARGIN ?= 55
 EDIT_HOLD_TARGET ?= 8
 EDIT_HOLD_CELL ?= BUFx2_ASAP7_75t_R
@@ -421,34 +456,35 @@ TRIM_CELLS_MIXED := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
 TRIM_CELLS_STRONG := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_L
 TRIM_PAD := clknet_branch_centre $(call config_value,emsplit,TOP_PAD_BUFFER)
 TRIM_LIMITS := --skew 75 --spread 10 --latest 548 --slew 58 --port-skew 46
-edit_eco = $(call eco_settings,$(if $(3),$(3),emsplit)) ECO_EDITS=$(2) ECO_DIR=$(1) ECO_REPORT=$(1)/changes.txt ECO_OUT=$(1)/eco.odb
+edit_eco = $(call eco_settings,$(if $(3),$(3),$(EDIT_TOP))) ECO_EDITS=$(2) ECO_DIR=$(1) ECO_REPORT=$(1)/changes.txt ECO_OUT=$(1)/eco.odb
 
 # $(call clock_tables,DB,SPEF,PREFIX): arrivals at SS and FF as rows for the trim
 define clock_tables
-	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=SS CLOCK_LIBS="$(call view_libs,emsplit,SS)" CLOCK_DB=$(1) \
-	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(TILE_VIEWS)/fit_tile_slow.lib \
+	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=SS CLOCK_LIBS="$(call view_libs,$(EDIT_TOP),SS)" CLOCK_DB=$(1) \
+	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(call tile_views,$(EDIT_TOP))/$(tile_of_$(EDIT_TOP))_slow.lib CLOCK_TILE=$(tile_of_$(EDIT_TOP)) \
 	  CLOCK_TABLE=$(3)-SS.table,$(3)-SS.log)
-	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=FF CLOCK_LIBS="$(call view_libs,emsplit,FF)" CLOCK_DB=$(1) \
-	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(TILE_VIEWS)/fit_tile_fast.lib \
+	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=FF CLOCK_LIBS="$(call view_libs,$(EDIT_TOP),FF)" CLOCK_DB=$(1) \
+	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(call tile_views,$(EDIT_TOP))/$(tile_of_$(EDIT_TOP))_fast.lib CLOCK_TILE=$(tile_of_$(EDIT_TOP)) \
 	  CLOCK_TABLE=$(3)-FF.table,$(3)-FF.log)
 endef
 
-.PHONY: eco-edits eco-edits-fit_tile eco-edits-emsplit
+.PHONY: eco-edits eco-edits-fit_tile eco-edits-emsplit eco-edits-$(DERIVED_TILE) eco-edits-$(DERIVED)
 eco-edits:
 	$(MAKE) --no-print-directory eco-edits-fit_tile
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory eco-edits-emsplit
 
-eco-edits-emsplit: $(FLOW_BUILD)/emsplit/stamps/routed.done
+eco-edits-$(DERIVED): EDIT_TOP := $(DERIVED)
+eco-edits-emsplit eco-edits-$(DERIVED): eco-edits-%: $(FLOW_BUILD)/%/stamps/routed.done
 	rm -rf $(EDIT_DIR) && mkdir -p $(EDIT_DIR)/trim
 	$(call pnr_script,scripts/extract_routed.tcl,ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
-	  EXTRACT_DB=$(FLOW_BUILD)/emsplit/routed.odb EXTRACT_SPEF=$(EDIT_DIR)/routed.spef,$(EDIT_DIR)/extract.log)
-	$(call clock_tables,$(FLOW_BUILD)/emsplit/routed.odb,$(EDIT_DIR)/routed.spef,$(EDIT_DIR)/base)
+	  EXTRACT_DB=$(FLOW_BUILD)/$*/routed.odb EXTRACT_SPEF=$(EDIT_DIR)/routed.spef,$(EDIT_DIR)/extract.log)
+	$(call clock_tables,$(FLOW_BUILD)/$*/routed.odb,$(EDIT_DIR)/routed.spef,$(EDIT_DIR)/base)
 	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table --write-probes $(EDIT_DIR) \
 	  --cells $(TRIM_CELLS_MIXED) --cells $(TRIM_CELLS_STRONG) --pad $(TRIM_PAD) > $(EDIT_DIR)/probes.txt
 	for probe in $$(cat $(EDIT_DIR)/probes.txt); do \
 	  name=$$(basename $$probe .edits); mkdir -p $(EDIT_DIR)/$$name; \
-	  $(MAKE) --no-print-directory eco-probe PROBE_EDITS=$$probe PROBE_DIR=$(EDIT_DIR)/$$name || exit 1; \
+	  $(MAKE) --no-print-directory eco-probe EDIT_TOP=$* PROBE_EDITS=$$probe PROBE_DIR=$(EDIT_DIR)/$$name || exit 1; \
 	done
 	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table \
 	  $$(for probe in $$(cat $(EDIT_DIR)/probes.txt); do name=$$(basename $$probe .edits); \
@@ -458,14 +494,14 @@ eco-edits-emsplit: $(FLOW_BUILD)/emsplit/stamps/routed.done
 	$(call clock_tables,$(EDIT_DIR)/trim/eco.odb,$(EDIT_DIR)/trim/eco.spef,$(EDIT_DIR)/trim/clock)
 	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table \
 	  --verify $(EDIT_DIR)/trim.edits.json $(EDIT_DIR)/trim/clock-SS.table $(EDIT_DIR)/trim/clock-FF.table | tee $(EDIT_DIR)/verify.log
-	$(call pnr_script,scripts/setup_edits.tcl,EDIT_LIBS="$(call view_libs,emsplit,SS)" EDIT_DB=$(EDIT_DIR)/trim/eco.odb \
+	$(call pnr_script,scripts/setup_edits.tcl,EDIT_LIBS="$(call view_libs,$*,SS)" EDIT_DB=$(EDIT_DIR)/trim/eco.odb \
 	  EDIT_SDC=constraints/emsplit_func.sdc EDIT_SPEF=$(EDIT_DIR)/trim/eco.spef EDIT_MARGIN=$(EDIT_SETUP_MARGIN) \
 	  EDIT_OUT=$(EDIT_DIR)/setup.edits,$(EDIT_DIR)/setup.log)
 	mkdir -p $(EDIT_DIR)/swap && cat $(EDIT_DIR)/trim.edits $(EDIT_DIR)/setup.edits > $(EDIT_DIR)/swap.edits
 	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(EDIT_DIR)/swap,$(EDIT_DIR)/swap.edits),$(EDIT_DIR)/swap/eco.log)
 	$(call pnr_script,flow/write_def.tcl,FLOW_DB=$(EDIT_DIR)/swap/eco.odb FLOW_DEF=$(EDIT_DIR)/swap/eco.def FLOW_VERILOG=$(EDIT_DIR)/swap/eco.v,$(EDIT_DIR)/swap/save.log)
 	for mode in shift func; do \
-	  $(MAKE) --no-print-directory eco-hold EDIT_MODE=$$mode EDIT_ROUND=swap || exit 1; \
+	  $(MAKE) --no-print-directory eco-hold EDIT_TOP=$* EDIT_MODE=$$mode EDIT_ROUND=swap || exit 1; \
 	done
 	cat $(EDIT_DIR)/hold-shift.edits $(EDIT_DIR)/hold-func.edits | awk '/^#/ { note = note $$0 "\n"; next } !seen[$$0]++ { printf "%s", note; print } { note = "" }' \
 	  > $(EDIT_DIR)/hold.edits
@@ -473,37 +509,39 @@ eco-edits-emsplit: $(FLOW_BUILD)/emsplit/stamps/routed.done
 	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(EDIT_DIR)/hold,$(EDIT_DIR)/hold-round.edits),$(EDIT_DIR)/hold/eco.log)
 	$(call pnr_script,flow/write_def.tcl,FLOW_DB=$(EDIT_DIR)/hold/eco.odb FLOW_DEF=$(EDIT_DIR)/hold/eco.def FLOW_VERILOG=$(EDIT_DIR)/hold/eco.v,$(EDIT_DIR)/hold/save.log)
 	for mode in shift func; do \
-	  $(MAKE) --no-print-directory eco-hold EDIT_MODE=$$mode EDIT_ROUND=hold EDIT_SUFFIX=-again || exit 1; \
+	  $(MAKE) --no-print-directory eco-hold EDIT_TOP=$* EDIT_MODE=$$mode EDIT_ROUND=hold EDIT_SUFFIX=-again || exit 1; \
 	done
 	@grep -h -E '^(clock trim [SF]|setup edits|hold edits)' $(EDIT_DIR)/trim.log $(EDIT_DIR)/setup.log $(EDIT_DIR)/hold-*.log
 	{ echo "# generated by make eco-edits from the routed top"; \
-	  echo "# routed layout $$(sha256sum $(FLOW_BUILD)/emsplit/routed.def | cut -d' ' -f1)"; \
+	  echo "# routed layout $$(sha256sum $(FLOW_BUILD)/$*/routed.def | cut -d' ' -f1)"; \
 	  cat $(EDIT_DIR)/trim.edits $(EDIT_DIR)/setup.edits $(EDIT_DIR)/hold.edits; \
 	  cat $(EDIT_DIR)/hold-shift-again.edits $(EDIT_DIR)/hold-func-again.edits | awk '/^#/ { note = note $$0 "\n"; next } !seen[$$0]++ { printf "%s", note; print } { note = "" }'; \
-	  } > flow/emsplit/eco.edits
+	  } > flow/$*/eco.edits
 
 # the tile's list: threshold swaps to its setup margin at SS, then hold buffers on the ends under the
 # hold target at FF in the tile's own timing
-TILE_EDIT_DIR := $(FLOW_BUILD)/fit_tile/edits
+TILE_EDIT_DIR = $(FLOW_BUILD)/$(EDIT_TILE)/edits
+EDIT_TILE ?= fit_tile
 TILE_SETUP_MARGIN ?= 36
 
-eco-edits-fit_tile: $(FLOW_BUILD)/fit_tile/stamps/routed.done
+eco-edits-$(DERIVED_TILE): EDIT_TILE := $(DERIVED_TILE)
+eco-edits-fit_tile eco-edits-$(DERIVED_TILE): eco-edits-%: $(FLOW_BUILD)/%/stamps/routed.done
 	rm -rf $(TILE_EDIT_DIR) && mkdir -p $(TILE_EDIT_DIR)/swap
 	$(call pnr_script,scripts/extract_routed.tcl,ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
-	  EXTRACT_DB=$(FLOW_BUILD)/fit_tile/routed.odb EXTRACT_SPEF=$(TILE_EDIT_DIR)/routed.spef,$(TILE_EDIT_DIR)/extract.log)
-	$(call pnr_script,scripts/setup_edits.tcl,EDIT_LIBS="$(call kit_libs,SS)" EDIT_DB=$(FLOW_BUILD)/fit_tile/routed.odb \
+	  EXTRACT_DB=$(FLOW_BUILD)/$*/routed.odb EXTRACT_SPEF=$(TILE_EDIT_DIR)/routed.spef,$(TILE_EDIT_DIR)/extract.log)
+	$(call pnr_script,scripts/setup_edits.tcl,EDIT_LIBS="$(call kit_libs,SS)" EDIT_DB=$(FLOW_BUILD)/$*/routed.odb \
 	  EDIT_SDC=constraints/fit_tile_func.sdc EDIT_SPEF=$(TILE_EDIT_DIR)/routed.spef EDIT_MARGIN=$(TILE_SETUP_MARGIN) \
 	  EDIT_OUT=$(TILE_EDIT_DIR)/setup.edits,$(TILE_EDIT_DIR)/setup.log)
-	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(TILE_EDIT_DIR)/swap,$(TILE_EDIT_DIR)/setup.edits,fit_tile),$(TILE_EDIT_DIR)/swap/eco.log)
+	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(TILE_EDIT_DIR)/swap,$(TILE_EDIT_DIR)/setup.edits,$*),$(TILE_EDIT_DIR)/swap/eco.log)
 	for mode in func shift; do \
-	  $(MAKE) --no-print-directory eco-hold-fit_tile EDIT_MODE=$$mode || exit 1; \
+	  $(MAKE) --no-print-directory eco-hold-fit_tile EDIT_TILE=$* EDIT_MODE=$$mode || exit 1; \
 	done
 	@grep -h -E '^(setup edits|hold edits)' $(TILE_EDIT_DIR)/setup.log $(TILE_EDIT_DIR)/hold-*.log
 	{ echo "# generated by make eco-edits from the routed tile"; \
-	  echo "# routed layout $$(sha256sum $(FLOW_BUILD)/fit_tile/routed.def | cut -d' ' -f1)"; \
+	  echo "# routed layout $$(sha256sum $(FLOW_BUILD)/$*/routed.def | cut -d' ' -f1)"; \
 	  cat $(TILE_EDIT_DIR)/setup.edits; \
 	  cat $(TILE_EDIT_DIR)/hold-func.edits $(TILE_EDIT_DIR)/hold-shift.edits | awk '/^#/ { note = note $$0 "\n"; next } !seen[$$0]++ { printf "%s", note; print } { note = "" }'; \
-	  } > flow/fit_tile/eco.edits
+	  } > flow/$*/eco.edits
 
 .PHONY: eco-hold-fit_tile
 eco-hold-fit_tile:
@@ -519,8 +557,9 @@ eco-probe:
 eco-hold:
 	$(call pnr_script,scripts/hold_edits.tcl,FLAT_LIBS="$(call flat_libs,FF)" FLAT_CORNER=fast FLAT_MODE=$(EDIT_MODE) \
 	  FLAT_SDC=constraints/emsplit_$(EDIT_MODE).sdc FLAT_TOP_NETLIST=$(EDIT_DIR)/$(EDIT_ROUND)/eco.v \
-	  FLAT_TILE_NETLIST=$(FLOW_BUILD)/fit_tile/final.v FLAT_TOP_SPEF=$(EDIT_DIR)/$(EDIT_ROUND)/eco.spef \
-	  FLAT_TILE_SPEF=$(FLOW_BUILD)/fit_tile/final.spef EDIT_TARGET=$(EDIT_HOLD_TARGET) EDIT_CELL=$(EDIT_HOLD_CELL) \
+	  FLAT_TOP=$(EDIT_TOP) FLAT_TILE=$(tile_of_$(EDIT_TOP)) \
+	  FLAT_TILE_NETLIST=$(FLOW_BUILD)/$(tile_of_$(EDIT_TOP))/final.v FLAT_TOP_SPEF=$(EDIT_DIR)/$(EDIT_ROUND)/eco.spef \
+	  FLAT_TILE_SPEF=$(FLOW_BUILD)/$(tile_of_$(EDIT_TOP))/final.spef EDIT_TARGET=$(EDIT_HOLD_TARGET) EDIT_CELL=$(EDIT_HOLD_CELL) \
 	  EDIT_OUT=$(EDIT_DIR)/hold-$(EDIT_MODE)$(EDIT_SUFFIX).edits,$(EDIT_DIR)/hold-$(EDIT_MODE)$(EDIT_SUFFIX).log)
 
 # a functional change after release, made in metal on the final top: eco/CHANGE/change.patch on a
@@ -659,6 +698,78 @@ $(DERIVED)-copy-run:
 	for patch in $(DERIVED_PATCHES); do patch -p1 -s -d $(DERIVED_COPY) < $$patch || exit 1; done
 
 $(FLOW_BUILD)/$(DERIVED_TILE)/files.f $(FLOW_BUILD)/$(DERIVED)/files.f: $(FLOW_BUILD)/$(DERIVED)/stamps/copy.done
+
+# fit_tile16 is fit_tile's logic: its synthesized netlist with the release's name is the release's
+# netlist, and its final netlist so renamed is proved against the release's RTL
+TILE_EQUAL_DIR := $(FLOW_BUILD)/$(DERIVED_TILE)/equal
+.PHONY: $(DERIVED)-tile-equal
+$(DERIVED)-tile-equal: $(FLOW_BUILD)/fit_tile/stamps/synth.done $(FLOW_BUILD)/$(DERIVED_TILE)/stamps/final.done
+	@mkdir -p $(TILE_EQUAL_DIR)
+	@sed 's/\b$(DERIVED_TILE)\b/fit_tile/g' $(FLOW_BUILD)/$(DERIVED_TILE)/synth.v | cmp - $(FLOW_BUILD)/fit_tile/synth.v \
+	  && echo "$(DERIVED_TILE) synthesized netlist: fit_tile's, but for the module name"
+	@sed 's/\b$(DERIVED_TILE)\b/fit_tile/g' $(FLOW_BUILD)/$(DERIVED_TILE)/final.v > $(TILE_EQUAL_DIR)/final.v
+	$(call equivalence,fit_tile,$(TILE_EQUAL_DIR)/final.v,$(TILE_EQUAL_DIR)/proof)
+
+# the project's checks on the derivative: reset from X on its RTL and netlists, scan shift through
+# every chain of both levels, SLVT share, flat timing, the floorplan and spares of both levels, and
+# the admission run on a copy without the pending limit
+DERIVED_CHECKS_BUILD := build/checks/$(DERIVED)
+derived_checks = CHECKS_BUILD=$(DERIVED_CHECKS_BUILD) CHECK_TOP=$(DERIVED) CHECK_TILE=$(DERIVED_TILE) CHECK_BENCHES=$(DERIVED_COPY)/tests \
+  design_json_emsplit=$(design_json_$(DERIVED)) design_json_fit_tile=$(design_json_$(DERIVED_TILE)) \
+  RESET_TILE_SYNTH=$(FLOW_BUILD)/$(DERIVED_TILE)/synth.v RESET_TOP_SYNTH=$(FLOW_BUILD)/$(DERIVED)/synth.v \
+  SCAN_NETLIST_fit_tile=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v SCAN_NETLIST_emsplit=$(FLOW_BUILD)/$(DERIVED)/final.v \
+  SCAN_STAGE_fit_tile=final SCAN_STAGE_emsplit=final \
+  SLVT_TILE_NETLIST=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v SLVT_TOP_NETLIST=$(FLOW_BUILD)/$(DERIVED)/final.v \
+  FLAT_TOP_NETLIST=$(FLOW_BUILD)/$(DERIVED)/final.v FLAT_TILE_NETLIST=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v \
+  FLAT_TOP_SPEF=$(FLOW_BUILD)/$(DERIVED)/final.spef FLAT_TILE_SPEF=$(FLOW_BUILD)/$(DERIVED_TILE)/final.spef
+
+.PHONY: checks-derived check-spares-derived
+checks-derived:
+	@failed=0; for check in checks-reset-x checks-scan checks-slvt checks-flat; do \
+	  $(MAKE) --no-print-directory $(derived_checks) $$check || failed=$$((failed + 1)); done; \
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(DERIVED_CHECKS_BUILD) check-admission-fault || failed=$$((failed + 1)); \
+	for check in check-floorplan-$(DERIVED_TILE) check-floorplan-$(DERIVED) check-spares-derived; do \
+	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
+	echo "checks of $(DERIVED): $$failed failed"; test $$failed -eq 0
+
+check-spares-derived: $(FLOW_BUILD)/$(DERIVED)/stamps/final.done $(FLOW_BUILD)/$(DERIVED_TILE)/stamps/final.done
+	@failed=0; \
+	python3 scripts/spare_report.py --level $(DERIVED_TILE) --def $(FLOW_BUILD)/$(DERIVED_TILE)/final.def --config flow/$(DERIVED_TILE)/config.mk \
+	  --lef $(FLOORPLAN_LEFS) --json $(FLOW_BUILD)/$(DERIVED_TILE)/spares.json || failed=1; \
+	python3 scripts/spare_report.py --level $(DERIVED) --def $(FLOW_BUILD)/$(DERIVED)/final.def --config flow/$(DERIVED)/config.mk \
+	  --lef $(FLOORPLAN_LEFS) $(call tile_views,$(DERIVED))/$(DERIVED_TILE).lef --json $(FLOW_BUILD)/$(DERIVED)/spares.json || failed=1; \
+	test $$failed -eq 0
+
+# the derivative's hand-off set in its own folder, and its committed abstract and timing views
+HANDOFF_DERIVED ?= build/handoff/$(DERIVED)
+handoff_derived_sdc = FLOW_CORNERS="slow typical fast" FLOW_LIBS_SLOW="$(call view_libs,$(DERIVED),SS)" FLOW_LIBS_TYPICAL="$(call view_libs,$(DERIVED),TT)" \
+  FLOW_LIBS_FAST="$(call view_libs,$(DERIVED),FF)" FLOW_DB=$(FLOW_BUILD)/$(DERIVED)/final.odb FLOW_SPEF=$(FLOW_BUILD)/$(DERIVED)/final.spef \
+  FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_SDC=constraints/emsplit_$(1).sdc FLOW_OUT=$(HANDOFF_DERIVED)/$(DERIVED)_$(1).sdc
+
+.PHONY: views-derived views-derived-commit
+views-derived:
+	$(MAKE) --no-print-directory $(DERIVED)-copy
+	$(MAKE) --no-print-directory $(DERIVED_TILE)-views
+	$(MAKE) --no-print-directory $(DERIVED)-views
+	rm -rf $(HANDOFF_DERIVED) $(HANDOFF_DERIVED).logs && mkdir -p $(HANDOFF_DERIVED) $(HANDOFF_DERIVED).logs
+	cp $(FLOW_BUILD)/$(DERIVED)/final.gds $(HANDOFF_DERIVED)/$(DERIVED).gds
+	cp $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED).lef $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_*.lib $(HANDOFF_DERIVED)/
+	cp $(FLOW_BUILD)/$(DERIVED)/final.v $(HANDOFF_DERIVED)/$(DERIVED).v
+	cp $(FLOW_BUILD)/$(DERIVED_TILE)/final.v $(HANDOFF_DERIVED)/$(DERIVED_TILE).v
+	cp $(FLOW_BUILD)/$(DERIVED)/final.spef $(HANDOFF_DERIVED)/$(DERIVED).spef
+	cp $(FLOW_BUILD)/$(DERIVED_TILE)/final.spef $(HANDOFF_DERIVED)/$(DERIVED_TILE).spef
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_derived_sdc,func),$(HANDOFF_DERIVED).logs/sdc_func.log)
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_derived_sdc,shift),$(HANDOFF_DERIVED).logs/sdc_shift.log)
+	python3 scripts/check_views.py --dir $(HANDOFF_DERIVED) --top $(DERIVED) --sdc $(DERIVED)_func.sdc $(DERIVED)_shift.sdc \
+	  --gds --tile $(DERIVED_TILE) --tile-gds $(FLOW_BUILD)/$(DERIVED_TILE)/final.gds --allow-empty 'fakeram_.*'
+	ls -l $(HANDOFF_DERIVED)
+
+views-derived-commit:
+	$(MAKE) --no-print-directory $(DERIVED)-views
+	python3 scripts/check_views.py --dir $(FLOW_BUILD)/$(DERIVED)/views --top $(DERIVED)
+	mkdir -p views/$(DERIVED)
+	cp $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED).lef $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_slow.lib \
+	  $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_typical.lib $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_fast.lib views/$(DERIVED)/
 
 # the project's own checks beside sign-off
 include tools/checks.mk

@@ -13,7 +13,7 @@ proc registers_below {net {through_gates 1}} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master] || ($through_gates && [string match ICG* $master])} {
+        if {[regexp {^(BUF|INV|CKINV)} $master] || ($through_gates && [string match ICG* $master])} {
             foreach out [[$iterm getInst] getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[registers_below [$out getNet] $through_gates]
@@ -35,7 +35,7 @@ proc gates_below {net} {
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
             lappend found {*}[gates_below [[$inst findITerm Y] getNet]]
         }
     }
@@ -43,6 +43,9 @@ proc gates_below {net} {
 }
 
 proc mean_arrival {iterms} {
+    if {![llength $iterms]} {
+        error "balance: no registers to take a mean over"
+    }
     set times [lmap iterm $iterms { arrival $iterm }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
@@ -141,6 +144,10 @@ for {set round 0} {$round < 8} {incr round} {
         set pads [chain $group]
         set first [lindex $pads 0]
         set stage [expr {[arrival [$first findITerm Y]] - [arrival [$first findITerm A]]}]
+        if {$stage <= 0} {
+            error [format "balance: branch %s, pad %s has a delay of %s ps (%s to %s)" $group [$first getName] $stage \
+                [arrival [$first findITerm A]] [arrival [$first findITerm Y]]]
+        }
         set steps [expr {round(($target - $level) / $stage)}]
         puts [format "balance: round %d, branch %s at %.1f ps with %d pads, %+d" $round $group $level [llength $pads] $steps]
         for {set step 0} {$step < $steps} {incr step} {

@@ -107,12 +107,9 @@ set centre [expr {$first_east - $pitch}]
 set leaves [lsort -real [concat $xs $centre]]
 
 # with as many tile columns east of the centre column as west, the tile leaves fill the tree, and the
-# centre column's branches hang from the innermost tile leaf, west on a tie. a leaf of its own would
-# stand near the root, and padding it to the tile leaves' delay would not follow them from SS to FF
+# centre column gets a branch of its own from the root, built after the tree
 set centre_leaf [expr {[llength $xs] & ([llength $xs] - 1)}]
 if {!$centre_leaf} {
-    set middle [expr {($column_left + $column_right) / 2}]
-    set centre [lindex [lsort -real -index 1 [lmap x $xs { list $x [expr {abs($x - $middle)}] }]] 0 0]
     set leaves $xs
 } elseif {$centre <= $column_left || $centre >= $column_right} {
     error [format "distribution: the centre leaf at %.1f um falls outside the centre column" $centre]
@@ -158,6 +155,8 @@ puts [format "distribution: port at %.2f um, root at %.2f, %.2f um; port stage %
 # each node has a buffer toward each child, both on the wire that arrives there. a branch longer than
 # the stage limit gets repeaters at equal spacing
 set inputs [dict create r $net]
+set path_length 0.0
+set path_stages 0
 for {set level 1} {$level < [llength $levels]} {incr level} {
     set parents [lindex $levels [expr {$level - 1}]]
     set children [lindex $levels $level]
@@ -178,6 +177,10 @@ for {set level 1} {$level < [llength $levels]} {incr level} {
                 dict lappend ::distribution_levels $level $net
             }
             dict set next $path$side $net
+            if {$index == 0 && $side == 0} {
+                set path_length [expr {$path_length + $length}]
+                incr path_stages $stages
+            }
             puts [format "distribution: level %d, %.2f to %.2f um, %.1f um in %d stages" $level $parent $child $length $stages]
         }
         incr index
@@ -198,9 +201,22 @@ foreach x $leaves net $leaf_nets {
         $pin connect $net
     }
 }
+
+# the centre column's branch: as many stages and as much wire as a tile leaf's, on a path that goes
+# west from the root and turns back at its middle, so that its delay follows the tile leaves' from SS
+# to FF. a leaf next to the root, padded with buffers alone, came out about 23 ps early at FF
 if {!$centre_leaf} {
-    set centre_net [lindex $leaf_nets [lsearch -exact -real $leaves $centre]]
-    puts [format "distribution: the centre column's branches hang from the tile leaf at %.1f um" $centre]
+    set net [dict get $::distribution_levels port]
+    for {set stage 0} {$stage < $path_stages} {incr stage} {
+        set distance [expr {$path_length * $stage / $path_stages}]
+        set x [expr {$root - min($distance, $path_length - $distance)}]
+        set net [add_buffer dist_centre_$stage $buffer_cell $x $axis $net]
+        dict lappend ::distribution_levels centre $net
+    }
+    set centre $root
+    set centre_net $net
+    puts [format "distribution: centre branch, %.1f um in %d stages, turning at %.2f um" \
+        $path_length $path_stages [expr {$root - $path_length / 2}]]
 }
 
 # the top's registers by place: in the centre column to the centre leaf, outside it to the nearest
