@@ -455,7 +455,10 @@ EDIT_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 TRIM_CELLS_MIXED := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 TRIM_CELLS_STRONG := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_L
 TRIM_PAD := clknet_branch_centre $(call config_value,emsplit,TOP_PAD_BUFFER)
-TRIM_LIMITS := --skew 75 --spread 10 --latest 548 --slew 58 --port-skew 46
+TRIM_LIMITS_emsplit := --skew 75 --spread 10 --latest 548 --slew 58 --port-skew 46
+# flat timing read the derivative's latest tile flip-flop 15 ps after the views' estimate on its first
+# trimmed layout (553.5 against 538.5 ps at SS), so its trim keeps the estimate 15 ps lower
+TRIM_LIMITS_$(DERIVED) := --skew 75 --spread 10 --latest 533 --slew 58 --port-skew 46
 edit_eco = $(call eco_settings,$(if $(3),$(3),$(EDIT_TOP))) ECO_EDITS=$(2) ECO_DIR=$(1) ECO_REPORT=$(1)/changes.txt ECO_OUT=$(1)/eco.odb
 
 # $(call clock_tables,DB,SPEF,PREFIX): arrivals at SS and FF as rows for the trim
@@ -489,7 +492,7 @@ eco-edits-emsplit eco-edits-$(DERIVED): eco-edits-%: $(FLOW_BUILD)/%/stamps/rout
 	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table \
 	  $$(for probe in $$(cat $(EDIT_DIR)/probes.txt); do name=$$(basename $$probe .edits); \
 	    echo "--probe $$probe $(EDIT_DIR)/$$name/clock-SS.table $(EDIT_DIR)/$$name/clock-FF.table"; done) \
-	  --pad $(TRIM_PAD) $(TRIM_LIMITS) --out $(EDIT_DIR)/trim.edits > $(EDIT_DIR)/trim.log
+	  --pad $(TRIM_PAD) $(TRIM_LIMITS_$*) --out $(EDIT_DIR)/trim.edits > $(EDIT_DIR)/trim.log
 	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(EDIT_DIR)/trim,$(EDIT_DIR)/trim.edits),$(EDIT_DIR)/trim/eco.log)
 	$(call clock_tables,$(EDIT_DIR)/trim/eco.odb,$(EDIT_DIR)/trim/eco.spef,$(EDIT_DIR)/trim/clock)
 	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table \
@@ -771,5 +774,7 @@ views-derived-commit:
 	cp $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED).lef $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_slow.lib \
 	  $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_typical.lib $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_fast.lib views/$(DERIVED)/
 
-# the project's own checks beside sign-off
+# the project's own checks beside sign-off, and the proofs of the cones that sign-off's rtl check
+# leaves to random cycles (make equiv-cones-LEVEL, outside CI)
 include tools/checks.mk
+include tools/equiv_cones.mk

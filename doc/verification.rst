@@ -73,6 +73,20 @@ What is run
        must refuse
      - python3 tests/spare_patch_faults.py
      - CI
+   * - the derivative's benches (the tile bench and the 16-tile top bench with the split run) on its
+       copy, its early sign-off, and its admission run on a copy without the pending limit P
+     - signoff run signoff/fit_tile16.toml and signoff/emsplit16.toml --only lock,design,bench;
+       signoff run --early; make check-admission-fault
+     - CI
+   * - the derivative's coverage, mutants and gate-level runs, every project check on its final
+       netlists and layouts, and fit_tile16's netlist against fit_tile's
+     - signoff run signoff/fit_tile16.toml and signoff/emsplit16.toml, make checks-derived,
+       make emsplit16-tile-equal
+     - make signoff
+   * - the cones that sign-off's rtl check leaves to random simulation, proved unit by unit on the
+       final netlists
+     - make equiv-cones-LEVEL
+     - by hand, outside CI
 
 Tile unit benches
 -----------------
@@ -308,10 +322,47 @@ spares that its first lines name are counted apart and the others held to the pl
 Split rule). On the changed top without the list the check fails on the rewired spares (31
 wiring faults), and a spare named by the list but still tied fails it too.
 
+Derivative emsplit16
+--------------------
+
+The derivative's benches are release 1.4's, renamed with the modules by make emsplit16-copy. The
+tile bench is unchanged, since fit_tile16 is fit_tile's logic. The top bench carries
+derivative/emsplit16/bench.patch, whose differences and their reasons are listed in the plan
+(Derivative emsplit16, Bench of the derivative). It reads the release's vectors and the split
+run's. At 16 tiles every run passed on the derivative's RTL: the longest fit of every tile was
+1,448 cycles and the latency 2,433 cycles in the workload run and 2,497 in the admission run,
+against 1,536 and 3,072, and each of the workload's two-a-frame clusters was admitted 4 or 5
+cycles after its header with the count at 16, so none was held. The model's latency search gives
+2,818 cycles at 16 tiles (python3 model/top.py).
+
+make check-admission-fault applies tests/cases/emsplit16/admission_without_p.patch, which drops
+P from the admission rule's limit, to a copy of the derivative's RTL and runs the admission run on
+both. The derivative passes, and the copy fails twice (packet 92 admitted with the count below 8,
+and the second short cluster 149 cycles after the paused payload resumed, against 672). Release
+1.4's bench with NUM_TILES set to 16 passed on that copy (latency 3,052 cycles), which is why the
+checks were rewritten. Copies whose tile 3, 8 or 15 never reports idle fail the rewritten order
+run by 17 cycles (1,225 against 1,208), and pass release 1.4's bench at 16 tiles.
+
 Known weaknesses
 ----------------
 
 These were found by probes and by reasoning, and are not closed.
+
+* Sign-off's rtl check (RTL against the synthesized netlist) is not a full proof at any level. It
+  leaves compare points that its proof does not decide to 64 random runs of 20,000 cycles: 321 of
+  17,333 in fit_tile and in fit_tile16 (u_moments.ex_a and others), 56 of about 21,980 in emsplit
+  and emsplit_adjacent_split, and 56 of 22,225 in emsplit16 (u_collect.u_rcp.s2_slope_drop). Its equiv check,
+  the synthesized netlist against the final one, proves every register, output and macro input.
+  make equiv-cones-LEVEL proves those cones on the final netlists with the project's own
+  equivalence tool, unit by unit, outside CI (see below for what it decided).
+* The derivative's admission check assumes that P stays at 8 while the paused cluster's payload
+  waits. It does, because the pause falls four beats after the cluster's first header and its
+  first layer holds 8 to 12 cells, but a vector set whose first layer held 6 cells or fewer would
+  let the count reach 9 before the resume, and a correct block would then fail the check (review
+  row D10).
+* The term NUM_TILES - P >= 8 of the top bench's admission check cannot fail on its own, at 14
+  tiles or at 16, because a header waits only behind a packet that has passed the input pins, so
+  the bench sees no pending layers then. The upper token bound carries P in the derivative's bench.
 
 * make check-spares measures the reach of every spare kind but not the distance from a spare
   flip-flop to a leaf net of an ungated branch, which a metal change needs (the plan, Spare
@@ -335,7 +386,8 @@ These were found by probes and by reasoning, and are not closed.
 * Release 1.3's own vectors hold only four clusters whose split bit differs between the rules, so
   the split run alone tells the rules apart, and each dropped pair is caught by one cluster of it.
 
-* The return-bus grant order cannot be observed at the top's ports. Jobs leave at least 33
+* The return-bus grant order cannot be observed at the top's ports, at 14 tiles or at 16 (review
+  row D7). Jobs leave at least 33
   cycles apart and collect answers a request within 17 cycles, so two requests never meet, and a
   design that granted by tile number would pass every run of the top bench, the order run
   included. The order is checked by the unit bench of dispatch and collect, which is not a bench
