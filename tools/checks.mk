@@ -101,7 +101,7 @@ SIZE_TILE_LEF ?= $(TILE_VIEWS)/fit_tile.lef
 
 checks-size:
 	@mkdir -p $(CHECKS_BUILD)/size
-	@python3 scripts/cell_kinds.py --tile $(SIZE_TILE_DEF) --top $(SIZE_TOP_DEF) --lef $(FLOORPLAN_LEFS) $(SIZE_TILE_LEF) \
+	@python3 scripts/cell_kinds.py --tile $(SIZE_TILE_DEF) --top $(SIZE_TOP_DEF) --lef $(FLOORPLAN_LEFS) $(SIZE_TILE_LEF) --names $(CHECK_TILE) $(CHECK_TOP) \
 	  --json $(CHECKS_BUILD)/size/kinds.json
 
 # flat timing of the routed block in laypnr: both modes at SS and FF, every tile with its own parasitics
