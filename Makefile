@@ -724,11 +724,13 @@ derived_checks = CHECKS_BUILD=$(DERIVED_CHECKS_BUILD) CHECK_TOP=$(DERIVED) CHECK
   SCAN_STAGE_fit_tile=final SCAN_STAGE_emsplit=final \
   SLVT_TILE_NETLIST=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v SLVT_TOP_NETLIST=$(FLOW_BUILD)/$(DERIVED)/final.v \
   FLAT_TOP_NETLIST=$(FLOW_BUILD)/$(DERIVED)/final.v FLAT_TILE_NETLIST=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v \
-  FLAT_TOP_SPEF=$(FLOW_BUILD)/$(DERIVED)/final.spef FLAT_TILE_SPEF=$(FLOW_BUILD)/$(DERIVED_TILE)/final.spef
+  FLAT_TOP_SPEF=$(FLOW_BUILD)/$(DERIVED)/final.spef FLAT_TILE_SPEF=$(FLOW_BUILD)/$(DERIVED_TILE)/final.spef \
+  SIZE_TILE_DEF=$(FLOW_BUILD)/$(DERIVED_TILE)/final.def SIZE_TOP_DEF=$(FLOW_BUILD)/$(DERIVED)/final.def \
+  SIZE_TILE_LEF=$(call tile_views,$(DERIVED))/$(DERIVED_TILE).lef
 
 .PHONY: checks-derived check-spares-derived
 checks-derived:
-	@failed=0; for check in checks-reset-x checks-scan checks-slvt checks-flat; do \
+	@failed=0; for check in checks-reset-x checks-scan checks-slvt checks-flat checks-size; do \
 	  $(MAKE) --no-print-directory $(derived_checks) $$check || failed=$$((failed + 1)); done; \
 	$(MAKE) --no-print-directory CHECKS_BUILD=$(DERIVED_CHECKS_BUILD) check-admission-fault || failed=$$((failed + 1)); \
 	for check in check-floorplan-$(DERIVED_TILE) check-floorplan-$(DERIVED) check-spares-derived; do \

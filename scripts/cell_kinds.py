@@ -22,7 +22,7 @@ RULES = [
     ("row ends", r"PHY_EDGE_ROW_\d+(_\d+)*_(Left|Right)_\d+", r"TAPCELL"),
     ("fill", r"FILLER_\d+_\d+", r"FILLER"),
     ("decap", r"FILLER_\d+_\d+", r"DECAP"),
-    ("tiles", r"u_tile\[\d+\]\.u_fit", r"fit_tile$"),
+    ("tiles", r"u_tile\[\d+\]\.u_fit", r"fit_tile\d*$"),
     ("memories", r"u_mem\[\d+\]\.u_layer\.u_ram", r"fakeram_"),
     ("spares", r"spare_\d+_(\d+|tie)", r"."),
     ("tie cells", r".*", r"TIE(HI|LO)"),
@@ -393,7 +393,9 @@ def main():
     parser.add_argument("--top", required=True, help="the top's final DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--json")
+    parser.add_argument("--names", nargs=2, default=["fit_tile", "emsplit"], metavar=("TILE", "TOP"))
     args = parser.parse_args()
+    tile_name, top_name = args.names
 
     try:
         masters = read_lef(args.lef)
@@ -403,24 +405,24 @@ def main():
         top_counts, top_areas, top_of = kinds(top, masters, args.top)
         tiles = top_counts["tiles"]
         if tiles == 0:
-            raise Fault(f"no fit_tile instance in {args.top}")
+            raise Fault(f"no {tile_name} instance in {args.top}")
         block_counts = Counter({kind: tiles * tile_counts[kind] + top_counts[kind] for kind in ORDER})
         block_areas = Counter({kind: tiles * tile_areas[kind] + top_areas[kind] for kind in ORDER})
         block_counts["tiles"] = block_areas["tiles"] = 0
-        counts = {"fit_tile": tile_counts, "emsplit": top_counts, "block": block_counts}
-        areas = {"fit_tile": tile_areas, "emsplit": top_areas, "block": block_areas}
+        counts = {tile_name: tile_counts, top_name: top_counts, "block": block_counts}
+        areas = {tile_name: tile_areas, top_name: top_areas, "block": block_areas}
         for level in counts:
             unknown = set(counts[level]) - set(ORDER)
             if unknown:
                 raise Fault(f"kinds outside the table: {sorted(unknown)}")
-        structures = {"fit_tile": attribute(tile, masters, tile_of),
-                      "emsplit": attribute(top, masters, top_of)}
-        links = {"fit_tile": scan_links(tile, masters), "emsplit": scan_links(top, masters)}
+        structures = {tile_name: attribute(tile, masters, tile_of),
+                      top_name: attribute(top, masters, top_of)}
+        links = {tile_name: scan_links(tile, masters), top_name: scan_links(top, masters)}
     except Fault as fault:
         print(f"cell kinds: FAIL {fault}")
         return 1
 
-    levels = ("fit_tile", "emsplit", "block")
+    levels = (tile_name, top_name, "block")
     print(f"cell kinds: {args.tile} and {args.top}, block of {tiles} tiles and the top")
     print(f"cell kinds: {'':<28} {'cells':>29}   {'area (um2)':>29}")
     print(f"cell kinds: {'kind':<28}" + "".join(f" {level:>9}" for level in levels) + "  " +
@@ -450,7 +452,7 @@ def main():
                           for where in ("within a leaf", "between leaves")))
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"inputs": {"fit_tile": args.tile, "emsplit": args.top}, "tiles": tiles,
+            json.dump({"inputs": {tile_name: args.tile, top_name: args.top}, "tiles": tiles,
                        "cells": {level: {kind: counts[level][kind] for kind in ORDER} for level in levels},
                        "area_um2": {level: {kind: round(areas[level][kind], 3) for kind in ORDER}
                                     for level in levels},
