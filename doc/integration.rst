@@ -620,3 +620,80 @@ estimates.
 * The memories' power, 2.72 mW each from their Liberty at every corner plus the specification's
   4 mW each.
 * The static drop at the top, whose worst points lie at the memories.
+
+Derivative emsplit16
+--------------------
+
+emsplit16 is a second block, for sectors that need the full two clusters a frame. It has
+emsplit's ports, function (the split rule included), clock, modes, port budgets and constraints,
+with 16 tiles in place of 14, so its scan ports are 292 bits wide. Its tile is fit_tile16, which is
+fit_tile's logic under its own name in a squarer outline. The derivative's hand-off set is built by
+make views-derived into build/handoff/emsplit16, with the same kinds of views as emsplit's (Views),
+and its LEF and Liberty are committed in views/emsplit16. Its figures name the release runs tile-25
+(fit_tile16) and top-38 (emsplit16) of run record top-36.
+
+.. list-table:: What differs from emsplit
+   :header-rows: 1
+
+   * - Item
+     - emsplit
+     - emsplit16
+   * - module and LEF macro, GDS structure, Liberty cell
+     - emsplit (tile fit_tile)
+     - emsplit16 (tile fit_tile16)
+   * - tiles, clusters a frame
+     - 14, 1.75
+     - 16, 2
+   * - outline
+     - 931.824 x 186.3 um
+     - 991.008 x 198.18 um (196,398 um2)
+   * - tile outline
+     - 104.544 x 84.24 um
+     - 97.632 x 90.18 um
+   * - scan chains (scan_in and scan_out width)
+     - 258
+     - 292 (16 x 17 + 20)
+   * - pins on the west edge
+     - 520 on 186.3 um
+     - 588 on 198.18 um, on M4, at least 0.096 um apart
+   * - clk pin, cs\_ and res\_ pins
+     - over the centre column
+     - over the centre column (clk at x = 494.5 um)
+   * - clock distribution
+     - eight leaves, seven tile columns and the centre
+     - eight tile leaves, and a matched branch of four stages for the centre column
+   * - clock trim after routing
+     - a buffer on each leaf
+     - none (the untrimmed leaves lie 5.6 ps apart at SS)
+
+Both blocks can sit on one chip. Their top and tile structures, LEF macros and Liberty cells have
+different names, and every other GDS structure that both carry (the kit's cells, the memory and
+the via cells, which are named by their geometry) has the same geometry in both. In emsplit's GDS
+twelve of the kit's cells hold each shape twice, from the merge of the top's and the tile's copies,
+which a chip merge must allow or clean. A chip with both blocks needs no renaming.
+
+Insertion delay from the clk pin, from the views of top-38 at a transition of 20 ps at clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+     - emsplit, views of top-30 (ps)
+   * - SS
+     - 372
+     - 532
+     - 393 to 552
+   * - TT
+     - 283
+     - 412
+     - 301 to 421
+   * - FF
+     - 233
+     - 346
+     - 250 to 351
+
+The drop analysis of emsplit16 assumed the same bump grid, each rail's bumps 40 um apart: VDD at
+x = 10 + 40i, y = 10 + 40j (125 bumps, 25 x 5, 1,870 feed points) and VSS at x = 30 + 40i,
+y = 30 + 40j (125 bumps, 25 x 5, 1,782 feed points).

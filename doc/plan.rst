@@ -1493,6 +1493,15 @@ stage 110.7 um). The centre column's registers, clock gates and port registers h
 the release's pads, and the memories one level above its leaves, as in the release. Registers
 outside the centre column hang on the nearest tile leaf.
 
+On the routed layout (run top-35e, which the release run top-38 repeats byte for byte) the tile
+clock pins lie 5.6 ps apart at SS and 5.5 ps at FF, and the centre branch's registers come within
+half a pad of the tile flip-flops' mean at SS, so the balance leaves one pad on it. Flat timing gives
+71.5 ps of skew at SS and 56.3 ps at FF over the top's 6,694 and the tiles' 92,080 flip-flops, and
+the latest register at 540.8 ps at SS, a tile flip-flop. The views' estimate of the latest register
+lies 15 ps below flat timing's for this tile, so the derivative's trim keeps that estimate under
+533 ps, and it then picks no buffer, because the untrimmed layout meets every limit (run record
+top-35).
+
 Buses
 ~~~~~
 
@@ -1507,8 +1516,8 @@ Scan wires
 The 544 tile scan wires (272 tile chains, in and out) get the release's repeaters at the channel
 stations (flow/emsplit/repeaters.tcl). The stations are the middles of the 9.5 um channels between
 tile columns, every 107.1 um, so no link is longer than in the release. The top's 20 chains hold
-334 or 335 flip-flops and the tile's 17 chains at most about 340, so all 292 are below the 360
-planned and the 400 allowed.
+334 or 335 flip-flops and the tile's 17 chains 338 or 339 (make checks-derived), so all 292 are
+below the 360 planned and the 400 allowed, and scan shift was simulated through all of them.
 
 Power
 ~~~~~
@@ -1530,4 +1539,9 @@ Both derivative levels carry spares by the release's rule (Spare cells), with th
 reach and area share: 40 units within 20 um in the tile and 64 within 25 um at the top. The
 spare check holds both. Each level has an ECO edit list made from its own routed layout by make
 eco-edits-fit_tile16 and make eco-edits-emsplit16 (threshold swaps, the clock trim at the top and
-hold buffers), with the checksum of that layout.
+hold buffers), with the checksum of that layout. The tile's list swaps 103 cells to a faster threshold voltage
+and takes its setup at SS from +16.6 to +35.9 ps, with hold at FF at +12.4 ps. The top's list holds
+31 hold buffers from two rounds at FF, needs no swap (setup +79.1 ps) and, as above, no trim. The
+spare check gives a farthest logic cell 14.2 um from its nearest spare of a kind in the tile (reach
+20 um) and 22.0 um at the top (reach 25 um), with 1.09% and 1.55% of the standard-cell area in
+spares (make checks-derived).

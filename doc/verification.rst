@@ -355,6 +355,18 @@ These were found by probes and by reasoning, and are not closed.
   the synthesized netlist against the final one, proves every register, output and macro input.
   make equiv-cones-LEVEL proves those cones on the final netlists with the project's own
   equivalence tool, unit by unit, outside CI (see below for what it decided).
+* Sign-off's mutant draws on the derivative left the survivors below (release run top-38 and
+  tile-25). The tile's seven are fit_tile's (4, 23, 25, 95, 96, 97 and 105), since fit_tile16 has
+  the same netlist and draw, and the arguments above hold for them. At the top, 27 of 30 and 17 of
+  20 were caught. Four survivors are the release top's at other numbers: 6 (the addend alignment
+  of a zero product, fma, tile 3), 20 (header_at_pins with db_valid inverted, tile 10; 19 above),
+  96 (the second write port's enable for entry 31, tile 3) and 106 (the loop counters' reset, tile
+  7; 104 above), with the arguments given above. Two are new to this draw. 4 holds the test enable
+  of one clock gate of tile 6's cell buffer at 0. It changes nothing in the functional mode, where
+  scan_en is 0, and would stop that gate's clock during a scan shift, which the top bench does not
+  run. 98 forces counter_live of a counting word to 1 when its counter is 0 or 1 (seq, tile 0); it
+  was neither shown nor excluded at the pins. The derivative's bench may differ from release 1.4's
+  only in what the tile count brings, so no run was added for them, and they stay listed.
 * The derivative's admission check assumes that P stays at 8 while the paused cluster's payload
   waits. It does, because the pause falls four beats after the cluster's first header and its
   first layer holds 8 to 12 cells, but a vector set whose first layer held 6 cells or fewer would

@@ -71,3 +71,9 @@ top-32i,2026-12-26 05:30,7e66f51,emsplit,final (change adjacent_split: gates pla
 tile-22,2026-12-26 07:25,475a811,fit_tile,final (release 1.4; tile-21 rebuilt byte for byte; sign-off PASS),36.3,0.0,9.6,2,0,5173.5,33771
 top-33,2026-12-26 07:30,475a811,emsplit,final (release 1.4; top-31 rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898
 top-34,2026-12-26 07:33,475a811,emsplit,final (release 1.4; the change adjacent_split on top-33's final layout; top-32i rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898
+tile-23,2026-12-26 12:01,7345330,fit_tile16,final (derivative tile in its 0.92 core; ECO list of 103 threshold swaps),35.9,0.0,12.4,5,0,5172.4,33790
+top-35a,2026-12-26 11:59,963df55,emsplit16,cts (stopped: the centre column hung from the innermost tile leaf came 73 ps late; the balance stopped on a branch of clock inverters),,,,,,,
+top-35b,2026-12-26 12:03,963df55,emsplit16,route (trial: the centre column's branch of four stages folded at 275 um; on the tile's views before its ECO stage),,,,,0,,
+top-35c,2026-12-26 12:10,963df55,emsplit16,cts (stopped: the balance did not follow CKINVDC cells of branch column5),,,,,,,
+top-35d,2026-12-26 12:25,7345330,emsplit16,final (trim to a latest register of 548 ps by the views: nine trim buffers and 93 hold buffers; flat 553.5 ps),79.1,0.0,4.8,1,0,,
+top-35e,2026-12-26 12:43,0f76e57,emsplit16,final (trim to 533 ps: no trim buffer and 31 hold buffers; flat latest register 540.8 ps),79.1,0.0,8.8,1,0,5852.1,50678
