@@ -697,3 +697,43 @@ Insertion delay from the clk pin, from the views of top-38 at a transition of 20
 The drop analysis of emsplit16 assumed the same bump grid, each rail's bumps 40 um apart: VDD at
 x = 10 + 40i, y = 10 + 40j (125 bumps, 25 x 5, 1,870 feed points) and VSS at x = 30 + 40i,
 y = 30 + 40j (125 bumps, 25 x 5, 1,782 feed points).
+
+.. list-table:: Figures of emsplit16 beside emsplit's (release runs top-38 and tile-25, and top-33 and tile-22)
+   :header-rows: 1
+
+   * - Figure
+     - emsplit
+     - emsplit16
+   * - power at TT with the sustained workload: the top's own cells
+     - 4.97 mW (clock 2.18 mW)
+     - 4.92 mW (clock 2.04 mW)
+   * - tiles
+     - 87.7 mW (14 x 6.26)
+     - 100.8 mW (16 x 6.30)
+   * - memories, by their Liberty and 4 mW each (estimates)
+     - 21.7 + 32.0 mW
+     - 21.7 + 32.0 mW
+   * - block
+     - 146.4 mW
+     - 159.4 mW
+   * - static drop, top and tile
+     - 1.05%, 0.12%
+     - 1.15% (8.06 mV at u_mem[6]), 0.12%
+   * - port registers from their mean at SS
+     - 14.3 ps
+     - 17.8 ps (limit 52 ps)
+   * - skew over every flip-flop, SS / FF
+     - 54.0 / 44.0 ps
+     - 71.5 / 56.3 ps
+   * - latest register, SS
+     - 545.6 ps
+     - 540.8 ps
+   * - scan chains and their lengths
+     - 258, 333 to 339
+     - 292, 334 to 339
+   * - clusters a frame; longest fit; latency in the workload, worst by the model
+     - 1.75; 1,448; 2,763, 2,901 cycles
+     - 2; 1,448; 2,433, 2,818 cycles
+
+The derivative's tiles are counted with the power of fit_tile16's own run (6.30 mW), as emsplit's
+are with fit_tile's, and its workload carries two clusters a frame.
