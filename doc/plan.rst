@@ -1508,14 +1508,19 @@ Buses
 The dispatch bus and the return bus keep the release's stages (two dispatch stages, return groups
 of four consecutive tiles, a group being two tile columns around its channel stage). The farthest
 tile pin is 442 um from the centre column's middle, against 466 um in the release, so no stage
-spans more wire than it does there. Their repeaters are left to repair, as in the release.
+spans more wire than it does there. Their repeaters are left to repair, as in the release. In the derivative's layout (run top-35e,
+make checks-derived's cell kinds) repair put 1,093 buffers and inverters on the dispatch bus's last
+stage (964 in release 1.4's top), 1,065 on the return bus's links from the tiles to their group
+stage (1,031) and 702 on its group and join stages (560), in proportion to the two more tiles, and
+the top's setup at SS is +95.6 ps against +58.4 ps in release 1.4.
 
 Scan wires
 ~~~~~~~~~~
 
 The 544 tile scan wires (272 tile chains, in and out) get the release's repeaters at the channel
 stations (flow/emsplit/repeaters.tcl). The stations are the middles of the 9.5 um channels between
-tile columns, every 107.1 um, so no link is longer than in the release. The top's 20 chains hold
+tile columns, every 107.1 um, so no link is longer than in the release. They take 3,387 planned
+repeaters, against 2,645 for the release's 476 wires. The top's 20 chains hold
 334 or 335 flip-flops and the tile's 17 chains 338 or 339 (make checks-derived), so all 292 are
 below the 360 planned and the 400 allowed, and scan shift was simulated through all of them.
 

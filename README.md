@@ -6,30 +6,29 @@ cell stream, their eight layers are stored in eight 256 x 64 SRAMs, and each lay
 one of 14 fit tiles: principal axis from energy moments, an eight-bin profile along it, and three
 Gauss-Newton iterations of a one-photon and a two-photon model in binary32. A collector fits the
 axis across the layers and emits one 128-bit word per cluster. The block is hierarchical, with
-fit_tile hardened once and placed 14 times around a centre column.
+fit_tile hardened once and placed 14 times around a centre column. The derivative emsplit16 is the
+same block with 16 tiles (fit_tile16), which takes the full two clusters a frame.
 
-![The routed block of release 1.4: fourteen tiles in two rows around the centre column with the eight memories (run top-34)](runs/pictures/emsplit_route.png)
+![The routed block emsplit of release 1.4: fourteen tiles in two rows around the centre column with the eight memories (run top-34)](runs/pictures/emsplit_route.png)
 
-**Signed off.** Release 1.4 is commit 475a811. One make signoff from a clean checkout of it
-rebuilt the tile, release 1.3's top and the changed top to GDS, gave SIGNOFF PASS at fit_tile,
-emsplit and emsplit_adjacent_split, and passed every project script on both tops (runs tile-22,
-top-33 and top-34, 83 minutes). signoff run --release then passed on all three
-configurations. Every target of the release is met. The note Release 1.4 says what changed, what
-was run and what is known. Release 1.3 (commit 59bd3fc), release 1.2 (463b929), release 1.1
-(3e582c9) and release 1.0 (5145cc9) still build.
+![The routed derivative emsplit16: sixteen tiles, four columns on each side of the centre column (run top-38)](runs/pictures/emsplit16_route.png)
 
-Release 1.4 adds the split rule: bit 32 of the ninth configuration beat selects whether any two
-layers, or only two adjacent layers, that favour two photons split a cluster (Interface,
-Configuration). It is made as a metal change of release 1.3's routed top, the delivered block. The
-base RTL is release 1.3's, and the change's RTL, model, generator and bench stand as a patch in
-eco/adjacent_split, which make applies to a copy. make eco-patch finds the logic that differs
-between the released and the changed netlists and builds it from the top's spare cells by connect
-and disconnect edits alone, and the ECO stage runs a second round on release 1.3's final top: eight
-spares, 25 nets rewired on M1 to M7, no cell added, removed, moved or resized. The change has its
-own sign-off configuration, with the same limits and a [frozen] table that holds the ports, the
-base layers, the pins, the outline, the clock tree but for the new flip-flop's clock pin, and M8,
-M9, V7 and V8 (the plan, Late changes). A clean build still lays release 1.3's top out byte for
-byte as top-31 did.
+@@SIGNED@@
+
+Release 1.5 adds the derivative emsplit16 for sectors that need two clusters a frame. Its sources
+are release 1.4's, the split rule included, in a copy that make forms: the modules are renamed to
+the derivative's level names, emsplit16 and fit_tile16, so that a chip can carry both blocks, and
+16 becomes the top's default tile count. The top bench is release 1.4's at 16 tiles, with its
+admission and spread checks rewritten so that they still bite (the plan, Derivative emsplit16).
+The tile keeps its logic (its netlist is fit_tile's but for the name) in a squarer outline, and
+the top's scripts are release 1.4's, with a clock branch for the centre column matched to the tile
+leaves in stages and wire. Release 1.4's block is unchanged and stays the delivered block of
+emsplit: a clean build lays fit_tile, emsplit and emsplit_adjacent_split out byte for byte as
+tile-22, top-33 and top-34 did.
+
+Release 1.4 added the split rule, bit 32 of the ninth configuration beat (Interface,
+Configuration), made as a metal change of release 1.3's routed top with the top's spare cells
+(the plan, Late changes; eco/adjacent_split).
 
 The RTL froze at commit 9a6f78a. Since then it has changed once, by a simulation-only check in the
 tile that every fit ends within 1,536 cycles, so that the top's sustained workload judges every fit
@@ -37,10 +36,14 @@ of every tile. The synthesized netlists are unchanged by it.
 
 ## Targets and results
 
-Figures are from the release runs tile-22, top-33 and top-34 (make signoff at commit
-475a811) unless the row names another run. tile-22 rebuilt tile-21 byte for byte and top-33
-rebuilt top-31, and top-34 is the changed top, the delivered block. runs/runs.csv and
-runs/signoff.csv hold the runs' figures.
+runs/runs.csv and runs/signoff.csv hold the runs' figures.
+
+### emsplit
+
+Figures are from the release runs of 1.4, tile-22, top-33 and top-34 (make signoff at commit
+475a811), unless the row names another run. tile-22 rebuilt tile-21 byte for byte and top-33
+rebuilt top-31, and top-34 is the changed top, the delivered block. The release runs of 1.5
+(tile-24, top-36 and top-37) rebuilt all three byte for byte, DEF and GDS.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -70,6 +73,30 @@ runs/signoff.csv hold the runs' figures.
 | Power | block at most 146.72 mW, the top's clock at most 2.26 mW | 6.26 mW a tile, 146.38 mW the block (target 146.72), the top's clock 2.18 mW (target 2.26) at TT with the sustained workload, memories counted at 4 mW each | sign-off |
 | Repeatability | the same changed DEF twice; the GDS byte for byte | two builds (top-32i and top-34) gave the same DEF and GDS; the released top's GDS equal in two builds | cmp |
 
+### emsplit16
+
+Figures are from the release runs tile-25 (fit_tile16) and top-38 (emsplit16) of make signoff at
+commit 2c0d20c, unless the row names another run. Their DEF and GDS equal those of a second clean
+build and of the development runs tile-23 and top-35e (run records top-35 and top-36).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at fit_tile16 and emsplit16, every project script on emsplit16 | both pass (27 and 30 checks); floorplan, spares, reset from X, scan shift, SLVT, flat timing and the admission fault pass | make signoff |
+| Setup at SS | at least +20 ps at each level and flat | +42.9 ps (tile), +95.6 ps (top), +33.9 ps flat | sign-off; make checks-derived |
+| Hold at FF | at least +3 ps at each level and flat | +11.6 ps (tile), +7.9 ps (top), +8.4 ps flat | sign-off; make checks-derived |
+| Clock | latest register 550 ps at SS, flat skew 75 ps, leaves 10 ps apart, port skew | 540.8 ps, a tile flip-flop; 71.5 ps at SS and 56.3 ps at FF; leaves 5.6 and 5.5 ps apart; port skew passes at every corner | make checks-derived, make clock-report |
+| Outline | 5:1, die within 198,700 um2 and 8,860 um2 | 991.01 x 198.18 um (5.00:1, 196,398 um2); tile 97.632 x 90.18 um (8,804.5 um2) | sign-off |
+| Floorplan | tile 57%, channels at most 10 um, pin sides | 57.21% of synthesized cells and taps (window 57.05 to 57.40%); channels 9.50 um, centre 9.72 um; 588 west-edge pins on M4 | make check-floorplan-fit_tile16, -emsplit16 |
+| Layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 DRC | sign-off |
+| Size | about 489,000 synthesized | 488,216 (16 x 29,077 + 22,984); 547,019 placed and 9,152 spares | sign-off; make checks-derived (cell kinds) |
+| Function | bench on RTL and netlists, equiv and rtl | pass; the admission run fails on a copy without P | sign-off; make check-admission-fault |
+| Coverage and mutants | release 1.4's bars | tile 99.9% and 99.4%, 27 of 30 and 16 of 20; top 98.6% and 97.9%, 27 of 30 and 17 of 20 | sign-off |
+| Throughput | no fit over 1,536 cycles, latency 3,072 cycles, two clusters a frame | 1,448 cycles every fit of every tile; 2,433 cycles in the workload, 2,497 in the admission run, 2,818 worst by the model's search; no cluster held | top bench; model/top.py |
+| Power | block at most 161 mW at TT, the top's clock at most 2.5 mW | 159.45 mW (16 x 6.30 tiles, memories 53.7, top 4.92); clock 2.04 mW | sign-off |
+| SLVT, static drop | 32%; 0.5% tile, 1.5% top | 10.4% tile, 10.8% top, 10.5% block; 0.12% and 1.15% | make checks-slvt; sign-off |
+| Scan | chains of at most 400, shift through all 292 | 17 x 338 to 339 a tile, 20 x 334 to 335 at the top; shift simulated through all 292 | make checks-derived |
+| Repeatability | the same DEF and GDS twice | equal in two clean builds at both levels | cmp |
+
 ## Hand-off views
 
 `make views` builds the hand-off set of the block into build/handoff from the changed top's final
@@ -83,18 +110,24 @@ holds them to what the changed layout rebuilds; release 1.3's views stay in view
 the released top's configuration. The Integration notes give the pins,
 port timing, clock, power, drop, reset and scan figures that the chip's owner needs.
 
+`make views-derived` builds the derivative's set in the same way into build/handoff/emsplit16
+(emsplit16.gds, .lef, _slow/_typical/_fast.lib, .v, .spef, _func.sdc and _shift.sdc, with
+fit_tile16's netlist and SPEF), checks it, and `make views-derived-commit` refreshes its committed
+LEF and Liberty in views/emsplit16. The Integration notes (Derivative emsplit16) give its figures
+and whether both blocks can sit on one chip.
+
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes, spare cells, late changes and the split rule's metal change |
+| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes, spare cells, late changes, the split rule's metal change and the derivative emsplit16 |
 | doc/interface.rst | ports, packet formats, buses, admission, result word, frame timer, reset |
 | doc/arithmetic.rst | the binary32 units and their exact algorithms |
 | doc/fit.rst | the tile's algorithm, instruction set, microprogram and schedule |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/verification.rst | benches, unit benches, the project's checks, and known weaknesses |
 | doc/integration.rst | notes for the chip's top level |
-| doc/release.rst | releases 1.0 to 1.4: hand-off, what changed, what was run, what is known |
+| doc/release.rst | releases 1.0 to 1.5: hand-off, what changed, what was run, what is known |
 | runs/ | the table of layout and sign-off runs, and a record of each deciding run |
 
 ## Layout of the repository
@@ -105,10 +138,11 @@ port timing, clock, power, drop, reset and scan figures that the chip's owner ne
 | model/ | the bit-exact reference model, the microprogram and its assembler |
 | tests/ | the testbenches of both levels, unit benches, and generated vectors in tests/cases/ |
 | constraints/ | SDC of each level in the functional and shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan, clock, spare-cell and ECO scripts, and each level's ECO edit list (generated) |
+| flow/ | floorplan, pins, macros, power grid, scan, clock, spare-cell and ECO scripts, each level's ECO edit list (generated), and the derivative's level settings (flow/fit_tile16, flow/emsplit16) |
 | eco/ | the metal change adjacent_split: its RTL, model and bench patch, and its edit list (generated by make eco-patch) |
+| derivative/ | the derivative emsplit16's patches to its renamed copy of the sources: 16 tiles, and the 16-tile bench |
 | signoff/ | sign-off configuration of each level, the specification's limits, open items |
-| views/ | the committed LEF and Liberty views of the block (generated) |
+| views/ | the committed LEF and Liberty views of the block, and of the derivative in views/emsplit16 (generated) |
 | scripts/ | the project's own checks beside sign-off, and the scripts behind the run records' figures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -118,11 +152,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the design and bench checks of both levels and of the change, the tile's flow through global placement with
-its constraint and supply checks, the equivalence proof of that netlist, the early sign-off of
-both levels, the unit benches and the floorplan check. `make signoff` rebuilds both levels from a
-clean checkout to GDS and runs the sign-off command and the project's own checks;
-`make signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv. `make views` builds the hand-off
+It runs the design and bench checks of both levels, of the change and of the derivative's two
+levels, the tile's flow through global placement with its constraint and supply checks, the
+equivalence proof of that netlist, the early sign-off of all four levels, the unit benches, the
+floorplan check and the derivative's admission fault (24 minutes in a clean clone beside a release
+run). `make signoff` rebuilds every level of both blocks from a clean checkout to GDS, release
+1.4's block and the derivative side by side, and runs the sign-off command on the five
+configurations and the project's own checks on the three tops; `make signoff SIGNOFF_ARGS=--record`
+also renews runs/signoff.csv. `make views` builds the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC), and `make views-commit` refreshes the committed
 views after a new layout. `make eco-edits` derives each level's ECO edit list again from its routed
 layout, which a new layout needs, since a list is applied only to the layout it was derived from,
@@ -130,6 +167,11 @@ and `make check-spares` measures the spare cells. `make emsplit_adjacent_split-f
 change's patch to a copy, synthesizes it and runs the ECO stage's second round on the released
 top; `make eco-patch` derives its edit list again, `make checks-changed` runs the project's checks
 on the changed top, and `make eco-stop` shows the ECO stage stopping on a planted routing fault.
+`make emsplit16-copy` forms the derivative's sources in build/derivative/emsplit16, `make
+eco-edits-fit_tile16` and `make eco-edits-emsplit16` derive its edit lists, `make checks-derived`
+runs the project's checks on it, `make emsplit16-tile-equal` shows fit_tile16 to be fit_tile's
+logic, and `make equiv-cones-LEVEL` proves, outside CI, the cones that sign-off's rtl check leaves
+to random cycles.
 
 The project needs the installed sign-off command `signoff`, which is the block's sign-off: only
 its SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with the
@@ -138,7 +180,16 @@ which tool runs each step.
 
 ## Known limits
 
-These are not failures of a sign-off check. Release 1.4 and the Verification document give them in full.
+These are not failures of a sign-off check. The release notes and the Verification document give them in full.
+
+- Sign-off's rtl check leaves some compare points to random cycles at every level (321 in each tile,
+  56 at each top); make equiv-cones-LEVEL proved all of them on the final netlists, outside CI.
+- The derivative's clock trim keeps the views' estimate of the latest register 15 ps under the
+  limit, an allowance taken from one comparison with flat timing (run record top-35).
+- The top bench cannot observe the return bus's grant order at 14 or 16 tiles, and two of the
+  derivative's mutant survivors are new to its draw (Verification, Known weaknesses).
+- Run side by side, two top-level sign-off runs and CI came to within a few hundred MB of the
+  machine's memory; make signoff therefore runs at most two tops at once.
 
 - The router's incremental mode keeps no layer limit for the nets that a metal change touches, so
   the split rule rewired M1 to M7 and V1 to V6 where M2 and M3 would have served; M8, M9, V7 and V8
