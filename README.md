@@ -13,7 +13,13 @@ same block with 16 tiles (fit_tile16), which takes the full two clusters a frame
 
 ![The routed derivative emsplit16: sixteen tiles, four columns on each side of the centre column (run top-38)](runs/pictures/emsplit16_route.png)
 
-@@SIGNED@@
+**Release 1.5** is commit 2c0d20c. One make signoff from a clean checkout of it rebuilt release
+1.4's block (fit_tile, emsplit and emsplit_adjacent_split) byte for byte, DEF and GDS, built the
+derivative's levels fit_tile16 and emsplit16, and ran the sign-off command on all five
+configurations and the project's scripts on the three tops (runs tile-24, top-36, top-37, tile-25
+and top-38, run record top-36). The note Release 1.5 says what changed, what was run and what is
+known. Release 1.4 (commit 475a811), release 1.3 (59bd3fc), release 1.2 (463b929), release 1.1
+(3e582c9) and release 1.0 (5145cc9) still build.
 
 Release 1.5 adds the derivative emsplit16 for sectors that need two clusters a frame. Its sources
 are release 1.4's, the split rule included, in a copy that make forms: the modules are renamed to
