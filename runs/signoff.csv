@@ -12,6 +12,19 @@ emsplit,setup_slack_ns,0.058411
 emsplit,synth_cells,22918
 emsplit,timed_endpoints,37446
 emsplit,wire_length_um,710023
+emsplit16,bench_latency_cycles,2433
+emsplit16,cell_area_um2,5360.92
+emsplit16,core_area_um2,193834
+emsplit16,die_area_um2,196398
+emsplit16,excepted_endpoints,584
+emsplit16,exceptions,3
+emsplit16,hold_slack_ns,0.007876
+emsplit16,period_ns,1.04
+emsplit16,power_mw,159.448
+emsplit16,setup_slack_ns,0.095573
+emsplit16,synth_cells,22984
+emsplit16,timed_endpoints,37902
+emsplit16,wire_length_um,792065
 emsplit_adjacent_split,bench_latency_cycles,2763
 emsplit_adjacent_split,cell_area_um2,5224.36
 emsplit_adjacent_split,core_area_um2,171188
@@ -38,3 +51,16 @@ fit_tile,setup_slack_ns,0.042569
 fit_tile,synth_cells,29077
 fit_tile,timed_endpoints,29276
 fit_tile,wire_length_um,219514
+fit_tile16,bench_fit_cycles,1448
+fit_tile16,cell_area_um2,5139.03
+fit_tile16,core_area_um2,8403.45
+fit_tile16,die_area_um2,8804.45
+fit_tile16,excepted_endpoints,0
+fit_tile16,exceptions,1
+fit_tile16,hold_slack_ns,0.011601
+fit_tile16,period_ns,1.04
+fit_tile16,power_mw,6.30019
+fit_tile16,setup_slack_ns,0.042894
+fit_tile16,synth_cells,29077
+fit_tile16,timed_endpoints,29276
+fit_tile16,wire_length_um,228197
