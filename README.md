@@ -194,8 +194,8 @@ These are not failures of a sign-off check. The release notes and the Verificati
   limit, an allowance taken from one comparison with flat timing (run record top-35).
 - The top bench cannot observe the return bus's grant order at 14 or 16 tiles, and two of the
   derivative's mutant survivors are new to its draw (Verification, Known weaknesses).
-- Run side by side, two top-level sign-off runs and CI came to within a few hundred MB of the
-  machine's memory; make signoff therefore runs at most two tops at once.
+- Run side by side, two top-level sign-off runs came to within a few hundred MB of the machine's
+  memory; make signoff therefore runs at most two tops at once.
 
 - The router's incremental mode keeps no layer limit for the nets that a metal change touches, so
   the split rule rewired M1 to M7 and V1 to V6 where M2 and M3 would have served; M8, M9, V7 and V8
