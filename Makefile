@@ -29,7 +29,7 @@ base_of_$(DERIVED_TILE) := fit_tile
 base_of = $(or $(base_of_$(1)),$(1))
 sdc_of = constraints/$(call base_of,$(1))_$(2).sdc
 tile_views = $(FLOW_BUILD)/$(or $(tile_of_$(1)),$(1))/views
-shared_scripts = $(if $(base_of_$(1)),$(wildcard flow/$(base_of_$(1))/*.tcl))
+shared_scripts = $(if $(base_of_$(1)),$(wildcard flow/$(base_of_$(1))/*.tcl) flow/$(base_of_$(1))/config.mk)
 # a top's layout reads its tile's abstract and timing views, so it is redone when they change
 tile_view_files = $(if $(tile_of_$(1)),$(foreach view,.lef _slow.lib _fast.lib,$(call tile_views,$(1))/$(tile_of_$(1))$(view)))
 
@@ -189,7 +189,7 @@ $(1)-global-run:
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$$(call save,$(1),3_3_place_gp,global)
 
-$(call stamped,$(1),place,global,flow/$(1)/config.mk flow/spares.tcl $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/place.def)
+$(call stamped,$(1),place,global,flow/$(1)/config.mk $(call shared_scripts,$(1)) flow/spares.tcl $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/place.def)
 $(1)-place-run:
 	$$(call restore,$(1),3_3_place_gp,global)
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
@@ -201,13 +201,13 @@ $(1)-cts-run:
 	$$(call orfs,$(1),do-4_1_cts do-4_cts)
 	$$(call save,$(1),4_cts,cts)
 
-$(call stamped,$(1),route,cts,flow/$(1)/config.mk flow/repair_options.tcl $(PNR_REPAIR) $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/route.def)
+$(call stamped,$(1),route,cts,flow/$(1)/config.mk $(call shared_scripts,$(1)) flow/repair_options.tcl $(PNR_REPAIR) $(call tile_view_files,$(1)),$(FLOW_BUILD)/$(1)/route.def)
 $(1)-route-run:
 	$$(call restore,$(1),4_cts,cts)
 	$$(call orfs,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$$(call save,$(1),5_route,route)
 
-$(call stamped,$(1),routed,route,flow/$(1)/config.mk scripts/gds_dates.py,$(FLOW_BUILD)/$(1)/routed.def)
+$(call stamped,$(1),routed,route,flow/$(1)/config.mk $(call shared_scripts,$(1)) scripts/gds_dates.py,$(FLOW_BUILD)/$(1)/routed.def)
 $(1)-routed-run:
 	$$(call restore,$(1),5_route,route)
 	$$(call orfs,$(1),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
