@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 of emsplit is commit 2c0d20c. It adds the derivative emsplit16, the block with sixteen
+tiles that takes two clusters a frame, as two new levels, fit_tile16 and emsplit16, built from
+release 1.4's sources in a copy with the derivative's module names (the plan, Derivative
+emsplit16). Release 1.4's block is unchanged and stays the delivered block of emsplit: one make
+signoff from a clean checkout rebuilt fit_tile, emsplit and emsplit_adjacent_split byte for byte as
+release 1.4's runs did, built the derivative's levels, gave SIGNOFF PASS at all five
+configurations and passed every project script on all three tops; signoff run --release then passed
+on all five (run record top-36). Release 1.4 stays commit 475a811, release 1.3 commit 59bd3fc,
+release 1.2 commit 463b929, release 1.1 commit 3e582c9 and release 1.0 commit 5145cc9.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL, model, benches and vectors in rtl/, model/ and tests/ are release 1.4's. The derivative's
+sources are formed by make emsplit16-copy (scripts/derive_copy.py) from the split rule's patched
+copy, with derivative/emsplit16/rtl.patch (16 tiles) and bench.patch (the 16-tile bench). The top's
+layout scripts in flow/emsplit serve both tops: they take the tile's master name from TOP_TILE, the
+distribution gives the centre column a matched branch when the tile columns fill the tree, and the
+balance follows clock-tree inverters (CKINVDC), which the tree builder used in one of emsplit16's
+branches. flow/emsplit16/config.mk includes the release's settings and names the derivative's
+levels, and flow/fit_tile16/config.mk is the tile's with a core 0.92 of its width high. None of this
+moves a layout of release 1.4's block, which was rebuilt byte for byte (DEF and GDS of all three).
+The Makefile knows each top's tile and each level's constraints, a top's layout is redone when its
+tile's views change, make signoff runs the release's block and the derivative side by side, and CI
+adds the derivative's design and bench checks, its early sign-off and its admission fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - emsplit (release 1.4)
+     - emsplit16
+   * - tiles, clusters a frame
+     - 14, 1.75
+     - 16, 2
+   * - synthesized cells (tile, top, block)
+     - 29,077, 22,918, 429,996
+     - 29,077, 23,008, 488,240
+   * - placed cells (tile, top, block)
+     - 32,031, 32,465, 480,899
+     - 32,126, 33,003, 547,019
+   * - die (tile, block)
+     - 8,807 um2, 173,599 um2
+     - 8,804.5 um2, 196,398 um2
+   * - setup at SS (tile, top, flat)
+     - +42.6, +58.4, +36.3 ps
+     - +42.9, +95.6, +33.9 ps
+   * - hold at FF (tile, top, flat)
+     - +9.3, +6.1, +8.1 ps
+     - +11.6, +7.9, +8.4 ps
+   * - latest register at SS; flat skew at SS / FF; leaves at SS / FF
+     - 545.6 ps; 54.0 / 44.0 ps; 4.7 / 5.0 ps
+     - 540.8 ps; 71.5 / 56.3 ps; 5.6 / 5.5 ps
+   * - power at TT (block, top's clock)
+     - 146.38 mW, 2.18 mW
+     - 159.45 mW, 2.04 mW
+   * - static drop (tile, top)
+     - 0.12%, 1.05%
+     - 0.12%, 1.15%
+   * - SLVT (tile, top, block)
+     - 11.4%, 7.4%, 11.2%
+     - 10.4%, 10.8%, 10.5%
+   * - scan chains
+     - 258, 333 to 339 flip-flops
+     - 292, 334 to 339 flip-flops
+   * - latency in the workload, worst by the model
+     - 2,763, 2,901 cycles
+     - 2,433, 2,818 cycles
+
+Also in this release: the Liberty reader of scripts/spare_patch.py lost a dead assignment, the
+Verification document lists the compare points that sign-off's rtl check leaves to random cycles at
+every level, and make equiv-cones-LEVEL proves them unit by unit on the final netlists, outside CI.
+Every unit of all five levels was proved (fit_tile and fit_tile16: u_moments 238 points,
+u_seq.u_rcp 59, u_seq.u_gauss 24; emsplit, emsplit_adjacent_split and emsplit16: u_collect.u_rcp 56;
+the changed top through its copy's netlist), none undecided. A netlist with one inverter of
+u_moments' cone made a buffer failed all three tile units.
+
+What was run
+~~~~~~~~~~~~
+
+make signoff SIGNOFF_ARGS=--record ran from a clean checkout of commit 2c0d20c, with an empty build
+folder, and ended with exit 0 after 9,464 s (158 min), with release 1.4's block and the derivative
+side by side after the two copies. It rebuilt fit_tile, the released top and the changed top byte
+for byte as tile-22, top-33 and top-34 (DEF and GDS), built fit_tile16 and emsplit16, gave SIGNOFF
+PASS at fit_tile (27 passed), emsplit (30), emsplit_adjacent_split (31), fit_tile16 (27) and
+emsplit16 (30), and passed the project's scripts on all three tops, the derivative's admission
+fault and its tile's equality with fit_tile's logic included. A second clean build of the
+derivative's levels gave the same DEF and GDS. signoff run --release then passed on all five
+configurations in the same checkout, each with its own --out, in two lanes so that at most two
+top-level runs went at once: emsplit16 (31 passed) in 3,464 s and then emsplit (31 passed) in 4,641 s in one lane, and emsplit_adjacent_split (32 passed) in 4,716 s in the other, beside which fit_tile16 (28 passed) ran in 1,060 s and fit_tile (28 passed) in 893 s once the first top had ended. emsplit16's call started when the derivative's part of make signoff had ended and the release part was still signing off the changed top. make views and make views-derived then built and checked both
+hand-off sets, and their LEF and Liberty equal the committed views. make ci passed in a clean
+clone of 39a4251, whose flow and checks are those of 2c0d20c with the derivative's cell count
+added to make checks-derived (19 passed, 0 failed, 24 min, beside the release run). Run record
+top-36 gives the figures.
+
+A first release attempt, at commit 0f76e57, stopped in its layouts when the machine's disk filled.
+Old builds were deleted, and the release was run again from commit 2c0d20c, which adds only a note
+in tools/README.rst.
+
+What is known
+~~~~~~~~~~~~~
+
+* The top bench cannot see the return bus's grant order at 16 tiles either (review row D7), and its
+  admission check rests on the first layer of the paused cluster holding more than six cells (row
+  D10).
+* The derivative's clock trim keeps the views' estimate of the latest register 15 ps under the
+  release's limit, because flat timing read fit_tile16's latest flip-flop 15 ps later than the
+  views did on the first trimmed layout. The trim then picked no buffer. The 15 ps rest on that one
+  comparison (run record top-35).
+* Run side by side, two top-level sign-off runs brought the machine's used memory to 48,062 MB of
+  48,327 MB, with no process killed. A third top-level run beside them would not fit.
+* The weaknesses of release 1.4 stand as the Verification document lists them.
+
 Release 1.4
 -----------
 

@@ -48,7 +48,14 @@ The records below give the cause and the fix of each run that decided something.
   top-32i)
 * top-33.rst: the release runs of 1.4, make signoff from a clean checkout on three configurations
   and the release checks (tile-22, top-33, top-34)
+* top-35.rst: the derivative emsplit16: its tile in a squarer outline and its ECO list (tile-23),
+  the centre column's clock branch, the balance through clock inverters, and the trim held under the
+  latest register's limit by flat timing (top-35a to top-35e)
+* top-36.rst: the release runs of 1.5, make signoff from a clean checkout on five configurations,
+  the release checks, and a second clean build of the derivative (tile-24, top-36, top-37, tile-25,
+  top-38)
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs: the routed layouts of
-the release runs tile-12 (M2 to M5) and top-34 (every layer, release 1.4's changed top), and the
+the release runs tile-12 (M2 to M5), top-34 (every layer, release 1.4's changed top) and top-38
+(emsplit16, every layer, with fit_tile16's abstract), and the
 placements of tile-08 and top-09 with the cells' threshold-voltage layers.

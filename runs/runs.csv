@@ -77,3 +77,8 @@ top-35b,2026-12-26 12:03,963df55,emsplit16,route (trial: the centre column's bra
 top-35c,2026-12-26 12:10,963df55,emsplit16,cts (stopped: the balance did not follow CKINVDC cells of branch column5),,,,,,,
 top-35d,2026-12-26 12:25,7345330,emsplit16,final (trim to a latest register of 548 ps by the views: nine trim buffers and 93 hold buffers; flat 553.5 ps),79.1,0.0,4.8,1,0,,
 top-35e,2026-12-26 12:43,0f76e57,emsplit16,final (trim to 533 ps: no trim buffer and 31 hold buffers; flat latest register 540.8 ps),79.1,0.0,8.8,1,0,5852.1,50678
+tile-24,2026-12-26 13:05,2c0d20c,fit_tile,final (release 1.5; tile-22 rebuilt byte for byte; sign-off PASS),36.3,0.0,9.6,2,0,5173.5,33771
+top-36,2026-12-26 13:09,2c0d20c,emsplit,final (release 1.5; top-33 rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898
+top-37,2026-12-26 13:12,2c0d20c,emsplit,final (release 1.5; the change adjacent_split; top-34 rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898
+tile-25,2026-12-26 13:05,2c0d20c,fit_tile16,final (release 1.5; tile-23 rebuilt byte for byte; sign-off PASS),35.9,0.0,12.4,5,0,5172.4,33790
+top-38,2026-12-26 13:09,2c0d20c,emsplit16,final (release 1.5; top-35e rebuilt byte for byte; sign-off PASS),79.1,0.0,8.8,1,0,5852.1,50678

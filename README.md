@@ -17,7 +17,9 @@ same block with 16 tiles (fit_tile16), which takes the full two clusters a frame
 1.4's block (fit_tile, emsplit and emsplit_adjacent_split) byte for byte, DEF and GDS, built the
 derivative's levels fit_tile16 and emsplit16, and ran the sign-off command on all five
 configurations and the project's scripts on the three tops (runs tile-24, top-36, top-37, tile-25
-and top-38, run record top-36). The note Release 1.5 says what changed, what was run and what is
+and top-38, 158 minutes, run record top-36). Every configuration gave SIGNOFF PASS, and signoff run
+--release then passed on all five. Every target of the release is met, and signoff/pending is
+empty. The note Release 1.5 says what changed, what was run and what is
 known. Release 1.4 (commit 475a811), release 1.3 (59bd3fc), release 1.2 (463b929), release 1.1
 (3e582c9) and release 1.0 (5145cc9) still build.
 
