@@ -96,7 +96,9 @@ configurations in the same checkout, each with its own --out, in two lanes so th
 top-level runs went at once: emsplit16 (31 passed) in 3,464 s and then emsplit (31 passed) in 4,641 s in one lane, and emsplit_adjacent_split (32 passed) in 4,716 s in the other, beside which fit_tile16 (28 passed) ran in 1,060 s and fit_tile (28 passed) in 893 s once the first top had ended. emsplit16's call started when the derivative's part of make signoff had ended and the release part was still signing off the changed top. make views and make views-derived then built and checked both
 hand-off sets, and their LEF and Liberty equal the committed views. make ci passed in a clean
 clone of 39a4251, whose flow and checks are those of 2c0d20c with the derivative's cell count
-added to make checks-derived (19 passed, 0 failed, 24 min, beside the release run). Run record
+added to make checks-derived (19 passed, 0 failed, 24 min, beside the release run), and again at
+ab60f6d, where the derivative's tile settings include the release tile's (19 passed, 0 failed,
+14 min). Run record
 top-36 gives the figures.
 
 A first release attempt, at commit 0f76e57, stopped in its layouts when the machine's disk filled.

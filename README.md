@@ -163,8 +163,7 @@ The test command, which CI runs, is
 It runs the design and bench checks of both levels, of the change and of the derivative's two
 levels, the tile's flow through global placement with its constraint and supply checks, the
 equivalence proof of that netlist, the early sign-off of all four levels, the unit benches, the
-floorplan check and the derivative's admission fault (24 minutes in a clean clone beside a release
-run). `make signoff` rebuilds every level of both blocks from a clean checkout to GDS, release
+floorplan check and the derivative's admission fault (14 minutes in a clean clone of commit ab60f6d). `make signoff` rebuilds every level of both blocks from a clean checkout to GDS, release
 1.4's block and the derivative side by side, and runs the sign-off command on the five
 configurations and the project's own checks on the three tops; `make signoff SIGNOFF_ARGS=--record`
 also renews runs/signoff.csv. `make views` builds the hand-off
