@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.959
+uncertainty_ns = [0.008, 0.031]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.031]
+
+[[goal]]
+figure = "bench_fit_cycles"
+max = 1664
+
+[[goal]]
+figure = "die_area_um2"
+max = 9250
