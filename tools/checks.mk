@@ -111,6 +111,8 @@ FLAT_TILE_NETLIST ?= $(FLOW_BUILD)/fit_tile/$(FLAT_STAGE).v
 FLAT_TOP_SPEF ?= $(FLOW_BUILD)/emsplit/final.spef
 FLAT_TILE_SPEF ?= $(FLOW_BUILD)/fit_tile/final.spef
 FLAT_SKEW_LIMIT ?= 100
+FLAT_SDC_func ?= $(call sdc_of,$(CHECK_TOP),func)
+FLAT_SDC_shift ?= $(call sdc_of,$(CHECK_TOP),shift)
 CHECKS_FLAT := checks-flat-func-slow checks-flat-func-fast checks-flat-shift-slow checks-flat-shift-fast
 flat_libs = $(call kit_libs,$(1)) $(KIT_LIB_DIR)/fakeram_256x64.lib
 
@@ -125,7 +127,7 @@ $(CHECKS_FLAT): checks-flat-%:
 	@echo "laypnr scripts/flat_timing.tcl -> $(CHECKS_BUILD)/flat/$*.log"
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	case $$corner in slow) libs="$(call flat_libs,SS)";; fast) libs="$(call flat_libs,FF)";; esac; \
-	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/emsplit_$$mode.sdc FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) \
+	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst -, ,$*))) FLAT_TOP=$(CHECK_TOP) FLAT_TILE=$(CHECK_TILE) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	  FLAT_REPORT=$(CHECKS_BUILD)/flat/$*.txt \
@@ -170,7 +172,7 @@ clock-report:
 	@for corner in SS FF; do \
 	  case $$corner in SS) libs="$(call view_libs,$(CHECK_TOP),SS)"; view=slow;; FF) libs="$(call view_libs,$(CHECK_TOP),FF)"; view=fast;; esac; \
 	  env CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_TOP)/$(CLOCK_STAGE).odb \
-	    CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	    CLOCK_SDC=$(call sdc_of,$(CHECK_TOP),func) CLOCK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	    CLOCK_SPEF=$(if $(filter final,$(CLOCK_STAGE)),$(CLOCK_TOP)/final.spef) \
 	    CLOCK_TILE_VIEW=$(call tile_views,$(CHECK_TOP))/$(CHECK_TILE)_$$view.lib CLOCK_TILE=$(CHECK_TILE) \
 	    $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_splash scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/$(CLOCK_STAGE)-$$corner.log 2>&1 \
@@ -179,10 +181,10 @@ clock-report:
 	done
 
 # setup slack at the registers' data inputs of a level's final layout at SS, in bins
-.PHONY: slack-census-fit_tile slack-census-emsplit
-slack-census-fit_tile slack-census-emsplit: slack-census-%:
+.PHONY: $(foreach level,$(LEVELS),slack-census-$(level))
+$(foreach level,$(LEVELS),slack-census-$(level)): slack-census-%:
 	@mkdir -p $(CHECKS_BUILD)/census
-	@env CENSUS_LIBS="$(call view_libs,$*,SS)" CENSUS_DB=$(FLOW_BUILD)/$*/final.odb CENSUS_SDC=constraints/$*_func.sdc \
+	@env CENSUS_LIBS="$(call view_libs,$*,SS)" CENSUS_DB=$(FLOW_BUILD)/$*/final.odb CENSUS_SDC=$(call sdc_of,$*,func) \
 	  CENSUS_SPEF=$(FLOW_BUILD)/$*/final.spef $(PNR_EXE) -threads $(TOOL_THREADS) -exit -no_splash scripts/slack_census.tcl \
 	  > $(CHECKS_BUILD)/census/$*.log 2>&1 || { tail -20 $(CHECKS_BUILD)/census/$*.log; exit 1; }
 	@grep '^census' $(CHECKS_BUILD)/census/$*.log
@@ -268,4 +270,26 @@ check-admission-fault: checks-models $(FLOW_BUILD)/$(DERIVED)/stamps/copy.done
 	elif grep -q '^BENCH FAIL' $(FAULT_DIR)/faulty.log; then \
 	  echo "admission run without P: fails, as it must"; grep -E 'admitted although|too soon for the count' $(FAULT_DIR)/faulty.log | head -3; \
 	else echo "admission run without P: ended without a verdict, log $(FAULT_DIR)/faulty.log"; failed=1; fi; \
+	test $$failed -eq 0
+
+# the grade's frame-time run on its own copy, where it must pass, and on a copy whose frame timer
+# still counts release 1.4's 1,536 cycles, where it must fail
+FRAME_FAULT_DIR := $(CHECKS_BUILD)/frame_fault
+FRAME_FAULT_RUN ?= frame_time
+
+.PHONY: check-frame-fault
+check-frame-fault: checks-models $(FLOW_BUILD)/$(GRADE)/stamps/copy.done
+	@rm -rf $(FRAME_FAULT_DIR) && mkdir -p $(FRAME_FAULT_DIR)
+	@cp -r $(GRADE_COPY)/rtl $(FRAME_FAULT_DIR)/rtl
+	@patch -s -p1 -d $(FRAME_FAULT_DIR) < tests/cases/$(GRADE)/frame_1536.patch
+	@files=$$($(design_list) $(design_json_$(GRADE)) files); arguments=$$($(design_list) $(design_json_$(GRADE)) $(FRAME_FAULT_RUN)); \
+	faulty=$$(echo $$files | sed 's|$(GRADE_COPY)/rtl/|$(FRAME_FAULT_DIR)/rtl/|g'); bench=$(GRADE_COPY)/tests/$(GRADE)_tb.sv; failed=0; \
+	if $(call bench_sim,$(FRAME_FAULT_DIR)/correct.log,-f $(CHECKS_MODELS) $$files $$bench,$$arguments,$(GRADE)_tb); then \
+	  echo "frame run on the grade: pass"; \
+	else echo "frame run on the grade: FAIL, log $(FRAME_FAULT_DIR)/correct.log"; failed=1; fi; \
+	if $(call bench_sim,$(FRAME_FAULT_DIR)/faulty.log,-f $(CHECKS_MODELS) $$faulty $$bench,$$arguments,$(GRADE)_tb); then \
+	  echo "frame run with a 1,536-cycle timer: passed, so the bench cannot see the frame length"; failed=1; \
+	elif grep -q '^BENCH FAIL' $(FRAME_FAULT_DIR)/faulty.log; then \
+	  echo "frame run with a 1,536-cycle timer: fails, as it must"; grep -i -m 3 'error' $(FRAME_FAULT_DIR)/faulty.log; \
+	else echo "frame run with a 1,536-cycle timer: ended without a verdict, log $(FRAME_FAULT_DIR)/faulty.log"; failed=1; fi; \
 	test $$failed -eq 0

@@ -3,51 +3,46 @@
 EQUIV_CONES_DIR ?= build/checks/equiv_cones
 EQUIV_CONES_BUDGET ?= 1200
 EQUIV_CONES_RUNS ?= 2
-EQUIV_CONES_LEVELS = fit_tile emsplit $(CHANGED) $(DERIVED_TILE) $(DERIVED)
+EQUIV_CONES_LEVELS = fit_tile emsplit $(CHANGED) $(DERIVED_TILES) $(DERIVATIVES)
 
 # levels
 cones_top_fit_tile := fit_tile
 cones_top_emsplit := emsplit
 cones_top_$(CHANGED) := emsplit
-cones_top_$(DERIVED_TILE) := $(DERIVED_TILE)
-cones_top_$(DERIVED) := $(DERIVED)
+$(foreach level,$(DERIVED_TILES) $(DERIVATIVES),$(eval cones_top_$(level) := $(level)))
 
 EQUIV_CONES_NETLIST_fit_tile ?= $(FLOW_BUILD)/fit_tile/final.v
 EQUIV_CONES_NETLIST_emsplit ?= $(FLOW_BUILD)/emsplit/final.v
 EQUIV_CONES_NETLIST_$(CHANGED) ?= $(CHANGE_BUILD)/final.v
-EQUIV_CONES_NETLIST_$(DERIVED_TILE) ?= $(FLOW_BUILD)/$(DERIVED_TILE)/final.v
-EQUIV_CONES_NETLIST_$(DERIVED) ?= $(FLOW_BUILD)/$(DERIVED)/final.v
+$(foreach level,$(DERIVED_TILES) $(DERIVATIVES),$(eval EQUIV_CONES_NETLIST_$(level) ?= $(FLOW_BUILD)/$(level)/final.v))
 
 EQUIV_CONES_POINTS_fit_tile ?= build/signoff/fit_tile/rtl/points.txt
 EQUIV_CONES_POINTS_emsplit ?= build/signoff/emsplit.release/rtl/points.txt
 EQUIV_CONES_POINTS_$(CHANGED) ?= build/signoff/$(CHANGED)/rtl/points.txt
-EQUIV_CONES_POINTS_$(DERIVED_TILE) ?= build/signoff/$(DERIVED_TILE)/rtl/points.txt
-EQUIV_CONES_POINTS_$(DERIVED) ?= build/signoff/$(DERIVED)/rtl/points.txt
+$(foreach level,$(DERIVED_TILES) $(DERIVATIVES),$(eval EQUIV_CONES_POINTS_$(level) ?= build/signoff/$(level)/rtl/points.txt))
 
 EQUIV_CONES_UNITS_fit_tile ?= u_moments u_seq.u_rcp u_seq.u_gauss
 EQUIV_CONES_UNITS_emsplit ?= u_collect.u_rcp
 EQUIV_CONES_UNITS_$(CHANGED) ?= u_collect.u_rcp
-EQUIV_CONES_UNITS_$(DERIVED_TILE) ?= u_moments u_seq.u_rcp u_seq.u_gauss
-EQUIV_CONES_UNITS_$(DERIVED) ?= u_collect.u_rcp
+$(foreach level,$(DERIVED_TILES),$(eval EQUIV_CONES_UNITS_$(level) ?= $(EQUIV_CONES_UNITS_fit_tile)))
+$(foreach level,$(DERIVATIVES),$(eval EQUIV_CONES_UNITS_$(level) ?= $(EQUIV_CONES_UNITS_emsplit)))
 
 cones_files_fit_tile = $(FLOW_BUILD)/fit_tile/files.f
 cones_files_emsplit = $(FLOW_BUILD)/emsplit/files.f
 cones_files_$(CHANGED) = $(ECO_COPY)/files.f
-cones_files_$(DERIVED_TILE) = $(FLOW_BUILD)/$(DERIVED_TILE)/files.f
-cones_files_$(DERIVED) = $(FLOW_BUILD)/$(DERIVED)/files.f
 cones_stages_fit_tile = $(FLOW_BUILD)/fit_tile/synth/stages
 cones_stages_emsplit = $(FLOW_BUILD)/emsplit/synth/stages
 cones_stages_$(CHANGED) = $(ECO_COPY)/synth/stages
-cones_stages_$(DERIVED_TILE) = $(FLOW_BUILD)/$(DERIVED_TILE)/synth/stages
-cones_stages_$(DERIVED) = $(FLOW_BUILD)/$(DERIVED)/synth/stages
 cones_boxes_emsplit = $(EQUIV_BOXES_emsplit)
 cones_boxes_$(CHANGED) = $(EQUIV_BOXES_emsplit)
-cones_boxes_$(DERIVED) = $(EQUIV_BOXES_$(DERIVED))
 cones_libs_fit_tile = $(EQUIV_CELL_LIBS)
 cones_libs_emsplit = $(EQUIV_CELL_LIBS) $(EQUIV_LIBS_emsplit)
 cones_libs_$(CHANGED) = $(EQUIV_CELL_LIBS) $(EQUIV_LIBS_emsplit)
-cones_libs_$(DERIVED_TILE) = $(EQUIV_CELL_LIBS)
-cones_libs_$(DERIVED) = $(EQUIV_CELL_LIBS) $(EQUIV_LIBS_$(DERIVED))
+$(foreach level,$(DERIVED_TILES) $(DERIVATIVES),$(eval cones_files_$(level) = $(FLOW_BUILD)/$(level)/files.f))
+$(foreach level,$(DERIVED_TILES) $(DERIVATIVES),$(eval cones_stages_$(level) = $(FLOW_BUILD)/$(level)/synth/stages))
+$(foreach level,$(DERIVATIVES),$(eval cones_boxes_$(level) = $(EQUIV_BOXES_$(level))))
+$(foreach level,$(DERIVED_TILES),$(eval cones_libs_$(level) = $(EQUIV_CELL_LIBS)))
+$(foreach level,$(DERIVATIVES),$(eval cones_libs_$(level) = $(EQUIV_CELL_LIBS) $(EQUIV_LIBS_$(level))))
 
 # the changed top's final netlist is the released one with the change's spare cells, and the stages of the
 # copy's synthesis do not lead to it. with them as hints the RTL against the final netlist ended after 470 s

@@ -8,7 +8,7 @@ TOOL_THREADS ?= 4
 # the router's own settings of a level, kept in the database from the first step on; the tile has
 # none and keeps the layout of its release
 PNR_SETTINGS_emsplit := tools/layout.tcl
-PNR_SETTINGS_$(DERIVED) := tools/layout.tcl
+$(foreach top,$(DERIVATIVES),$(eval PNR_SETTINGS_$(top) := tools/layout.tcl))
 PNR_REPAIR := tools/repair.tcl
 PNR_NET_ROUTING := tools/net_routing.tcl
 PNR_ECO_CHECKS := tools/eco_checks.tcl
