@@ -12,22 +12,33 @@ CHANGED := emsplit_$(ECO_CHANGE)
 CHANGE_BUILD := $(FLOW_BUILD)/$(CHANGED)
 comma := ,
 
-# the derivative with sixteen tiles: the change's patched sources in a copy whose modules take the
-# derivative's level names, with the tile count and bench of the derivative patched in
+# derived blocks, each formed from the change's patched sources in a copy whose modules take its
+# level names, with its own patches: emsplit16 has sixteen tiles, emsplit_grade26 is the block at
+# 26 times the bunch clock. Their levels take the release's layout scripts, and the constraints of
+# the release where they have none of their own
+DERIVATIVES := emsplit16 emsplit_grade26
+tile_of_emsplit16 := fit_tile16
+tile_of_emsplit_grade26 := fit_tile_grade26
+DERIVED_TILES := $(foreach top,$(DERIVATIVES),$(tile_of_$(top)))
+derived_copy = build/derivative/$(1)
+derived_patches = $(wildcard derivative/$(1)/rtl.patch derivative/$(1)/bench.patch)
+LEVELS += $(foreach top,$(DERIVATIVES),$(tile_of_$(top)) $(top))
+
+# the sixteen-tile derivative, whose bench has the admission fault run, and the grade, whose bench
+# has the frame fault run
 DERIVED := emsplit16
 DERIVED_TILE := fit_tile16
-DERIVED_COPY := build/derivative/$(DERIVED)
-DERIVED_PATCHES := $(wildcard derivative/$(DERIVED)/rtl.patch derivative/$(DERIVED)/bench.patch)
-LEVELS += $(DERIVED_TILE) $(DERIVED)
+DERIVED_COPY := $(call derived_copy,$(DERIVED))
+GRADE := emsplit_grade26
+GRADE_TILE := $(tile_of_$(GRADE))
+GRADE_COPY := $(call derived_copy,$(GRADE))
 
-# tops and their tiles; the derivative's levels take the release's constraints and layout scripts
-TOPS := emsplit $(DERIVED)
+# tops and their tiles
+TOPS := emsplit $(DERIVATIVES)
 tile_of_emsplit := fit_tile
-tile_of_$(DERIVED) := $(DERIVED_TILE)
-base_of_$(DERIVED) := emsplit
-base_of_$(DERIVED_TILE) := fit_tile
+$(foreach top,$(DERIVATIVES),$(eval base_of_$(top) := emsplit)$(eval base_of_$(tile_of_$(top)) := fit_tile))
 base_of = $(or $(base_of_$(1)),$(1))
-sdc_of = constraints/$(call base_of,$(1))_$(2).sdc
+sdc_of = $(firstword $(wildcard constraints/$(1)_$(2).sdc) constraints/$(call base_of,$(1))_$(2).sdc)
 tile_views = $(FLOW_BUILD)/$(or $(tile_of_$(1)),$(1))/views
 shared_scripts = $(if $(base_of_$(1)),$(wildcard flow/$(base_of_$(1))/*.tcl) flow/$(base_of_$(1))/config.mk)
 # a top's layout reads its tile's abstract and timing views, so it is redone when they change
@@ -40,8 +51,8 @@ include tools/tools.mk
 
 design_json_fit_tile ?= designs/fit_tile.json
 design_json_emsplit ?= design.json
-design_json_$(DERIVED_TILE) := $(DERIVED_COPY)/$(DERIVED_TILE).json
-design_json_$(DERIVED) := $(DERIVED_COPY)/$(DERIVED).json
+$(foreach top,$(DERIVATIVES),$(eval design_json_$(top) := $(call derived_copy,$(top))/$(top).json))
+$(foreach top,$(DERIVATIVES),$(eval design_json_$(tile_of_$(top)) := $(call derived_copy,$(top))/$(tile_of_$(top)).json))
 rtl_files = $(shell test -f $(design_json_$(1)) && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
 
 TILE_VIEWS := $(FLOW_BUILD)/fit_tile/views
@@ -50,17 +61,22 @@ SYNTH_LIBS_fit_tile :=
 SYNTH_LIBS_emsplit := $(KIT_LIB_DIR)/fakeram_256x64.lib $(wildcard $(TILE_VIEWS)/fit_tile_slow.lib)
 SYNTH_BOXES_fit_tile :=
 SYNTH_BOXES_emsplit := fit_tile
-SYNTH_LIBS_$(DERIVED_TILE) :=
-SYNTH_LIBS_$(DERIVED) := $(KIT_LIB_DIR)/fakeram_256x64.lib $(wildcard $(call tile_views,$(DERIVED))/$(DERIVED_TILE)_slow.lib)
-SYNTH_BOXES_$(DERIVED_TILE) :=
-SYNTH_BOXES_$(DERIVED) := $(DERIVED_TILE)
-SYNTH_INPUTS_$(DERIVED_TILE) := $(FLOW_BUILD)/$(DERIVED)/stamps/copy.out
-SYNTH_INPUTS_$(DERIVED) := $(FLOW_BUILD)/$(DERIVED)/stamps/copy.out
+define derived_synthesis
+SYNTH_LIBS_$(tile_of_$(1)) :=
+SYNTH_LIBS_$(1) := $(KIT_LIB_DIR)/fakeram_256x64.lib $(wildcard $(call tile_views,$(1))/$(tile_of_$(1))_slow.lib)
+SYNTH_BOXES_$(tile_of_$(1)) :=
+SYNTH_BOXES_$(1) := $(tile_of_$(1))
+SYNTH_INPUTS_$(tile_of_$(1)) := $(FLOW_BUILD)/$(1)/stamps/copy.out
+SYNTH_INPUTS_$(1) := $(FLOW_BUILD)/$(1)/stamps/copy.out
+EQUIV_BOXES_$(1) := $(tile_of_$(1)) fakeram_256x64
+EQUIV_LIBS_$(1) := $(KIT_LIB_DIR)/fakeram_256x64.lib
+view_mode_$(tile_of_$(1)) := func
+view_mode_$(1) := shift
+endef
+$(foreach top,$(DERIVATIVES),$(eval $(call derived_synthesis,$(top))))
 EQUIV_CELL_LIBS = $(foreach vt,L R SL,$(foreach group,SEQ_$(vt)VT_SS_nldm_220123.lib INVBUF_$(vt)VT_SS_nldm_220122.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz,$(KIT_LIB_DIR)/asap7sc7p5t_$(group)))
 EQUIV_BOXES_emsplit := fit_tile fakeram_256x64
 EQUIV_LIBS_emsplit := $(KIT_LIB_DIR)/fakeram_256x64.lib
-EQUIV_BOXES_$(DERIVED) := $(DERIVED_TILE) fakeram_256x64
-EQUIV_LIBS_$(DERIVED) := $(KIT_LIB_DIR)/fakeram_256x64.lib
 
 .PHONY: all ci synth floorplan global place cts route final views equiv early lock-design FORCE
 all: place
@@ -120,11 +136,9 @@ view_corner_TT := typical
 # shift constraints, which give every port its arcs and the functional ports the same ones
 view_mode_fit_tile := func
 view_mode_emsplit := shift
-view_mode_$(DERIVED_TILE) := func
-view_mode_$(DERIVED) := shift
 
 # the top's views are committed, and the copies name no tool, so the writer's stamp line is left out
-views_unstamped := emsplit $(DERIVED)
+views_unstamped := emsplit $(DERIVATIVES)
 view_libs = $(call kit_libs,$(2)) $(if $(filter $(TOPS),$(1)),$(KIT_LIB_DIR)/fakeram_256x64.lib $(call tile_views,$(1))/$(tile_of_$(1))_$(view_corner_$(2)).lib)
 view_settings = SDC_NO_DRIVERS=1 FLOW_SCAN_FREE=1 FLOW_TREE=$(if $(filter place global,$(TILE_VIEW_STAGE)),0,1) FLOW_LIBS="$(call view_libs,$(1),$(2))" \
   FLOW_DB=$(FLOW_BUILD)/$(1)/$(TILE_VIEW_STAGE).odb FLOW_SDC=$(call sdc_of,$(1),$(view_mode_$(1))) FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
@@ -251,9 +265,9 @@ check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
 	  --def $(FLOW_BUILD)/$*/place.def --config flow/$*/config.mk \
 	  --lef $(FLOORPLAN_LEFS) $(wildcard $(call tile_views,$*)/$(or $(tile_of_$*),$*).lef)
 
-# the test command: sign-off's quick groups on both levels, the tile through global placement with
-# its checks and equivalence, early sign-off of every level (the derivative's on their synthesized
-# netlists), the floorplan check and the derivative's admission fault; a step that fails counts as
+# the test command: sign-off's quick groups on every level, the tile through global placement with
+# its checks and equivalence, early sign-off of every level (the derived blocks' on their synthesized
+# netlists), the floorplan check, the derivative's admission fault and the grade's frame fault; a step that fails counts as
 # pending only where signoff/pending lists its key (ci_STEP) with the reason. the function checks
 # run beside the flow steps, each in its own sign-off folder, once the copies are made
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -261,7 +275,8 @@ CI_BACKGROUND = \
   function-tile:"signoff run signoff/fit_tile.toml --only $(CI_FUNCTION) --out build/signoff/fit_tile.ci" \
   function-top:"signoff run signoff/emsplit.toml --only $(CI_FUNCTION) --out build/signoff/emsplit.ci" \
   function-change:"signoff run signoff/$(CHANGED).toml --only lock,design,bench --out build/signoff/$(CHANGED).ci" \
-  function-derived:"signoff run signoff/$(DERIVED_TILE).toml --only lock,design,bench --out build/signoff/$(DERIVED_TILE).ci && signoff run signoff/$(DERIVED).toml --only lock,design,bench --out build/signoff/$(DERIVED).ci"
+  function-derived:"signoff run signoff/$(DERIVED_TILE).toml --only lock,design,bench --out build/signoff/$(DERIVED_TILE).ci && signoff run signoff/$(DERIVED).toml --only lock,design,bench --out build/signoff/$(DERIVED).ci" \
+  function-grade:"signoff run signoff/$(GRADE_TILE).toml --only lock,design,bench --out build/signoff/$(GRADE_TILE).ci && signoff run signoff/$(GRADE).toml --only lock,design,bench --out build/signoff/$(GRADE).ci"
 
 CI_STEPS := \
   tools:"$(MAKE) --no-print-directory tools-present" \
@@ -278,7 +293,10 @@ CI_STEPS := \
   early-top:"signoff run signoff/emsplit.toml --early $(FLOW_BUILD)/emsplit/synth.v" \
   admission-fault:"$(MAKE) --no-print-directory check-admission-fault" \
   early-tile16:"$(MAKE) --no-print-directory $(DERIVED_TILE)-synth && signoff run signoff/$(DERIVED_TILE).toml --early $(FLOW_BUILD)/$(DERIVED_TILE)/synth.v" \
-  early-top16:"$(MAKE) --no-print-directory $(DERIVED)-synth && signoff run signoff/$(DERIVED).toml --early $(FLOW_BUILD)/$(DERIVED)/synth.v"
+  early-top16:"$(MAKE) --no-print-directory $(DERIVED)-synth && signoff run signoff/$(DERIVED).toml --early $(FLOW_BUILD)/$(DERIVED)/synth.v" \
+  frame-fault:"$(MAKE) --no-print-directory check-frame-fault" \
+  early-tile-grade:"$(MAKE) --no-print-directory $(GRADE_TILE)-synth && signoff run signoff/$(GRADE_TILE).toml --early $(FLOW_BUILD)/$(GRADE_TILE)/synth.v" \
+  early-top-grade:"$(MAKE) --no-print-directory $(GRADE)-synth && signoff run signoff/$(GRADE).toml --early $(FLOW_BUILD)/$(GRADE)/synth.v"
 
 .PHONY: check-model
 check-model:
@@ -294,7 +312,7 @@ check-model:
 
 ci:
 	@mkdir -p build/ci
-	@$(MAKE) --no-print-directory $(CHANGED)-copy $(DERIVED)-copy > build/ci/copies.log 2>&1 || { tail -20 build/ci/copies.log; exit 1; }
+	@$(MAKE) --no-print-directory $(CHANGED)-copy $(foreach top,$(DERIVATIVES),$(top)-copy) > build/ci/copies.log 2>&1 || { tail -20 build/ci/copies.log; exit 1; }
 	@for entry in $(CI_BACKGROUND); do \
 	  key=$${entry%%:*}; step=$${entry#*:}; \
 	  ( start=$$(date +%s); if sh -c "$$step" > build/ci/$$key.log 2>&1; then echo pass; else echo FAIL; fi > build/ci/$$key.result; \
@@ -322,50 +340,88 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every level from the checkout to GDS, the sign-off command on each, then the project's own checks.
-# the release's block and the derivative are independent after the change's copy, so they run side
-# by side, each in its own make call and log (SIGNOFF_LOGS); within each, a top is made in a second
-# make call so that it reads the tile's views that the first one wrote, and the changed top in a
-# third, from the released top's final layout. SIGNOFF_ARGS=--record renews runs/signoff.csv
-SIGNOFF_CONFIGS := fit_tile emsplit $(CHANGED)
-DERIVED_CONFIGS := $(DERIVED_TILE) $(DERIVED)
+# every block from the checkout to GDS, the sign-off command on each configuration, then the
+# project's own checks. A top-level sign-off takes up to about half of the machine's memory, and two
+# side by side once left the kernel to kill one, so the tops are signed off one at a time. The
+# blocks' layouts run side by side first, and the tile sign-offs run in a second lane beside the
+# tops. make signoff-BLOCK does the same for one block. Each configuration's log and exit status are
+# kept in SIGNOFF_LOGS, and the summary gives every configuration its verdict line, or "no verdict"
+# with the exit status. SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_BLOCKS := release $(DERIVATIVES)
 SIGNOFF_LOGS ?= build/signoff-logs
+block_tiles_release := fit_tile
+block_tops_release := emsplit $(CHANGED)
+block_checks_release := check-floorplan-fit_tile check-floorplan-emsplit check-spares checks checks-flat checks-changed eco-stop
+$(foreach top,$(DERIVATIVES),$(eval block_tiles_$(top) := $(tile_of_$(top)))$(eval block_tops_$(top) := $(top)))
+$(foreach top,$(DERIVATIVES),$(eval block_checks_$(top) := $(top)-tile-equal checks-$(top)))
 
-.PHONY: signoff signoff-release signoff-derived
-signoff:
+# a block's layouts: within it, a top is made in a second make call so that it reads the views that
+# the first one wrote, and the changed top in a third, from the released top's final layout
+.PHONY: $(foreach block,$(SIGNOFF_BLOCKS),layout-$(block))
+layout-release:
 	$(MAKE) --no-print-directory $(CHANGED)-copy
-	$(MAKE) --no-print-directory $(DERIVED)-copy
-	@mkdir -p $(SIGNOFF_LOGS)
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-release > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-derived > $(SIGNOFF_LOGS)/derived.log 2>&1 & derived=$$!; \
-	failed=0; wait $$release || failed=1; wait $$derived || failed=1; \
-	for part in release derived; do echo "== $$part ($(SIGNOFF_LOGS)/$$part.log)"; \
-	  grep -E '^(SIGNOFF |== |checks of |reset_x: |scan shift: |flat timing: |floorplan: [a-z_0-9]+ (passes|fails)|spares [a-z_0-9]+: |eco stop: |admission run|release bench: |slvt|make.*Error)' $(SIGNOFF_LOGS)/$$part.log; done; \
-	echo "make signoff: $$(( $$(date +%s) - start )) s after the copies, $$failed of 2 parts failed"; \
-	test $$failed -eq 0
-
-signoff-release:
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory emsplit-views
 	$(MAKE) --no-print-directory $(CHANGED)-views
-	@failed=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "== signoff $$config"; signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || failed=1; \
-	done; \
-	$(MAKE) --no-print-directory check-floorplan-fit_tile check-floorplan-emsplit check-spares checks checks-flat || failed=1; \
-	$(MAKE) --no-print-directory checks-changed eco-stop || failed=1; \
-	test $$failed -eq 0
 
-signoff-derived:
-	$(MAKE) --no-print-directory $(DERIVED_TILE)-views
-	$(MAKE) --no-print-directory $(DERIVED)-views
-	@failed=0; \
-	for config in $(DERIVED_CONFIGS); do \
-	  echo "== signoff $$config"; signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || failed=1; \
+$(foreach top,$(DERIVATIVES),layout-$(top)): layout-%:
+	$(MAKE) --no-print-directory $*-copy
+	$(MAKE) --no-print-directory $(tile_of_$*)-views
+	$(MAKE) --no-print-directory $*-views
+
+# $(call signoff_blocks,BLOCKS)
+define signoff_blocks
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
+	@start=$$(date +%s); \
+	for block in $(1); do \
+	  ( $(MAKE) --no-print-directory layout-$$block > $(SIGNOFF_LOGS)/layout-$$block.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/layout-$$block.status ) & \
+	done; wait; \
+	echo "layouts: $$(( $$(date +%s) - start )) s"; \
+	( $(foreach block,$(1),$(foreach config,$(block_tiles_$(block)),\
+	    if [ "$$(cat $(SIGNOFF_LOGS)/layout-$(block).status)" = 0 ]; then \
+	      signoff run signoff/$(config).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(config).log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$(config).status; fi;)) true ) & tiles=$$!; \
+	$(foreach block,$(1),\
+	  if [ "$$(cat $(SIGNOFF_LOGS)/layout-$(block).status)" = 0 ]; then \
+	    $(foreach config,$(block_tops_$(block)),\
+	      signoff run signoff/$(config).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(config).log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$(config).status;) \
+	    failed=0; for check in $(block_checks_$(block)); do \
+	      $(MAKE) --no-print-directory $$check >> $(SIGNOFF_LOGS)/checks-$(block).log 2>&1 || failed=$$((failed + 1)); done; \
+	    echo $$failed > $(SIGNOFF_LOGS)/checks-$(block).status; \
+	  fi;) \
+	wait $$tiles; \
+	failed=0; configs=0; failed_sets=0; \
+	for block in $(1); do \
+	  echo "== $$block (layout: exit $$(cat $(SIGNOFF_LOGS)/layout-$$block.status), $(SIGNOFF_LOGS)/layout-$$block.log)"; \
+	  grep -E '^(== |make.*Error)' $(SIGNOFF_LOGS)/layout-$$block.log | grep -v '^== .* (synth|floorplan|global|place|cts|route|routed|final|views|copy)$$'; \
 	done; \
-	$(MAKE) --no-print-directory $(DERIVED)-tile-equal checks-derived || failed=1; \
-	test $$failed -eq 0
+	for config in $(foreach block,$(1),$(block_tiles_$(block)) $(block_tops_$(block))); do \
+	  configs=$$((configs + 1)); status=$$(cat $(SIGNOFF_LOGS)/$$config.status 2>/dev/null || echo "none, not run"); \
+	  verdict=$$(grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_LOGS)/$$config.log 2>/dev/null | tail -1); \
+	  if [ -n "$$verdict" ]; then echo "$$config: $$verdict (exit $$status)"; else echo "$$config: no verdict, exit $$status"; fi; \
+	  case "$$status:$$verdict" in "0:SIGNOFF PASS"*) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	sets=0; for block in $(1); do \
+	  sets=$$((sets + 1)); status=$$(cat $(SIGNOFF_LOGS)/checks-$$block.status 2>/dev/null || echo "none, not run"); \
+	  echo "== checks of $$block ($(SIGNOFF_LOGS)/checks-$$block.log)"; \
+	  grep -E '^(checks of |reset_x: |scan shift: |flat timing: |floorplan: [a-z_0-9]+ (passes|fails)|spares [a-z_0-9]+: |eco stop: |admission run|frame run|release bench: |slvt|make.*Error)' $(SIGNOFF_LOGS)/checks-$$block.log 2>/dev/null; \
+	  echo "checks of $$block: $$status failed"; \
+	  [ "$$status" = 0 ] || failed_sets=$$((failed_sets + 1)); \
+	done; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s after the copies, $$failed of $$configs configurations and $$failed_sets of $$sets check sets failed"; \
+	test $$failed -eq 0 && test $$failed_sets -eq 0
+endef
+
+.PHONY: signoff $(foreach block,$(SIGNOFF_BLOCKS),signoff-$(block))
+signoff:
+	$(MAKE) --no-print-directory $(CHANGED)-copy $(foreach top,$(DERIVATIVES),$(top)-copy)
+	$(call signoff_blocks,$(SIGNOFF_BLOCKS))
+
+$(foreach block,$(SIGNOFF_BLOCKS),signoff-$(block)): signoff-%:
+	$(MAKE) --no-print-directory $(CHANGED)-copy $(if $(filter $*,$(DERIVATIVES)),$*-copy)
+	$(call signoff_blocks,$*)
 
 # the hand-off views of the block: GDS, LEF, Liberty at each corner, netlists, parasitics, constraints
 HANDOFF ?= build/handoff
@@ -464,21 +520,21 @@ edit_eco = $(call eco_settings,$(if $(3),$(3),$(EDIT_TOP))) ECO_EDITS=$(2) ECO_D
 # $(call clock_tables,DB,SPEF,PREFIX): arrivals at SS and FF as rows for the trim
 define clock_tables
 	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=SS CLOCK_LIBS="$(call view_libs,$(EDIT_TOP),SS)" CLOCK_DB=$(1) \
-	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(call tile_views,$(EDIT_TOP))/$(tile_of_$(EDIT_TOP))_slow.lib CLOCK_TILE=$(tile_of_$(EDIT_TOP)) \
+	  CLOCK_SDC=$(call sdc_of,$(EDIT_TOP),func) CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(call tile_views,$(EDIT_TOP))/$(tile_of_$(EDIT_TOP))_slow.lib CLOCK_TILE=$(tile_of_$(EDIT_TOP)) \
 	  CLOCK_TABLE=$(3)-SS.table,$(3)-SS.log)
 	$(call pnr_script,scripts/clock_report.tcl,CLOCK_CORNER=FF CLOCK_LIBS="$(call view_libs,$(EDIT_TOP),FF)" CLOCK_DB=$(1) \
-	  CLOCK_SDC=constraints/emsplit_func.sdc CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(call tile_views,$(EDIT_TOP))/$(tile_of_$(EDIT_TOP))_fast.lib CLOCK_TILE=$(tile_of_$(EDIT_TOP)) \
+	  CLOCK_SDC=$(call sdc_of,$(EDIT_TOP),func) CLOCK_SPEF=$(2) CLOCK_TILE_VIEW=$(call tile_views,$(EDIT_TOP))/$(tile_of_$(EDIT_TOP))_fast.lib CLOCK_TILE=$(tile_of_$(EDIT_TOP)) \
 	  CLOCK_TABLE=$(3)-FF.table,$(3)-FF.log)
 endef
 
-.PHONY: eco-edits eco-edits-fit_tile eco-edits-emsplit eco-edits-$(DERIVED_TILE) eco-edits-$(DERIVED)
+.PHONY: eco-edits eco-edits-fit_tile eco-edits-emsplit $(foreach top,$(DERIVATIVES),eco-edits-$(top) eco-edits-$(tile_of_$(top)))
 eco-edits:
 	$(MAKE) --no-print-directory eco-edits-fit_tile
 	$(MAKE) --no-print-directory fit_tile-views
 	$(MAKE) --no-print-directory eco-edits-emsplit
 
-eco-edits-$(DERIVED): EDIT_TOP := $(DERIVED)
-eco-edits-emsplit eco-edits-$(DERIVED): eco-edits-%: $(FLOW_BUILD)/%/stamps/routed.done
+$(foreach top,$(DERIVATIVES),$(eval eco-edits-$(top): EDIT_TOP := $(top)))
+eco-edits-emsplit $(foreach top,$(DERIVATIVES),eco-edits-$(top)): eco-edits-%: $(FLOW_BUILD)/%/stamps/routed.done
 	rm -rf $(EDIT_DIR) && mkdir -p $(EDIT_DIR)/trim
 	$(call pnr_script,scripts/extract_routed.tcl,ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
 	  EXTRACT_DB=$(FLOW_BUILD)/$*/routed.odb EXTRACT_SPEF=$(EDIT_DIR)/routed.spef,$(EDIT_DIR)/extract.log)
@@ -498,7 +554,7 @@ eco-edits-emsplit eco-edits-$(DERIVED): eco-edits-%: $(FLOW_BUILD)/%/stamps/rout
 	python3 scripts/clock_trim.py --base $(EDIT_DIR)/base-SS.table $(EDIT_DIR)/base-FF.table \
 	  --verify $(EDIT_DIR)/trim.edits.json $(EDIT_DIR)/trim/clock-SS.table $(EDIT_DIR)/trim/clock-FF.table | tee $(EDIT_DIR)/verify.log
 	$(call pnr_script,scripts/setup_edits.tcl,EDIT_LIBS="$(call view_libs,$*,SS)" EDIT_DB=$(EDIT_DIR)/trim/eco.odb \
-	  EDIT_SDC=constraints/emsplit_func.sdc EDIT_SPEF=$(EDIT_DIR)/trim/eco.spef EDIT_MARGIN=$(EDIT_SETUP_MARGIN) \
+	  EDIT_SDC=$(call sdc_of,$*,func) EDIT_SPEF=$(EDIT_DIR)/trim/eco.spef EDIT_MARGIN=$(EDIT_SETUP_MARGIN) \
 	  EDIT_OUT=$(EDIT_DIR)/setup.edits,$(EDIT_DIR)/setup.log)
 	mkdir -p $(EDIT_DIR)/swap && cat $(EDIT_DIR)/trim.edits $(EDIT_DIR)/setup.edits > $(EDIT_DIR)/swap.edits
 	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(EDIT_DIR)/swap,$(EDIT_DIR)/swap.edits),$(EDIT_DIR)/swap/eco.log)
@@ -527,13 +583,13 @@ TILE_EDIT_DIR = $(FLOW_BUILD)/$(EDIT_TILE)/edits
 EDIT_TILE ?= fit_tile
 TILE_SETUP_MARGIN ?= 36
 
-eco-edits-$(DERIVED_TILE): EDIT_TILE := $(DERIVED_TILE)
-eco-edits-fit_tile eco-edits-$(DERIVED_TILE): eco-edits-%: $(FLOW_BUILD)/%/stamps/routed.done
+$(foreach tile,$(DERIVED_TILES),$(eval eco-edits-$(tile): EDIT_TILE := $(tile)))
+eco-edits-fit_tile $(foreach tile,$(DERIVED_TILES),eco-edits-$(tile)): eco-edits-%: $(FLOW_BUILD)/%/stamps/routed.done
 	rm -rf $(TILE_EDIT_DIR) && mkdir -p $(TILE_EDIT_DIR)/swap
 	$(call pnr_script,scripts/extract_routed.tcl,ECO_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_CUT_OHMS="$(ECO_CUT_OHMS)" \
 	  EXTRACT_DB=$(FLOW_BUILD)/$*/routed.odb EXTRACT_SPEF=$(TILE_EDIT_DIR)/routed.spef,$(TILE_EDIT_DIR)/extract.log)
 	$(call pnr_script,scripts/setup_edits.tcl,EDIT_LIBS="$(call kit_libs,SS)" EDIT_DB=$(FLOW_BUILD)/$*/routed.odb \
-	  EDIT_SDC=constraints/fit_tile_func.sdc EDIT_SPEF=$(TILE_EDIT_DIR)/routed.spef EDIT_MARGIN=$(TILE_SETUP_MARGIN) \
+	  EDIT_SDC=$(call sdc_of,$*,func) EDIT_SPEF=$(TILE_EDIT_DIR)/routed.spef EDIT_MARGIN=$(TILE_SETUP_MARGIN) \
 	  EDIT_OUT=$(TILE_EDIT_DIR)/setup.edits,$(TILE_EDIT_DIR)/setup.log)
 	$(call pnr_script,flow/eco.tcl,$(call edit_eco,$(TILE_EDIT_DIR)/swap,$(TILE_EDIT_DIR)/setup.edits,$*),$(TILE_EDIT_DIR)/swap/eco.log)
 	for mode in func shift; do \
@@ -549,7 +605,7 @@ eco-edits-fit_tile eco-edits-$(DERIVED_TILE): eco-edits-%: $(FLOW_BUILD)/%/stamp
 .PHONY: eco-hold-fit_tile
 eco-hold-fit_tile:
 	$(call pnr_script,scripts/hold_edits.tcl,FLAT_LIBS="$(call kit_libs,FF)" FLAT_CORNER=fast FLAT_MODE=$(EDIT_MODE) \
-	  FLAT_SDC=constraints/fit_tile_$(EDIT_MODE).sdc EDIT_DB=$(TILE_EDIT_DIR)/swap/eco.odb FLAT_TOP_SPEF=$(TILE_EDIT_DIR)/swap/eco.spef \
+	  FLAT_SDC=$(call sdc_of,$(EDIT_TILE),$(EDIT_MODE)) EDIT_DB=$(TILE_EDIT_DIR)/swap/eco.odb FLAT_TOP_SPEF=$(TILE_EDIT_DIR)/swap/eco.spef \
 	  EDIT_TARGET=$(EDIT_HOLD_TARGET) EDIT_CELL=$(EDIT_HOLD_CELL) EDIT_OUT=$(TILE_EDIT_DIR)/hold-$(EDIT_MODE).edits,$(TILE_EDIT_DIR)/hold-$(EDIT_MODE).log)
 
 .PHONY: eco-probe eco-hold
@@ -559,7 +615,7 @@ eco-probe:
 
 eco-hold:
 	$(call pnr_script,scripts/hold_edits.tcl,FLAT_LIBS="$(call flat_libs,FF)" FLAT_CORNER=fast FLAT_MODE=$(EDIT_MODE) \
-	  FLAT_SDC=constraints/emsplit_$(EDIT_MODE).sdc FLAT_TOP_NETLIST=$(EDIT_DIR)/$(EDIT_ROUND)/eco.v \
+	  FLAT_SDC=$(call sdc_of,$(EDIT_TOP),$(EDIT_MODE)) FLAT_TOP_NETLIST=$(EDIT_DIR)/$(EDIT_ROUND)/eco.v \
 	  FLAT_TOP=$(EDIT_TOP) FLAT_TILE=$(tile_of_$(EDIT_TOP)) \
 	  FLAT_TILE_NETLIST=$(FLOW_BUILD)/$(tile_of_$(EDIT_TOP))/final.v FLAT_TOP_SPEF=$(EDIT_DIR)/$(EDIT_ROUND)/eco.spef \
 	  FLAT_TILE_SPEF=$(FLOW_BUILD)/$(tile_of_$(EDIT_TOP))/final.spef EDIT_TARGET=$(EDIT_HOLD_TARGET) EDIT_CELL=$(EDIT_HOLD_CELL) \
@@ -688,19 +744,21 @@ check-spares-changed: $(FLOW_BUILD)/$(CHANGED)/stamps/final.done
 	python3 scripts/spare_report.py --level emsplit --def $(CHANGE_BUILD)/final.def --config flow/emsplit/config.mk \
 	  --lef $(FLOORPLAN_LEFS) $(TILE_VIEWS)/fit_tile.lef --used $(ECO_EDITS) --json $(CHANGE_BUILD)/spares.json
 
-# the derivative's sources: the change's patched copy, its modules renamed to the derivative's levels,
-# then the derivative's own patches; the vectors are the change's, which the tile count does not alter
-DERIVE_RENAME := fit_tile=$(DERIVED_TILE) emsplit=$(DERIVED)
-$(eval $(call stamped,$(DERIVED),copy,,$(DERIVED_PATCHES) scripts/derive_copy.py designs/fit_tile.json $(ECO_PATCH) design.json $(call rtl_files,emsplit) $(wildcard model/*.py model/*.txt) tests/gen_emsplit.py tests/emsplit_tb.sv tests/fit_tile_tb.sv tests/reset_x_emsplit_tb.sv tests/reset_x_fit_tile_tb.sv,$(DERIVED_COPY)/*.json $(DERIVED_COPY)/rtl/*.v $(DERIVED_COPY)/tests/*.sv))
-$(FLOW_BUILD)/$(DERIVED)/stamps/copy.in: $(FLOW_BUILD)/$(CHANGED)/stamps/copy.done
-$(DERIVED)-copy-run:
-	rm -rf $(DERIVED_COPY) && mkdir -p $(dir $(DERIVED_COPY))
-	python3 scripts/derive_copy.py --source $(ECO_COPY) --out $(DERIVED_COPY) --rename $(DERIVE_RENAME) \
-	  --design $(ECO_COPY)/design.json=$(DERIVED) designs/fit_tile.json=$(DERIVED_TILE) \
-	  --flow $(DERIVED)=flow/$(DERIVED)/config.mk $(DERIVED_TILE)=flow/$(DERIVED_TILE)/config.mk
-	for patch in $(DERIVED_PATCHES); do patch -p1 -s -d $(DERIVED_COPY) < $$patch || exit 1; done
+# a derived block's sources: the change's patched copy, its modules renamed to the block's levels,
+# then the block's own patches; the vectors are the change's where the patches leave them
+define derived_copy_rules
+$(call stamped,$(1),copy,,$(call derived_patches,$(1)) scripts/derive_copy.py designs/fit_tile.json $(ECO_PATCH) design.json $(call rtl_files,emsplit) $(wildcard model/*.py model/*.txt) tests/gen_emsplit.py tests/emsplit_tb.sv tests/fit_tile_tb.sv tests/reset_x_emsplit_tb.sv tests/reset_x_fit_tile_tb.sv,$(call derived_copy,$(1))/*.json $(call derived_copy,$(1))/rtl/*.v $(call derived_copy,$(1))/tests/*.sv)
+$(FLOW_BUILD)/$(1)/stamps/copy.in: $(FLOW_BUILD)/$(CHANGED)/stamps/copy.done
+$(1)-copy-run:
+	rm -rf $(call derived_copy,$(1)) && mkdir -p build/derivative
+	python3 scripts/derive_copy.py --source $(ECO_COPY) --out $(call derived_copy,$(1)) --rename fit_tile=$(tile_of_$(1)) emsplit=$(1) \
+	  --design $(ECO_COPY)/design.json=$(1) designs/fit_tile.json=$(tile_of_$(1)) \
+	  --flow $(1)=flow/$(1)/config.mk $(tile_of_$(1))=flow/$(tile_of_$(1))/config.mk
+	for patch in $(call derived_patches,$(1)); do patch -p1 -s -d $(call derived_copy,$(1)) < $$$$patch || exit 1; done
 
-$(FLOW_BUILD)/$(DERIVED_TILE)/files.f $(FLOW_BUILD)/$(DERIVED)/files.f: $(FLOW_BUILD)/$(DERIVED)/stamps/copy.done
+$(FLOW_BUILD)/$(tile_of_$(1))/files.f $(FLOW_BUILD)/$(1)/files.f: $(FLOW_BUILD)/$(1)/stamps/copy.done
+endef
+$(foreach top,$(DERIVATIVES),$(eval $(call derived_copy_rules,$(top))))
 
 # fit_tile16 is fit_tile's logic: its synthesized netlist with the release's name is the release's
 # netlist, and its final netlist so renamed is proved against the release's RTL
@@ -713,70 +771,96 @@ $(DERIVED)-tile-equal: $(FLOW_BUILD)/fit_tile/stamps/synth.done $(FLOW_BUILD)/$(
 	@sed 's/\b$(DERIVED_TILE)\b/fit_tile/g' $(FLOW_BUILD)/$(DERIVED_TILE)/final.v > $(TILE_EQUAL_DIR)/final.v
 	$(call equivalence,fit_tile,$(TILE_EQUAL_DIR)/final.v,$(TILE_EQUAL_DIR)/proof)
 
-# the project's checks on the derivative: reset from X on its RTL and netlists, scan shift through
-# every chain of both levels, SLVT share, flat timing, the floorplan and spares of both levels, and
-# the admission run on a copy without the pending limit
-DERIVED_CHECKS_BUILD := build/checks/$(DERIVED)
-derived_checks = CHECKS_BUILD=$(DERIVED_CHECKS_BUILD) CHECK_TOP=$(DERIVED) CHECK_TILE=$(DERIVED_TILE) CHECK_BENCHES=$(DERIVED_COPY)/tests \
-  design_json_emsplit=$(design_json_$(DERIVED)) design_json_fit_tile=$(design_json_$(DERIVED_TILE)) \
-  RESET_TILE_SYNTH=$(FLOW_BUILD)/$(DERIVED_TILE)/synth.v RESET_TOP_SYNTH=$(FLOW_BUILD)/$(DERIVED)/synth.v \
-  SCAN_NETLIST_fit_tile=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v SCAN_NETLIST_emsplit=$(FLOW_BUILD)/$(DERIVED)/final.v \
+# fit_tile_grade26 is synthesized for its own clock, so its logic is shown on the sources: every
+# file of its copy, with the release's module names put back, is the release's file; and its final
+# netlist so renamed is proved against the release's RTL
+GRADE_EQUAL_DIR := $(FLOW_BUILD)/$(GRADE_TILE)/equal
+.PHONY: $(GRADE)-tile-equal
+$(GRADE)-tile-equal: $(FLOW_BUILD)/$(GRADE)/stamps/copy.done $(FLOW_BUILD)/$(GRADE_TILE)/stamps/final.done
+	@mkdir -p $(GRADE_EQUAL_DIR)
+	@for file in $$(cat $(FLOW_BUILD)/fit_tile/files.f); do \
+	  copy=$(call derived_copy,$(GRADE))/rtl/$$(basename $$file | sed 's/^fit_tile\.v$$/$(GRADE_TILE).v/'); \
+	  sed 's/\b$(GRADE_TILE)\b/fit_tile/g' $$copy | cmp -s - $$file || { echo "$(GRADE_TILE): $$copy is not $$file"; exit 1; }; \
+	done; echo "$(GRADE_TILE) sources: fit_tile's $$(wc -l < $(FLOW_BUILD)/fit_tile/files.f) files, but for the module name"
+	@sed 's/\b$(GRADE_TILE)\b/fit_tile/g' $(FLOW_BUILD)/$(GRADE_TILE)/final.v > $(GRADE_EQUAL_DIR)/final.v
+	$(call equivalence,fit_tile,$(GRADE_EQUAL_DIR)/final.v,$(GRADE_EQUAL_DIR)/proof)
+
+# the project's checks on a derived block: reset from X on its RTL and netlists, scan shift through
+# every chain of both levels, SLVT share, flat timing, cell kinds, the floorplan and spares of both
+# levels; the sixteen-tile block adds the admission run on a copy without the pending limit
+derived_checks = CHECKS_BUILD=build/checks/$(1) CHECK_TOP=$(1) CHECK_TILE=$(tile_of_$(1)) CHECK_BENCHES=$(call derived_copy,$(1))/tests \
+  design_json_emsplit=$(design_json_$(1)) design_json_fit_tile=$(design_json_$(tile_of_$(1))) \
+  RESET_TILE_SYNTH=$(FLOW_BUILD)/$(tile_of_$(1))/synth.v RESET_TOP_SYNTH=$(FLOW_BUILD)/$(1)/synth.v \
+  SCAN_NETLIST_fit_tile=$(FLOW_BUILD)/$(tile_of_$(1))/final.v SCAN_NETLIST_emsplit=$(FLOW_BUILD)/$(1)/final.v \
   SCAN_STAGE_fit_tile=final SCAN_STAGE_emsplit=final \
-  SLVT_TILE_NETLIST=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v SLVT_TOP_NETLIST=$(FLOW_BUILD)/$(DERIVED)/final.v \
-  FLAT_TOP_NETLIST=$(FLOW_BUILD)/$(DERIVED)/final.v FLAT_TILE_NETLIST=$(FLOW_BUILD)/$(DERIVED_TILE)/final.v \
-  FLAT_TOP_SPEF=$(FLOW_BUILD)/$(DERIVED)/final.spef FLAT_TILE_SPEF=$(FLOW_BUILD)/$(DERIVED_TILE)/final.spef \
-  SIZE_TILE_DEF=$(FLOW_BUILD)/$(DERIVED_TILE)/final.def SIZE_TOP_DEF=$(FLOW_BUILD)/$(DERIVED)/final.def \
-  SIZE_TILE_LEF=$(call tile_views,$(DERIVED))/$(DERIVED_TILE).lef
+  SLVT_TILE_NETLIST=$(FLOW_BUILD)/$(tile_of_$(1))/final.v SLVT_TOP_NETLIST=$(FLOW_BUILD)/$(1)/final.v \
+  FLAT_TOP_NETLIST=$(FLOW_BUILD)/$(1)/final.v FLAT_TILE_NETLIST=$(FLOW_BUILD)/$(tile_of_$(1))/final.v \
+  FLAT_TOP_SPEF=$(FLOW_BUILD)/$(1)/final.spef FLAT_TILE_SPEF=$(FLOW_BUILD)/$(tile_of_$(1))/final.spef \
+  FLAT_SDC_func=$(call sdc_of,$(1),func) FLAT_SDC_shift=$(call sdc_of,$(1),shift) \
+  SIZE_TILE_DEF=$(FLOW_BUILD)/$(tile_of_$(1))/final.def SIZE_TOP_DEF=$(FLOW_BUILD)/$(1)/final.def \
+  SIZE_TILE_LEF=$(call tile_views,$(1))/$(tile_of_$(1)).lef
+derived_own_checks_emsplit16 := check-admission-fault
+derived_own_checks_emsplit_grade26 := check-frame-fault
 
-.PHONY: checks-derived check-spares-derived
-checks-derived:
+# the block's hand-off set in its own folder
+handoff_derived_sdc = FLOW_CORNERS="slow typical fast" FLOW_LIBS_SLOW="$(call view_libs,$(1),SS)" FLOW_LIBS_TYPICAL="$(call view_libs,$(1),TT)" \
+  FLOW_LIBS_FAST="$(call view_libs,$(1),FF)" FLOW_DB=$(FLOW_BUILD)/$(1)/final.odb FLOW_SPEF=$(FLOW_BUILD)/$(1)/final.spef \
+  FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_SDC=$(call sdc_of,$(1),$(2)) FLOW_OUT=build/handoff/$(1)/$(1)_$(2).sdc
+
+define derived_rules
+.PHONY: checks-$(1) check-spares-$(1) handoff-$(1) views-commit-$(1)
+checks-$(1):
 	@failed=0; for check in checks-reset-x checks-scan checks-slvt checks-flat checks-size; do \
-	  $(MAKE) --no-print-directory $(derived_checks) $$check || failed=$$((failed + 1)); done; \
-	$(MAKE) --no-print-directory CHECKS_BUILD=$(DERIVED_CHECKS_BUILD) check-admission-fault || failed=$$((failed + 1)); \
-	for check in check-floorplan-$(DERIVED_TILE) check-floorplan-$(DERIVED) check-spares-derived; do \
-	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); done; \
-	echo "checks of $(DERIVED): $$failed failed"; test $$failed -eq 0
+	  $$(MAKE) --no-print-directory $(call derived_checks,$(1)) $$$$check || failed=$$$$((failed + 1)); done; \
+	for check in $(derived_own_checks_$(1)); do \
+	  $$(MAKE) --no-print-directory CHECKS_BUILD=build/checks/$(1) $$$$check || failed=$$$$((failed + 1)); done; \
+	for check in check-floorplan-$(tile_of_$(1)) check-floorplan-$(1) check-spares-$(1); do \
+	  $$(MAKE) --no-print-directory $$$$check || failed=$$$$((failed + 1)); done; \
+	echo "checks of $(1): $$$$failed failed"; test $$$$failed -eq 0
 
-check-spares-derived: $(FLOW_BUILD)/$(DERIVED)/stamps/final.done $(FLOW_BUILD)/$(DERIVED_TILE)/stamps/final.done
+check-spares-$(1): $(FLOW_BUILD)/$(1)/stamps/final.done $(FLOW_BUILD)/$(tile_of_$(1))/stamps/final.done
 	@failed=0; \
-	python3 scripts/spare_report.py --level $(DERIVED_TILE) --def $(FLOW_BUILD)/$(DERIVED_TILE)/final.def --config flow/$(DERIVED_TILE)/config.mk \
-	  --lef $(FLOORPLAN_LEFS) --json $(FLOW_BUILD)/$(DERIVED_TILE)/spares.json || failed=1; \
-	python3 scripts/spare_report.py --level $(DERIVED) --def $(FLOW_BUILD)/$(DERIVED)/final.def --config flow/$(DERIVED)/config.mk \
-	  --lef $(FLOORPLAN_LEFS) $(call tile_views,$(DERIVED))/$(DERIVED_TILE).lef --json $(FLOW_BUILD)/$(DERIVED)/spares.json || failed=1; \
-	test $$failed -eq 0
+	python3 scripts/spare_report.py --level $(tile_of_$(1)) --def $(FLOW_BUILD)/$(tile_of_$(1))/final.def --config flow/$(tile_of_$(1))/config.mk \
+	  --lef $(FLOORPLAN_LEFS) --json $(FLOW_BUILD)/$(tile_of_$(1))/spares.json || failed=1; \
+	python3 scripts/spare_report.py --level $(1) --def $(FLOW_BUILD)/$(1)/final.def --config flow/$(1)/config.mk \
+	  --lef $(FLOORPLAN_LEFS) $(call tile_views,$(1))/$(tile_of_$(1)).lef --json $(FLOW_BUILD)/$(1)/spares.json || failed=1; \
+	test $$$$failed -eq 0
 
-# the derivative's hand-off set in its own folder, and its committed abstract and timing views
-HANDOFF_DERIVED ?= build/handoff/$(DERIVED)
-handoff_derived_sdc = FLOW_CORNERS="slow typical fast" FLOW_LIBS_SLOW="$(call view_libs,$(DERIVED),SS)" FLOW_LIBS_TYPICAL="$(call view_libs,$(DERIVED),TT)" \
-  FLOW_LIBS_FAST="$(call view_libs,$(DERIVED),FF)" FLOW_DB=$(FLOW_BUILD)/$(DERIVED)/final.odb FLOW_SPEF=$(FLOW_BUILD)/$(DERIVED)/final.spef \
-  FLOW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl FLOW_SDC=constraints/emsplit_$(1).sdc FLOW_OUT=$(HANDOFF_DERIVED)/$(DERIVED)_$(1).sdc
+handoff-$(1):
+	$$(MAKE) --no-print-directory $(1)-copy
+	$$(MAKE) --no-print-directory $(tile_of_$(1))-views
+	$$(MAKE) --no-print-directory $(1)-views
+	rm -rf build/handoff/$(1) build/handoff/$(1).logs && mkdir -p build/handoff/$(1) build/handoff/$(1).logs
+	cp $(FLOW_BUILD)/$(1)/final.gds build/handoff/$(1)/$(1).gds
+	cp $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_*.lib build/handoff/$(1)/
+	cp $(FLOW_BUILD)/$(1)/final.v build/handoff/$(1)/$(1).v
+	cp $(FLOW_BUILD)/$(tile_of_$(1))/final.v build/handoff/$(1)/$(tile_of_$(1)).v
+	cp $(FLOW_BUILD)/$(1)/final.spef build/handoff/$(1)/$(1).spef
+	cp $(FLOW_BUILD)/$(tile_of_$(1))/final.spef build/handoff/$(1)/$(tile_of_$(1)).spef
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_derived_sdc,$(1),func),build/handoff/$(1).logs/sdc_func.log)
+	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_derived_sdc,$(1),shift),build/handoff/$(1).logs/sdc_shift.log)
+	python3 scripts/check_views.py --dir build/handoff/$(1) --top $(1) --sdc $(1)_func.sdc $(1)_shift.sdc \
+	  --gds --tile $(tile_of_$(1)) --tile-gds $(FLOW_BUILD)/$(tile_of_$(1))/final.gds --allow-empty 'fakeram_.*'
+	ls -l build/handoff/$(1)
 
-.PHONY: views-derived views-derived-commit
-views-derived:
-	$(MAKE) --no-print-directory $(DERIVED)-copy
-	$(MAKE) --no-print-directory $(DERIVED_TILE)-views
-	$(MAKE) --no-print-directory $(DERIVED)-views
-	rm -rf $(HANDOFF_DERIVED) $(HANDOFF_DERIVED).logs && mkdir -p $(HANDOFF_DERIVED) $(HANDOFF_DERIVED).logs
-	cp $(FLOW_BUILD)/$(DERIVED)/final.gds $(HANDOFF_DERIVED)/$(DERIVED).gds
-	cp $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED).lef $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_*.lib $(HANDOFF_DERIVED)/
-	cp $(FLOW_BUILD)/$(DERIVED)/final.v $(HANDOFF_DERIVED)/$(DERIVED).v
-	cp $(FLOW_BUILD)/$(DERIVED_TILE)/final.v $(HANDOFF_DERIVED)/$(DERIVED_TILE).v
-	cp $(FLOW_BUILD)/$(DERIVED)/final.spef $(HANDOFF_DERIVED)/$(DERIVED).spef
-	cp $(FLOW_BUILD)/$(DERIVED_TILE)/final.spef $(HANDOFF_DERIVED)/$(DERIVED_TILE).spef
-	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_derived_sdc,func),$(HANDOFF_DERIVED).logs/sdc_func.log)
-	$(call pnr_script,flow/write_sdc.tcl,$(call handoff_derived_sdc,shift),$(HANDOFF_DERIVED).logs/sdc_shift.log)
-	python3 scripts/check_views.py --dir $(HANDOFF_DERIVED) --top $(DERIVED) --sdc $(DERIVED)_func.sdc $(DERIVED)_shift.sdc \
-	  --gds --tile $(DERIVED_TILE) --tile-gds $(FLOW_BUILD)/$(DERIVED_TILE)/final.gds --allow-empty 'fakeram_.*'
-	ls -l $(HANDOFF_DERIVED)
+views-commit-$(1):
+	$$(MAKE) --no-print-directory $(1)-views
+	python3 scripts/check_views.py --dir $(FLOW_BUILD)/$(1)/views --top $(1)
+	mkdir -p views/$(1)
+	cp $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib \
+	  $(FLOW_BUILD)/$(1)/views/$(1)_typical.lib $(FLOW_BUILD)/$(1)/views/$(1)_fast.lib views/$(1)/
+endef
+$(foreach top,$(DERIVATIVES),$(eval $(call derived_rules,$(top))))
 
-views-derived-commit:
-	$(MAKE) --no-print-directory $(DERIVED)-views
-	python3 scripts/check_views.py --dir $(FLOW_BUILD)/$(DERIVED)/views --top $(DERIVED)
-	mkdir -p views/$(DERIVED)
-	cp $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED).lef $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_slow.lib \
-	  $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_typical.lib $(FLOW_BUILD)/$(DERIVED)/views/$(DERIVED)_fast.lib views/$(DERIVED)/
+# the hand-off sets of the derived blocks
+.PHONY: views-derived
+views-derived: $(foreach top,$(DERIVATIVES),handoff-$(top))
 
 # the project's own checks beside sign-off, and the proofs of the cones that sign-off's rtl check
 # leaves to random cycles (make equiv-cones-LEVEL, outside CI)
 include tools/checks.mk
 include tools/equiv_cones.mk
+
+# synthesized cells and area of a level by unit (make units-fit_tile_grade26)
+units-%: $(FLOW_BUILD)/%/stamps/synth.done
+	@python3 scripts/unit_cells.py $(FLOW_BUILD)/$*/synth.v --lef $(FLOORPLAN_LEFS)
