@@ -275,7 +275,7 @@ check-admission-fault: checks-models $(FLOW_BUILD)/$(DERIVED)/stamps/copy.done
 # the grade's frame-time run on its own copy, where it must pass, and on a copy whose frame timer
 # still counts release 1.4's 1,536 cycles, where it must fail
 FRAME_FAULT_DIR := $(CHECKS_BUILD)/frame_fault
-FRAME_FAULT_RUN ?= frame_time
+FRAME_FAULT_RUN ?= frame
 
 .PHONY: check-frame-fault
 check-frame-fault: checks-models $(FLOW_BUILD)/$(GRADE)/stamps/copy.done
