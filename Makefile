@@ -373,10 +373,11 @@ $(foreach top,$(DERIVATIVES),layout-$(top)): layout-%:
 define signoff_blocks
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
 	@start=$$(date +%s); \
-	for block in $(1); do \
+	( while true; do free -m | awk '/^Mem:/ { print $$3, $$2 }'; sleep 10; done ) > $(SIGNOFF_LOGS)/memory.txt & sampler=$$!; \
+	layouts=; for block in $(1); do \
 	  ( $(MAKE) --no-print-directory layout-$$block > $(SIGNOFF_LOGS)/layout-$$block.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/layout-$$block.status ) & \
-	done; wait; \
+	    echo $$? > $(SIGNOFF_LOGS)/layout-$$block.status ) & layouts="$$layouts $$!"; \
+	done; wait $$layouts; \
 	echo "layouts: $$(( $$(date +%s) - start )) s"; \
 	( $(foreach block,$(1),$(foreach config,$(block_tiles_$(block)),\
 	    if [ "$$(cat $(SIGNOFF_LOGS)/layout-$(block).status)" = 0 ]; then \
@@ -410,6 +411,8 @@ define signoff_blocks
 	  echo "checks of $$block: $$status failed"; \
 	  [ "$$status" = 0 ] || failed_sets=$$((failed_sets + 1)); \
 	done; \
+	kill $$sampler; \
+	echo "make signoff: memory in use at most $$(sort -n $(SIGNOFF_LOGS)/memory.txt | tail -1 | awk '{ print $$1 " of " $$2 }') MB (sampled every 10 s)"; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s after the copies, $$failed of $$configs configurations and $$failed_sets of $$sets check sets failed"; \
 	test $$failed -eq 0 && test $$failed_sets -eq 0
 endef
@@ -512,9 +515,11 @@ TRIM_CELLS_MIXED := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
 TRIM_CELLS_STRONG := BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_L
 TRIM_PAD := clknet_branch_centre $(call config_value,emsplit,TOP_PAD_BUFFER)
 TRIM_LIMITS_emsplit := --skew 75 --spread 10 --latest 548 --slew 58 --port-skew 46
-# flat timing read the derivative's latest tile flip-flop 15 ps after the views' estimate on its first
-# trimmed layout (553.5 against 538.5 ps at SS), so its trim keeps the estimate 15 ps lower
-TRIM_LIMITS_$(DERIVED) := --skew 75 --spread 10 --latest 533 --slew 58 --port-skew 46
+# the derivative's list was trimmed to 533 ps, 15 ps under the others, for the late derate that the
+# tile views leave out of their clock paths. the estimate now carries that derate, and the same trim
+# at 548 ps picks no buffer, as the list that it has
+TRIM_LIMITS_$(DERIVED) := $(TRIM_LIMITS_emsplit)
+TRIM_LIMITS_$(GRADE) := $(TRIM_LIMITS_emsplit)
 edit_eco = $(call eco_settings,$(if $(3),$(3),$(EDIT_TOP))) ECO_EDITS=$(2) ECO_DIR=$(1) ECO_REPORT=$(1)/changes.txt ECO_OUT=$(1)/eco.odb
 
 # $(call clock_tables,DB,SPEF,PREFIX): arrivals at SS and FF as rows for the trim

@@ -25,8 +25,10 @@ proc stats {values} {
     list $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# the tile view's shortest and longest clock paths at a pin slew; the shortest carries the early
-# derate, and is scaled to late as flat timing reports it
+# the tile view's shortest and longest clock paths at a pin slew. the view leaves the derate out of
+# both, so the longest takes the late derate that flat timing puts on the tile's tree. the shortest
+# is also timed on the low ends of the pins' capacitance ranges, about 6% faster, and 1.05 / 0.95
+# brings it to flat timing's late arrival
 set handle [open $::env(CLOCK_TILE_VIEW)]
 set view [read $handle]
 close $handle
@@ -68,7 +70,7 @@ foreach inst [$block getInsts] {
     lappend pins $time
     lappend slews $slew
     lappend tile_low [expr {$time + 1.05 / 0.95 * [view_table min $slew]}]
-    lappend tile_high [expr {$time + [view_table max $slew]}]
+    lappend tile_high [expr {$time + 1.05 * [view_table max $slew]}]
     lappend table [list tile [$inst getName] $time [lindex $tile_low end] [lindex $tile_high end] [leaf_net [[$inst findITerm clk] getNet]] $slew]
 }
 lassign [stats $pins] low high
