@@ -777,8 +777,9 @@ $(DERIVED)-tile-equal: $(FLOW_BUILD)/fit_tile/stamps/synth.done $(FLOW_BUILD)/$(
 	$(call equivalence,fit_tile,$(TILE_EQUAL_DIR)/final.v,$(TILE_EQUAL_DIR)/proof)
 
 # fit_tile_grade26 is synthesized for its own clock, so its logic is shown on the sources: every
-# file of its copy, with the release's module names put back, is the release's file; and its final
-# netlist so renamed is proved against the release's RTL
+# file of its copy, with the release's module names put back, is the release's file, and its final
+# netlist is proved against that copy. Against the release's RTL with the release's synthesis as
+# hints, the proof found no relation between the registers in 20 minutes
 GRADE_EQUAL_DIR := $(FLOW_BUILD)/$(GRADE_TILE)/equal
 .PHONY: $(GRADE)-tile-equal
 $(GRADE)-tile-equal: $(FLOW_BUILD)/$(GRADE)/stamps/copy.done $(FLOW_BUILD)/$(GRADE_TILE)/stamps/final.done
@@ -787,8 +788,7 @@ $(GRADE)-tile-equal: $(FLOW_BUILD)/$(GRADE)/stamps/copy.done $(FLOW_BUILD)/$(GRA
 	  copy=$(call derived_copy,$(GRADE))/rtl/$$(basename $$file | sed 's/^fit_tile\.v$$/$(GRADE_TILE).v/'); \
 	  sed 's/\b$(GRADE_TILE)\b/fit_tile/g' $$copy | cmp -s - $$file || { echo "$(GRADE_TILE): $$copy is not $$file"; exit 1; }; \
 	done; echo "$(GRADE_TILE) sources: fit_tile's $$(wc -l < $(FLOW_BUILD)/fit_tile/files.f) files, but for the module name"
-	@sed 's/\b$(GRADE_TILE)\b/fit_tile/g' $(FLOW_BUILD)/$(GRADE_TILE)/final.v > $(GRADE_EQUAL_DIR)/final.v
-	$(call equivalence,fit_tile,$(GRADE_EQUAL_DIR)/final.v,$(GRADE_EQUAL_DIR)/proof)
+	$(call equivalence,$(GRADE_TILE),$(FLOW_BUILD)/$(GRADE_TILE)/final.v,$(GRADE_EQUAL_DIR)/proof)
 
 # the project's checks on a derived block: reset from X on its RTL and netlists, scan shift through
 # every chain of both levels, SLVT share, flat timing, cell kinds, the floorplan and spares of both

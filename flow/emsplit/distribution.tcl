@@ -219,8 +219,27 @@ if {!$centre_leaf} {
         $path_length $path_stages [expr {$root - $path_length / 2}]]
 }
 
+# with TOP_GATES_STAGES the clock gates get a leaf of their own from the port stage, that many
+# stages on a share of a tile leaf's wire, folded east of the root and back. the trees behind the
+# gates then start early enough for the balance to bring their registers to the tile flip-flops with
+# pads, where one pad on the centre leaf already left them late
+if {[info exists ::env(TOP_GATES_STAGES)] && $::env(TOP_GATES_STAGES) ne ""} {
+    set gates_stages $::env(TOP_GATES_STAGES)
+    set gates_length [expr {$path_length * $gates_stages / $path_stages}]
+    set net [dict get $::distribution_levels port]
+    for {set stage 0} {$stage < $gates_stages} {incr stage} {
+        set distance [expr {$gates_length * $stage / $gates_stages}]
+        set x [expr {$root + min($distance, $gates_length - $distance)}]
+        set net [add_buffer dist_gates_$stage $buffer_cell $x $axis $net]
+        dict lappend ::distribution_levels gates $net
+    }
+    set gates_net $net
+    puts [format "distribution: gates leaf, %.1f um in %d stages, turning at %.2f um" \
+        $gates_length $gates_stages [expr {$root + $gates_length / 2}]]
+}
+
 # the top's registers by place: in the centre column to the centre leaf, outside it to the nearest
-# tile leaf; every clock gate to a branch of its own on the centre leaf
+# tile leaf; every clock gate to a branch of its own on the centre leaf, or on the gates leaf
 set groups {}
 foreach iterm [$root_net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -247,7 +266,10 @@ foreach iterm [$root_net getITerms] {
 # the tree sets the number of pads
 set ::branches {}
 dict for {group sinks} $groups {
-    if {$group in {centre gates}} {
+    if {$group eq "gates" && [info exists gates_net]} {
+        set x $root
+        set leaf_net $gates_net
+    } elseif {$group in {centre gates}} {
         set x $centre
         set leaf_net $centre_net
     } else {
