@@ -426,3 +426,39 @@ requirements, the plan and the derivative's sources.
      - None needed: a pop reaches collect one cycle before the same tile can be seen idle again,
        so a 33rd entry cannot occur, and the queue's overflow assertion runs in every top run.
      - every run of the derivative's top bench (the overflow assertion)
+   * - G1
+     - The grade's first plan took the tile's start at 959 ps (-66 ps) from before its threshold
+       swaps but the top's (-22 ps) and flat timing's (-44 ps) from release 1.4's figures after both
+       ECO stages, although flat timing's worst path is the tile's own and can be no better than
+       the tile.
+     - minor
+     - On one basis, before the ECO stages: the tile and flat timing near -67 ps and the top near
+       -40 ps at 959 ps, with release 1.4's netlists. The grade's own synthesis for 959 ps came out
+       far above that start (the routed tile at +4.8 ps).
+     - the grade's run record: the tile's, the top's and flat timing's slack on each layout
+   * - G2
+     - The spare reach was set from the slack at 1,040 ps. A 20 um detour costs 87 to 111 ps, and
+       the spare check measures distance only, so it still passes where a change would miss 959 ps.
+     - serious
+     - The slack census was taken again on the grade's layouts at 959 ps, and the tile's units
+       and reach were set from it (Implementation plan, Spares of the grade).
+     - make slack-census-LEVEL on the grade's final layouts; the spare check with the grade's reach
+   * - G3
+     - A timing restructure of the grade could not be proved against release 1.4's netlist,
+       because the frame counter and the admission accumulator differ by FRAME.
+     - minor
+     - A restructured level is proved against the grade's own unchanged copy. No restructure was
+       needed; the tile's final netlist is proved against the copy's RTL.
+     - make emsplit_grade26-tile-equal; sign-off's equiv and rtl checks on both levels
+   * - G4
+     - emsplit passes no FRAME to its units, so a copy that set only a top default would wrap the
+       frame timer at 1,535, flag every marker in time and admit 8% too fast.
+     - serious
+     - The grade's patch gives the top FRAME = 1,664 and passes it to frame_timer and ingress.
+     - the grade's frame run (in time at 1,664, out of time at 1,536); make check-frame-fault; the
+       token bounds in every run
+   * - G5
+     - The first plan signed off at 960 ps, 0.4 ps longer than the clock (959.6 ps).
+     - minor
+     - The grade's limits and constraints give 959 ps.
+     - sign-off's timing at 959 ps

@@ -26,7 +26,7 @@ Parameters
      - 14 (12 to 16, even)
      - fit tiles in the block
    * - F
-     - 1,536
+     - 1,536 (1,664 in emsplit_grade26)
      - cycles in a frame (64 crossings of the 40.08 MHz bunch clock)
    * - TILE_CHAINS
      - 17
@@ -603,5 +603,5 @@ Throughput and latency
 ----------------------
 
 With NUM_TILES tiles the block fits NUM_TILES layers, NUM_TILES / 8 clusters, a frame. A frame's
-results must leave within 2F (3,072 cycles) of the frame's last input word. The bound of the
+results must leave within 2F (3,072 cycles, 3,328 in emsplit_grade26) of the frame's last input word. The bound of the
 admission rule for each NUM_TILES is derived in the plan (Throughput and latency).

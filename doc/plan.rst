@@ -1550,3 +1550,358 @@ and takes its setup at SS from +16.6 to +35.9 ps, with hold at FF at +12.4 ps. T
 spare check gives a farthest logic cell 14.2 um from its nearest spare of a kind in the tile (reach
 20 um) and 22.0 um at the top (reach 25 um), with 1.09% and 1.55% of the standard-cell area in
 spares (make checks-derived).
+
+Speed grade emsplit_grade26
+---------------------------
+
+emsplit_grade26 is release 1.4's block, the split rule included, closed at 959 ps for a chip whose
+trigger backend runs at 26 times the bunch clock (1,042.08 MHz, a period of 959.6 ps, signed off
+at 959 ps so that no path passes on the rounding). A frame is still 64 crossings, which is 1,664
+cycles at this clock. The function, the cycle behaviour, the 14 tiles, the model, the modes and
+corners, the uncertainty (31 ps setup, 8 ps hold), the port budgets in picoseconds, the scan shift
+at 100 MHz, the layers, the threshold-voltage share, the drop shares, the chain limit, the tile
+utilization, the channel limit, the pin sides and the 5:1 outline are release 1.4's. Release 1.4's
+block and the derivative emsplit16 stay as they are and rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Sign-off configuration
+   * - top
+     - emsplit_grade26, emsplit with a FRAME parameter of 1,664
+     - signoff/emsplit_grade26.toml
+   * - partition
+     - fit_tile_grade26, fit_tile under its own name
+     - signoff/fit_tile_grade26.toml
+
+The modules carry the level names, so that the grade's LEF macros, GDS structures and Liberty
+cells can sit beside emsplit's and emsplit16's on one chip.
+
+Sources of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+make emsplit_grade26-copy forms the sources in build/derivative/emsplit_grade26 as the
+derivative's are formed (Derivative emsplit16, Sources), with the modules renamed to
+fit_tile_grade26 and emsplit_grade26. emsplit passes no FRAME to its units, and frame_timer and
+ingress default to 1,536, so derivative/emsplit_grade26/rtl.patch gives the top a FRAME parameter
+of 1,664 and passes it to both. The frame counter then wraps at 1,663, and the admission
+accumulator gains NUM_TILES tokens every 1,664 cycles. Both fit their widths (11 bits hold 2,047).
+The patch also sets the design files' clock to 0.959 ns. bench.patch holds the grade's bench and
+the model's frame option (below). rtl/, model/ and tests/ are not changed.
+
+make emsplit_grade26-tile-equal shows that the tile's logic is fit_tile's. Each of the copy's 18
+tile files, with the release's module name put back, equals the release's file, and the tile's
+final netlist is proved against the copy's RTL (28 s). The tile is synthesized for its own clock,
+so its netlist differs from fit_tile's. No RTL change for timing was needed (Timing of the grade),
+so the grade's patch holds none.
+
+Bench of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's top bench is release 1.4's bench, the split run included, at F = 1,664. Every check
+and constant that uses F was worked at both frame lengths. None became vacuous, so none was
+reworked, and none was removed or loosened. It differs from release 1.4's bench in the following
+points only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference
+     - Reason
+   * - module emsplit_grade26_tb instantiates emsplit_grade26
+     - the level's module name (written by the copy, not by the patch)
+   * - F is 1,664
+     - the grade's frame. The latency limit 2F (3,328), the frame timer's model, the token bounds,
+       the marker spacing, the workload's stream spacing (951 cycles) and the time-outs follow it.
+       The backpressure wait (2F + 100) and the admission bound ((16 - NUM_TILES - 1) F /
+       NUM_TILES, 118 cycles) become stricter
+   * - RELEASE_FRAME is 1,536, and the frame run ends with a reset and four markers: the first
+       loads the count, the second 1,664 cycles later is in time, the third 1,536 cycles after
+       that is out of time, and the fourth 1,664 cycles later clears the error
+     - a marker a frame after the last must be in time and one after release 1.4's frame out of
+       time. frame_error is read at the pin in the cycle before and the cycle after it may change
+       (eight cycles after the marker is sampled), and must rise and fall exactly once. The
+       sequence is part of the frame run because the sign-off bench check takes at most 12 runs
+   * - the frame run's watchdog is 40,000 cycles
+     - the run takes 31,258 cycles with the sequence (26,157 without it, under the 30,000 that
+       release 1.4's watchdog gave)
+   * - model/top.py takes --frame
+     - the latency search read the module's 1,536. With the default its figures are release 1.4's
+
+make check-frame-fault (CI) runs the frame run on the grade's copy, where it passes, and on a copy
+whose frame timer still counts 1,536 cycles (tests/cases/emsplit_grade26/frame_1536.patch), where
+it fails at the in-time marker. Release 1.4's bench cannot tell the two apart: its frame checks
+agree with the 1,536-cycle timer, and it fails the correct copy at every marker. A copy whose
+ingress alone counts 1,536 fails 8 of the grade's runs on the upper token bound, and the frame run
+does not see it.
+
+Throughput of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's latency search at F = 1,664 with 14 tiles (python3 model/top.py --frame 1664 in the
+grade's copy) gives a worst latency of 2,893 cycles, 2,774 ns at 959 ps, against 2,901 cycles and
+3,017 ns at release 1.4's clock, and a stream of 1.75 clusters a frame is never held. The limit is
+two frames, 3,328 cycles. On the RTL every bench run passes, every tile's longest fit is 1,448
+cycles (the tile's own check is 1,536), the worst latency that the bench checks is 2,786 cycles
+(2,672 ns), and no cluster of the sustained workload waits at the pins.
+
+Timing of the grade
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis targets 959 ps. It gives the tile 29,740 cells and 4,414.7 um2, against fit_tile's
+29,077 cells and 4,356.5 um2 at 1,040 ps (+2.3% and +1.3%). By unit (make units-LEVEL, a
+combinational cell counting for the unit whose registers it reaches first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - fit_tile cells
+     - um2
+     - fit_tile_grade26 cells
+     - um2
+   * - u_moments
+     - 5,425
+     - 751.3
+     - 5,747
+     - 778.6
+   * - u_seq.u_fma
+     - 5,719
+     - 768.0
+     - 5,737
+     - 772.4
+   * - u_cells
+     - 3,170
+     - 735.1
+     - 3,187
+     - 736.6
+   * - u_seq (sequencer)
+     - 4,677
+     - 622.0
+     - 4,695
+     - 622.1
+   * - u_seq.u_rcp
+     - 3,685
+     - 447.4
+     - 3,871
+     - 465.7
+   * - u_seq.u_regfile
+     - 2,180
+     - 426.3
+     - 2,175
+     - 425.5
+   * - u_seq.u_gauss
+     - 1,695
+     - 214.9
+     - 1,723
+     - 216.9
+   * - u_tx, u_seq.u_convert, u_bins, u_rx and the clock gates
+     - 2,526
+     - 391.5
+     - 2,605
+     - 396.9
+   * - total
+     - 29,077
+     - 4,356.5
+     - 29,740
+     - 4,414.7
+
+The growth lies in the moments unit (+322 cells), the reciprocal (+186), the result buffer and the
+converter (+37 and +39), whose products and sums synthesis built faster. The register file and
+the operand paths did not grow.
+
+The placed tile's worst 200 endpoints (placement parasitics, ideal clocks, run tile-26) ran from
+-22.9 ps to +35.9 ps, with 22 under zero, in four groups. None is the register file's read with
+bypass into the FMA, and none is the sequencer's issue logic: these met 959 ps with margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints of 200
+     - Worst at placement
+     - Cause
+   * - FMA, first to second stage (s1_b to s2_row0, s2_row1)
+     - 46
+     - -22.9 ps
+     - the partial-product array: a chain of up to six full adders, most of them LVT and RVT
+   * - reciprocal refinement (s4_seed, s4_residual to s5_refined)
+     - 40
+     - -20.4 ps
+     - the residual product's adder array
+   * - moments (y_a to eyy_b, x_a to exx_b and the sums)
+     - 72
+     - -19.4 ps
+     - the squares of the coordinates, an AND array feeding full adders, with high-fanout partial
+       products
+   * - converter (s1_value to s2_result), Gaussian table, sequencer
+     - 42
+     - -2.1 ps
+     - normalisation shifts
+
+Each group is arithmetic whose depth the RTL fixes, and each was met physically. The router's
+timing repair after the tree and after global routing sized the adder chains and swapped them to
+SLVT, and the routed tile met 959 ps at SS on extracted parasitics with +4.8 ps (no endpoint under
+zero). Its worst 200 endpoints were then the moments unit's squares and sums (+4.8 to +12.4 ps),
+the reciprocal's residual and refinement (+7.9, +9.7 ps), the converter (+11.8 ps) and the FMA's
+first stage (+12.5 ps). The tile's ECO stage (make eco-edits-fit_tile_grade26) then swapped cells
+on the critical cones to SLVT up to the tile's setup margin of 36 ps, and found no hold end under
++8 ps at FF. The register file and operand multiplexer keep their place, and no RTL change was
+needed. The start of about -67 ps that the plan's review expected came from release 1.4's netlist
+at 959 ps. Synthesis for 959 ps and the repair took most of it before routing.
+
+Outline of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The tile keeps release 1.4's rule: its core holds the synthesized cells with scan flip-flops at 57%
+with 1.08 um margins and an aspect of 0.8. The grade's 4,834.2 um2 (fit_tile 4,776.1 um2, +1.2%)
+give a core of 102.978 x 82.620 um and a die of 105.138 x 84.780 um, 8,913.6 um2 against the goal
+of 9,250 (release 1.4's 104.544 x 84.240 um, 8,806.8 um2). The goal allows 5.0% more than release
+1.4's die, and the grade uses 1.2% of it. The strip takes release 1.4's arrangement, seven tile
+columns in two rows, four west and three east of the centre column, with 9.5 um channels between
+the columns and 9.72 um between the rows. Through the outline script's rounding it is 937.01 x
+187.38 um (5.00:1, 175,577 um2 against 182,280; release 1.4's 931.82 x 186.30 um, 173,599 um2),
+with a centre column of 127.6 um (125.5 um). The pins keep their sides and order: the cell stream
+on the north edge, the results on the south, and the marker, reset and 258 scan chains on the
+west edge, 520 pins on 187.4 um of edge.
+
+Spares of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The spare reach is set from what a change may spend on its detour (Spare cells, Reach, count and
+pitch): 39 + 2.4d ps, or 39 + 3.6d ps behind an x1 driver, for a spare d um away, while the path
+keeps the tile's margin of 28 ps. The census of setup slack at the registers' data inputs at SS
+was taken again at 959 ps (make slack-census-LEVEL), on the first grade tile's final layout
+(tile-26, which set the figures below) and on the first grade top's routed one (top-39). The final
+tile with the grade's spares (tile-27) has 12.5% of its D inputs under 100 ps and 45.7% under 150.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D inputs with slack under
+     - fit_tile at 1,040 ps
+     - fit_tile_grade26 at 959 ps
+     - emsplit at 1,040 ps
+     - emsplit_grade26 at 959 ps
+   * - 50 ps
+     - 0.9%
+     - 3.1%
+     -
+     - 0.6%
+   * - 100 ps
+     - 5.8%
+     - 15.7%
+     - 3%
+     - 2.1%
+   * - 150 ps
+     - 19.1%
+     - 49.6%
+     - 9%
+     - 10.1%
+   * - 200 ps
+     - 51.3%
+     - 59.2%
+     -
+     - 16.5%
+
+At the top the grade's census is release 1.4's, so the top keeps its 64 units within 25 um: a
+change on a path with 180 ps keeps the top's margin, and 85% of its D inputs have that much. In
+the tile the share of D inputs under 150 ps rose from 19% to 50%, and the reach of 20 um would
+leave a change possible on 58% to 74% of them, against 84% to 90% at 1,040 ps. The units therefore stand
+closer, as many as the spare area share of 2% allows: 72 units of the release's mix, 1.91% of the
+tile's standard-cell area, which leave no logic cell further than 17.8 um from a spare of each
+kind, so the reach is 18 um. A change there costs 82 to 104 ps and needs 110 to 132 ps of slack,
+which 63% to 78% of the tile's D inputs have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Units
+     - Reach
+     - Spare area
+     - D inputs that can take a change
+   * - release 1.4 at 1,040 ps
+     - 40
+     - 20 um
+     - 1.1%
+     - 84% to 90% (115 to 139 ps needed)
+   * - grade at 959 ps, release 1.4's rule
+     - 40
+     - 20 um
+     - 1.1%
+     - 58% to 74%
+   * - grade at 959 ps
+     - 72
+     - 18 um
+     - 1.91%
+     - 63% to 78% (110 to 132 ps needed)
+
+A change on a path with less slack takes a nearer spare or is made in the layout, as in the
+release.
+
+Clock of the grade
+~~~~~~~~~~~~~~~~~~
+
+The distribution is release 1.4's, derived again by flow/emsplit/distribution.tcl for the wider
+strip: the port stage of 149.6 um (147.3 um), level 1 of 240.2 um in two stages (238.7), level 2
+of 114.5 um (114.0) and level 3 of 57.2 um (57.0) to the leaves, 17 BUFx12f SLVT buffers and
+eight leaves, seven at the tile columns and one in the centre column, as in the release.
+
+On the first layout of the grade's top (run top-39) the top's own registers came 25 to 29 ps later
+than in release 1.4 at the tree step, the gated ones at 560.6 ps and those of the centre column at
+558.3 ps on average against the tile flip-flops' 531.1 ps, each branch with the one pad that it
+cannot lose. The tree builder had put one more level of buffers into the centre column's tree (4
+against 3 from the branch to the registers) and behind each clock gate (3.6 leaf buffers a gate
+against 1.5), with the same settings, sinks and slew aim. The latest register lay at 571 ps after
+routing, and no trim could bring it under 550. Two changes were made, each measured at the tree
+step on copies of the placed top (runs top-39b to top-39g):
+
+* Sink clusters of at most 40 um (CTS_ARGS in flow/emsplit_grade26/config.mk). The centre
+  column's tree then took three levels, as in the release, and its registers came at 529.8 ps.
+  A smaller skew limit (20 ps), no skew on purpose, clusters of 30 um, 64 sinks and a larger slew
+  aim did not move the gated registers by more than 5 ps.
+* A leaf of its own for the clock gates (TOP_GATES_STAGES = 3). The gated trees start from a
+  chain of three BUFx12f stages on 308.9 um from the port stage, folded east of the root, where a
+  tile leaf has four on 411.9 um. They then arrive about 45 ps earlier than from the centre leaf,
+  and the balance pads them to the tile flip-flops' mean like the other branches (five pads at
+  the tree step of top-40). Release 1.4 and the derivative do not set TOP_GATES_STAGES, and their
+  layouts are unchanged by the script (their routed DEFs rebuilt byte for byte).
+
+Trim allowance
+~~~~~~~~~~~~~~
+
+The trim estimates a tile's latest flip-flop from the top's layout alone, as the clock arrival at
+the tile's pin plus the tile view's longest clock path (scripts/clock_report.tcl). The views that
+write_timing_model writes leave the derate out of both clock tree paths: timed alone with the 5%
+late derate, the tile's latest flip-flop lies exactly 1.050 times the view's longest path behind
+its pin, and without the derate exactly on it, at SS and FF, in fit_tile and fit_tile16. Flat
+timing applies the derate to the tile's own tree, so the estimate fell short by 5% of the tile's
+internal clock path, 15.2 ps at SS and 8.3 ps at FF. The pin's arrival and slew agree with flat
+timing within 0.3 ps, so nothing else contributes.
+
+The estimate therefore takes 1.05 times the view's longest path, and the trim of every block keeps
+it under 548 ps, 2 ps under the limit. With this rule the estimate of the latest register lies
+within 0.02 ps of flat timing on the routed layouts of release 1.4 (545.67 against 545.65 ps at
+SS, 346.14 against 346.13 ps at FF) and of emsplit16 (540.77 and 341.89 ps, equal). Under the old
+rule both needed the same 15.2 ps of allowance. The derivative's trim kept its estimate under 533
+ps for it, and the same trim at 548 ps with the new rule picks no buffer, as its list has. Release
+1.4's trim ended at 531.9 ps by the old rule, 545.7 ps by the new one, so it met the limit without
+the allowance. Their edit lists are not changed. The view's shortest path is also timed on the low
+ends of the pins' capacitance ranges, about 6% faster, and the factor of 1.05 / 0.95 that the
+estimate applies to it brings it within 3 ps of flat timing's earliest tile flip-flop.
+
+Power and ECO stage of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, the bump pattern (sources in signoff/emsplit_grade26.common.toml, written by
+scripts/power_sources.py from the grade's floorplan) and the drop shares (0.5% in the tile, 1.5%
+at the top) are release 1.4's. Release 1.4's cells at TT with the sustained workload give 5.0 mW
+at the top, 87.7 mW in the tiles and 21.7 mW in the memories by their Liberty; scaled to 959 ps
+they give 124.1 mW, and with 4 mW counted for each memory about 156 mW, against the
+specification's 161 mW. The top's clock budget is 2.5 mW. Each level has an ECO edit list made
+from its own routed layout by make eco-edits-fit_tile_grade26 and make eco-edits-emsplit_grade26,
+with the checksum of that layout: threshold swaps to the level's setup margin, the top's clock trim
+and hold buffers at FF.

@@ -343,10 +343,44 @@ and the second short cluster 149 cycles after the paused payload resumed, agains
 checks were rewritten. Copies whose tile 3, 8 or 15 never reports idle fail the rewritten order
 run by 17 cycles (1,225 against 1,208), and pass release 1.4's bench at 16 tiles.
 
+Speed grade emsplit_grade26
+---------------------------
+
+The grade's benches are release 1.4's, renamed by make emsplit_grade26-copy. The tile bench is
+unchanged, since the tile's logic is fit_tile's. The top bench carries
+derivative/emsplit_grade26/bench.patch, whose differences and their reasons are listed in the plan
+(Speed grade emsplit_grade26, Bench of the grade): F = 1,664, and the frame run ends with markers
+1,664 cycles apart (in time) and 1,536 apart (out of time). All 12 runs passed on the grade's RTL
+in the simulator and in Verilator with equal cycle counts. The longest fit of every tile was 1,448
+cycles in every run, the latency that the bench checks at most 2,786 cycles (workload 2,745,
+admission 2,786) against 3,328, and each cluster of the workload's stream (1.75 a frame, 951
+cycles apart) was admitted 4 or 5 cycles after its header moved, so none was held. The model's
+latency search at F = 1,664 gives 2,893 cycles.
+
+make check-frame-fault applies tests/cases/emsplit_grade26/frame_1536.patch, which leaves the
+frame timer at its default of 1,536 cycles, to a copy of the grade's RTL and runs the frame run on
+both. The grade passes, and the copy fails at the marker a frame after the last ("frame_error 1,
+expected 0"). Release 1.4's bench cannot tell the two copies apart: its own frame run passes on
+the faulty copy and fails on the correct one.
+
 Known weaknesses
 ----------------
 
 These were found by probes and by reasoning, and are not closed.
+
+* A cluster shorter than the input queue (a header alone, or a header and three beats) is taken in
+  whole at the pins while it waits for tokens, so it is not held back by the queue. Two header-only
+  clusters sent behind three full ones left their results 3,895 cycles after their last word at
+  F = 1,664 (limit 3,328) and 3,821 at F = 1,536 (limit 3,072), in a scratch run of the grade's
+  bench. The model's search never tries clusters that short, and no bench run sends them in that
+  order. The bound of two frames then holds from the cluster's admission, not from its last word.
+  This is release 1.4's behaviour, unchanged in the grade.
+* The latency limit is checked in the workload and admission runs only. The degenerate run, whose
+  clusters hold one-beat layers, reaches 2,942 cycles at F = 1,664, above the model's 2,893,
+  although the plan says the model errs high, and below the limit.
+* The grade's admission run and the workload's stream check would both pass on an ingress that
+  still counts a 1,536-cycle frame. Only the token bounds, in every run, catch it (8 of the 12
+  runs fail on such a copy).
 
 * Sign-off's rtl check (RTL against the synthesized netlist) is not a full proof at any level. It
   leaves compare points that its proof does not decide to 64 random runs of 20,000 cycles: 321 of

@@ -220,22 +220,25 @@ if {!$centre_leaf} {
 }
 
 # with TOP_GATES_STAGES the clock gates get a leaf of their own from the port stage, that many
-# stages on a share of a tile leaf's wire, folded east of the root and back. the trees behind the
+# stages on a share of a tile leaf's wire, folded east of the root and back, each stage half a stage
+# further along its path so that an odd count folds without a stage of no wire. the trees behind the
 # gates then start early enough for the balance to bring their registers to the tile flip-flops with
-# pads, where one pad on the centre leaf already left them late
+# pads, where one pad on the centre leaf already left them late. the leaf runs TOP_GATES_OFFSET um
+# north of the axis, off the tracks of the tree's own wires, which shared tracks pushed down to M2
 if {[info exists ::env(TOP_GATES_STAGES)] && $::env(TOP_GATES_STAGES) ne ""} {
     set gates_stages $::env(TOP_GATES_STAGES)
     set gates_length [expr {$path_length * $gates_stages / $path_stages}]
+    set gates_y [expr {$axis + $::env(TOP_GATES_OFFSET)}]
     set net [dict get $::distribution_levels port]
     for {set stage 0} {$stage < $gates_stages} {incr stage} {
-        set distance [expr {$gates_length * $stage / $gates_stages}]
+        set distance [expr {$gates_length * ($stage + 0.5) / $gates_stages}]
         set x [expr {$root + min($distance, $gates_length - $distance)}]
-        set net [add_buffer dist_gates_$stage $buffer_cell $x $axis $net]
+        set net [add_buffer dist_gates_$stage $buffer_cell $x $gates_y $net]
         dict lappend ::distribution_levels gates $net
     }
     set gates_net $net
-    puts [format "distribution: gates leaf, %.1f um in %d stages, turning at %.2f um" \
-        $gates_length $gates_stages [expr {$root + $gates_length / 2}]]
+    puts [format "distribution: gates leaf, %.1f um in %d stages, turning at %.2f um, %.1f um north of the axis" \
+        $gates_length $gates_stages [expr {$root + $gates_length / 2}] $::env(TOP_GATES_OFFSET)]
 }
 
 # the top's registers by place: in the centre column to the centre leaf, outside it to the nearest
@@ -266,8 +269,10 @@ foreach iterm [$root_net getITerms] {
 # the tree sets the number of pads
 set ::branches {}
 dict for {group sinks} $groups {
+    set y $axis
     if {$group eq "gates" && [info exists gates_net]} {
         set x $root
+        set y $gates_y
         set leaf_net $gates_net
     } elseif {$group in {centre gates}} {
         set x $centre
@@ -279,7 +284,7 @@ dict for {group sinks} $groups {
     set inst [odb::dbInst_create $block $pad_cell clkbuf_pad_${group}_0]
     set net [odb::dbNet_create $block clknet_branch_$group]
     $net setSigType CLOCK
-    place_near $inst $x $axis
+    place_near $inst $x $y
     [$inst findITerm A] connect $leaf_net
     [$inst findITerm Y] connect $net
     foreach iterm $sinks {
