@@ -272,24 +272,32 @@ check-admission-fault: checks-models $(FLOW_BUILD)/$(DERIVED)/stamps/copy.done
 	else echo "admission run without P: ended without a verdict, log $(FAULT_DIR)/faulty.log"; failed=1; fi; \
 	test $$failed -eq 0
 
-# the grade's frame-time run on its own copy, where it must pass, and on a copy whose frame timer
-# still counts release 1.4's 1,536 cycles, where it must fail
+# the grade's frame run on its own copy, where it must pass, and on two faulty copies, where it must
+# fail: one whose frame timer still counts release 1.4's 1,536 cycles, which the run's first
+# markers catch, and one whose timer takes a marker 1,536 cycles after the last as in time too,
+# which only the run's closing sequence of markers catches
 FRAME_FAULT_DIR := $(CHECKS_BUILD)/frame_fault
 FRAME_FAULT_RUN ?= frame
+FRAME_FAULTS := frame_1536 frame_either
 
 .PHONY: check-frame-fault
 check-frame-fault: checks-models $(FLOW_BUILD)/$(GRADE)/stamps/copy.done
 	@rm -rf $(FRAME_FAULT_DIR) && mkdir -p $(FRAME_FAULT_DIR)
-	@cp -r $(GRADE_COPY)/rtl $(FRAME_FAULT_DIR)/rtl
-	@patch -s -p1 -d $(FRAME_FAULT_DIR) < tests/cases/$(GRADE)/frame_1536.patch
+	@for fault in $(FRAME_FAULTS); do \
+	  cp -r $(GRADE_COPY)/rtl $(FRAME_FAULT_DIR)/$$fault && mkdir -p $(FRAME_FAULT_DIR)/$$fault.root && mv $(FRAME_FAULT_DIR)/$$fault $(FRAME_FAULT_DIR)/$$fault.root/rtl \
+	    && patch -s -p1 -d $(FRAME_FAULT_DIR)/$$fault.root < tests/cases/$(GRADE)/$$fault.patch || exit 1; \
+	done
 	@files=$$($(design_list) $(design_json_$(GRADE)) files); arguments=$$($(design_list) $(design_json_$(GRADE)) $(FRAME_FAULT_RUN)); \
-	faulty=$$(echo $$files | sed 's|$(GRADE_COPY)/rtl/|$(FRAME_FAULT_DIR)/rtl/|g'); bench=$(GRADE_COPY)/tests/$(GRADE)_tb.sv; failed=0; \
+	bench=$(GRADE_COPY)/tests/$(GRADE)_tb.sv; failed=0; \
 	if $(call bench_sim,$(FRAME_FAULT_DIR)/correct.log,-f $(CHECKS_MODELS) $$files $$bench,$$arguments,$(GRADE)_tb); then \
 	  echo "frame run on the grade: pass"; \
 	else echo "frame run on the grade: FAIL, log $(FRAME_FAULT_DIR)/correct.log"; failed=1; fi; \
-	if $(call bench_sim,$(FRAME_FAULT_DIR)/faulty.log,-f $(CHECKS_MODELS) $$faulty $$bench,$$arguments,$(GRADE)_tb); then \
-	  echo "frame run with a 1,536-cycle timer: passed, so the bench cannot see the frame length"; failed=1; \
-	elif grep -q '^BENCH FAIL' $(FRAME_FAULT_DIR)/faulty.log; then \
-	  echo "frame run with a 1,536-cycle timer: fails, as it must"; grep -i -m 3 'error' $(FRAME_FAULT_DIR)/faulty.log; \
-	else echo "frame run with a 1,536-cycle timer: ended without a verdict, log $(FRAME_FAULT_DIR)/faulty.log"; failed=1; fi; \
+	for fault in $(FRAME_FAULTS); do \
+	  faulty=$$(echo $$files | sed "s|$(GRADE_COPY)/rtl/|$(FRAME_FAULT_DIR)/$$fault.root/rtl/|g"); \
+	  if $(call bench_sim,$(FRAME_FAULT_DIR)/$$fault.log,-f $(CHECKS_MODELS) $$faulty $$bench,$$arguments,$(GRADE)_tb); then \
+	    echo "frame run with $$fault: passed, so the bench cannot see that timer"; failed=1; \
+	  elif grep -q '^BENCH FAIL' $(FRAME_FAULT_DIR)/$$fault.log; then \
+	    echo "frame run with $$fault: fails, as it must"; grep -m 2 -E 'frame_error' $(FRAME_FAULT_DIR)/$$fault.log; \
+	  else echo "frame run with $$fault: ended without a verdict, log $(FRAME_FAULT_DIR)/$$fault.log"; failed=1; fi; \
+	done; \
 	test $$failed -eq 0
