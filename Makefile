@@ -519,7 +519,9 @@ TRIM_LIMITS_emsplit := --skew 75 --spread 10 --latest 548 --slew 58 --port-skew 
 # tile views leave out of their clock paths. the estimate now carries that derate, and the same trim
 # at 548 ps picks no buffer, as the list that it has
 TRIM_LIMITS_$(DERIVED) := $(TRIM_LIMITS_emsplit)
-TRIM_LIMITS_$(GRADE) := $(TRIM_LIMITS_emsplit)
+# the grade's port registers may lie 5% of 959 ps from their mean (47.95 ps), and the trim's
+# prediction is held within 2 ps, so its trim keeps them within 44 ps
+TRIM_LIMITS_$(GRADE) := --skew 75 --spread 10 --latest 548 --slew 58 --port-skew 44
 edit_eco = $(call eco_settings,$(if $(3),$(3),$(EDIT_TOP))) ECO_EDITS=$(2) ECO_DIR=$(1) ECO_REPORT=$(1)/changes.txt ECO_OUT=$(1)/eco.odb
 
 # $(call clock_tables,DB,SPEF,PREFIX): arrivals at SS and FF as rows for the trim
