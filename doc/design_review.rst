@@ -13,8 +13,13 @@ the requirements, the plan and the change, worked ordinary traffic, a configurat
 clusters, a reset in traffic, malformed configurations and scan shift through the RTL patch and
 the edited netlist, and timed the changed paths. Rows D1 to D6 are faults of the derivative
 emsplit16's first plan (release 1.5), found before its layout and while its bench was written, and
-the rows after them come from a review of the derivative's plan and copy, which had the
-requirements, the plan and the derivative's sources.
+rows D7 to D11 come from a review of the derivative's plan and copy, which had the requirements,
+the plan and the derivative's sources. Rows G1 to G5 are faults of the speed grade
+emsplit_grade26's first plan (release 1.6), and rows G6 to G13 come from a review of the grade's
+plan section and patches, which had the requirements, the plan and the grade's copy. That review
+worked the frame timer and the tokens at 1,664 cycles, every bench run and three faulty copies,
+the model's search, the port budgets, the outline, spare and trim arithmetic, the power estimate
+and the scan chains, and ran the bench with pauses swept over one token period.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +467,72 @@ requirements, the plan and the derivative's sources.
      - minor
      - The grade's limits and constraints give 959 ps.
      - sign-off's timing at 959 ps
+   * - G6
+     - The plan showed the grade's tile closed but not the top at 959 ps, although collect holds
+       the same FMA and reciprocal as the tile's worst groups, release 1.4's top had +58.4 ps at
+       1,040 ps (-22.6 ps at 959 ps with the same delays), and the top's census put about 40 D
+       inputs under the 50.8 ps that the top's spare reach assumes.
+     - serious
+     - The top's timing, flat timing and SLVT shares are given from the routed and signed-off
+       grade top (Timing of the grade, run record top-39). The top keeps its reach where its
+       census matches release 1.4's.
+     - sign-off of emsplit_grade26 (setup at SS, hold at FF); make checks-emsplit_grade26 (flat
+       timing, SLVT share); make slack-census-emsplit_grade26
+   * - G7
+     - The gates leaf arrives about 45 ps before the tile leaves by design. Counted among the
+       distribution's leaves it would miss the limit of 10 ps, and the plan still gave 17 buffers
+       and eight leaves.
+     - serious
+     - The leaf limit holds the eight leaves that feed the tile pins and the centre column. The
+       gates leaf is a branch source like the centre leaf's pads, balanced by pads against the
+       tile flip-flops' mean, and the plan counts its three buffers apart.
+     - make clock-report on the routed top (tile pins within 10 ps at SS and FF); flat timing
+       (latest register, skew at SS and FF)
+   * - G8
+     - The gates leaf is balanced at SS. The 45 ps it lacks is distribution wire, which scales
+       by about 0.70 from SS to FF, and the pads that replace it by 0.53, so the gated registers
+       come about 7.7 ps earlier against the tile flip-flops at FF than at SS.
+     - minor
+     - None in the distribution. The trim picks its buffers from both corners' tables, and flat
+       timing holds skew and hold at FF.
+     - flat timing at FF (skew at most 75 ps, no hold miss); the trim's FF table
+   * - G9
+     - The port registers may lie 5% of the period from their mean, 47.95 ps at 959 ps, but the
+       trim picked for 46 ps and accepts a result 2 ps off its prediction, which allows 48.0 ps.
+     - minor
+     - The grade's trim keeps them within 44 ps (the same seven buffers as at 46 ps).
+     - sign-off's port skew; the trim's verification on the trimmed layout
+   * - G10
+     - The admission check (the first short cluster at least (16 - NUM_TILES - 1) F / NUM_TILES
+       = 118 cycles after the paused payload) is no bound on a correct block: with pauses of
+       741 to 860 cycles, 40 of 120 admission runs fail on the grade's RTL, down to 79 cycles.
+       The run's pause of 800 cycles passes (168 cycles). Release 1.4's bench has the same flaw
+       at 1,536.
+     - minor
+     - None in the grade's bench, which may differ from release 1.4's only by the frame length.
+       The derivative's form, counted from the resume, is the right one, and the Verification
+       document lists the weakness.
+     - the admission run (pause of 800 cycles); Verification, Known weaknesses
+   * - G11
+     - make check-frame-fault planted a timer of 1,536 cycles, which every run already fails at
+       its first marker (cycle 1,894), so the check did not show that the frame run's closing
+       markers see anything.
+     - minor
+     - A second planted timer takes a marker 1,536 cycles after the last as in time too. It
+       passes the frame run without the closing markers and fails with them (cycle 29,591).
+     - make check-frame-fault (CI)
+   * - G12
+     - A marker in the first cycle after reset cannot be sent: the bench counts the block in
+       reset until cs_ready is seen, one cycle after the frame timer's release. A directed run
+       of the timer shows the RTL right on that marker at 1,664.
+     - minor
+     - None in the grade's bench (release 1.4's gap). Listed in the Verification document.
+     - Verification, Known weaknesses
+   * - G13
+     - Figures of the plan do not add up from the outline: the sum of the tile columns and
+       channels gives a centre column of 126.4 um, not 127.6 um, and the tile pitch of
+       114.64 um gives level 2 and level 3 as 114.6 and 57.3 um.
+     - minor
+     - The plan quotes the outline and distribution scripts' own lines, whose column edges and
+       node positions come from the placed tiles (column.tcl) and round to 0.432 um.
+     - the floorplan log of the grade's top; make check-floorplan-emsplit_grade26

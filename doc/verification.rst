@@ -357,10 +357,13 @@ admission 2,786) against 3,328, and each cluster of the workload's stream (1.75 
 cycles apart) was admitted 4 or 5 cycles after its header moved, so none was held. The model's
 latency search at F = 1,664 gives 2,893 cycles.
 
-make check-frame-fault applies tests/cases/emsplit_grade26/frame_1536.patch, which leaves the
-frame timer at its default of 1,536 cycles, to a copy of the grade's RTL and runs the frame run on
-both. The grade passes, and the copy fails at the marker a frame after the last ("frame_error 1,
-expected 0"). Release 1.4's bench cannot tell the two copies apart: its own frame run passes on
+make check-frame-fault runs the frame run on the grade's copy and on two faulty copies. The first
+(tests/cases/emsplit_grade26/frame_1536.patch) leaves the frame timer at its default of 1,536
+cycles, and fails at the run's first marker a frame after the last (cycle 1,894, "frame_error 1,
+expected 0"), as every other run does. The second (frame_either.patch) takes a marker 1,536 cycles
+after the last as in time too. It passes the frame run without its closing markers and fails with
+them (cycle 29,591, "expected 1: after a marker RELEASE_FRAME cycles after the last"). The grade
+passes. Release 1.4's bench cannot tell the first copy from the grade: its own frame run passes on
 the faulty copy and fails on the correct one.
 
 Known weaknesses
@@ -375,6 +378,15 @@ These were found by probes and by reasoning, and are not closed.
   bench. The model's search never tries clusters that short, and no bench run sends them in that
   order. The bound of two frames then holds from the cluster's admission, not from its last word.
   This is release 1.4's behaviour, unchanged in the grade.
+* The top bench's admission check (the first short cluster at least (16 - NUM_TILES - 1) F /
+  NUM_TILES cycles after the paused payload) is no bound on a correct block. With pauses of 741
+  to 860 cycles, 40 of 120 admission runs fail on the grade's RTL (down to 79 cycles against 118),
+  and release 1.4's bench fails the same way at 1,536 for some pauses. The run's own pause of 800
+  cycles passes at both lengths (168 cycles). The derivative's form, counted from the resume, is
+  the right one; the grade keeps release 1.4's bench (review row G10).
+* No run sends a frame marker in the first cycle after a reset, because the bench counts the block
+  in reset until it sees cs_ready, one cycle after the frame timer is released. A directed run of
+  the timer at 1,664 handles that marker rightly (review row G12).
 * The latency limit is checked in the workload and admission runs only. The degenerate run, whose
   clusters hold one-beat layers, reaches 2,942 cycles at F = 1,664, above the model's 2,893,
   although the plan says the model errs high, and below the limit.
