@@ -22,7 +22,7 @@ RULES = [
     ("row ends", r"PHY_EDGE_ROW_\d+(_\d+)*_(Left|Right)_\d+", r"TAPCELL"),
     ("fill", r"FILLER_\d+_\d+", r"FILLER"),
     ("decap", r"FILLER_\d+_\d+", r"DECAP"),
-    ("tiles", r"u_tile\[\d+\]\.u_fit", r"fit_tile\d*$"),
+    ("tiles", r"u_tile\[\d+\]\.u_fit", r"fit_tile\w*$"),
     ("memories", r"u_mem\[\d+\]\.u_layer\.u_ram", r"fakeram_"),
     ("spares", r"spare_\d+_(\d+|tie)", r"."),
     ("tie cells", r".*", r"TIE(HI|LO)"),

@@ -10,7 +10,7 @@ from collections import Counter, defaultdict
 from cell_kinds import Fault, config_lines, kind_of, read_def, read_lef, unescape
 
 SPARE = re.compile(r"spare_(\d+)_(tie|\d+)")
-MACROS = re.compile(r"(fit_tile\d*$|fakeram_)")
+MACROS = re.compile(r"(fit_tile\w*$|fakeram_)")
 FILLERS = re.compile(r"(FILLER|DECAP)")
 # cells that a metal change rewires: the synthesized ones and the planned stages, and not the
 # buffers that repair, hold repair and the tree builder put on wires
