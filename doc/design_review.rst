@@ -357,7 +357,7 @@ and the scan chains, and ran the bench with pauses swept over one token period.
      - The centre column gets a branch of its own from the port stage, four BUFx12f stages on
        442.8 um of wire laid west from the root and back, as many stages and as much wire as a tile
        leaf (Derivative emsplit16, Clock).
-     - make clock-report on emsplit16 at SS and FF; flat timing's skew (make checks-derived)
+     - make clock-report on emsplit16 at SS and FF; flat timing's skew (make checks-emsplit16)
    * - D3
      - At 16 tiles the bench's admission checks go vacuous: NUM_TILES - P is 8, the gap bound
        (16 - NUM_TILES - 1) F / NUM_TILES is -96 cycles, the upper token bound leaves P out, and the

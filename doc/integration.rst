@@ -628,7 +628,7 @@ emsplit16 is a second block, for sectors that need the full two clusters a frame
 emsplit's ports, function (the split rule included), clock, modes, port budgets and constraints,
 with 16 tiles in place of 14, so its scan ports are 292 bits wide. Its tile is fit_tile16, which is
 fit_tile's logic under its own name in a squarer outline. The derivative's hand-off set is built by
-make views-derived into build/handoff/emsplit16, with the same kinds of views as emsplit's (Views),
+make handoff-emsplit16 into build/handoff/emsplit16, with the same kinds of views as emsplit's (Views),
 and its LEF and Liberty are committed in views/emsplit16. Its figures name the release runs tile-25
 (fit_tile16) and top-38 (emsplit16) of run record top-36.
 
@@ -737,3 +737,69 @@ y = 30 + 40j (125 bumps, 25 x 5, 1,782 feed points).
 
 The derivative's tiles are counted with the power of fit_tile16's own run (6.30 mW), as emsplit's
 are with fit_tile's, and its workload carries two clusters a frame.
+
+Speed grade emsplit_grade26
+---------------------------
+
+emsplit_grade26 is emsplit for a chip whose trigger backend runs at 26 times the bunch clock,
+1,042.08 MHz. It is release 1.4's block, the split rule included, with the same ports, pin sides,
+modes and constraints but for the period: clk is constrained at 959 ps (the clock's 959.6 ps,
+rounded down) and a frame is 1,664 cycles, still 64 crossings. The frame marker must arrive every
+1,664 cycles; one 1,536 cycles after the last is out of time and sets frame_error. Its tile is
+fit_tile_grade26, fit_tile's logic under its own name. The grade's hand-off set is built by make
+handoff-emsplit_grade26 into build/handoff/emsplit_grade26, with the same kinds of views as
+emsplit's (Views), and its LEF and Liberty are committed in views/emsplit_grade26.
+
+.. list-table:: What differs from emsplit
+   :header-rows: 1
+
+   * - Item
+     - emsplit
+     - emsplit_grade26
+   * - module and LEF macro, GDS structure, Liberty cell
+     - emsplit (tile fit_tile)
+     - emsplit_grade26 (tile fit_tile_grade26)
+   * - clock, frame
+     - 1,040 ps (962 MHz), 1,536 cycles
+     - 959 ps (1,042.08 MHz), 1,664 cycles
+   * - latency limit
+     - 3,072 cycles (3,195 ns)
+     - 3,328 cycles (3,192 ns)
+   * - outline
+     - 931.824 x 186.3 um (173,599 um2)
+     - 937.008 x 187.38 um (175,577 um2)
+   * - tile outline
+     - 104.544 x 84.24 um
+     - 105.138 x 84.78 um
+   * - pins
+     - cs\_ on the north edge, res\_ on the south, 520 on the west edge (186.3 um)
+     - the same pins on the same edges and in the same order, the west edge 187.38 um long, clk at
+       x = 524.75 um
+   * - clock distribution
+     - eight leaves, seven tile columns and the centre
+     - the same eight leaves, and a leaf of three stages for the top's clock gates
+   * - scan chains
+     - 258, 333 to 339 flip-flops
+     - 258, 333 to 339 flip-flops, shifted at 100 MHz as before
+
+The port budgets are emsplit's in picoseconds: 416 ps outside the block on the cell stream,
+res_ready and the outputs, and 572 ps on frame_marker. Inside the block that leaves 512 ps of the
+959 ps on the data ports and 356 ps on frame_marker after the 31 ps of uncertainty, 81 ps less than
+at 1,040 ps. The ports are registered at the pins, as in emsplit, so the block's own part of each
+port path is a register and a short wire, and every port met its budget at SS and FF (sign-off,
+port skew included).
+
+emsplit_grade26 can take emsplit's place in the chip's strip where the strip's slot allows
+5.2 um more in length and 1.1 um more in height. Its pins are emsplit's, on the same edges and in
+the same order, and move with the outline by at most those amounts, so the strip's routing to them
+is unchanged in topology. The chip must run the block's clock at 1,042.08 MHz and its frame
+markers every 1,664 cycles. Its top and tile structures, LEF macros and Liberty cells carry the
+grade's level names, so it needs no renaming beside emsplit or emsplit16; the GDS structures that
+it shares with them by name (the kit's cells, the memory and the via cells) were not compared for
+this release.
+
+The Liberty views give the clock's insertion delay from the clk pin at a transition of 20 ps as
+401 to 501 ps at SS, 313 to 384 ps at TT and 262 to 323 ps at FF. Like emsplit's, they leave the
+5% late derate of the constraints out of these paths (the plan, Trim allowance), so a chip-level
+timer that applies the derate sees the latest register about 5% later: flat timing of the block
+gives 531.9 ps at SS.

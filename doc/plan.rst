@@ -1509,7 +1509,7 @@ The dispatch bus and the return bus keep the release's stages (two dispatch stag
 of four consecutive tiles, a group being two tile columns around its channel stage). The farthest
 tile pin is 442 um from the centre column's middle, against 466 um in the release, so no stage
 spans more wire than it does there. Their repeaters are left to repair, as in the release. In the derivative's layout (run top-35e,
-make checks-derived's cell kinds) repair put 1,093 buffers and inverters on the dispatch bus's last
+make checks-emsplit16's cell kinds) repair put 1,093 buffers and inverters on the dispatch bus's last
 stage (964 in release 1.4's top), 1,065 on the return bus's links from the tiles to their group
 stage (1,031) and 702 on its group and join stages (560), in proportion to the two more tiles, and
 the top's setup at SS is +95.6 ps against +58.4 ps in release 1.4.
@@ -1521,7 +1521,7 @@ The 544 tile scan wires (272 tile chains, in and out) get the release's repeater
 stations (flow/emsplit/repeaters.tcl). The stations are the middles of the 9.5 um channels between
 tile columns, every 107.1 um, so no link is longer than in the release. They take 3,387 planned
 repeaters, against 2,645 for the release's 476 wires. The top's 20 chains hold
-334 or 335 flip-flops and the tile's 17 chains 338 or 339 (make checks-derived), so all 292 are
+334 or 335 flip-flops and the tile's 17 chains 338 or 339 (make checks-emsplit16), so all 292 are
 below the 360 planned and the 400 allowed, and scan shift was simulated through all of them.
 
 Power
@@ -1549,7 +1549,7 @@ and takes its setup at SS from +16.6 to +35.9 ps, with hold at FF at +12.4 ps. T
 31 hold buffers from two rounds at FF, needs no swap (setup +79.1 ps) and, as above, no trim. The
 spare check gives a farthest logic cell 14.2 um from its nearest spare of a kind in the tile (reach
 20 um) and 22.0 um at the top (reach 25 um), with 1.09% and 1.55% of the standard-cell area in
-spares (make checks-derived).
+spares (make checks-emsplit16).
 
 Speed grade emsplit_grade26
 ---------------------------
@@ -1846,9 +1846,11 @@ Clock of the grade
 ~~~~~~~~~~~~~~~~~~
 
 The distribution is release 1.4's, derived again by flow/emsplit/distribution.tcl for the wider
-strip: the port stage of 149.6 um (147.3 um), level 1 of 240.2 um in two stages (238.7), level 2
-of 114.5 um (114.0) and level 3 of 57.2 um (57.0) to the leaves, 17 BUFx12f SLVT buffers and
-eight leaves, seven at the tile columns and one in the centre column, as in the release.
+strip: the port stage of 149.6 um (147.3 um in release 1.4's log), level 1 of 240.2 um in two
+stages (238.7), level 2 of 114.5 um (114.0) and level 3 of 57.2 um (57.0) to the leaves, 17
+BUFx12f SLVT buffers and eight leaves, seven at the tile columns and one in the centre column, as
+in the release. The figures are the script's own lines, from the placed tiles' clock pins. The
+leaf limit of 10 ps holds these eight leaves, which carry the tile pins and the centre column.
 
 On the first layout of the grade's top (run top-39) the top's own registers came 25 to 29 ps later
 than in release 1.4 at the tree step, the gated ones at 560.6 ps and those of the centre column at
@@ -1863,12 +1865,25 @@ step on copies of the placed top (runs top-39b to top-39g):
   column's tree then took three levels, as in the release, and its registers came at 529.8 ps.
   A smaller skew limit (20 ps), no skew on purpose, clusters of 30 um, 64 sinks and a larger slew
   aim did not move the gated registers by more than 5 ps.
-* A leaf of its own for the clock gates (TOP_GATES_STAGES = 3). The gated trees start from a
-  chain of three BUFx12f stages on 308.9 um from the port stage, folded east of the root, where a
-  tile leaf has four on 411.9 um. They then arrive about 45 ps earlier than from the centre leaf,
-  and the balance pads them to the tile flip-flops' mean like the other branches (five pads at
-  the tree step of top-40). Release 1.4 and the derivative do not set TOP_GATES_STAGES, and their
-  layouts are unchanged by the script (their routed DEFs rebuilt byte for byte).
+* A source of their own for the clock gates (TOP_GATES_STAGES = 3): three BUFx12f stages from the
+  port stage on 308.9 um, three quarters of a tile leaf's four stages on 411.9 um, folded east of
+  the root and back. The gated trees then start about 45 ps earlier than from the centre leaf, and
+  the balance pads them to the tile flip-flops' mean as it pads every other branch (five pads at
+  the tree step of top-42). The chain is a branch's source, not one of the eight leaves, and its
+  three buffers come beside the 17. Its stages stand half a stage along the path, so that an odd
+  count folds without a stage of no wire, and it runs 2 um north of the channel's axis
+  (TOP_GATES_OFFSET), off the tracks of the tree's own wires: on the axis (top-41) it pushed the
+  tree's east level-1 wire onto M2 and M4 and left the east leaves 42 ps late. Release 1.4 and the
+  derivative set neither, and their routed layouts are unchanged by the script.
+
+On the routed top (top-42) the tile pins lay 9.6 ps apart at SS before the trim, and the trim put
+a buffer on seven of the eight leaves, which left them 3.3 ps apart at SS and 6.1 ps at FF by its
+prediction and 3.5 and 6.3 ps on the trimmed layout. Flat timing on the final layout gives the
+latest register at 531.9 ps at SS, a tile flip-flop, and a skew of 45.6 ps at SS and 52.9 ps at FF
+over the top's 6,673 and the tiles' 80,570 flip-flops. The gates' source is balanced at SS, and
+its wire scales less than its pads from SS to FF, so the gated registers come several ps earlier
+against the tiles at FF (review row G8); flat timing at FF holds that within the skew limit and
+with +8.1 ps of hold.
 
 Trim allowance
 ~~~~~~~~~~~~~~

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 adds the speed grade emsplit_grade26, release 1.4's block closed at 959 ps for a chip
+whose trigger backend runs at 26 times the bunch clock, as two new levels, fit_tile_grade26 and
+emsplit_grade26 (the plan, Speed grade emsplit_grade26). It is not recorded yet: the grade's block
+was signed off from a clean checkout by make signoff-emsplit_grade26 (run record top-43), but
+release 1.6's make signoff of all seven configurations and signoff run --release on each have not
+been run. Release 1.4's block and emsplit16 rebuild their routed layouts byte for byte with this
+release's scripts (the grade's clock changes are behind settings that they do not set). Release 1.5
+stays commit 2c0d20c, release 1.4 commit 475a811, release 1.3 commit 59bd3fc, release 1.2 commit
+463b929, release 1.1 commit 3e582c9 and release 1.0 commit 5145cc9.
+
+What changed
+~~~~~~~~~~~~
+
+rtl/, model/ and tests/ are release 1.4's. make emsplit_grade26-copy forms the grade's sources from
+the split rule's patched copy with the level names, and derivative/emsplit_grade26/rtl.patch gives
+the top FRAME = 1,664 and passes it to the frame timer and ingress; bench.patch sets the bench's
+frame to 1,664, ends its frame run with markers 1,664 and 1,536 cycles apart, and gives the model's
+latency search the frame. The grade has its own functional constraints at 959 ps
+(constraints/fit_tile_grade26_func.sdc, emsplit_grade26_func.sdc), and the shift constraints are
+the release's. The derived blocks share one set of make rules. The grade's top gives its clock
+gates a source of their own and clusters the tree's sinks within 40 um (flow/emsplit_grade26), and
+its tile carries 72 spare units within 18 um. The trim's estimate of a tile's latest flip-flop
+takes the 5% late derate that the tile views leave out, and the top's ECO lists gain a slew round.
+make signoff now signs off one top at a time, with the tile sign-offs and layouts in a lane beside
+them, measures the machine's memory, and gives every configuration its verdict or "no verdict"
+with the exit status; make signoff-release, signoff-emsplit16 and signoff-emsplit_grade26 sign off
+one block. CI adds the grade's design and bench checks, its early sign-off and its frame faults.
+
+What was run
+~~~~~~~~~~~~
+
+See run record top-43 for the grade's clean-checkout sign-off and run record top-39 for its
+development runs. make ci passed 23 of 23 steps in a clean clone of 56326c4 (1,007 s). make
+emsplit_adjacent_split-final and make emsplit16-final rebuilt the routed layouts of release 1.4's
+top and of emsplit16 with the changed distribution script, equal to the checksums in their edit
+lists, and their final DEF and GDS equal release 1.5's. The seven-configuration make signoff, the
+--release runs, make views, make views-derived and the cone proofs of the grade's levels
+(make equiv-cones-LEVEL) were not run for this release yet.
+
+What is known
+~~~~~~~~~~~~~
+
+The specification's fit goal for the grade's tile is the grade's frame, 1,664 cycles, looser than
+the requirements' 1,536 cycles a fit; it is listed in signoff/pending, and the tile's own check
+still holds every fit to 1,536. The review's rows G6 to G13 and the Verification document list the
+grade bench's weaknesses (the admission check's bound, a marker in the first cycle after reset).
+The flow's balance of the top's branches has the same missing derate as the trim had (about 8 ps
+at SS), which the trim after routing corrects; it is left as it is, because changing it would move
+release 1.4's and emsplit16's layouts.
+
 Release 1.5
 -----------
 

@@ -80,7 +80,7 @@ What is run
      - CI
    * - the derivative's coverage, mutants and gate-level runs, every project check on its final
        netlists and layouts, and fit_tile16's netlist against fit_tile's
-     - signoff run signoff/fit_tile16.toml and signoff/emsplit16.toml, make checks-derived,
+     - signoff run signoff/fit_tile16.toml and signoff/emsplit16.toml, make checks-emsplit16,
        make emsplit16-tile-equal
      - make signoff
    * - the cones that sign-off's rtl check leaves to random simulation, proved unit by unit on the

@@ -82,3 +82,15 @@ top-36,2026-12-26 13:09,2c0d20c,emsplit,final (release 1.5; top-33 rebuilt byte 
 top-37,2026-12-26 13:12,2c0d20c,emsplit,final (release 1.5; the change adjacent_split; top-34 rebuilt byte for byte; sign-off PASS),53.0,0.0,8.1,1,0,5650.1,47898
 tile-25,2026-12-26 13:05,2c0d20c,fit_tile16,final (release 1.5; tile-23 rebuilt byte for byte; sign-off PASS),35.9,0.0,12.4,5,0,5172.4,33790
 top-38,2026-12-26 13:09,2c0d20c,emsplit16,final (release 1.5; top-35e rebuilt byte for byte; sign-off PASS),79.1,0.0,8.8,1,0,5852.1,50678
+tile-26,2026-12-26 19:50,5653def,fit_tile_grade26,final (959 ps; 40 spare units; sign-off 27 passed but record),35.9,0.0,9.8,2,0,5242.5,33823
+tile-27,2026-12-26 21:15,8f59802,fit_tile_grade26,final (959 ps; 72 spare units within 18 um; sign-off 27 passed but record),35.4,0.0,10.1,5,0,5330.8,35745
+top-39,2026-12-26 20:25,5653def,emsplit_grade26,routed (959 ps; release 1.4's clock settings; latest register 571 ps; trim found no choice),,,,,0,,
+top-39b,2026-12-26 20:37,5653def,emsplit_grade26,cts (CTS_ARGS -max_skew 20; gated registers 560.6 ps),,,,,,,
+top-39c,2026-12-26 20:37,5653def,emsplit_grade26,cts (-may_skew 0 -useful_skew 0; gated registers 560.6 ps),,,,,,,
+top-39d,2026-12-26 20:37,5653def,emsplit_grade26,cts (-sink_clustering_max_diameter 40; centre column 529.8 ps),,,,,,,
+top-39e,2026-12-26 20:50,5653def,emsplit_grade26,cts (diameter 40 and -load_ratio 0.8; gated registers 565.4 ps),,,,,,,
+top-39f,2026-12-26 20:50,5653def,emsplit_grade26,cts (diameter 40 and -sink_clustering_size 64; gated registers 558.8 ps),,,,,,,
+top-39g,2026-12-26 20:50,5653def,emsplit_grade26,cts (-sink_clustering_max_diameter 30; gated registers 555.6 ps),,,,,,,
+top-40,2026-12-26 20:52,8f59802,emsplit_grade26,routed (gates leaf; on tile-26; trim met every limit; stopped for tile-27),,,,,0,,
+top-41,2026-12-26 21:18,8f59802,emsplit_grade26,routed (gates leaf on the axis; east leaves 42 ps late; trim found no choice),,,,,0,,
+top-42,2026-12-26 21:35,d45e41e,emsplit_grade26,final (gates leaf 2 um off the axis; ECO list with a slew round at aeb388c),55.0,0.0,8.1,1,0,5751.8,48659

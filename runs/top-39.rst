@@ -183,3 +183,61 @@ routed with 19.7 um of M2 and 36.2 um of M4 and only 63.8 um of M6, and clknet_d
 12.9 um of M2, where every level-1 wire of the west half lies on M6 and M7. The gates leaf now
 runs 30 um north of the axis (TOP_GATES_OFFSET), and its stages stand half a stage further along
 the path, so that three stages fold with equal wires. top-42 is that layout.
+
+top-42
+------
+
+With the gates leaf 2 um north of the axis on the channel's rows (3 um has no rows: they end 2.7 um
+from the axis) the routed top's leaves lay 9.6 ps apart at SS, and every level-1 wire is on M6 and
+M7. Its ECO list (make eco-edits-emsplit_grade26)::
+
+   clock trim SS: flat skew 51.6 to 45.5 ps, leaves 9.6 to 3.3 ps apart, latest 523.6 to 531.8 ps, tile pin slew up to 38.4 ps, port registers 32.9 to 17.5 ps from their mean
+   clock trim FF: flat skew 48.6 to 52.6 ps, leaves 9.0 to 6.1 ps apart, latest 336.1 to 340.2 ps, tile pin slew up to 31.5 ps, port registers 22.7 to 22.5 ps from their mean
+   clock trim check SS: skew 45.6 ps against 45.5 predicted
+   clock trim check FF: spread 6.3 ps against 6.1 predicted
+   setup edits: 141 swaps, setup at SS +23.5 ps before and +54.9 after
+   hold edits: 60 ends under +8.0 ps, worst -7.1
+   hold edits: 16 ends under +8.0 ps, worst +4.0
+
+A first sign-off of that final layout (not recorded, stopped before its DRC to keep one top-level
+sign-off at a time) passed its slack, power, equivalence, bench and gate-level checks and failed
+electrical: five of the route step's hold buffers (BUFx2_R) drive the memories' shared write data,
+six memory pins on 150 to 200 um of wire, at 387 to 430 ps of slew against 320::
+
+   fail slew/func/SS: 5 pins over; worst hold9384/Y 0.4302 ns (at most 0.32), hold9347/Y 0.4035 ns (at most 0.32)
+
+The top's ECO list now ends with a slew round (scripts/slew_edits.tcl): a BUFx6f behind each driver
+over its limit at SS on the layout with the hold buffers. With it no driver is over its limit on
+the final layout, and the rest of the list is unchanged. make checks-emsplit_grade26 on that layout
+passed (0 failed): reset from X, scan shift through 17 and 258 chains, SLVT share, flat timing,
+cell kinds, the frame faults, the floorplan and spare checks. Flat timing::
+
+   flat func slow: setup WNS 35.4 ps, TNS 0.0 ps; hold WNS 13.2 ps, TNS 0.0 ps
+   flat func slow: clock skew 45.6 ps over 6673 top and 80570 tile flops (earliest 486.3 ps at u_mem[4].u_layer.read_data[7]$_DFF_P_/CLK, latest 531.9 ps at u_tile[8].u_fit/u_seq.u_regfile.gen_entry[26].value[6]$_DFF_P_/CLK)
+   flat func fast: setup WNS 190.3 ps, TNS 0.0 ps; hold WNS 8.1 ps, TNS 0.0 ps
+   flat func fast: clock skew 52.9 ps over 6673 top and 80570 tile flops
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-39
+     - top-42
+   * - leaves at SS, routed
+     - 24.6 ps
+     - 9.6 ps (3.5 ps trimmed)
+   * - latest register at SS
+     - 571.2 ps (views, routed)
+     - 531.9 ps (flat, final)
+   * - gated registers at the tree step, mean
+     - 560.6 ps
+     - 520.1 ps (five pads)
+   * - clock buffers at the top (final)
+     - not measured
+     - 658 (release 1.4: 466)
+   * - setup at SS, top alone, before and after its ECO stage
+     - not measured
+     - +23.5 and +55.0 ps
+
+Figures not yet run on the grade: the cone proofs (make equiv-cones-LEVEL) and the hand-off set
+(make handoff-emsplit_grade26).

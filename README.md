@@ -7,11 +7,19 @@ one of 14 fit tiles: principal axis from energy moments, an eight-bin profile al
 Gauss-Newton iterations of a one-photon and a two-photon model in binary32. A collector fits the
 axis across the layers and emits one 128-bit word per cluster. The block is hierarchical, with
 fit_tile hardened once and placed 14 times around a centre column. The derivative emsplit16 is the
-same block with 16 tiles (fit_tile16), which takes the full two clusters a frame.
+same block with 16 tiles (fit_tile16), which takes the full two clusters a frame, and the speed
+grade emsplit_grade26 is the block closed at 959 ps, 26 times the bunch clock (fit_tile_grade26).
 
 ![The routed block emsplit of release 1.4: fourteen tiles in two rows around the centre column with the eight memories (run top-34)](runs/pictures/emsplit_route.png)
 
 ![The routed derivative emsplit16: sixteen tiles, four columns on each side of the centre column (run top-38)](runs/pictures/emsplit16_route.png)
+
+![The routed speed grade emsplit_grade26: release 1.4's arrangement at 959 ps (run top-42)](runs/pictures/emsplit_grade26_route.png)
+
+**Release 1.6 is not recorded yet.** Its new block, the speed grade emsplit_grade26, is laid out
+and its project scripts pass; the sign-off of its two levels from a clean checkout is in run record
+top-43, and release 1.6's run of all seven configurations, which the release needs, has not been
+made (the note Release 1.6 says what was run). The latest recorded release is 1.5.
 
 **Release 1.5** is commit 2c0d20c. One make signoff from a clean checkout of it rebuilt release
 1.4's block (fit_tile, emsplit and emsplit_adjacent_split) byte for byte, DEF and GDS, built the
@@ -90,19 +98,19 @@ build and of the development runs tile-23 and top-35e (run records top-35 and to
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at fit_tile16 and emsplit16, every project script on emsplit16 | both pass (27 and 30 checks); floorplan, spares, reset from X, scan shift, SLVT, flat timing and the admission fault pass | make signoff |
-| Setup at SS | at least +20 ps at each level and flat | +42.9 ps (tile), +95.6 ps (top), +33.9 ps flat | sign-off; make checks-derived |
-| Hold at FF | at least +3 ps at each level and flat | +11.6 ps (tile), +7.9 ps (top), +8.4 ps flat | sign-off; make checks-derived |
-| Clock | latest register 550 ps at SS, flat skew 75 ps, leaves 10 ps apart, port skew | 540.8 ps, a tile flip-flop; 71.5 ps at SS and 56.3 ps at FF; leaves 5.6 and 5.5 ps apart; port skew passes at every corner | make checks-derived, make clock-report |
+| Setup at SS | at least +20 ps at each level and flat | +42.9 ps (tile), +95.6 ps (top), +33.9 ps flat | sign-off; make checks-emsplit16 |
+| Hold at FF | at least +3 ps at each level and flat | +11.6 ps (tile), +7.9 ps (top), +8.4 ps flat | sign-off; make checks-emsplit16 |
+| Clock | latest register 550 ps at SS, flat skew 75 ps, leaves 10 ps apart, port skew | 540.8 ps, a tile flip-flop; 71.5 ps at SS and 56.3 ps at FF; leaves 5.6 and 5.5 ps apart; port skew passes at every corner | make checks-emsplit16, make clock-report |
 | Outline | 5:1, die within 198,700 um2 and 8,860 um2 | 991.01 x 198.18 um (5.00:1, 196,398 um2); tile 97.632 x 90.18 um (8,804.5 um2) | sign-off |
 | Floorplan | tile 57%, channels at most 10 um, pin sides | 57.21% of synthesized cells and taps (window 57.05 to 57.40%); channels 9.50 um, centre 9.72 um; 588 west-edge pins on M4 | make check-floorplan-fit_tile16, -emsplit16 |
 | Layers | tiles M1 to M5, top to M7, supply M8 and M9 | as specified, 0 DRC | sign-off |
-| Size | about 489,000 synthesized | 488,216 (16 x 29,077 + 22,984); 547,019 placed and 9,152 spares | sign-off; make checks-derived (cell kinds) |
+| Size | about 489,000 synthesized | 488,216 (16 x 29,077 + 22,984); 547,019 placed and 9,152 spares | sign-off; make checks-emsplit16 (cell kinds) |
 | Function | bench on RTL and netlists, equiv and rtl | pass; the admission run fails on a copy without P | sign-off; make check-admission-fault |
 | Coverage and mutants | release 1.4's bars | tile 99.9% and 99.4%, 27 of 30 and 16 of 20; top 98.6% and 97.9%, 27 of 30 and 17 of 20 | sign-off |
 | Throughput | no fit over 1,536 cycles, latency 3,072 cycles, two clusters a frame | 1,448 cycles every fit of every tile; 2,433 cycles in the workload, 2,497 in the admission run, 2,818 worst by the model's search; no cluster held | top bench; model/top.py |
 | Power | block at most 161 mW at TT, the top's clock at most 2.5 mW | 159.45 mW (16 x 6.30 tiles, memories 53.7, top 4.92); clock 2.04 mW | sign-off |
 | SLVT, static drop | 32%; 0.5% tile, 1.5% top | 10.4% tile, 10.8% top, 10.5% block; 0.12% and 1.15% | make checks-slvt; sign-off |
-| Scan | chains of at most 400, shift through all 292 | 17 x 338 to 339 a tile, 20 x 334 to 335 at the top; shift simulated through all 292 | make checks-derived |
+| Scan | chains of at most 400, shift through all 292 | 17 x 338 to 339 a tile, 20 x 334 to 335 at the top; shift simulated through all 292 | make checks-emsplit16 |
 | Repeatability | the same DEF and GDS twice | equal in two clean builds at both levels | cmp |
 
 ## Hand-off views
@@ -118,24 +126,24 @@ holds them to what the changed layout rebuilds; release 1.3's views stay in view
 the released top's configuration. The Integration notes give the pins,
 port timing, clock, power, drop, reset and scan figures that the chip's owner needs.
 
-`make views-derived` builds the derivative's set in the same way into build/handoff/emsplit16
-(emsplit16.gds, .lef, _slow/_typical/_fast.lib, .v, .spef, _func.sdc and _shift.sdc, with
-fit_tile16's netlist and SPEF), checks it, and `make views-derived-commit` refreshes its committed
-LEF and Liberty in views/emsplit16. The Integration notes (Derivative emsplit16) give its figures
-and whether both blocks can sit on one chip.
+`make handoff-emsplit16` and `make handoff-emsplit_grade26` build each derived block's set in the
+same way into build/handoff/BLOCK (BLOCK.gds, .lef, _slow/_typical/_fast.lib, .v, .spef, _func.sdc
+and _shift.sdc, with the tile's netlist and SPEF) and check it, `make views-derived` builds both,
+and `make views-commit-BLOCK` refreshes a block's committed LEF and Liberty in views/BLOCK. The
+Integration notes give their figures and whether the blocks can sit on one chip.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes, spare cells, late changes, the split rule's metal change and the derivative emsplit16 |
+| doc/plan.rst | implementation plan: hierarchy, units, floorplan, clock, power, scan, sizes, spare cells, late changes, the split rule's metal change, the derivative emsplit16 and the speed grade emsplit_grade26 |
 | doc/interface.rst | ports, packet formats, buses, admission, result word, frame timer, reset |
 | doc/arithmetic.rst | the binary32 units and their exact algorithms |
 | doc/fit.rst | the tile's algorithm, instruction set, microprogram and schedule |
 | doc/design_review.rst | review findings, their fixes and the tests that cover them |
 | doc/verification.rst | benches, unit benches, the project's checks, and known weaknesses |
 | doc/integration.rst | notes for the chip's top level |
-| doc/release.rst | releases 1.0 to 1.5: hand-off, what changed, what was run, what is known |
+| doc/release.rst | releases 1.0 to 1.5 and 1.6 in preparation: hand-off, what changed, what was run, what is known |
 | runs/ | the table of layout and sign-off runs, and a record of each deciding run |
 
 ## Layout of the repository
@@ -145,12 +153,12 @@ and whether both blocks can sit on one chip.
 | rtl/ | the Verilog of both levels, one module per file |
 | model/ | the bit-exact reference model, the microprogram and its assembler |
 | tests/ | the testbenches of both levels, unit benches, and generated vectors in tests/cases/ |
-| constraints/ | SDC of each level in the functional and shift modes |
-| flow/ | floorplan, pins, macros, power grid, scan, clock, spare-cell and ECO scripts, each level's ECO edit list (generated), and the derivative's level settings (flow/fit_tile16, flow/emsplit16) |
+| constraints/ | SDC of each level in the functional and shift modes; the grade's functional SDC at 959 ps |
+| flow/ | floorplan, pins, macros, power grid, scan, clock, spare-cell and ECO scripts, each level's ECO edit list (generated), and the derived levels' settings (flow/fit_tile16, flow/emsplit16, flow/fit_tile_grade26, flow/emsplit_grade26) |
 | eco/ | the metal change adjacent_split: its RTL, model and bench patch, and its edit list (generated by make eco-patch) |
-| derivative/ | the derivative emsplit16's patches to its renamed copy of the sources: 16 tiles, and the 16-tile bench |
+| derivative/ | the derived blocks' patches to their renamed copies of the sources: emsplit16's 16 tiles and bench, emsplit_grade26's frame parameter, bench and model option |
 | signoff/ | sign-off configuration of each level, the specification's limits, open items |
-| views/ | the committed LEF and Liberty views of the block, and of the derivative in views/emsplit16 (generated) |
+| views/ | the committed LEF and Liberty views of the block, and of the derived blocks in views/emsplit16 and views/emsplit_grade26 (generated) |
 | scripts/ | the project's own checks beside sign-off, and the scripts behind the run records' figures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -160,12 +168,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the design and bench checks of both levels, of the change and of the derivative's two
+It runs the design and bench checks of both levels, of the change and of the two derived blocks'
 levels, the tile's flow through global placement with its constraint and supply checks, the
-equivalence proof of that netlist, the early sign-off of all four levels, the unit benches, the
-floorplan check and the derivative's admission fault (14 minutes in a clean clone of commit ab60f6d). `make signoff` rebuilds every level of both blocks from a clean checkout to GDS, release
-1.4's block and the derivative side by side, and runs the sign-off command on the five
-configurations and the project's own checks on the three tops; `make signoff SIGNOFF_ARGS=--record`
+equivalence proof of that netlist, the early sign-off of all six levels, the unit benches, the
+floorplan check, the derivative's admission fault and the grade's frame faults (17 minutes in a
+clean clone of commit 56326c4). `make signoff` rebuilds every level of the three blocks from a
+clean checkout to GDS, and runs the sign-off command on the seven configurations, one top at a
+time with the tiles beside it, and the project's own checks on the four tops; it ends with every
+configuration's verdict and the machine's memory at its peak. `make signoff SIGNOFF_ARGS=--record`
 also renews runs/signoff.csv. `make views` builds the hand-off
 views (GDS, LEF, Liberty, netlist, SPEF, SDC), and `make views-commit` refreshes the committed
 views after a new layout. `make eco-edits` derives each level's ECO edit list again from its routed
@@ -174,11 +184,15 @@ and `make check-spares` measures the spare cells. `make emsplit_adjacent_split-f
 change's patch to a copy, synthesizes it and runs the ECO stage's second round on the released
 top; `make eco-patch` derives its edit list again, `make checks-changed` runs the project's checks
 on the changed top, and `make eco-stop` shows the ECO stage stopping on a planted routing fault.
-`make emsplit16-copy` forms the derivative's sources in build/derivative/emsplit16, `make
-eco-edits-fit_tile16` and `make eco-edits-emsplit16` derive its edit lists, `make checks-derived`
-runs the project's checks on it, `make emsplit16-tile-equal` shows fit_tile16 to be fit_tile's
-logic, and `make equiv-cones-LEVEL` proves, outside CI, the cones that sign-off's rtl check leaves
-to random cycles.
+`make emsplit16-copy` and `make emsplit_grade26-copy` form the derived blocks' sources in
+build/derivative/BLOCK, `make eco-edits-LEVEL` derives a level's edit list, `make checks-emsplit16`
+and `make checks-emsplit_grade26` run the project's checks on each, `make emsplit16-tile-equal` and
+`make emsplit_grade26-tile-equal` show each tile to be fit_tile's logic, `make check-frame-fault`
+shows the grade's frame run failing on two faulty frame timers, `make signoff-release`, `make
+signoff-emsplit16` and `make signoff-emsplit_grade26` sign off one block, `make handoff-BLOCK`
+builds a derived block's hand-off set and `make views-commit-BLOCK` refreshes its committed views,
+and `make equiv-cones-LEVEL` proves, outside CI, the cones that sign-off's rtl check leaves to
+random cycles.
 
 The project needs the installed sign-off command `signoff`, which is the block's sign-off: only
 its SIGNOFF PASS at every level counts as signed off. It also needs OpenROAD-flow-scripts with the
@@ -191,12 +205,16 @@ These are not failures of a sign-off check. The release notes and the Verificati
 
 - Sign-off's rtl check leaves some compare points to random cycles at every level (321 in each tile,
   56 at each top); make equiv-cones-LEVEL proved all of them on the final netlists, outside CI.
-- The derivative's clock trim keeps the views' estimate of the latest register 15 ps under the
-  limit, an allowance taken from one comparison with flat timing (run record top-35).
+- The tile views leave the 5% late derate out of their clock paths. The clock trim now adds it to
+  its estimate (the plan, Trim allowance), but the balance at the tree step does not, and a chip
+  timer that applies the derate sees a block's latest register about 5% later than its views.
 - The top bench cannot observe the return bus's grant order at 14 or 16 tiles, and two of the
   derivative's mutant survivors are new to its draw (Verification, Known weaknesses).
-- Run side by side, two top-level sign-off runs came to within a few hundred MB of the machine's
-  memory; make signoff therefore runs at most two tops at once.
+- Two top-level sign-off runs side by side came to within a few hundred MB of the machine's memory,
+  and in one clean run the kernel killed one of them; make signoff therefore signs off one top at a
+  time, with the tile sign-offs beside it.
+- The grade's tile has a fit goal of 1,664 cycles in the specification, looser than the
+  requirements' 1,536; its own check holds every fit to 1,536 (signoff/pending).
 
 - The router's incremental mode keeps no layer limit for the nets that a metal change touches, so
   the split rule rewired M1 to M7 and V1 to V6 where M2 and M3 would have served; M8, M9, V7 and V8
