@@ -344,7 +344,8 @@ ci:
 # project's own checks. A top-level sign-off takes up to about half of the machine's memory, and two
 # side by side once left the kernel to kill one, so the tops are signed off one at a time. The
 # blocks' layouts run side by side first, and the tile sign-offs run in a second lane beside the
-# tops. make signoff-BLOCK does the same for one block. Each configuration's log and exit status are
+# tops. A top starts once its tile's sign-off has ended, since its levels check reads that run's
+# verdict. make signoff-BLOCK does the same for one block. Each configuration's log and exit status are
 # kept in SIGNOFF_LOGS, and the summary gives every configuration its verdict line, or "no verdict"
 # with the exit status. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_BLOCKS := release $(DERIVATIVES)
@@ -385,6 +386,7 @@ define signoff_blocks
 	      echo $$? > $(SIGNOFF_LOGS)/$(config).status; fi;)) true ) & tiles=$$!; \
 	$(foreach block,$(1),\
 	  if [ "$$(cat $(SIGNOFF_LOGS)/layout-$(block).status)" = 0 ]; then \
+	    until [ -f $(SIGNOFF_LOGS)/$(block_tiles_$(block)).status ] || ! kill -0 $$tiles 2>/dev/null; do sleep 20; done; \
 	    $(foreach config,$(block_tops_$(block)),\
 	      signoff run signoff/$(config).toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(config).log 2>&1; \
 	      echo $$? > $(SIGNOFF_LOGS)/$(config).status;) \

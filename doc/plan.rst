@@ -1752,6 +1752,77 @@ on the critical cones to SLVT up to the tile's setup margin of 36 ps, and found 
 needed. The start of about -67 ps that the plan's review expected came from release 1.4's netlist
 at 959 ps. Synthesis for 959 ps and the repair took most of it before routing.
 
+The grade's top synthesizes to 23,065 cells against the changed top's 22,930 at 1,040 ps. Its
+first layouts read the same groups as the tile's at the top's own registers (collect's FMA and
+reciprocal), with more margin: the routed top of run top-42 had +23.5 ps at SS on extracted
+parasitics before its ECO stage, and its list (141 threshold swaps) took it to +55.0 ps. Flat
+timing across the final top and all 14 tiles gives +35.4 ps at SS and +8.1 ps of hold at FF, and
+the worst path flat is the tile's own, as G1 expected. The SLVT shares are 13.8% in the tile, 9.7%
+in the top's own cells and 13.6% over the block (make checks-slvt), against release 1.4's 11.4%,
+7.4% and 11.2%.
+
+Sizes of the grade
+~~~~~~~~~~~~~~~~~~
+
+Placed cells by kind on the final layouts (make checks-size), beside release 1.4's delivered
+block (fit_tile and the changed top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - fit_tile
+     - fit_tile_grade26
+     - emsplit (changed)
+     - emsplit_grade26
+   * - synthesized flip-flops
+     - 5,755
+     - 5,755
+     - 6,672
+     - 6,673
+   * - synthesized logic
+     - 22,559
+     - 23,362
+     - 15,997
+     - 15,707
+   * - clock buffers and gates
+     - 593
+     - 622
+     - 560
+     - 752
+   * - repair (input, output, slew, rebuffer, remap)
+     - 2,616
+     - 3,371
+     - 4,718
+     - 5,033
+   * - hold buffers
+     - 481
+     - 444
+     - 1,714
+     - 2,211
+   * - ECO buffers, planned repeaters, scan output buffers, tie cells
+     - 27
+     - 27
+     - 2,804
+     - 2,782
+   * - placed cells
+     - 32,031
+     - 33,581
+     - 32,465
+     - 33,158
+   * - spares
+     - 520
+     - 936
+     - 832
+     - 832
+
+The block has 439,425 synthesized cells (14 x 29,740 + 23,065) against 430,008, and 503,292 placed
+cells and 13,936 spares against 480,899 and 8,112. The growth is the tile's: 803 more cells of
+logic from synthesis for 959 ps, 755 more repair buffers after a harder repair, 29 clock buffers
+and 416 spares, each 14 times. At the top the distribution's gates leaf, its pads and the deeper
+trees add 192 clock buffers, and the hold repair 497 hold buffers, where synthesis built 290 fewer
+cells of logic.
+
 Outline of the grade
 ~~~~~~~~~~~~~~~~~~~~
 

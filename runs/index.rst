@@ -54,8 +54,12 @@ The records below give the cause and the fix of each run that decided something.
 * top-36.rst: the release runs of 1.5, make signoff from a clean checkout on five configurations,
   the release checks, and a second clean build of the derivative (tile-24, top-36, top-37, tile-25,
   top-38)
+* top-39.rst: the speed grade emsplit_grade26's development runs: the tile's endpoint groups at
+  959 ps and its spares, the top's late gated and centre registers, the tree-step trials, the
+  gates leaf and its tracks, and the slew round of the ECO list (tile-26, tile-27, top-39 to top-42)
+* top-43.rst: the grade's block signed off from a clean checkout (tile-28, top-43)
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs: the routed layouts of
 the release runs tile-12 (M2 to M5), top-34 (every layer, release 1.4's changed top) and top-38
-(emsplit16, every layer, with fit_tile16's abstract), and the
-placements of tile-08 and top-09 with the cells' threshold-voltage layers.
+(emsplit16, every layer, with fit_tile16's abstract), of top-42 (emsplit_grade26, every layer,
+with fit_tile_grade26's abstract), and the placements of tile-08 and top-09 with the cells' threshold-voltage layers.
