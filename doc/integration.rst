@@ -803,3 +803,41 @@ The Liberty views give the clock's insertion delay from the clk pin at a transit
 5% late derate of the constraints out of these paths (the plan, Trim allowance), so a chip-level
 timer that applies the derate sees the latest register about 5% later: flat timing of the block
 gives 531.9 ps at SS.
+
+.. list-table:: Figures of emsplit_grade26 beside emsplit's (runs tile-28 and top-43, and release runs tile-22 and top-33)
+   :header-rows: 1
+
+   * - Figure
+     - emsplit
+     - emsplit_grade26
+   * - power at TT with the sustained workload: the top's own cells
+     - 4.97 mW (clock 2.18 mW)
+     - 5.43 mW (clock 2.43 mW)
+   * - tiles
+     - 87.7 mW (14 x 6.26)
+     - 96.1 mW (14 x 6.86)
+   * - memories, by their Liberty and 4 mW each (estimates)
+     - 21.7 + 32.0 mW
+     - 23.5 + 32.0 mW
+   * - block
+     - 146.4 mW
+     - 156.9 mW
+   * - static drop, top and tile
+     - 1.05%, 0.12%
+     - 1.13% (7.92 mV), 0.14%
+   * - setup at SS, hold at FF (top alone; flat)
+     - +58.4, +6.1 ps; +36.3, +8.1 ps
+     - +61.2, +3.3 ps; +35.4, +8.1 ps
+   * - skew over every flip-flop, SS / FF; latest register at SS
+     - 54.0 / 44.0 ps; 545.6 ps
+     - 45.6 / 52.9 ps; 531.9 ps
+   * - scan chains and their lengths
+     - 258, 333 to 339
+     - 258, 333 to 339
+   * - clusters a frame; longest fit; latency in the workload, worst by the model
+     - 1.75; 1,448; 2,763, 2,901 cycles (3,017 ns)
+     - 1.75; 1,448; 2,745, 2,893 cycles (2,774 ns)
+
+The tiles count with the power of fit_tile_grade26's own run (6.86 mW at TT), and the memories'
+Liberty power rises with the clock. The top's clock takes 2.43 mW of its 2.5 mW budget: the gates'
+source and the pads that the balance adds to it are new at 959 ps.

@@ -1755,7 +1755,8 @@ at 959 ps. Synthesis for 959 ps and the repair took most of it before routing.
 The grade's top synthesizes to 23,065 cells against the changed top's 22,930 at 1,040 ps. Its
 first layouts read the same groups as the tile's at the top's own registers (collect's FMA and
 reciprocal), with more margin: the routed top of run top-42 had +23.5 ps at SS on extracted
-parasitics before its ECO stage, and its list (141 threshold swaps) took it to +55.0 ps. Flat
+parasitics before its ECO stage, and its list (141 threshold swaps) took it to +55.0 ps; the top's
+sign-off (top-43) gives +61.2 ps at SS and +3.3 ps of hold at FF. Flat
 timing across the final top and all 14 tiles gives +35.4 ps at SS and +8.1 ps of hold at FF, and
 the worst path flat is the tile's own, as G1 expected. The SLVT shares are 13.8% in the tile, 9.7%
 in the top's own cells and 13.6% over the block (make checks-slvt), against release 1.4's 11.4%,
@@ -1987,7 +1988,10 @@ scripts/power_sources.py from the grade's floorplan) and the drop shares (0.5% i
 at the top) are release 1.4's. Release 1.4's cells at TT with the sustained workload give 5.0 mW
 at the top, 87.7 mW in the tiles and 21.7 mW in the memories by their Liberty; scaled to 959 ps
 they give 124.1 mW, and with 4 mW counted for each memory about 156 mW, against the
-specification's 161 mW. The top's clock budget is 2.5 mW. Each level has an ECO edit list made
+specification's 161 mW. The top's clock budget is 2.5 mW. Sign-off of the grade's top (run
+top-43) gives 156.93 mW at TT with the sustained workload: 14 tiles at 6.86 mW (96.1 mW), the
+memories at 23.5 mW by their Liberty and 32 mW counted, and the top's own cells at 5.43 mW, of
+which its clock takes 2.43 mW. The static drop is 0.14% in the tile and 1.13% at the top. Each level has an ECO edit list made
 from its own routed layout by make eco-edits-fit_tile_grade26 and make eco-edits-emsplit_grade26,
 with the checksum of that layout: threshold swaps to the level's setup margin, the top's clock trim
 and hold buffers at FF.

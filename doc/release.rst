@@ -43,6 +43,43 @@ lists, and their final DEF and GDS equal release 1.5's. The seven-configuration 
 --release runs, make views, make views-derived and the cone proofs of the grade's levels
 (make equiv-cones-LEVEL) were not run for this release yet.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - emsplit (release 1.4)
+     - emsplit_grade26
+   * - clock, frame
+     - 1,040 ps, 1,536 cycles
+     - 959 ps, 1,664 cycles
+   * - synthesized cells (tile, top, block)
+     - 29,077, 22,930, 430,008
+     - 29,740, 23,065, 439,425
+   * - placed cells and spares (block)
+     - 480,899 and 8,112
+     - 503,292 and 13,936
+   * - die (tile, block)
+     - 8,807 um2, 173,599 um2
+     - 8,913.6 um2, 175,577 um2
+   * - setup at SS (tile, top, flat)
+     - +42.6, +58.4, +36.3 ps
+     - +40.4, +61.2, +35.4 ps
+   * - hold at FF (tile, top, flat)
+     - +9.3, +6.1, +8.1 ps
+     - +10.1, +3.3, +8.1 ps
+   * - latest register at SS; flat skew at SS / FF
+     - 545.6 ps; 54.0 / 44.0 ps
+     - 531.9 ps; 45.6 / 52.9 ps
+   * - power at TT (block, top's clock)
+     - 146.38 mW, 2.18 mW
+     - 156.93 mW, 2.43 mW
+   * - static drop (tile, top); SLVT (tile, top, block)
+     - 0.12%, 1.05%; 11.4%, 7.4%, 11.2%
+     - 0.14%, 1.13%; 13.8%, 9.7%, 13.6%
+   * - latency in the workload, worst by the model
+     - 2,763, 2,901 cycles (3,017 ns)
+     - 2,745, 2,893 cycles (2,774 ns)
+
 What is known
 ~~~~~~~~~~~~~
 

@@ -38,6 +38,19 @@ emsplit_adjacent_split,setup_slack_ns,0.058411
 emsplit_adjacent_split,synth_cells,22930
 emsplit_adjacent_split,timed_endpoints,37451
 emsplit_adjacent_split,wire_length_um,710332
+emsplit_grade26,bench_latency_cycles,2745
+emsplit_grade26,cell_area_um2,5324
+emsplit_grade26,core_area_um2,173153
+emsplit_grade26,die_area_um2,175577
+emsplit_grade26,excepted_endpoints,516
+emsplit_grade26,exceptions,3
+emsplit_grade26,hold_slack_ns,0.003279
+emsplit_grade26,period_ns,0.959
+emsplit_grade26,power_mw,156.928
+emsplit_grade26,setup_slack_ns,0.061226
+emsplit_grade26,synth_cells,22895
+emsplit_grade26,timed_endpoints,37451
+emsplit_grade26,wire_length_um,719121
 fit_tile,bench_fit_cycles,1448
 fit_tile,cell_area_um2,5137.88
 fit_tile,core_area_um2,8403.68
@@ -64,3 +77,16 @@ fit_tile16,setup_slack_ns,0.042894
 fit_tile16,synth_cells,29077
 fit_tile16,timed_endpoints,29276
 fit_tile16,wire_length_um,228197
+fit_tile_grade26,bench_fit_cycles,1448
+fit_tile_grade26,cell_area_um2,5294.96
+fit_tile_grade26,core_area_um2,8508.04
+fit_tile_grade26,die_area_um2,8913.6
+fit_tile_grade26,excepted_endpoints,0
+fit_tile_grade26,exceptions,1
+fit_tile_grade26,hold_slack_ns,0.010085
+fit_tile_grade26,period_ns,0.959
+fit_tile_grade26,power_mw,6.86073
+fit_tile_grade26,setup_slack_ns,0.040425
+fit_tile_grade26,synth_cells,29740
+fit_tile_grade26,timed_endpoints,29276
+fit_tile_grade26,wire_length_um,223254

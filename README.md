@@ -113,6 +113,30 @@ build and of the development runs tile-23 and top-35e (run records top-35 and to
 | Scan | chains of at most 400, shift through all 292 | 17 x 338 to 339 a tile, 20 x 334 to 335 at the top; shift simulated through all 292 | make checks-emsplit16 |
 | Repeatability | the same DEF and GDS twice | equal in two clean builds at both levels | cmp |
 
+### emsplit_grade26
+
+Figures are from the grade's sign-off from a clean checkout of aeb388c (tile-28 and top-43, run
+record top-43), whose DEF and GDS equal the development runs tile-27 and top-42 (run record
+top-39), unless the row names another run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at fit_tile_grade26 and emsplit_grade26, every project script on the top | both pass (27 and 30 checks; the top's first run failed levels beside its tile, run record top-43); floorplan, spares, reset from X, scan shift, SLVT, flat timing and the frame faults pass | make signoff-emsplit_grade26; signoff run |
+| Setup at SS, 959 ps | no negative slack at each level and flat | +40.4 ps (tile), +61.2 ps (top), +35.4 ps flat | sign-off; make checks-emsplit_grade26 |
+| Hold at FF | no negative slack at each level and flat | +10.1 ps (tile), +3.3 ps (top), +8.1 ps flat | sign-off; make checks-emsplit_grade26 |
+| Clock | latest register 550 ps at SS, flat skew 75 ps, leaves 10 ps apart, port skew | 531.9 ps, a tile flip-flop; 45.6 ps at SS and 52.9 ps at FF; leaves 3.5 and 6.3 ps apart; port skew passes | flat timing; the trim's check on top-42 |
+| Outline | 5:1, die within 182,280 um2 and 9,250 um2 | 937.01 x 187.38 um (5.00:1, 175,577 um2); tile 105.138 x 84.78 um (8,913.6 um2) | sign-off |
+| Floorplan | tile 57%, channels at most 10 um, pin sides, layers | 57.28% of synthesized cells and taps (window 57.05 to 57.42%); channels 9.34 um, centre 9.72 um; pins as emsplit's; tiles to M5, top to M7, supply M8 and M9, 0 DRC | make check-floorplan-LEVEL; sign-off |
+| Size | beside release 1.4's | 439,425 synthesized (14 x 29,740 + 23,065; release 1.4 430,008), 503,292 placed and 13,936 spares (480,899 and 8,112), by kind in the plan | make checks-size |
+| Function | bench on RTL and netlists, equiv and rtl, the frame run | pass; the frame run fails on a 1,536-cycle timer and on one that takes both lengths | sign-off; make check-frame-fault |
+| Coverage and mutants | release 1.4's bars | tile 99.9% and 99.4%, 27 of 30 and 16 of 20, the release's survivors; top 98.7% and 98.0%, 27 of 30 and 18 of 20, the release top's survivors | sign-off |
+| Cone proofs | every random-cycle cone proved | tile: 321 points in 3 units proved, none undecided; top: 55 points of u_collect.u_rcp proved | make equiv-cones-LEVEL |
+| Throughput | no fit over 1,536 cycles, latency 3,328 cycles | 1,448 cycles every fit of every tile; 2,745 cycles in the workload, 2,786 in the admission run; the model's worst 2,893 cycles, 2,774 ns (release 1.4: 2,901 cycles, 3,017 ns); no cluster held | top bench; model/top.py --frame 1664 |
+| Power | block at most 161 mW at TT, the top's clock at most 2.5 mW | 156.93 mW (14 x 6.86 tiles, memories 23.5 by their Liberty and 32.0 counted, top 5.43); top's clock 2.43 mW | sign-off |
+| SLVT, static drop | 32%; 0.5% tile, 1.5% top | 13.8% tile, 9.7% top, 13.6% block; 0.14% and 1.13% | make checks-slvt; sign-off |
+| Scan | 258 chains of at most 400, shift through all | 17 x 338 to 339 a tile, 20 x 333 to 334 at the top; shift simulated through all 258 | make checks-emsplit_grade26 |
+| Repeatability | the same DEF and GDS twice | equal in the clean build and the development build at both levels | cmp |
+
 ## Hand-off views
 
 `make views` builds the hand-off set of the block into build/handoff from the changed top's final
