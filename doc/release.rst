@@ -39,9 +39,11 @@ See run record top-43 for the grade's clean-checkout sign-off and run record top
 development runs. make ci passed 23 of 23 steps in a clean clone of 56326c4 (1,007 s). make
 emsplit_adjacent_split-final and make emsplit16-final rebuilt the routed layouts of release 1.4's
 top and of emsplit16 with the changed distribution script, equal to the checksums in their edit
-lists, and their final DEF and GDS equal release 1.5's. The seven-configuration make signoff, the
---release runs, make views, make views-derived and the cone proofs of the grade's levels
-(make equiv-cones-LEVEL) were not run for this release yet.
+lists, and their final DEF and GDS equal release 1.5's. make handoff-emsplit_grade26 built and
+checked the grade's hand-off set, and make equiv-cones-LEVEL proved every compare point that
+sign-off's rtl check left to random cycles at both grade levels (321 and 55). The seven-configuration
+make signoff, the --release runs, make views and make handoff-emsplit16 were not run for this
+release yet.
 
 .. list-table::
    :header-rows: 1

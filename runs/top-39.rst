@@ -239,5 +239,5 @@ cell kinds, the frame faults, the floorplan and spare checks. Flat timing::
      - not measured
      - +23.5 and +55.0 ps
 
-Figures not yet run on the grade: the cone proofs (make equiv-cones-LEVEL) and the hand-off set
-(make handoff-emsplit_grade26).
+The grade's sign-off, its cone proofs and its hand-off set are in run record top-43 and the
+release note.

@@ -16,10 +16,11 @@ grade emsplit_grade26 is the block closed at 959 ps, 26 times the bunch clock (f
 
 ![The routed speed grade emsplit_grade26: release 1.4's arrangement at 959 ps (run top-42)](runs/pictures/emsplit_grade26_route.png)
 
-**Release 1.6 is not recorded yet.** Its new block, the speed grade emsplit_grade26, is laid out
-and its project scripts pass; the sign-off of its two levels from a clean checkout is in run record
-top-43, and release 1.6's run of all seven configurations, which the release needs, has not been
-made (the note Release 1.6 says what was run). The latest recorded release is 1.5.
+**Release 1.6 is not recorded yet.** Its new block, the speed grade emsplit_grade26, gave SIGNOFF
+PASS at fit_tile_grade26 and emsplit_grade26 from a clean checkout of commit aeb388c, with every
+project script passing on its top (run record top-43). Release 1.6's make signoff of all seven
+configurations and its --release runs, which the release needs, have not been made (the note
+Release 1.6 says what was run). The latest recorded release is 1.5.
 
 **Release 1.5** is commit 2c0d20c. One make signoff from a clean checkout of it rebuilt release
 1.4's block (fit_tile, emsplit and emsplit_adjacent_split) byte for byte, DEF and GDS, built the
