@@ -1748,17 +1748,18 @@ zero). Its worst 200 endpoints were then the moments unit's squares and sums (+4
 the reciprocal's residual and refinement (+7.9, +9.7 ps), the converter (+11.8 ps) and the FMA's
 first stage (+12.5 ps). The tile's ECO stage (make eco-edits-fit_tile_grade26) then swapped cells
 on the critical cones to SLVT up to the tile's setup margin of 36 ps, and found no hold end under
-+8 ps at FF. The register file and operand multiplexer keep their place, and no RTL change was
-needed. The start of about -67 ps that the plan's review expected came from release 1.4's netlist
++8 ps at FF. With the grade's spares (tile-27) the routed tile read -7.1 ps before its ECO stage,
+whose 589 swaps took it to +35.4 ps, and its sign-off gives +40.4 ps at SS and +10.1 ps of hold at
+FF. The register file and operand multiplexer keep their place, and no RTL change was needed. The start of about -67 ps that the plan's review expected came from release 1.4's netlist
 at 959 ps. Synthesis for 959 ps and the repair took most of it before routing.
 
 The grade's top synthesizes to 23,065 cells against the changed top's 22,930 at 1,040 ps. Its
-first layouts read the same groups as the tile's at the top's own registers (collect's FMA and
-reciprocal), with more margin: the routed top of run top-42 had +23.5 ps at SS on extracted
-parasitics before its ECO stage, and its list (141 threshold swaps) took it to +55.0 ps; the top's
-sign-off (top-43) gives +61.2 ps at SS and +3.3 ps of hold at FF. Flat
-timing across the final top and all 14 tiles gives +35.4 ps at SS and +8.1 ps of hold at FF, and
-the worst path flat is the tile's own, as G1 expected. The SLVT shares are 13.8% in the tile, 9.7%
+worst endpoint after the route step's repair lay in collect's reciprocal, which is the tile's
+unit, with more margin than in the tile: the routed top of run top-42 had +23.5 ps at SS on
+extracted parasitics before its ECO stage, and its list (141 threshold swaps) took it to +55.0 ps.
+The top's sign-off (top-43) gives +61.2 ps at SS and +3.3 ps of hold at FF. Flat timing across
+the final top and all 14 tiles gives +35.4 ps at SS and +8.1 ps of hold at FF, and the worst path
+flat is the tile's own, as G1 expected. The SLVT shares are 13.8% in the tile, 9.7%
 in the top's own cells and 13.6% over the block (make checks-slvt), against release 1.4's 11.4%,
 7.4% and 11.2%.
 
