@@ -1981,6 +1981,9 @@ the allowance. Their edit lists are not changed. The view's shortest path is als
 ends of the pins' capacitance ranges, about 6% faster, and the factor of 1.05 / 0.95 that the
 estimate applies to it brings it within 3 ps of flat timing's earliest tile flip-flop.
 
+On the grade's top (top-42) the trim predicted the latest register at 531.8 ps at SS and 340.2 ps
+at FF, and flat timing on the final layout gives 531.9 and 340.5 ps, 0.1 and 0.3 ps apart.
+
 Power and ECO stage of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -23,7 +23,8 @@ the tiles' lane, and its levels check found no verdict of the tile's own run on 
 Without the tile's verdict its power also counted the tiles at nothing (60.9 mW recorded). make
 signoff now starts a top once its tile's sign-off has ended (commit 2282ca7). The peak of 37.1 GB
 includes other work on the machine in that hour (a rebuild of release 1.4's and emsplit16's layouts
-and the tile's cone proofs).
+and the tile's cone proofs), and left 23% of the memory free with a tile and a top sign-off side by
+side, more than the 15% that make signoff's lanes must leave.
 
 signoff run signoff/emsplit_grade26.toml --record, run again in the same checkout once the tile's
 run had passed, gave in 2,400 s::
