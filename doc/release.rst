@@ -36,7 +36,9 @@ What was run
 ~~~~~~~~~~~~
 
 See run record top-43 for the grade's clean-checkout sign-off and run record top-39 for its
-development runs. make ci passed 23 of 23 steps in a clean clone of 56326c4 (1,007 s). make
+development runs. make ci passed 23 of 23 steps in clean clones of 56326c4 (1,007 s) and of f1c2842 (1,079 s), whose
+flow and checks are those of this release's last code commit; the commits after it change
+documents only. make
 emsplit_adjacent_split-final and make emsplit16-final rebuilt the routed layouts of release 1.4's
 top and of emsplit16 with the changed distribution script, equal to the checksums in their edit
 lists, and their final DEF and GDS equal release 1.5's. make handoff-emsplit_grade26 built and

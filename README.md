@@ -196,8 +196,8 @@ The test command, which CI runs, is
 It runs the design and bench checks of both levels, of the change and of the two derived blocks'
 levels, the tile's flow through global placement with its constraint and supply checks, the
 equivalence proof of that netlist, the early sign-off of all six levels, the unit benches, the
-floorplan check, the derivative's admission fault and the grade's frame faults (17 minutes in a
-clean clone of commit 56326c4). `make signoff` rebuilds every level of the three blocks from a
+floorplan check, the derivative's admission fault and the grade's frame faults (18 minutes in a
+clean clone of commit f1c2842). `make signoff` rebuilds every level of the three blocks from a
 clean checkout to GDS, and runs the sign-off command on the seven configurations, one top at a
 time with the tiles beside it, and the project's own checks on the four tops; it ends with every
 configuration's verdict and the machine's memory at its peak. `make signoff SIGNOFF_ARGS=--record`
