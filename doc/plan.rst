@@ -1602,7 +1602,8 @@ Bench of the grade
 
 The grade's top bench is release 1.4's bench, the split run included, at F = 1,664. Every check
 and constant that uses F was worked at both frame lengths. None became vacuous, so none was
-reworked, and none was removed or loosened. It differs from release 1.4's bench in the following
+reworked, and none was removed or loosened (the admission check is no true bound at either length,
+review row G10). It differs from release 1.4's bench in the following
 points only.
 
 .. list-table::
@@ -1630,10 +1631,13 @@ points only.
    * - model/top.py takes --frame
      - the latency search read the module's 1,536. With the default its figures are release 1.4's
 
-make check-frame-fault (CI) runs the frame run on the grade's copy, where it passes, and on a copy
-whose frame timer still counts 1,536 cycles (tests/cases/emsplit_grade26/frame_1536.patch), where
-it fails at the in-time marker. Release 1.4's bench cannot tell the two apart: its frame checks
-agree with the 1,536-cycle timer, and it fails the correct copy at every marker. A copy whose
+make check-frame-fault (CI) runs the frame run on the grade's copy, where it passes, and on two
+faulty copies, where it fails: one whose frame timer still counts 1,536 cycles
+(tests/cases/emsplit_grade26/frame_1536.patch), which fails at the run's first in-time marker, and
+one whose timer takes a marker 1,536 cycles after the last as in time too (frame_either.patch),
+which only the closing markers catch. Release 1.4's bench cannot tell the first copy from the
+grade: its frame checks agree with the 1,536-cycle timer, and it fails the correct copy at every
+marker. A copy whose
 ingress alone counts 1,536 fails 8 of the grade's runs on the upper token bound, and the frame run
 does not see it.
 
