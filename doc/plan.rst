@@ -1837,8 +1837,9 @@ with 1.08 um margins and an aspect of 0.8. The grade's 4,834.2 um2 (fit_tile 4,7
 give a core of 102.978 x 82.620 um and a die of 105.138 x 84.780 um, 8,913.6 um2 against the goal
 of 9,250 (release 1.4's 104.544 x 84.240 um, 8,806.8 um2). The goal allows 5.0% more than release
 1.4's die, and the grade uses 1.2% of it. The strip takes release 1.4's arrangement, seven tile
-columns in two rows, four west and three east of the centre column, with 9.5 um channels between
-the columns and 9.72 um between the rows. Through the outline script's rounding it is 937.01 x
+columns in two rows, four west and three east of the centre column, with channels of 9.34 um
+between the columns (the outline script's 9.5 um less the rounding of the tile pitch to 0.432 um)
+and 9.72 um between the rows. Through the outline script's rounding it is 937.01 x
 187.38 um (5.00:1, 175,577 um2 against 182,280; release 1.4's 931.82 x 186.30 um, 173,599 um2),
 with a centre column of 127.6 um (125.5 um). The pins keep their sides and order: the cell stream
 on the north edge, the results on the south, and the marker, reset and 258 scan chains on the
