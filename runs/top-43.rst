@@ -61,3 +61,19 @@ reset from X (4 runs), scan shift through 17 and 258 chains, the SLVT shares (13
 top, 13.6% block), flat timing in both modes at SS and FF, cell kinds, the frame faults, the
 floorplan of both levels and their spares passed. The tile's 72 spare units leave every logic cell
 within 17.8 um of each kind (reach 18 um), the top's 64 within 19.2 um (reach 25 um).
+
+The summary of make signoff
+---------------------------
+
+make signoff was also run with a stand-in for the sign-off command early in PATH, which passes the
+tiles after 15 s and the release's tops, fails emsplit_grade26 and ends emsplit16 with exit 137
+and no verdict, and with one check set given a target that does not exist. Each top started after
+its tile's run had ended, one at a time, and the summary read::
+
+   emsplit16: no verdict, exit 137
+   emsplit_grade26: SIGNOFF FAIL emsplit_grade26: 29 passed; failed: levels (exit 1)
+   checks of emsplit_grade26: 1 failed
+   make signoff: 104 s after the copies, 2 of 7 configurations and 1 of 3 check sets failed
+
+with exit 2. Release 1.5's make signoff printed "1 of 2 parts failed" for two failed parts and no
+line for a configuration whose sign-off was killed.
