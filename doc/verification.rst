@@ -83,6 +83,17 @@ What is run
      - signoff run signoff/fit_tile16.toml and signoff/emsplit16.toml, make checks-emsplit16,
        make emsplit16-tile-equal
      - make signoff
+   * - the grade's benches (the tile bench and the top bench at F = 1,664 with the split run) on
+       its copy, its early sign-off, and its frame run on two faulty frame timers
+     - signoff run signoff/fit_tile_grade26.toml and signoff/emsplit_grade26.toml --only
+       lock,design,bench; signoff run --early; make check-frame-fault
+     - CI
+   * - the grade's coverage, mutants and gate-level runs, every project check on its final
+       netlists and layouts, and its tile's sources against fit_tile's with the tile's final
+       netlist proved against them
+     - signoff run signoff/fit_tile_grade26.toml and signoff/emsplit_grade26.toml, make
+       checks-emsplit_grade26, make emsplit_grade26-tile-equal
+     - make signoff
    * - the cones that sign-off's rtl check leaves to random simulation, proved unit by unit on the
        final netlists
      - make equiv-cones-LEVEL
