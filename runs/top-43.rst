@@ -46,7 +46,8 @@ Byte for byte
 
 tile-28 and top-43 are tile-27 and top-42 rebuilt: their final DEF and GDS equal those of the
 development build, which had reached them through other stage orders (the tile's spares and the
-top's gates leaf were changed between its runs)::
+top's gates leaf were changed between its runs), and those of a second clean build of aeb388c
+(make layout-emsplit_grade26 in another clone and empty build folder, 504 s)::
 
    fit_tile_grade26/final.def  647b22897fbb5dcb  (both builds)
    fit_tile_grade26/final.gds  b93462e56d60dea7

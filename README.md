@@ -136,7 +136,7 @@ top-39), unless the row names another run.
 | Power | block at most 161 mW at TT, the top's clock at most 2.5 mW | 156.93 mW (14 x 6.86 tiles, memories 23.5 by their Liberty and 32.0 counted, top 5.43); top's clock 2.43 mW | sign-off |
 | SLVT, static drop | 32%; 0.5% tile, 1.5% top | 13.8% tile, 9.7% top, 13.6% block; 0.14% and 1.13% | make checks-slvt; sign-off |
 | Scan | 258 chains of at most 400, shift through all | 17 x 338 to 339 a tile, 20 x 333 to 334 at the top; shift simulated through all 258 | make checks-emsplit_grade26 |
-| Repeatability | the same DEF and GDS twice | equal in the clean build and the development build at both levels | cmp |
+| Repeatability | the same DEF and GDS twice | equal in two clean builds of aeb388c and in the development build, at both levels | cmp |
 
 ## Hand-off views
 
