@@ -266,10 +266,11 @@ check-floorplan-%: $(FLOW_BUILD)/%/stamps/place.done
 	  --lef $(FLOORPLAN_LEFS) $(wildcard $(call tile_views,$*)/$(or $(tile_of_$*),$*).lef)
 
 # the test command: sign-off's quick groups on every level, the tile through global placement with
-# its checks and equivalence, early sign-off of every level (the derived blocks' on their synthesized
-# netlists), the floorplan check, the derivative's admission fault and the grade's frame fault; a step that fails counts as
-# pending only where signoff/pending lists its key (ci_STEP) with the reason. the function checks
-# run beside the flow steps, each in its own sign-off folder, once the copies are made
+# its checks and equivalence, early sign-off of every level (the derived blocks' on their
+# synthesized netlists), the floorplan check, the derivative's admission fault and the grade's frame
+# faults; a step that fails counts as pending only where signoff/pending lists its key (ci_STEP)
+# with the reason. the function checks run beside the flow steps, each in its own sign-off folder,
+# once the copies are made
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_BACKGROUND = \
   function-tile:"signoff run signoff/fit_tile.toml --only $(CI_FUNCTION) --out build/signoff/fit_tile.ci" \
@@ -341,13 +342,13 @@ ci:
 	test $$failed -eq 0
 
 # every block from the checkout to GDS, the sign-off command on each configuration, then the
-# project's own checks. A top-level sign-off takes up to about half of the machine's memory, and two
-# side by side once left the kernel to kill one, so the tops are signed off one at a time. The
+# project's own checks. a top-level sign-off takes up to about half of the machine's memory, and two
+# side by side once left the kernel to kill one, so the tops are signed off one at a time. the
 # blocks' layouts run side by side first, and the tile sign-offs run in a second lane beside the
-# tops. A top starts once its tile's sign-off has ended, since its levels check reads that run's
-# verdict. make signoff-BLOCK does the same for one block. Each configuration's log and exit status are
-# kept in SIGNOFF_LOGS, and the summary gives every configuration its verdict line, or "no verdict"
-# with the exit status. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# tops. a top starts once its tile's sign-off has ended, since its levels check reads that run's
+# verdict. make signoff-BLOCK does the same for one block. each configuration's log and exit status
+# are kept in SIGNOFF_LOGS, and the summary gives every configuration its verdict line, or "no
+# verdict" with the exit status. SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_BLOCKS := release $(DERIVATIVES)
 SIGNOFF_LOGS ?= build/signoff-logs
 block_tiles_release := fit_tile
