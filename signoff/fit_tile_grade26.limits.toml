@@ -23,7 +23,7 @@ uncertainty_ns = [0.008, 0.031]
 
 [[goal]]
 figure = "bench_fit_cycles"
-max = 1664
+max = 1536
 
 [[goal]]
 figure = "die_area_um2"
