@@ -99,7 +99,7 @@ and the scan chains, and ran the bench with pauses swept over one token period.
    * - R10
      - The first marker after reset was reported as out of time in 1,535 of 1,536 cases.
      - minor
-     - The first marker after reset only loads the count.
+     - The first marker after reset is not judged.
      - top bench run frame
    * - R11
      - The fall of scan_en before the capture edge was never timed, although the net spans the

@@ -230,7 +230,8 @@ and are checked in the model.
      - S0 = 0 and rcp(0) = +0 give mx = my = 0 and a zero covariance. The bins and sums of y are
        zero, A, A1, A2 and c become zero, and px = py = 0, chi2_1 = chi2_2 = 0.
    * - zero covariance (one cell, or all cells on one point)
-     - The last squaring gives P = diag(eps, 0), so v = (eps, 0) and u = (1, 0) exactly.
+     - mx and exx, like the other means and second moments, are rounded separately after
+       r0 = rcp(s0), so a, b and c are zero or rounding residues, and u can be any unit vector.
        All the energy falls in one bin, bin 4 or bin 3 as the centroid rounds.
    * - zero pivot
      - rcpp(0) = +0, so that parameter's step and multipliers are zero, and singular is set.

@@ -249,17 +249,23 @@ and sets format_error in that cluster's result word.
 * A layer number that differs from the layer's place in the packet. The layer is stored in its
   place.
 * A cell count above 64. The count is taken as 64.
-* cs_last before the last beat that the counts call for. The layer being received and every later
-  layer become layers with no cells.
+* cs_last before the last beat that the counts call for. A layer that the beat with cs_last
+  completes is kept. The layer being received and every later layer become layers with no cells.
 * No cs_last on the last beat that the counts call for. The packet ends there, and later beats are
   discarded up to the next beat with cs_first.
 * cs_first inside a cluster packet. The current cluster ends as for an early cs_last, and the beat
   is taken as the header of a new packet.
 
+The layers that a fault ends complete one a cycle, from the cycle after the beat that ends the
+packet, or for a cut from the cycle after the beat with cs_first is at the head of the input queue.
+The packet has ended in the cycle after the last of them, and only then is the next header
+considered.
+
 A malformed configuration packet (cs_last early or missing, or cs_first inside it) writes the
 beats that arrived, in order, and ends as a cluster packet would. A packet that ends before its
 ninth beat therefore leaves the threshold and the split rule as they were. Beats after reset are discarded
-until a beat with cs_first, because the clusterizer may be in the middle of a packet.
+until a beat with cs_first, because the clusterizer may be in the middle of a packet. A beat without
+cs_first outside a packet is discarded.
 
 Admission and slots
 -------------------
@@ -269,9 +275,11 @@ starts at NUM_TILES after reset. T gains one token at a time, NUM_TILES tokens i
 An accumulator, cleared by the reset, adds NUM_TILES in every cycle, and in a cycle in which it
 reaches F it subtracts F and T gains a token, unless T is already NUM_TILES - P. P is the number
 of admitted jobs whose layer has not yet been completely received. A cluster is admitted in the first cycle in
-which its header is at the head of the input queue, T is at least 8 and a slot is free. Admission
-subtracts 8 from T and adds 8 to P. Each
-layer of an admitted cluster that has been completely received subtracts 1 from P.
+which its header is at the head of the input queue after the previous packet has ended, T is at
+least 8 and a slot is free. Admission subtracts 8 from T and adds 8 to P. Each
+layer of an admitted cluster that has been completely received subtracts 1 from P. The
+accumulator adds from cycle R + 68 (Reset). A token is weighed against NUM_TILES - P with T and P
+after that cycle's admission and layer completions.
 
 The P term keeps a cluster whose payload is paused from refilling tokens for tiles that its own
 jobs will still need, and the limit of NUM_TILES keeps a burst to what the tiles can start within
@@ -530,18 +538,18 @@ The frame timer counts the cycles of the current frame, 0 to F - 1, and a frame 
 increases by one whenever the count returns to 0. A frame marker loads the count with 0. A marker
 is in time when it arrives in the cycle in which the count would have returned to 0 by itself,
 that is one frame after the previous marker. An out-of-time marker sets frame_error, which then
-stays high until an in-time marker clears it. The first marker after reset only loads the count.
+stays high until an in-time marker clears it. The first marker after reset is not judged: it
+loads the count and steps the frame number like every marker.
 A missing marker is not an error, because the count returns to 0 by itself.
 
 frame_marker is registered at its pin and reaches the timer four cycles later, and frame_error is
-registered at its pin four cycles after the timer. frame_error therefore changes eight cycles
-after the marker that sets or clears it is sampled at the pin.
+registered at its pin four cycles after the timer.
 
 The timer's values in cycle n are those that edge n samples. After a reset the count and the
 frame number are 0 in the cycle in which the centre units leave reset (see Reset), and the count
 is k mod F k cycles later until a marker takes effect. A marker sampled at the pin in cycle M
 reaches the timer in cycle M + 4, so the count is 0 and the frame number one higher from cycle
-M + 5 on.
+M + 5 on, and frame_error shows the value that the marker sets or clears from cycle M + 9.
 
 Reset
 -----
@@ -559,14 +567,15 @@ enables are forced on during reset, so that every gated register sees the reset 
 rst_n must be held low for at least RESET_MIN cycles. This is longer than the pipeline from the
 rst_n pin to the cs_ready and res_valid registers, so both are low before rst_n rises. A shorter
 pulse still resets every unit, but beats accepted between the pulse and the fall of cs_ready are
-lost. Beats that move while rst_n is low are discarded.
+lost. Beats that move while rst_n is low are discarded. A result word that moves while rst_n is
+low, before res_valid falls, is delivered as the next word in order.
 
 A reset of the block alone does the following.
 
 * Every cluster in the block is discarded, with its pending result word. Every slot is free and
   the token count is NUM_TILES.
 * The configuration returns to the values after reset.
-* The frame count restarts, frame_error is cleared, and the next marker only loads the count.
+* The frame count restarts, frame_error is cleared, and the next marker is not judged.
 * ingress discards beats until one with cs_first.
 * Every tile is idle, with an empty output buffer, and no request or grant is pending.
 
@@ -602,6 +611,8 @@ Where requests meet
 Throughput and latency
 ----------------------
 
-With NUM_TILES tiles the block fits NUM_TILES layers, NUM_TILES / 8 clusters, a frame. A frame's
-results must leave within 2F (3,072 cycles, 3,328 in emsplit_grade26) of the frame's last input word. The bound of the
+With NUM_TILES tiles the block fits NUM_TILES layers, NUM_TILES / 8 clusters, a frame. Each
+cluster's result word leaves within 2F (3,072 cycles, 3,328 in emsplit_grade26) of the later of its
+last input word and its admission. The last input word of a cluster cut by cs_first is that beat.
+Only a malformed packet of at most four beats can end before its admission. The bound of the
 admission rule for each NUM_TILES is derived in the plan (Throughput and latency).

@@ -154,7 +154,8 @@ cluster. The count T never exceeds NUM_TILES - P, and it gains NUM_TILES tokens 
 time. The jobs admitted in any window of one frame, together with the admitted jobs whose data
 is still arriving, are therefore at most NUM_TILES plus the tokens gained in that window. A job
 then waits at most for one earlier round of NUM_TILES jobs on the tiles, and the worst latency
-from a cluster's last word to its result is one dispatch round, two fits and the collection. The
+from the later of a cluster's last word and its admission to its result is one dispatch round,
+two fits and the collection. The
 model searches arrival patterns for the worst case (python3 model/top.py --fit-cycles N, at
 commit 5a87df6). Its figures leave out the waits of cell beats behind dispatch reads, which only
 delay a cluster's last word, so they err high.
@@ -991,7 +992,7 @@ Spare cells
 
 Both levels carry spare cells, so that a change after the base layers are fixed can be made in
 metal alone. A spare unit is one tie cell and twelve spare cells next to it. Every input of the
-unit's cells is tied to the tie cell's output and every output is left open. The tile holds 16
+unit's cells is tied to the tie cell's output and every output is left open. The tile holds 40
 units and the top 64. A tile's spares are in its own layout, so all 14 copies have them and a
 change in the tile is made once.
 

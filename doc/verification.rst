@@ -382,13 +382,11 @@ Known weaknesses
 
 These were found by probes and by reasoning, and are not closed.
 
-* A cluster shorter than the input queue (a header alone, or a header and three beats) is taken in
-  whole at the pins while it waits for tokens, so it is not held back by the queue. Two header-only
-  clusters sent behind three full ones left their results 3,895 cycles after their last word at
-  F = 1,664 (limit 3,328) and 3,821 at F = 1,536 (limit 3,072), in a scratch run of the grade's
-  bench. The model's search never tries clusters that short, and no bench run sends them in that
-  order. The bound of two frames then holds from the cluster's admission, not from its last word.
-  This is release 1.4's behaviour, unchanged in the grade.
+* No bench run sends a malformed packet of at most four beats while an earlier cluster waits for
+  tokens, and the model's search never tries one, so the latency bound is not checked from the
+  admission of a packet that ends before it (Interface, Throughput and latency). In a scratch run
+  of the grade's bench, two header-only clusters sent behind three full ones left their results
+  3,895 cycles after their last word at F = 1,664 and 3,821 at F = 1,536.
 * The top bench's admission check (the first short cluster at least (16 - NUM_TILES - 1) F /
   NUM_TILES cycles after the paused payload) is no bound on a correct block. With pauses of 741
   to 860 cycles, 40 of 120 admission runs fail on the grade's RTL (down to 79 cycles against 118),

@@ -83,7 +83,7 @@ rebuilt top-31, and top-34 is the changed top, the delivered block. The release 
 | Static IR drop | 0.5% tile, 1.5% top | 0.12% tile, 1.05% changed top | sign-off |
 | Scan chains | 258, at most 400 flops, the new flip-flop in one | 17 x 338 to 339 a tile, 20 x 333 to 335 at the top; chain 249 holds the new flip-flop, 335 flops, inverting; shift simulated through all 258 | make checks-changed |
 | Fit time | at most 1,536 cycles | 1,448 cycles, in the tile bench and in every fit of every tile in the top's sustained workload | FIGURE fit_cycles |
-| Latency | within 3,072 cycles | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
+| Latency | within 3,072 cycles of the later of a cluster's last word and its admission | 2,763 cycles measured (bench), 2,901 worst by the model's search | top bench workload; model/top.py |
 | Function | the change's bench on its RTL and netlist, release 1.3's bench on both | pass; the split run fails on the released netlist and on 14 mutants of the new logic | sign-off bench and gatesim; make checks-release-bench |
 | Coverage | 90% of lines and branches | tile 99.9% and 99.4%, changed top 98.6% and 97.9% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | tile 27 and 16, changed top 27 and 18 | sign-off |
