@@ -370,7 +370,8 @@ until the buffer has been sent.
 
 Every job takes the same number of cycles, whatever its data. fit_cycles is counted at the tile's
 pins, from the cycle of the job header to the first cycle in which the tile could take the next
-header, over back-to-back jobs. The limit is F (1,536); the design target is 1,480.
+header, over back-to-back jobs. The limit is 1,536 cycles in every build, emsplit_grade26's
+included; the design target is 1,480.
 
 Return bus
 ----------

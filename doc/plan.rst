@@ -1648,9 +1648,9 @@ Throughput of the grade
 The model's latency search at F = 1,664 with 14 tiles (python3 model/top.py --frame 1664 in the
 grade's copy) gives a worst latency of 2,893 cycles, 2,774 ns at 959 ps, against 2,901 cycles and
 3,017 ns at release 1.4's clock, and a stream of 1.75 clusters a frame is never held. The limit is
-two frames, 3,328 cycles. On the RTL every bench run passes, every tile's longest fit is 1,448
-cycles (the tile's own check is 1,536), the worst latency that the bench checks is 2,786 cycles
-(2,672 ns), and no cluster of the sustained workload waits at the pins.
+two frames, 3,328 cycles, and a fit's limit is 1,536 cycles, as in every build. On the RTL every
+bench run passes, every tile's longest fit is 1,448 cycles, the worst latency that the bench
+checks is 2,786 cycles (2,672 ns), and no cluster of the sustained workload waits at the pins.
 
 Timing of the grade
 ~~~~~~~~~~~~~~~~~~~

@@ -87,9 +87,7 @@ release yet.
 What is known
 ~~~~~~~~~~~~~
 
-The specification's fit goal for the grade's tile is the grade's frame, 1,664 cycles, looser than
-the requirements' 1,536 cycles a fit; it is listed in signoff/pending, and the tile's own check
-still holds every fit to 1,536. The review's rows G6 to G13 and the Verification document list the
+The review's rows G6 to G13 and the Verification document list the
 grade bench's weaknesses (the admission check's bound, a marker in the first cycle after reset).
 The flow's balance of the top's branches has the same missing derate as the trim had (about 8 ps
 at SS), which the trim after routing corrects; it is left as it is, because changing it would move

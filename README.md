@@ -238,8 +238,6 @@ These are not failures of a sign-off check. The release notes and the Verificati
 - Two top-level sign-off runs side by side came to within a few hundred MB of the machine's memory,
   and in one clean run the kernel killed one of them; make signoff therefore signs off one top at a
   time, with the tile sign-offs beside it.
-- The grade's tile has a fit goal of 1,664 cycles in the specification, looser than the
-  requirements' 1,536; its own check holds every fit to 1,536 (signoff/pending).
 
 - The router's incremental mode keeps no layer limit for the nets that a metal change touches, so
   the split rule rewired M1 to M7 and V1 to V6 where M2 and M3 would have served; M8, M9, V7 and V8
