@@ -58,6 +58,7 @@ The records below give the cause and the fix of each run that decided something.
   959 ps and its spares, the top's late gated and centre registers, the tree-step trials, the
   gates leaf and its tracks, and the slew round of the ECO list (tile-26, tile-27, top-39 to top-42)
 * top-43.rst: the grade's block signed off from a clean checkout (tile-28, top-43)
+* tile-29.rst: fit_tile_grade26 signed off again against the fit goal of 1,536 cycles (tile-29)
 
 The pictures in pictures/ are drawn by flow/picture.py from the saved DEFs: the routed layouts of
 the release runs tile-12 (M2 to M5), top-34 (every layer, release 1.4's changed top) and top-38

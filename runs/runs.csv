@@ -94,3 +94,4 @@ top-39g,2026-12-26 20:50,5653def,emsplit_grade26,cts (-sink_clustering_max_diame
 top-40,2026-12-26 20:52,8f59802,emsplit_grade26,routed (gates leaf; on tile-26; trim met every limit; stopped for tile-27),,,,,0,,
 top-41,2026-12-26 21:18,8f59802,emsplit_grade26,routed (gates leaf on the axis; east leaves 42 ps late; trim found no choice),,,,,0,,
 top-42,2026-12-26 21:35,d45e41e,emsplit_grade26,final (gates leaf 2 um off the axis; ECO list with a slew round at aeb388c),55.0,0.0,8.1,1,0,5751.8,48659
+tile-29,2026-12-27 07:32,cd4f0b1,fit_tile_grade26,final (tile-28 rebuilt byte for byte; fit goal 1,536; sign-off PASS),35.4,0.0,,5,0,5330.8,35745
