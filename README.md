@@ -122,7 +122,7 @@ top-39), unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at fit_tile_grade26 and emsplit_grade26, every project script on the top | both pass (27 and 30 checks; the top's first run failed levels beside its tile, run record top-43); floorplan, spares, reset from X, scan shift, SLVT, flat timing and the frame faults pass | make signoff-emsplit_grade26; signoff run |
+| Sign-off | SIGNOFF PASS at fit_tile_grade26 and emsplit_grade26, every project script on the top | both pass (27 and 30 checks; the top's first run failed levels beside its tile, run record top-43); the tile passes again under the fit goal of 1,536 cycles (1,448, run tile-29, commit cd4f0b1); floorplan, spares, reset from X, scan shift, SLVT, flat timing and the frame faults pass | make signoff-emsplit_grade26; signoff run |
 | Setup at SS, 959 ps | no negative slack at each level and flat | +40.4 ps (tile), +61.2 ps (top), +35.4 ps flat | sign-off; make checks-emsplit_grade26 |
 | Hold at FF | no negative slack at each level and flat | +10.1 ps (tile), +3.3 ps (top), +8.1 ps flat | sign-off; make checks-emsplit_grade26 |
 | Clock | latest register 550 ps at SS, flat skew 75 ps, leaves 10 ps apart, port skew | 531.9 ps, a tile flip-flop; 45.6 ps at SS and 52.9 ps at FF; leaves 3.5 and 6.3 ps apart; port skew passes | flat timing; the trim's check on top-42 |
