@@ -524,7 +524,7 @@ splits a cluster when any two layers favour two photons, as before release 1.4, 
 adjacent layers do. The rule is 0 after reset, and configuration software written for release 1.3
 sends 0 there, since it sends unused fields as zero. Only the split bit (bit 7) of the result word
 depends on the rule. frame_error is cleared by the reset, and the first
-frame marker after it only loads the frame count.
+frame marker after it is not judged.
 
 Test
 ----

@@ -48,7 +48,8 @@ Targets
    * - Fit time
      - at most 1,536 cycles a layer fit, 1,480 planned
    * - Latency
-     - a frame's results leave within 3,072 cycles of its last input word
+     - each cluster's result word leaves within 3,072 cycles of the later of its last input word and
+       its admission
 
 Hierarchy
 ---------
